@@ -435,7 +435,18 @@ RM_IHPSG13_2P_512x32_c2_bm_bist     4      685.5 x 219.8       0.603
 RM_IHPSG13_1P_512x64_c2_bm_bist     1      784.5 x 191.3       0.150
 ==================================  =====  ==================  ==========
 
-At 52% starting utilization the core is (0.61 + 0.95) / 0.52 = 3.0 mm2. At 1.6 to 1, long side east to west, that is 2,195 x 1,372 um. At RTL freeze the synthesized cells, with scan flops and one tie cell for every 8 tied pins, measured 0.768 mm2 placed, and the outline was set from that area at 52%: a core of 2,283.4 x 1,428.8 um in a die of 2,303.5 x 1,451.5 um.
+At 52% starting utilization the core is (0.61 + 0.95) / 0.52 = 3.0 mm2. At 1.6 to 1, long side east to west, that is 2,195 x 1,372 um.
+
+The outline was frozen at RTL freeze from the measured netlist. The synthesized cells, counted with scan flops in place of plain ones and one tie cell for every 8 tied pins, take 0.743 mm2, so with the SRAMs the start area is 1.694 mm2. At 52% that needs a core 1,426.9 um high and 2,283.0 um wide, which rounds up to 378 rows of 3.78 um and 4,757 sites of 0.48 um:
+
+===========  =============================  ==========================
+Outline      Size (um)                      Placement (um)
+===========  =============================  ==========================
+Core         2,283.36 x 1,428.84            10.08, 11.34 to 2,293.44, 1,440.18
+Die          2,303.52 x 1,451.52            0, 0 to 2,303.52, 1,451.52
+===========  =============================  ==========================
+
+The margins of 10.08 um (21 sites) and 11.34 um (3 rows) keep the routing tracks in step with the cells. The die is 3,343,589 um2. The flow holds these numbers as settings, and a later netlist changes only the utilization. The floorplan stops when the start area exceeds 53% of the frozen core, one point over the plan.
 
 The four tile banks stand in one column on the east edge, 4 x 219.8 = 879 um high. Each image's two banks face each other across a channel of 135 um, which leaves 1,372 - 879 - 270 = 223 um for the gap between the pairs and the edges. Less two 40 um halos the channel is 55 um wide, and over the 685.5 um bank width at 0.65 density it holds about 24,500 um2. That is what the read registers, the input hold cells and the shared tie cells need, so the merge, adders and write-history registers are placed at the channel's west mouth.
 

@@ -52,10 +52,13 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_
 # scan flops come from the swap after the floorplan, and delay cells only from hold repair
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dlygate*
 
-# floorplan
-export CORE_UTILIZATION     = 52
-export CORE_ASPECT          = 1.6
-export CORE_MARGIN          = 10
+# floorplan: the outline frozen at RTL freeze (die and core, um), and the
+# planned starting utilization, which the netlist may exceed by the tolerance
+# (points) before the floorplan stops
+export DIE_AREA              = 0 0 2303.52 1451.52
+export CORE_AREA             = 10.08 11.34 2293.44 1440.18
+export CORE_UTILIZATION      = 52
+export UTILIZATION_TOLERANCE = 1.0
 export MACRO_HALO           = 40
 export TILE_CHANNEL         = 135
 export CORRECTION_CHANNEL   = 150

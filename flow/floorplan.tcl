@@ -24,8 +24,8 @@ proc tie_copies {inst} {
     return $copies
 }
 
-# core from the cell area with scan flops in place of plain ones, the shared tie
-# cells, and the macros
+# cell area as it will be placed: scan flops in place of plain ones, and the
+# shared tie cells
 set twins [scan_twins]
 set start_area 0.0
 foreach inst [$block getInsts] {
@@ -39,30 +39,24 @@ foreach inst [$block getInsts] {
     set start_area [expr {$start_area + $copies * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(SITE)]
-    if {$site ne "NULL"} break
+# The outline was frozen at RTL freeze, so a later netlist changes the
+# utilization, never the die. The floorplan stops when the netlist no longer
+# fits the core at the planned density.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set start_utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+set utilization_limit [expr {$::env(CORE_UTILIZATION) + $::env(UTILIZATION_TOLERANCE)}]
+if {$start_utilization > $utilization_limit} {
+    puts [format "FLOORPLAN ERROR: the netlist needs %.0f um2, %.1f%% of the frozen core, over the planned %.1f%%" \
+        $start_area $start_utilization $utilization_limit]
+    exit 1
 }
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-
-set aspect $::env(CORE_ASPECT)
-set core_height [expr {sqrt($start_area * 100.0 / $::env(CORE_UTILIZATION) / $aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_height * $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# margins on the site and row grid keep the tracks below in step with the cells
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site $::env(SITE) \
-    -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
-    -core_area [list [format %.3f $margin_x] [format %.3f $margin_y] \
-                    [format %.3f [expr {$margin_x + $core_width}]] [format %.3f [expr {$margin_y + $core_height}]]]
+    -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
@@ -70,12 +64,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-puts [format "core %.2f x %.2f um, %d rows, start area %.0f um2, utilization %.1f%%" \
-    $core_width $core_height $rows $start_area [expr {100.0 * $start_area / ($core_width * $core_height)}]]
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+puts [format "frozen core %.2f x %.2f um, %d rows, start area %.0f um2, utilization %.1f%%" \
+    $core_width $core_height [llength [$block getRows]] $start_area $start_utilization]
 
 # macros, found by unit and numbered by the indices in their names
 set tile_banks {}

@@ -3,6 +3,8 @@
 
 set target_utilization 52.0
 set target_aspect 1.6
+set frozen_die {0 0 2303.52 1451.52}
+set frozen_core {10.08 11.34 2293.44 1440.18}
 set target_halo 40.0
 set target_chains 8
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -39,13 +41,23 @@ proc overlaps {a b} {
           [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
+proc same_box {box frozen} {
+    foreach value $box target $frozen {
+        if {![string is double -strict $value] || abs($value - $target) > 0.001} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc box_of {rect} {
     list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
 }
 
 # settings
 result settings-utilization [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-result settings-aspect [expr {$::env(CORE_ASPECT) == $target_aspect}] "CORE_ASPECT $::env(CORE_ASPECT)"
+result settings-die [same_box $::env(DIE_AREA) $frozen_die] "DIE_AREA $::env(DIE_AREA)"
+result settings-core [same_box $::env(CORE_AREA) $frozen_core] "CORE_AREA $::env(CORE_AREA)"
 result settings-halo [expr {$::env(MACRO_HALO) >= $target_halo}] "MACRO_HALO $::env(MACRO_HALO)"
 result settings-chains [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS $::env(SCAN_CHAINS)"
 set low [lsearch $signal_layers $::env(MIN_ROUTING_LAYER)]
@@ -60,6 +72,12 @@ result database-layers [expr {[$block getMinRoutingLayer] == $low_level && [$blo
 # outline and utilization
 set core [$block getCoreArea]
 set core_box [box_of $core]
+set die_box [box_of [$block getDieArea]]
+result outline-die [same_box [lmap value $die_box {um $value}] $frozen_die] \
+    [format "die %.2f x %.2f um" [um [expr {[lindex $die_box 2] - [lindex $die_box 0]}]] \
+        [um [expr {[lindex $die_box 3] - [lindex $die_box 1]}]]]
+result outline-core [same_box [lmap value $core_box {um $value}] $frozen_core] \
+    [format "core at %.2f %.2f to %.2f %.2f um" {*}[lmap value $core_box {um $value}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result aspect [expr {abs($aspect - $target_aspect) < 0.01}] [format "core %.1f x %.1f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 

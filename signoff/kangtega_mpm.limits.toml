@@ -100,3 +100,8 @@ min = 40.0
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# outline at RTL freeze: die 2,303.52 x 1,451.52 um (core 2,283.36 x 1,428.84 um, 1.6:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 3343700

@@ -1,6 +1,6 @@
-# a placement that breaks four rules of the floorplan check: a memory turned to MY,
-# a cell inside a halo, a trajectory pin on the east edge, and a core chain fed
-# from a lane chain
+# a placement that breaks five rules of the floorplan check: a memory turned to MY,
+# a cell inside a halo, a trajectory pin on the east edge, a core chain fed from
+# a lane chain and a die away from the frozen outline
 set block [ord::get_db_block]
 
 set tile_bank [$block findInst u_tile_accumulator.u_image0.u_bank0.u_macro]
@@ -42,3 +42,7 @@ foreach inst [$block getInsts] {
 set input [$core_flop findITerm SCD]
 $input disconnect
 $input connect [[$lane_flop findITerm Q] getNet]
+
+# a die grown by one row height, away from the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]]
