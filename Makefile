@@ -40,6 +40,7 @@ export REPORTS       = $(BUILD)/reports
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 .PHONY: all synth floorplan place cts groute route final image equiv early check-floorplan check-floorplan-bad \
+        floorplan-overfull-bad \
         check-gates-bad test ci signoff versions clean FORCE
 all: final
 
@@ -276,6 +277,19 @@ check-floorplan-bad: $(PLACE_DB)
 	    echo "check-floorplan-bad: the check did not reject the broken placement"; exit 1; \
 	fi
 
+# the floorplan must stop a netlist that overfills the frozen core, here a core
+# cut to four fifths of its width
+floorplan-overfull-bad: $(SYNTH_NETLIST)
+	@folder=$(BUILD)/floorplan_bad; mkdir -p $$folder; \
+	FLOOR_DB=$$folder/overfull.odb FLOOR_DEF=$$folder/overfull.def CORE_AREA="10.08 11.34 1836.72 1440.18" \
+	    $(RUN_PNR) flow/floorplan.tcl > $$folder/overfull.log 2>&1 && status=0 || status=$$?; \
+	grep "FLOORPLAN ERROR" $$folder/overfull.log || true; \
+	if [ $$status -ne 0 ] && grep -q "^FLOORPLAN ERROR: .* over the planned" $$folder/overfull.log; then \
+	    echo "$@: stopped as expected"; \
+	else \
+	    echo "$@: the floorplan took a netlist that overfills the core ($$folder/overfull.log)"; exit 1; \
+	fi
+
 # each placement gate must stop a design that breaks it: an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro and an
 # unconnected supply pin, from broken copies of the constraints or the database
@@ -352,6 +366,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) floorplan-overfull-bad
 	$(MAKE) check-gates-bad
 	$(MAKE) equiv
 	$(MAKE) early
