@@ -8,11 +8,13 @@ export SIM_COMMAND = $(RUN_SIM)
 export SIM_MODELS
 
 .PHONY: checks checks-bad check-gray check-gray-bad check-clocks check-clocks-bad check-utilization \
-        check-utilization-bad check-scan check-scan-bad check-xcheck check-xcheck-bad
+        check-utilization-bad check-scan check-scan-bad check-xcheck check-xcheck-bad check-xcheck-routed \
+        check-xcheck-routed-bad
 
-checks: check-gray check-clocks check-utilization check-scan check-xcheck check-latency
+checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency
 
-checks-bad: check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad check-latency-bad
+checks-bad: check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
+            check-xcheck-routed-bad check-latency-bad
 
 # a broken case passes only when the check fails on it for the reason given
 expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: rejected as expected"; \
@@ -112,6 +114,23 @@ check-xcheck-bad:
 	    && status=0 || status=$$?; \
 	grep "^FAIL" $(CHECK_DIR)/xcheck_bad.log || true; \
 	$(call expect_failure,$(CHECK_DIR)/xcheck_bad.log,"^FAIL xcheck: a control output was unknown")
+
+# the same on the routed netlist with the kit's models, scan off
+XCHECK_CASE = tests/cases/xcheck_open_output.sed
+
+check-xcheck-routed: $(FINAL_DEF)
+	@XCHECK_NETLIST=$(FINAL_NETLIST) scripts/xcheck.sh $(CHECK_DIR)/xcheck_routed
+
+check-xcheck-routed-bad: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)/xcheck_routed_bad
+	@sed -f $(XCHECK_CASE) $(FINAL_NETLIST) > $(CHECK_DIR)/xcheck_routed_bad/$(DESIGN_NAME).v
+	@if cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/xcheck_routed_bad/$(DESIGN_NAME).v; then \
+	    echo "$@: $(XCHECK_CASE) changed nothing in the netlist"; exit 1; \
+	fi
+	@XCHECK_NETLIST=$(CHECK_DIR)/xcheck_routed_bad/$(DESIGN_NAME).v scripts/xcheck.sh $(CHECK_DIR)/xcheck_routed_bad \
+	    > $(CHECK_DIR)/xcheck_routed_bad.log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $(CHECK_DIR)/xcheck_routed_bad.log || true; \
+	$(call expect_failure,$(CHECK_DIR)/xcheck_routed_bad.log,"^FAIL xcheck: a control output was unknown in [0-9]* of [0-9]* cycles: pwr_valid$$")
 
 # correction latency from the deskew output to the correction port, which the
 # broken case holds to 6 cycles instead of 8

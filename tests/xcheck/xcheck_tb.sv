@@ -148,11 +148,15 @@ module xcheck_tb;
   integer trailers = 0;
   integer corrections = 0;
 
+  reg [3:0] unknown_outputs = 4'b0000;
+
   always @(negedge core_clk) begin
     if (checking) begin
       checked = checked + 1;
       if ($isunknown({traj_ready, flush_valid, flush_last, pwr_valid})) begin
         unknown = unknown + 1;
+        unknown_outputs = unknown_outputs | {$isunknown(traj_ready), $isunknown(flush_valid),
+                                             $isunknown(flush_last), $isunknown(pwr_valid)};
         if (unknown <= 10)
           $display("%0.2f ns: traj_ready %b, flush_valid %b, flush_last %b, pwr_valid %b",
                    $realtime, traj_ready, flush_valid, flush_last, pwr_valid);
@@ -173,6 +177,44 @@ module xcheck_tb;
         corrections = corrections + 1;
     end
   end
+
+  function automatic string output_names(input [3:0] outputs);
+    string names;
+    begin
+      names = "";
+      if (outputs[3])
+        names = {names, " traj_ready"};
+      if (outputs[2])
+        names = {names, " flush_valid"};
+      if (outputs[1])
+        names = {names, " flush_last"};
+      if (outputs[0])
+        names = {names, " pwr_valid"};
+      return names;
+    end
+  endfunction
+
+  // A netlist run must start from unknown flops, or it proves nothing. The
+  // list of flop outputs is written from the netlist by the check script,
+  // because the layout renames every register.
+`ifdef NETLIST_FLOPS
+  `include "xcheck_flops.svh"
+
+  integer flops_at_start;
+  integer flops_after_reset;
+  integer flops_at_end;
+
+  function automatic integer unknown_flops();
+    integer count;
+    begin
+      count = 0;
+      for (int bit_index = 0; bit_index < FLOP_COUNT; bit_index++)
+        if ($isunknown(flop_state[bit_index]))
+          count = count + 1;
+      return count;
+    end
+  endfunction
+`endif
 
   reg [15:0] ready_pattern = 16'hB5C3;
   reg [15:0] address;
@@ -208,7 +250,14 @@ module xcheck_tb;
     core_rst_n = 1'b0;
 `endif
     lane_rst_n = 4'b0000;
+`ifdef NETLIST_FLOPS
+    #1;
+    flops_at_start = unknown_flops();
+    #(RESET_LENGTH - 1);
+    flops_after_reset = unknown_flops();
+`else
     #(RESET_LENGTH);
+`endif
 `ifndef UNDRIVEN_CORE_RESET
     core_rst_n = 1'b1;
 `endif
@@ -237,12 +286,23 @@ module xcheck_tb;
 
     $display("%0d cycles checked, %0d of %0d trajectory words taken, %0d flush beats, %0d trailers, %0d corrections",
              checked, accepted, word_count, beats, trailers, corrections);
+`ifdef NETLIST_FLOPS
+    flops_at_end = unknown_flops();
+    $display("%0d flops, unknown: %0d at the start, %0d when reset ends, %0d at the end",
+             FLOP_COUNT, flops_at_start, flops_after_reset, flops_at_end);
+    if (flops_at_start == 0) begin
+      $display("FAIL xcheck: no flop of the netlist was unknown at the start");
+      $error("xcheck failed");
+      $finish;
+    end
+`endif
     if (unknown == 0 && accepted == word_count) begin
       $display("PASS xcheck: no unknown control output in %0d cycles after reset, with %0d trajectory words",
                checked, accepted);
     end else begin
       if (unknown != 0)
-        $display("FAIL xcheck: a control output was unknown in %0d of %0d cycles", unknown, checked);
+        $display("FAIL xcheck: a control output was unknown in %0d of %0d cycles:%s",
+                 unknown, checked, output_names(unknown_outputs));
       else
         $display("FAIL xcheck: only %0d of %0d trajectory words were taken", accepted, word_count);
       $error("xcheck failed");
