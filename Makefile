@@ -39,7 +39,7 @@ export REPORTS       = $(BUILD)/reports
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place cts groute route final image equiv early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts groute route final image equiv equiv-bad early check-floorplan check-floorplan-bad \
         floorplan-overfull-bad \
         check-gates-bad test ci signoff versions clean FORCE
 all: final
@@ -315,10 +315,35 @@ check-gates-bad: $(PLACE_DB)
 	    fi; \
 	done
 
-# the placed netlist, scan held off, against the RTL
+# the placed netlist, scan held off, against the RTL. The summary counts the
+# compare points proven, failed and undecided, and passes only when all are proven.
+EQUIV_REPORT = $(REPORTS)/equiv.rpt
+
 equiv: $(PLACE_DB)
-	$(call run_stage,equiv,$(RUN_EQUIV) $(PLACE_NETLIST) $(BUILD)/equiv)
-	@grep -o "Verdict: [A-Z-]*" $(LOGS)/equiv.log
+	@rm -f $(EQUIV_REPORT)
+	$(call run_stage,equiv,$(RUN_EQUIV) $(PLACE_NETLIST) $(BUILD)/equiv $(EQUIV_REPORT))
+	@cat $(EQUIV_REPORT)
+	@grep -q "^PASS equivalence" $(EQUIV_REPORT)
+
+# the summary must reject a netlist with traj_ready held high, and a run whose
+# budget of one second leaves every point undecided
+EQUIV_CASE = tests/cases/equiv_held_output.sed
+EQUIV_BAD  = $(BUILD)/equiv_bad
+
+equiv-bad: $(PLACE_DB)
+	@mkdir -p $(EQUIV_BAD)
+	@sed -f $(EQUIV_CASE) $(PLACE_NETLIST) > $(EQUIV_BAD)/$(DESIGN_NAME).v
+	@if cmp -s $(PLACE_NETLIST) $(EQUIV_BAD)/$(DESIGN_NAME).v; then \
+	    echo "$@: $(EQUIV_CASE) changed nothing in the netlist"; exit 1; \
+	fi
+	@$(RUN_EQUIV) $(EQUIV_BAD)/$(DESIGN_NAME).v $(EQUIV_BAD)/held $(EQUIV_BAD)/held.rpt > $(EQUIV_BAD)/held.log 2>&1 \
+	    && status=0 || status=$$?; \
+	grep "^FAIL" $(EQUIV_BAD)/held.log || true; \
+	$(call expect_failure,$(EQUIV_BAD)/held.rpt,"^failed points   traj_ready$$")
+	@EQUIV_BUDGET_S=1 $(RUN_EQUIV) $(PLACE_NETLIST) $(EQUIV_BAD)/budget $(EQUIV_BAD)/budget.rpt \
+	    > $(EQUIV_BAD)/budget.log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $(EQUIV_BAD)/budget.log || true; \
+	$(call expect_failure,$(EQUIV_BAD)/budget.rpt,"^FAIL equivalence: 0 failed and [1-9][0-9]* undecided")
 
 # constraints and taps of the placed design
 early: $(PLACE_DB)
@@ -369,6 +394,7 @@ ci:
 	$(MAKE) floorplan-overfull-bad
 	$(MAKE) check-gates-bad
 	$(MAKE) equiv
+	$(MAKE) equiv-bad
 	$(MAKE) early
 
 versions:
