@@ -1,6 +1,5 @@
 include flow/config.mk
 include tools/tools.mk
-include scripts/checks.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
@@ -43,6 +42,10 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
         floorplan-overfull-bad \
         check-gates-bad test ci signoff versions clean FORCE
 all: final
+
+# the checks name the stage outputs above as prerequisites, so they are read
+# after them and after the default goal
+include scripts/checks.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.

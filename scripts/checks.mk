@@ -20,18 +20,28 @@ checks-bad: check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad
 expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: rejected as expected"; \
                  else echo "$@: the check did not reject the broken case, see $(1)"; exit 1; fi
 
-# Gray pointer buses and lane capture margin, one corner a session
-check-gray: $(ROUTE_DB)
-	@mkdir -p $(CHECK_DIR) $(REPORTS)
+# Gray pointer buses and lane capture margin, one corner a session. A report
+# stands only when the measurement ran to a verdict, pass or fail.
+GRAY_REPORTS = $(CHECK_DIR)/gray_capture.slow.rpt $(CHECK_DIR)/gray_capture.fast.rpt
+
+$(CHECK_DIR)/gray_capture.%.rpt: $(ROUTE_DB) $(SDC_FILES) scripts/gray_report.tcl scripts/load_corner.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$* CHECK_REPORT=$@ $(RUN_PNR) scripts/gray_report.tcl \
+	    > $(CHECK_DIR)/gray_capture.$*.log 2>&1 || true
+	@if ! grep -q "^\(PASS\|FAIL\) gray and capture, $* corner: " $@ 2>/dev/null || grep -q "cannot run" $@; then \
+	    grep "^FAIL" $@ 2>/dev/null || echo "FAIL gray and capture, $* corner: no verdict, see $(CHECK_DIR)/gray_capture.$*.log"; \
+	    exit 1; \
+	fi
+
+check-gray: $(GRAY_REPORTS)
+	@mkdir -p $(REPORTS)
+	@cat $^ > $(REPORTS)/gray_capture.rpt
 	@status=0; \
-	for corner in slow fast; do \
-	    log=$(CHECK_DIR)/gray_capture.$$corner.log; \
-	    CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_DIR)/gray_capture.$$corner.rpt \
-	        $(RUN_PNR) scripts/gray_report.tcl > $$log 2>&1 || status=1; \
-	    grep -q "^PASS" $$log || status=1; \
-	    grep "^PASS\|^FAIL" $$log || echo "FAIL gray and capture, $$corner corner: no verdict, see $$log"; \
+	for report in $^; do \
+	    grep "^PASS\|^FAIL" $$report || echo "FAIL gray and capture: no verdict in $$report"; \
+	    grep -q "^PASS" $$report || status=1; \
 	done; \
-	cat $(CHECK_DIR)/gray_capture.slow.rpt $(CHECK_DIR)/gray_capture.fast.rpt > $(REPORTS)/gray_capture.rpt; \
 	exit $$status
 
 check-gray-bad: $(ROUTE_DB)
@@ -43,20 +53,26 @@ check-gray-bad: $(ROUTE_DB)
 	$(call expect_failure,$(CHECK_DIR)/gray_capture_bad.log,"^FAIL .*lane 2 write_gray. lane 1 capture")
 
 # clock skew, insertion and port groups at both corners and in both modes
-check-clocks: $(ROUTE_DB)
-	@mkdir -p $(CHECK_DIR) $(REPORTS)
+CLOCK_REPORTS = $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECK_DIR)/clock_tree.$(corner).$(mode).rpt))
+
+$(CHECK_DIR)/clock_tree.%.rpt: $(ROUTE_DB) $(SDC_FILES) scripts/clock_report.tcl scripts/load_corner.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@corner=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); \
+	CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$@ $(RUN_PNR) scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock_tree.$*.log 2>&1 || true; \
+	if ! grep -q "^\(PASS\|FAIL\) clocks, $$corner corner, mode $$mode: " $@ 2>/dev/null || grep -q "cannot run" $@; then \
+	    grep "^FAIL" $@ 2>/dev/null || echo "FAIL clocks, $$corner corner, mode $$mode: no verdict, see $(CHECK_DIR)/clock_tree.$*.log"; \
+	    exit 1; \
+	fi
+
+check-clocks: $(CLOCK_REPORTS)
+	@mkdir -p $(REPORTS)
+	@cat $^ > $(REPORTS)/clock_tree.rpt
 	@status=0; \
-	rm -f $(REPORTS)/clock_tree.rpt; \
-	for corner in slow fast; do \
-	    for mode in func shift; do \
-	        log=$(CHECK_DIR)/clock_tree.$$corner.$$mode.log; \
-	        CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	            CHECK_REPORT=$(CHECK_DIR)/clock_tree.$$corner.$$mode.rpt \
-	            $(RUN_PNR) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
-	        grep -q "^PASS" $$log || status=1; \
-	        grep "^PASS\|^FAIL" $$log || echo "FAIL clocks, $$corner corner, mode $$mode: no verdict, see $$log"; \
-	        cat $(CHECK_DIR)/clock_tree.$$corner.$$mode.rpt >> $(REPORTS)/clock_tree.rpt; \
-	    done; \
+	for report in $^; do \
+	    grep "^PASS\|^FAIL" $$report || echo "FAIL clocks: no verdict in $$report"; \
+	    grep -q "^PASS" $$report || status=1; \
 	done; \
 	exit $$status
 
