@@ -43,9 +43,10 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
         check-gates-bad test ci signoff versions clean FORCE
 all: final
 
-# the checks name the stage outputs above as prerequisites, so they are read
-# after them and after the default goal
+# the checks and tables name the stage outputs above as prerequisites, so they
+# are read after them and after the default goal
 include scripts/checks.mk
+include scripts/tables.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.

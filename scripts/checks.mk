@@ -13,7 +13,7 @@ export SIM_MODELS
 
 checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency
 
-checks-bad: check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
+checks-bad: crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
             check-xcheck-routed-bad check-latency-bad
 
 # a broken case passes only when the check fails on it for the reason given
