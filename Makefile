@@ -383,6 +383,7 @@ signoff: $(GDS_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	$(MAKE) checks
 	$(MAKE) checks-bad
+	$(MAKE) tables
 
 # checks on every landing
 ci:

@@ -9,7 +9,7 @@ LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES) 2>/dev/null
 RUN_NAME ?=
 
 TABLES_DIR   = doc/generated
-TABLES       = $(TABLES_DIR)/crossings.rst
+TABLES       = $(addprefix $(TABLES_DIR)/,crossings.rst clocks.rst pins.rst scan.rst)
 TABLES_STAMP = $(BUILD)/tables.md5
 
 .PHONY: tables crossings crossings-bad
@@ -24,6 +24,20 @@ $(TABLES_STAMP): FORCE
 $(TABLES_DIR)/crossings.rst: $(GRAY_REPORTS) scripts/crossing_table.tcl $(TABLES_STAMP)
 	@mkdir -p $(@D)
 	@tclsh scripts/crossing_table.tcl $(GRAY_REPORTS) $@ "$(RUN_NAME)" "$(LAYOUT_COMMIT)"
+
+$(TABLES_DIR)/clocks.rst: $(CLOCK_REPORTS) scripts/clock_table.tcl $(TABLES_STAMP)
+	@mkdir -p $(@D)
+	@tclsh scripts/clock_table.tcl $@ "$(RUN_NAME)" "$(LAYOUT_COMMIT)" $(CLOCK_REPORTS)
+
+$(TABLES_DIR)/pins.rst: $(FINAL_DEF) scripts/pin_table.tcl $(TABLES_STAMP)
+	@mkdir -p $(@D)
+	$(call run_stage,pin_table,CHECK_DB=$(FINAL_DB) PIN_TABLE=$@ RUN_NAME="$(RUN_NAME)" \
+	    LAYOUT_COMMIT="$(LAYOUT_COMMIT)" $(RUN_PNR) scripts/pin_table.tcl)
+	@grep "^PASS\|^FAIL" $(LOGS)/pin_table.log
+
+$(TABLES_DIR)/scan.rst: $(PLACE_DB) scripts/scan_table.tcl $(TABLES_STAMP)
+	@mkdir -p $(@D)
+	@tclsh scripts/scan_table.tcl $(LOGS)/place.log $@ "$(RUN_NAME)" "$(LAYOUT_COMMIT)"
 
 # The crossing table must refuse a corner report that lacks a bus, and must
 # judge each figure against its limit itself, whatever the report's own column says.

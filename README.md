@@ -46,6 +46,7 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
                     # sign-off's early run on the placed DEF
     make signoff    # every stage from a clean checkout to GDS, then sign-off and the project's own checks
     make views      # hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+    make tables     # figure tables of the integration notes, from the layout; RUN_NAME=NN names a recorded run
 
 The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`). Everything is built under `build/`, which is not committed.
 
