@@ -1,50 +1,89 @@
 Kangtega-MPM integration
 ========================
 
-Kangtega-MPM is a hard block of about 2,195 x 1,372 um (the outline is set again at RTL freeze) with nine SRAMs inside. It is the only instance on the die. The sensor heads connect on its west edge, the trajectory source on its north edge and the frame store and laser modulator on its east edge. The port formats are given in *Kangtega-MPM interface* and the design in *Kangtega-MPM specification*.
+Kangtega-MPM is a hard block with nine SRAMs inside, and it is the only instance on the die. The sensor heads connect on its west edge, the trajectory source on its north edge, and the frame store and laser modulator on its east edge. The port formats are given in *Kangtega-MPM interface* and the design in *Kangtega-MPM specification*.
 
-Pins
-----
+The tables marked as generated are made by ``make tables`` from the layout and the project's own reports, and name the commit and the run that they come from. The other figures come from run 06, the sign-off of commit ``8d51bae`` (*Runs*, run 06). When the release run is recorded, ``make tables RUN_NAME=NN`` refreshes the tables, and the other figures must be updated by hand.
 
-=====  =====  ======================================================================================
-Side   Pins   Contents, in order
-=====  =====  ======================================================================================
-West   48     lane 0 at the top, then lanes 1, 2 and 3. Each lane group runs ``laneN_data[7:4]``,
-              ``laneN_clk``, ``laneN_data[3:0]``, ``laneN_rst_n``, ``scan_in[N]``, ``scan_out[N]``.
-North  66     ``traj_data[63:0]``, ``traj_valid`` and ``traj_ready``, in the west half of the edge
-East   84     ``flush_data[63:0]``, ``flush_valid``, ``flush_last``, ``flush_ready``, ``pwr_data[15:0]``
-              and ``pwr_valid``, around the middle of the edge
-South  12     ``core_clk`` in the middle, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:4]``
-              and ``scan_out[7:4]``
-=====  =====  ======================================================================================
+Outline and pins
+----------------
 
-Every input is constrained for a ``sg13g2_buf_4`` driver and every output for a load of 20 fF. Signal pins and routing use Metal1 to Metal5.
+The block is a rectangle with its long side east to west. Pins stand on the edge of the outline, on Metal3 on the west and east edges and on Metal2 on the north and south edges, grouped by interface. Each lane's clock pin lies between its two data nibbles, and lane 0 is at the top of the west edge. The pin groups are placed by the floorplan script from its settings (``PIN_PITCH`` of 4.2 um, snapped to the routing tracks). The east group is compressed to fit the gap between the two tile-bank pairs.
+
+Generated from the final layout:
+
+.. include:: generated/pins.rst
+
+Every input is constrained for a ``sg13g2_buf_4`` driver and every output for a load of 20 fF. The chip's driver and load at each pin must be no weaker and no heavier than these, or the chip must time the port with its own.
+
+Power and blockages
+-------------------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its grid uses Metal1 rails, Metal5 straps over the SRAMs and vertical TopMetal1 straps 4 um wide. Every TopMetal1 strap is a supply pin (see the generated table above).
+
+The chip's TopMetal2 grid must run across the block and connect through TopVia2 to every VDD and every VSS strap. The block's static IR drop was 0.027% on each rail in run 06, against its limit of 3% (32.4 mV at 1.08 V). Sign-off fed each rail at every one of its TopMetal1 pin shapes over the whole shape, so this figure holds only when the chip feeds every strap. The chip's own drop, from its pads through TopMetal2 and the vias and along each TopMetal1 strap between the chip's vias, adds to the block's and must fit the chip's share of its total limit.
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip reaches the signal pins from outside the block and routes nothing over it below TopMetal2. TopMetal2 is free over the whole block. TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR), in straps and rings too.
 
 Clocks
 ------
 
-=================================  ===========  ===========  ===========  ================================
-Clock                              Functional   Shift        Insertion    Source on the chip
-=================================  ===========  ===========  ===========  ================================
-``core_clk``                       117.5 MHz    25 MHz       2.7 ns max   chip clock pad
-``lane0_clk`` to ``lane3_clk``     40 MHz       25 MHz       2.7 ns max   forwarded by each sensor head
-=================================  ===========  ===========  ===========  ================================
+==================================  ===========  ===========  ================================================
+Clock                               Functional   Shift        Source on the chip
+==================================  ===========  ===========  ================================================
+``core_clk``                        117.5 MHz    25 MHz       chip clock pad
+``lane0_clk`` to ``lane3_clk``      40 MHz       25 MHz       forwarded by each sensor head, from the test
+                                                              clock in shift
+==================================  ===========  ===========  ================================================
 
-The five clocks are asynchronous to one another, and the block synchronizes every crossing itself. The chip balances its own ``core_clk`` tree against the block's insertion as the timing views give it, because the north, east and south ports are timed against the mean clock arrival at the port registers.
+The five clocks are asynchronous to one another, and the block synchronizes every crossing itself. The insertion delay of each tree runs from the clock pin to the register and SRAM clock pins, with extracted wiring and the 5% derate. Earliest is the smallest early arrival, latest is the largest late arrival, and skew is the spread of the late arrivals.
 
-Each lane is source synchronous. Data is captured on both edges and must be valid at the block's pins from 3.0 ns before to 3.0 ns after each lane clock edge. Any difference between the chip's routes of a lane's clock and of its data pins comes out of that window, so the chip routes each lane group from its pads as a matched bundle. In shift mode all five clock pins run at 25 MHz, so the chip must be able to drive each lane clock pin from the test clock.
+Generated from the routed layout:
+
+.. include:: generated/clocks.rst
+
+The north and east ports are timed against the mean clock arrival at their ``core_clk`` port registers, so the chip balances its own ``core_clk`` tree to that mean.
+
+Lane data window
+~~~~~~~~~~~~~~~~
+
+Each lane is source synchronous, and data is captured on both edges of its clock. At the block's pins each data bit must be valid from 3.0 ns before to 3.0 ns after each lane clock edge, which the constraints give as an input delay of 3.0 ns minimum and 9.5 ns maximum against both edges of the clock at its pin. Any difference between the chip's route of a lane's clock and of its data pins, from the pads to the block, narrows that window. The chip must therefore route each lane group from its pads as a matched bundle and keep the window at the block's pins.
+
+The capture margins in the crossing table below are what the block leaves beyond the window at each corner. A data route longer than the clock route takes from the setup margin and a shorter one from the hold margin.
+
+Crossings and capture
+---------------------
+
+Each lane's elastic buffer passes a 5-bit Gray write pointer into ``core_clk`` and a 5-bit Gray read pointer back into the lane clock. Every bit must reach the first stage of its synchronizer within 6.0 ns of its launching edge, and the bits of one bus must arrive within 2.0 ns of one another, at both corners. The spread runs from the earliest early arrival to the latest late one, derates included. A lane's capture margin is the worse of its two edges over its eight data pins.
+
+Generated from the routed layout:
+
+.. include:: generated/crossings.rst
 
 Resets
 ------
 
-``core_rst_n`` and ``laneN_rst_n`` are active low and may be asserted and released at any time, because the block synchronizes the release in each domain. Every reset must be held low for at least 50 ns.
+Every reset is active low, asserted asynchronously and released through a two-stage reset synchronizer in each domain that it clears. The resets can be asserted and released in any order and at any time.
 
-A lane reset clears only its lane, and the lane rejoins at its next frame marker. A core reset clears the whole block, lanes included. After ``core_rst_n`` rises, ``traj_ready`` stays low for the 512-cycle bank clear (4.36 us) and ``flush_valid`` and ``pwr_valid`` stay low until there is something to send. A core reset leaves the field-correction grid and the limits table undefined, and ``latency`` and the steps return to their reset values. The trajectory source must reload both tables (1,536 packets of 2 words, at least 3 cycles each, so at least 4,608 core cycles or 39.2 us) and any registers it needs before the next vector.
+====================================  ==========  =====================================  =============================================
+Reset                                 Minimum     Clears                                 After release
+                                      low time
+====================================  ==========  =====================================  =============================================
+``core_rst_n``                        50 ns       every core register and both sides of  core logic runs two ``core_clk`` edges later,
+                                                  all four elastic buffers, not the      and ``traj_ready`` stays low for the
+                                                  SRAMs                                  512-cycle bank clear (4.36 us)
+``lane0_rst_n`` to ``lane3_rst_n``    50 ns       the lane's capture registers and both  the lane side runs two lane clock edges later,
+                                                  sides of its elastic buffer            and the lane rejoins at its next frame marker
+====================================  ==========  =====================================  =============================================
 
-The reset pins must be held high during scan shift, because ``test_mode`` connects them to the flip-flops directly.
+A lane reset and a core reset together keep the lane out until both are released. ``flush_valid`` and ``pwr_valid`` are low in reset and stay low until there is something to send.
 
-Modes
------
+A core reset leaves the field-correction grid and the limits table undefined, and the configuration registers (``latency`` and the eight steps) return to their reset values. The trajectory source must reload both tables and the registers that it needs before the next vector. The two tables take 1,536 configuration packets of 2 words and at least 3 cycles each, so at least 4,608 core cycles (39.2 us) after ``traj_ready`` rises.
+
+In scan shift every reset pin must be held high, because ``test_mode`` connects the reset pins to the flip-flops directly.
+
+Scan
+----
 
 =========  ===========  =============  ============================================================
 Mode       ``scan_en``  ``test_mode``  Use
@@ -53,55 +92,46 @@ func       0            0              normal operation
 shift      1            1              scan shift on eight chains at 25 MHz
 =========  ===========  =============  ============================================================
 
-``scan_en`` and ``test_mode`` are static within a mode. Chain N (0 to 3) shifts on ``laneN_clk`` and chains 4 to 7 on ``core_clk``. Every scan port is timed at 40% of its clock's period.
+``scan_en`` and ``test_mode`` are static within a mode. Shift runs at 25 MHz on all five clock pins, so the chip must be able to drive each lane clock pin from its test clock. Chain N (0 to 3) shifts on ``laneN_clk`` and holds only that lane's domain, and chains 4 to 7 shift on ``core_clk``. No chain crosses a domain. Every scan port is timed at 40% of its clock's period, in both modes.
 
-Supplies
---------
+Generated from the placement:
 
-The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps that serve as its supply pins. Metal5 and TopMetal1 carry the block's grid, so the chip routes nothing on them over the block. TopMetal2 is left to the chip, which connects its own grid to the TopMetal1 straps through vias. TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR), in straps and rings too.
-
-The block's static IR drop is at most 3% on each rail, measured from its TopMetal1 pins. The chip's own drop from its pads to those pins adds to it, so the chip's share for that path is its total limit less the block's 3%.
+.. include:: generated/scan.rst
 
 Hand-off views
 --------------
 
-===============  ===============================================================================
-View             Contents
-===============  ===============================================================================
-GDS              the routed layout
-LEF              the abstract: outline, pins, blockages on Metal1 to TopMetal1
-Liberty          a timing model for each corner: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-Netlist          the routed Verilog netlist, with the scan chains stitched
-SPEF             parasitics of the routed layout, for each corner
-SDC              the block's constraints for modes func and shift
-===============  ===============================================================================
+``make views`` builds every view from a clean checkout, checks that each is there and that the abstract and each timing model read back with the block's outline and ports, and writes them to ``build/kangtega_mpm/views``. The text views (LEF, Liberty and SDC) are also committed in ``views/``. The GDS, the netlist and the SPEF are not committed and must be built.
 
-The Makefile builds every view from a clean checkout, and the SDC files are the block's own constraints.
+============================  ===============================================================
+View                          Files
+============================  ===============================================================
+GDS                           ``kangtega_mpm.gds``
+LEF abstract                  ``kangtega_mpm.lef``
+Liberty, functional mode      ``kangtega_mpm_slow_1p08V_125C.lib``,
+                              ``kangtega_mpm_typ_1p20V_25C.lib``,
+                              ``kangtega_mpm_fast_1p32V_m40C.lib``
+Liberty, scan shift mode      ``kangtega_mpm_shift_slow_1p08V_125C.lib``,
+                              ``kangtega_mpm_shift_typ_1p20V_25C.lib``,
+                              ``kangtega_mpm_shift_fast_1p32V_m40C.lib``
+Netlist                       ``kangtega_mpm.v``
+SPEF                          ``kangtega_mpm_slow_1p08V_125C.spef``,
+                              ``kangtega_mpm_typ_1p20V_25C.spef``,
+                              ``kangtega_mpm_fast_1p32V_m40C.spef``
+SDC                           ``kangtega_mpm.func.sdc``, ``kangtega_mpm.shift.sdc``
+============================  ===============================================================
 
-Trajectory source
------------------
+The GDS is the routed layout merged with the kit's cell and SRAM layouts, and its netlist has the scan chains stitched. The SPEF is extracted with the nominal rules, with the wiring capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. Each Liberty model is written from one mode's constraints without the port drivers, which the chip's own timing adds. The SDC files are standalone, and the chip reads them for the block in each mode.
 
-The source on the north edge sends words with ``traj_valid`` and moves one when ``traj_ready`` is high. Its outputs must reach the block's pins within 3.8 ns of the clock at the block's port registers, and it must capture ``traj_ready`` with 3.8 ns of external delay and setup. ``traj_ready`` is low for one cycle after the last word of every packet, so a vector packet takes at least 4 cycles, a tile packet 2 and a configuration packet 3. The block queues at least four vectors, and the source must send each vector before the previous one ends, or the samples between them are untagged. A run of single-sample vectors (2.94 cycles each) therefore cannot be sustained. Every job ends its last tile with a close packet, and with ``flush_ready`` held high each tile must last at least 522 core cycles (4.44 us), or the tile after it finds no clean bank. A configuration packet is held until every earlier vector has left the sample path, up to HISTORY_DEPTH ticks and about 15 core cycles after the last sample of the last vector (0.53 us at the depth of 16). A configuration write to an address past the end of its table is dropped.
+Timing at sign-off
+------------------
 
-Frame store
------------
+Run 06 met setup and hold in both modes at the slow and fast corners, with extracted wiring and 5% on-chip variation. The worst setup slack was +1.040 ns in the functional mode and +1.319 ns in shift, both at the slow corner, and the worst hold slack was +0.047 ns at the fast corner. DRC and LVS were clean with no waiver.
 
-The frame store takes each tile as 512 pixel beats followed by one trailer beat with ``flush_last`` high. It must meet these rules:
+What was not covered
+--------------------
 
-- Capture ``flush_data``, ``flush_valid`` and ``flush_last`` with 4.3 ns of external delay and setup, and drive ``flush_ready`` to the block's pin within 4.3 ns of the clock at the block's port registers.
-- Accept each tile's 513 beats, which come at up to one per cycle, within the duration of the tile that follows it. It may hold ``flush_ready`` low for any time, but while a tile waits for its flush, the tile two after it finds no clean bank and its updates are dropped and counted.
-- Treat a tile as complete only when its trailer arrives. A core reset during a flush ends the tile with no trailer, and the beats already sent must be discarded and the beat count restarted.
-- Read the trailer's counters as the events since the previous trailer, not as properties of that tile's pixels.
-
-Laser modulator
----------------
-
-The laser modulator takes ``pwr_data`` in each cycle in which ``pwr_valid`` is high. It must meet these rules:
-
-- Capture ``pwr_data`` and ``pwr_valid`` on ``core_clk`` in every cycle, with 3.4 ns of external delay and setup, because the port has no back pressure.
-- Add the word, a signed two's complement correction, to the power of the next vector. At most one word comes per checked vector, no later than 8 core cycles (68.1 ns) after the vector's last sample leaves deskew, and no word comes when the vector is within its limits. A word can be 0 when its steps cancel. ``pwr_data`` is 0 after reset and holds its last word between strobes.
-
-Sensor heads
-------------
-
-Every head samples on the same board clock at 40 MHz and sets the frame marker on the same sample. The frame marker period must be at least 32 samples, and the lanes may arrive up to 12 samples apart at the block's pins. A lane that stops its clock is declared lost within 4 core cycles, and the other lanes go on. A lane that rejoins 9 to 12 samples ahead of every aligned lane can lose up to 2 samples after its frame marker, and the loss is not counted (*Kangtega-MPM specification*, section Known limitations).
+- Metal density and fill. The layout holds no metal fill, so the chip must fill the block's area and check its density.
+- The inside of the SRAMs in DRC and LVS. The kit's SRAM layouts were taken as they are, and their inside was not checked.
+- The typical corner, which has views but no sign-off of its own, and every mode other than func and shift. The models cover only these two modes, so a chip test mode that drives the block otherwise must be timed on the netlist and SPEF.
+- The chip's drop from its pads to the TopMetal1 straps, which the block's IR figure leaves out.
