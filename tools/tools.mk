@@ -25,3 +25,7 @@ RUN_EQUIV = tools/equiv.sh
 
 # four-state simulation with the kit's cell and memory models
 RUN_SIM = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
+
+# the views are read back by the open timers, as sign-off and a chip team read them
+RUN_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+RUN_STA      = sta -no_init -no_splash -exit
