@@ -195,16 +195,23 @@ $(FINAL_IMAGE): private export IMAGE_WIDTH = 1000
 doc/layout.png: $(FINAL_IMAGE)
 	cp $< $@
 
-# hand-off views: the layout, its abstract and netlist, parasitics and a timing
-# model at each corner, and the constraints of every mode
+# hand-off views: the layout, its abstract and netlist, parasitics at each
+# corner, and a timing model and constraints for each mode at each corner
 VIEWS_DIR    = $(BUILD)/views
 VIEW_LEF     = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_MODES   = func shift
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-VIEW_LIBERTIES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_FILES     = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN_NAME).v \
-                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) $(VIEW_LIBERTIES) \
-                 $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES)))
+VIEW_NAMES     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner)))
+VIEW_LIBERTIES = $(addprefix $(VIEWS_DIR)/,$(addsuffix .lib,$(VIEW_NAMES)))
+VIEW_SDCS      = $(addprefix $(VIEWS_DIR)/,$(addsuffix .sdc,$(VIEW_NAMES)))
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_FILES     = $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEW_LEF) $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEW_SPEFS) \
+                 $(VIEW_LIBERTIES) $(VIEW_SDCS)
+
+# the views that are committed, beside the build products
+COMMITTED_VIEWS_DIR = views
+COMMITTED_VIEWS     = $(VIEW_LEF) $(VIEW_LIBERTIES) $(VIEW_SDCS)
 
 # libraries of each corner, and the capacitance of the extracted wiring against
 # the nominal rules (slow with max RC, fast with min RC)
@@ -219,15 +226,16 @@ CAPACITANCE_slow_1p08V_125C = 1.12
 CAPACITANCE_typ_1p20V_25C   = 1
 CAPACITANCE_fast_1p32V_m40C = 0.88
 
-# The timing model is written from a copy of the functional constraints without
-# set_driving_cell, because the model would otherwise count the port driver into
+# The timing models are written from copies of the constraints without
+# set_driving_cell, because a model would otherwise count the port driver into
 # every arc and the chip counts its own.
-MODEL_SDC = $(BUILD)/model_sdc/$(notdir $(SDC_FUNC))
+MODEL_SDC_DIR = $(BUILD)/model_sdc
+MODEL_SDCS    = $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
 
-$(MODEL_SDC): $(SDC_FILES)
-	@mkdir -p $(@D)
-	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(@D)/$$(basename $$sdc); done
-	! grep -n set_driving_cell $(@D)/*.sdc
+$(MODEL_SDCS) &: $(SDC_FILES)
+	@mkdir -p $(MODEL_SDC_DIR)
+	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(MODEL_SDC_DIR)/$$(basename $$sdc); done
+	! grep -n set_driving_cell $(MODEL_SDCS)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(GDS_FILE)
 	@mkdir -p $(@D)
@@ -237,24 +245,103 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST) $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEW_LEF): $(FINAL_DEF) flow/views.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,VIEW_STEP=abstract VIEW_LEF=$@ $(RUN_PNR) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) $(MODEL_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) flow/views.tcl
 	@mkdir -p $(@D)
-	$(call run_stage,model_$*,VIEW_STEP=model VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" \
-	    VIEW_CAPACITANCE=$(CAPACITANCE_$*) VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef \
-	    VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(RUN_PNR) flow/views.tcl)
+	$(call run_stage,parasitics_$*,VIEW_STEP=parasitics VIEW_LIBS="$(LIBS_$*)" VIEW_CAPACITANCE=$(CAPACITANCE_$*) \
+	    VIEW_SPEF=$@ $(RUN_PNR) flow/views.tcl)
+
+# Checks of the views against the block. The constraints are read back by the
+# open timer in an empty folder, as a chip team without this repository would
+# read them, and compared with the project's own constraints read as sign-off
+# reads them. Each model is compared with the routed netlist in a wrapper.
+VIEW_CHECK_DIR     = $(BUILD)/views_check
+READBACK_TOLERANCE = 0.002
+MODEL_TOLERANCE    = 0.020
+MODEL_TOLERANCE_OF = 0.02
+
+# a hand-off constraints file read back with the kit's Liberty, the routed
+# netlist and its parasitics only: mode, corner, constraints, log
+define run_readback
+	folder=$$(mktemp -d); \
+	cp $(LIBS_$(2)) $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $$folder/; \
+	cp $(3) $$folder/handoff.sdc; \
+	( cd $$folder && READBACK_STEP=handoff READBACK_LIBS="$(notdir $(LIBS_$(2)))" READBACK_NETLIST=$(DESIGN_NAME).v \
+	    READBACK_SPEF=$(DESIGN_NAME)_$(2).spef READBACK_SDC=handoff.sdc READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+	    READBACK_TIMING=$(CURDIR)/scripts/views_timing.tcl READBACK_PROJECT=$(CURDIR)/$(VIEW_CHECK_DIR)/$(1)_$(2).project \
+	    READBACK_FIGURES=$(CURDIR)/$(VIEW_CHECK_DIR)/$(1)_$(2).handoff \
+	    $(RUN_STA) $(CURDIR)/scripts/views_readback.tcl ) > $(4) 2>&1 && status=0 || status=$$?; \
+	rm -rf $$folder
+endef
+
+# a timing model against the block in the wrapper: mode, corner, model, log
+define run_model_check
+	MODEL_CHECK_STEP=model MODEL_CHECK_LIBS="$(firstword $(LIBS_$(2))) $(3)" MODEL_CHECK_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc \
+	    MODEL_CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v MODEL_CHECK_WORK=$(VIEW_CHECK_DIR)/$(1)_$(2) \
+	    MODEL_CHECK_FIGURES=$(4).figures $(RUN_STA) scripts/views_model_check.tcl > $(4) 2>&1 \
+	&& MODEL_CHECK_STEP=compare MODEL_CHECK_BLOCK=$(VIEW_CHECK_DIR)/$(1)_$(2).block MODEL_CHECK_FIGURES=$(4).figures \
+	    MODEL_CHECK_TOLERANCE=$(MODEL_TOLERANCE) MODEL_CHECK_TOLERANCE_OF=$(MODEL_TOLERANCE_OF) MODEL_CHECK_WORK=$(VIEW_CHECK_DIR)/$(1)_$(2) \
+	    tclsh scripts/views_model_check.tcl >> $(4) 2>&1 && status=0 || status=$$?
+endef
+
+# the timing model, the hand-off constraints and their checks of one mode at one corner
+define view_rules
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(MODEL_SDCS) flow/views.tcl
+	$$(call run_stage,model_$(1)_$(2),VIEW_STEP=model VIEW_LIBS="$(LIBS_$(2))" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+	    VIEW_SDC=$(MODEL_SDC_DIR)/$(DESIGN_NAME).$(1).sdc VIEW_LIBERTY=$$@ $$(RUN_PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(SDC_FILES) flow/views.tcl
+	$$(call run_stage,constraints_$(1)_$(2),VIEW_STEP=constraints VIEW_CORNER=$(2) VIEW_LIBS="$(LIBS_$(2))" \
+	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef VIEW_SDC=constraints/$(DESIGN_NAME).$(1).sdc \
+	    VIEW_HANDOFF_SDC=$$@ $$(RUN_PNR) flow/views.tcl)
+
+$(VIEW_CHECK_DIR)/$(1)_$(2).project: $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(SDC_FILES) \
+        scripts/views_readback.tcl scripts/views_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call run_stage,project_timing_$(1)_$(2),READBACK_STEP=project READBACK_LIBS="$(LIBS_$(2))" \
+	    READBACK_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v READBACK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+	    READBACK_SDC=constraints/$(DESIGN_NAME).$(1).sdc READBACK_TIMING=scripts/views_timing.tcl READBACK_FIGURES=$$@ \
+	    $$(RUN_OPENROAD) scripts/views_readback.tcl)
+
+$(VIEW_CHECK_DIR)/$(1)_$(2).readback: $(VIEW_CHECK_DIR)/$(1)_$(2).project $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc
+	@$$(call run_readback,$(1),$(2),$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc,$$@.log); \
+	grep "^PASS\|^FAIL" $$@.log | sed 's/^/$(1) $(2): /' || true; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^readback: [0-9]* passed, 0 failed" $$@.log; then \
+	    echo "FAIL readback $(1) $(2): the check failed or did not run to its end, see $$@.log"; exit 1; \
+	fi; \
+	touch $$@
+
+$(VIEW_CHECK_DIR)/$(1)_$(2).block: $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+        $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc scripts/views_model_check.tcl
+	@mkdir -p $$(@D)
+	$$(call run_stage,model_check_block_$(1)_$(2),MODEL_CHECK_STEP=block MODEL_CHECK_LIBS="$(LIBS_$(2))" \
+	    MODEL_CHECK_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc MODEL_CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	    MODEL_CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef MODEL_CHECK_WORK=$(VIEW_CHECK_DIR)/$(1)_$(2) \
+	    MODEL_CHECK_FIGURES=$$@ $$(RUN_STA) scripts/views_model_check.tcl)
+
+$(VIEW_CHECK_DIR)/$(1)_$(2).model: $(VIEW_CHECK_DIR)/$(1)_$(2).block $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib
+	@$$(call run_model_check,$(1),$(2),$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$@.log); \
+	sed -n '/^group/,$$$$p' $$@.log | sed 's/^/$(1) $(2): /'; \
+	if [ $$$$status -ne 0 ] || ! grep -q "^model check: [0-9]* groups, 0 failed" $$@.log; then \
+	    echo "FAIL model $(1) $(2): the check failed or did not run to its end, see $$@.log"; exit 1; \
+	fi; \
+	touch $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(mode),$(corner)))))
+
+VIEW_CHECKS = $(foreach name,$(VIEW_NAMES:$(DESIGN_NAME)_%=%),$(VIEW_CHECK_DIR)/$(name).readback $(VIEW_CHECK_DIR)/$(name).model)
 
 # every view is there and not empty, the abstract reads back with the block's
-# outline and pins, and each timing model with its ports
-.PHONY: views
-views: $(VIEW_FILES)
+# outline and pins, each timing model with its ports, each constraints file in
+# an empty folder, and each model times as the block does
+.PHONY: views views-files views-bad views-copy
+views: views-files $(VIEW_CHECKS)
+
+views-files: $(VIEW_FILES)
 	@mkdir -p $(LOGS)
 	@log=$(LOGS)/views_check.log; \
 	VIEW_STEP=check VIEW_FILES="$(VIEW_FILES)" VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTIES="$(VIEW_LIBERTIES)" \
@@ -263,6 +350,32 @@ views: $(VIEW_FILES)
 	if [ $$status -ne 0 ] || ! grep -q "^views check: [0-9]* passed, 0 failed" $$log; then \
 	    echo "FAIL views: the check failed or did not run to its end, see $$log"; exit 1; \
 	fi
+
+# the checks must reject a model with one arc moved and constraints with a
+# port that matches nothing and a budget moved
+BAD_MODEL_CASE   = tests/cases/model_arc_shift.tcl
+BAD_HANDOFF_CASE = tests/cases/handoff_broken.sed
+BAD_VIEW         = func_slow_1p08V_125C
+
+views-bad: $(VIEW_CHECK_DIR)/$(BAD_VIEW).block $(VIEW_CHECK_DIR)/$(BAD_VIEW).project
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	@model=$(VIEW_CHECK_DIR)/bad/$(DESIGN_NAME)_$(BAD_VIEW).lib; log=$(VIEW_CHECK_DIR)/bad/model.log; \
+	tclsh $(BAD_MODEL_CASE) $(VIEWS_DIR)/$(DESIGN_NAME)_$(BAD_VIEW).lib $$model; \
+	$(call run_model_check,func,slow_1p08V_125C,$$model,$$log); \
+	grep "FAIL" $$log || true; \
+	$(call expect_failure,$$log,"^traj_valid .* FAIL$$")
+	@sdc=$(VIEW_CHECK_DIR)/bad/$(DESIGN_NAME)_$(BAD_VIEW).sdc; log=$(VIEW_CHECK_DIR)/bad/readback.log; \
+	sed -f $(BAD_HANDOFF_CASE) $(VIEWS_DIR)/$(DESIGN_NAME)_$(BAD_VIEW).sdc > $$sdc; \
+	$(call run_readback,func,slow_1p08V_125C,$$sdc,$$log); \
+	grep "^FAIL" $$log || true; \
+	$(call expect_failure,$$log,"^FAIL constraints read"); \
+	$(call expect_failure,$$log,"^FAIL setup slack")
+
+# copy the built abstract, models and constraints into the repository
+views-copy: views
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	rm -f $(COMMITTED_VIEWS_DIR)/*.lef $(COMMITTED_VIEWS_DIR)/*.lib $(COMMITTED_VIEWS_DIR)/*.sdc
+	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
