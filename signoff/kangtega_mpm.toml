@@ -56,3 +56,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are put in by the layout flow, and the RTL ties scan_out low"
+
+[[rebuilt]]
+committed = "views/kangtega_mpm.lef"
+built = "build/kangtega_mpm/views/kangtega_mpm.lef"
+
+[[rebuilt]]
+committed = "views/kangtega_mpm_*.lib"
+built = "build/kangtega_mpm/views/kangtega_mpm_*.lib"
+
+[[rebuilt]]
+committed = "views/kangtega_mpm_*.sdc"
+built = "build/kangtega_mpm/views/kangtega_mpm_*.sdc"
