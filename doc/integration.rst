@@ -101,27 +101,47 @@ Generated from the placement:
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, checks that each is there and that the abstract and each timing model read back with the block's outline and ports, and writes them to ``build/kangtega_mpm/views``. The text views (LEF, Liberty and SDC) are also committed in ``views/``. The GDS, the netlist and the SPEF are not committed and must be built.
+====================  ==========================================================================  ==============
+View                  Contents                                                                    Kept in
+====================  ==========================================================================  ==============
+GDS                   the routed layout                                                           build only
+LEF                   the abstract: outline, pins, blockages on Metal1 to TopMetal1               ``views/``
+Netlist               the routed Verilog netlist, with the scan chains stitched                   build only
+SPEF                  parasitics of the routed layout, for each corner                            build only
+Liberty               a timing model for each mode (func, shift) at each corner                   ``views/``
+SDC                   the block's constraints for each mode at each corner                        ``views/``
+====================  ==========================================================================  ==============
 
-============================  ===============================================================
-View                          Files
-============================  ===============================================================
-GDS                           ``kangtega_mpm.gds``
-LEF abstract                  ``kangtega_mpm.lef``
-Liberty, functional mode      ``kangtega_mpm_slow_1p08V_125C.lib``,
-                              ``kangtega_mpm_typ_1p20V_25C.lib``,
-                              ``kangtega_mpm_fast_1p32V_m40C.lib``
-Liberty, scan shift mode      ``kangtega_mpm_shift_slow_1p08V_125C.lib``,
-                              ``kangtega_mpm_shift_typ_1p20V_25C.lib``,
-                              ``kangtega_mpm_shift_fast_1p32V_m40C.lib``
-Netlist                       ``kangtega_mpm.v``
-SPEF                          ``kangtega_mpm_slow_1p08V_125C.spef``,
-                              ``kangtega_mpm_typ_1p20V_25C.spef``,
-                              ``kangtega_mpm_fast_1p32V_m40C.spef``
-SDC                           ``kangtega_mpm.func.sdc``, ``kangtega_mpm.shift.sdc``
-============================  ===============================================================
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the files are named ``kangtega_mpm_MODE_CORNER.lib`` and ``kangtega_mpm_MODE_CORNER.sdc``. ``make views`` builds every view from the final layout and checks it, and ``make views-copy`` replaces the committed ones with the views just built. Sign-off confirms that the committed LEF, Liberty and SDC equal the built ones. The first line of each committed file names its generator.
 
-The GDS is the routed layout merged with the kit's cell and SRAM layouts, and its netlist has the scan chains stitched. The SPEF is extracted with the nominal rules, with the wiring capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. Each Liberty model is written from one mode's constraints without the port drivers, which the chip's own timing adds. The SDC files are standalone, and the chip reads them for the block in each mode.
+Each timing model is written with one corner loaded, from the mode's constraints without the port drivers, because the chip adds its own. Setup and hold arcs include the block's 5% on-chip variation, so the chip must not derate them again. Clock-to-output arcs are cell delays, so the chip's own derates apply to them.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints time the north, east and south ports against the clock arrival at a register near the mean of the tree. The hand-off constraints hold the same budgets moved to the block's clock pins, so they read without any file of this repository. Every port delay counts from the ideal clock edge at the block's clock pin, and the clocks are propagated inside the block. An input delay is the budget plus that register's clock arrival at the corner, and an output delay is the budget less it. The late arrival is used for ``-max`` and the early arrival for ``-min``.
+
+==================  ==========================  ===========================  ===========================
+Ports               Budget (func)               ``-max`` at the pin          ``-min`` at the pin
+==================  ==========================  ===========================  ===========================
+Inputs on core_clk  3.8 ns (``traj_*``),        budget + late arrival        early arrival
+                    4.3 ns (``flush_ready``)
+Outputs on core     3.8, 4.3 and 3.4 ns         budget - late arrival        - early arrival
+Lane data           valid 3.0 ns each side of   9.5 ns from each lane clock  3.0 ns from each lane clock
+                    each edge                   edge, unchanged              edge, unchanged
+Scan ports          40% of the clock's period   as the core ports            as the core ports
+==================  ==========================  ===========================  ===========================
+
+The lane data is already constrained at the pins, so its delays are the same at every corner. The arrival differs by corner, so each corner has its own constraints file.
+
+The views are checked in both modes at each corner:
+
+- Each constraints file is read by OpenSTA in an empty folder that holds only the kit's Liberty, the routed netlist, its SPEF and that file. No object may be unmatched and no endpoint unconstrained. The setup and hold slack at every port and timing endpoint must be within 2 ps of the block's own constraints, read as sign-off reads them. The largest difference seen is 1.4 ps.
+- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The same wrapper is timed with the routed netlist and its SPEF. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest differences seen are 17 ps on an input (``lane0_data``) and 36 ps on an output (``pwr_data[0]``, of 3.66 ns at the slow corner). The models are written by the router's timer and the block is timed by OpenSTA, whose delay calculations differ by up to about 1%, so 2% passes that and still rejects an arc that is off by a buffer stage.
+
+Note that the models give every shortest clock-to-output up to 24 ps later than the netlist does, so the chip's hold margin at the block's outputs should cover that.
+
+The GDS is the routed layout merged with the kit's cell and SRAM layouts, and its netlist has the scan chains stitched. The SPEF is extracted with the nominal rules, with the wiring capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
 
 Timing at sign-off
 ------------------
