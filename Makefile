@@ -491,8 +491,9 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off on the final layout; it takes up to an hour
-signoff: $(GDS_FILE)
+# the whole sign-off on the final layout, after the views that it compares with the
+# committed ones; it takes up to an hour
+signoff: $(GDS_FILE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	$(MAKE) checks
 	$(MAKE) checks-bad
