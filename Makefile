@@ -150,8 +150,9 @@ $(GROUTE_DB): $(GROUTE_DIR)/inputs.md5
 groute: $(GROUTE_DB)
 
 # detailed routing
-ROUTE_INPUTS   = $(GROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/route.tcl
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIMING_DERATE THREADS
+ROUTE_INPUTS   = $(GROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/route.tcl \
+                 $(TECH_LEF)
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CAPACITANCE FAST_CAPACITANCE TIMING_DERATE THREADS
 
 $(ROUTE_DIR)/inputs.md5: $(GROUTE_DB) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -226,6 +227,9 @@ CAPACITANCE_slow_1p08V_125C = 1.12
 CAPACITANCE_typ_1p20V_25C   = 1
 CAPACITANCE_fast_1p32V_m40C = 0.88
 
+export SLOW_CAPACITANCE = $(CAPACITANCE_slow_1p08V_125C)
+export FAST_CAPACITANCE = $(CAPACITANCE_fast_1p32V_m40C)
+
 # The timing models are written from copies of the constraints without
 # set_driving_cell, because a model would otherwise count the port driver into
 # every arc and the chip counts its own.
@@ -245,11 +249,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST) $@
 
-$(VIEW_LEF): $(FINAL_DEF) flow/views.tcl
+$(VIEW_LEF): $(FINAL_DEF) flow/views.tcl flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,VIEW_STEP=abstract VIEW_LEF=$@ $(RUN_PNR) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) flow/views.tcl flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,parasitics_$*,VIEW_STEP=parasitics VIEW_LIBS="$(LIBS_$*)" VIEW_CAPACITANCE=$(CAPACITANCE_$*) \
 	    VIEW_SPEF=$@ $(RUN_PNR) flow/views.tcl)

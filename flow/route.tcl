@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/extract.tcl
 
 read_db $::env(GROUTE_DB)
 set ::clock_tree_built 1
@@ -14,7 +15,6 @@ write_db $::env(ROUTE_DB)
 write_def $::env(ROUTE_DEF)
 
 # the timer sees the extracted wires only once they are read back
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ROUTE_SPEF)
-read_spef $::env(ROUTE_SPEF)
+extract_wires $::env(ROUTE_SPEF)
+read_extracted_parasitics $::env(ROUTE_SPEF) $::scenes
 stage_report route

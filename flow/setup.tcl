@@ -62,3 +62,26 @@ proc read_modes_after_tree {} {
 proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
+
+# extracted wires at the corner of each scene. The extraction rules are
+# nominal, so each corner reads a copy of the SPEF whose capacitance unit
+# carries the scale of its RC corner (max RC slow, min RC fast).
+proc read_extracted_parasitics {spef scenes} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach scene $scenes {
+        set corner [lindex [split $scene _] end]
+        set scale $::env([string toupper $corner]_CAPACITANCE)
+        set copy [file rootname $spef].$corner.spef
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+            error "$spef has no C_UNIT line of 1 PF"
+        }
+        set channel [open $copy w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $scene $copy
+        file delete $copy
+    }
+}

@@ -1,3 +1,5 @@
+source flow/extract.tcl
+
 set design $::env(DESIGN_NAME)
 
 # one corner and its extracted wiring, with the tree built
@@ -43,8 +45,7 @@ switch -- $::env(VIEW_STEP) {
 
         # The extraction rules are nominal only. Max and min RC scale the wiring
         # capacitance through the unit line of the SPEF, as the sign-off corners do.
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(VIEW_SPEF)
+        extract_wires $::env(VIEW_SPEF)
         set scale $::env(VIEW_CAPACITANCE)
         if {$scale != 1} {
             set channel [open $::env(VIEW_SPEF)]

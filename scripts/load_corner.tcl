@@ -1,5 +1,7 @@
 # sourced with corner (slow or fast) and mode (func or shift) set
 
+source flow/extract.tcl
+
 switch -- $corner {
     slow {
         set libs $::env(SLOW_LIB_FILES)
@@ -28,10 +30,9 @@ source $::env(SETRC_TCL)
 # the extraction rules are nominal only. Max and min RC scale the wiring
 # capacitance by 1.12 and 0.88, as the sign-off corners do, through the unit
 # line of a private copy of the SPEF.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 file mkdir $::env(CHECK_WORK)
 set spef [file join $::env(CHECK_WORK) parasitics_[pid].spef]
-write_spef $spef
+extract_wires $spef
 set channel [open $spef]
 set text [read $channel]
 close $channel
