@@ -20,6 +20,11 @@ RUN_IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash -t
 # the tree builder's own bound on skew, which OpenROAD's lacks
 export CLOCK_TREE_OPTIONS = -max_skew $(CLOCK_MAX_SKEW)
 
+# Hold repair after routing pads only the ends that miss the margin. By
+# default laypnr also pads ends that just meet it, which took 1,079 buffers
+# against 39 buffers and 17 resized cells without it.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # equivalence of a layout netlist with the RTL, scan held off
 RUN_EQUIV = tools/equiv.sh
 
