@@ -14,6 +14,7 @@ PLACE_DIR  = $(BUILD)/place
 CTS_DIR    = $(BUILD)/cts
 GROUTE_DIR = $(BUILD)/groute
 ROUTE_DIR  = $(BUILD)/route
+HOLD_DIR   = $(BUILD)/hold
 FINAL_DIR  = $(BUILD)/final
 
 export SYNTH_OUT     = $(SYNTH_DIR)
@@ -30,6 +31,9 @@ export GROUTE_DB     = $(GROUTE_DIR)/$(DESIGN_NAME).odb
 export ROUTE_DB      = $(ROUTE_DIR)/$(DESIGN_NAME).odb
 export ROUTE_DEF     = $(ROUTE_DIR)/$(DESIGN_NAME).def
 export ROUTE_SPEF    = $(ROUTE_DIR)/$(DESIGN_NAME).spef
+export HOLD_DB       = $(HOLD_DIR)/$(DESIGN_NAME).odb
+export HOLD_DEF      = $(HOLD_DIR)/$(DESIGN_NAME).def
+export HOLD_SPEF     = $(HOLD_DIR)/$(DESIGN_NAME).spef
 export FINAL_DB      = $(FINAL_DIR)/$(DESIGN_NAME).odb
 export FINAL_DEF     = $(FINAL_DIR)/$(DESIGN_NAME).def
 export FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
@@ -38,9 +42,8 @@ export REPORTS       = $(BUILD)/reports
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place cts groute route final image equiv equiv-bad early check-floorplan check-floorplan-bad \
-        floorplan-overfull-bad \
-        check-gates-bad test ci signoff versions clean FORCE
+.PHONY: all synth floorplan place cts groute route hold final image equiv equiv-bad early check-floorplan \
+        check-floorplan-bad floorplan-overfull-bad check-gates-bad hold-bad test ci signoff versions clean FORCE
 all: final
 
 # the checks and tables name the stage outputs above as prerequisites, so they
@@ -164,8 +167,39 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.md5
 
 route: $(ROUTE_DB)
 
+# hold repair on the extracted wires of the routed layout, which reroutes only
+# the nets that it changes
+HOLD_INPUTS   = $(ROUTE_DB) $(ROUTE_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl \
+                flow/hold.tcl $(TECH_LEF)
+HOLD_SETTINGS = HOLD_MARGIN HOLD_SETUP_LOSS HOLD_ROUNDS HOLD_REPAIR_OPTIONS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER \
+                MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
+
+$(HOLD_DIR)/inputs.md5: $(ROUTE_DB) FORCE
+	$(call update_stamp,$(HOLD_INPUTS),$(HOLD_SETTINGS))
+
+$(HOLD_DB): $(HOLD_DIR)/inputs.md5
+	@mkdir -p $(HOLD_DIR)
+	$(call run_stage,hold,$(RUN_PNR) flow/hold.tcl)
+	@grep "^routed:\|^hold repair\|^repaired:\|^PASS\|^FAIL" $(LOGS)/hold.log
+	@cat $(REPORTS)/hold.summary
+
+hold: $(HOLD_DB)
+
+# the stage must stop on a repair that costs setup: the case puts a delay
+# cell at the end of the worst setup path once the repair is done
+HOLD_BAD_CASE = tests/cases/hold_setup_loss.tcl
+HOLD_BAD_DIR  = $(BUILD)/hold_bad
+
+hold-bad: $(ROUTE_DB)
+	@rm -rf $(HOLD_BAD_DIR); mkdir -p $(HOLD_BAD_DIR)
+	@HOLD_CASE=$(HOLD_BAD_CASE) HOLD_DB=$(HOLD_BAD_DIR)/$(DESIGN_NAME).odb HOLD_DEF=$(HOLD_BAD_DIR)/$(DESIGN_NAME).def \
+	    HOLD_SPEF=$(HOLD_BAD_DIR)/$(DESIGN_NAME).spef REPORTS=$(HOLD_BAD_DIR) \
+	    $(RUN_PNR) flow/hold.tcl > $(HOLD_BAD_DIR)/hold.log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $(HOLD_BAD_DIR)/hold.log || true; \
+	$(call expect_failure,$(HOLD_BAD_DIR)/hold.log,"^FAIL setup: ")
+
 # the final database, DEF and netlist, and the layout merged with the cells' own GDS
-$(FINAL_DEF): $(ROUTE_DB) flow/final.tcl
+$(FINAL_DEF): $(HOLD_DB) flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	$(call run_stage,final,$(RUN_PNR) flow/final.tcl)
 

@@ -110,6 +110,14 @@ export CLOCK_MAX_SKEW   = 0.3
 # after extraction needs
 export HOLD_MARGIN = 0.1
 
+# setup slack (ns) at the slow corner that the hold repair after routing may
+# cost. Rerouting moves neighbouring wires too, which shifts their coupling by
+# a few ps, and the hold cells must cost setup nothing beyond that.
+export HOLD_SETUP_LOSS = 0.005
+
+# rounds of that repair, each on the wires that the one before routed
+export HOLD_ROUNDS = 3
+
 # routing: shares of each layer's tracks that the global router leaves alone
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL            = sg13g2_antennanp

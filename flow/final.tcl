@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $::env(ROUTE_DB)
+read_db $::env(HOLD_DB)
 
 write_db $::env(FINAL_DB)
 write_def $::env(FINAL_DEF)

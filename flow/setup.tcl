@@ -85,3 +85,14 @@ proc read_extracted_parasitics {spef scenes} {
         file delete $copy
     }
 }
+
+# worst slack over the scenes of one corner
+proc corner_slack {side corner} {
+    set slacks {}
+    foreach scene $::scenes {
+        if {[string match *_$corner $scene]} {
+            lappend slacks [worst_slack -$side -scene $scene]
+        }
+    }
+    tcl::mathfunc::min {*}$slacks
+}

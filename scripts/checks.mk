@@ -14,7 +14,7 @@ export SIM_MODELS
 checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency
 
 checks-bad: crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
-            check-xcheck-routed-bad check-latency-bad
+            check-xcheck-routed-bad check-latency-bad hold-bad
 
 # a broken case passes only when the check fails on it for the reason given
 expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: rejected as expected"; \
@@ -24,10 +24,10 @@ expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: reje
 # stands only when the measurement ran to a verdict, pass or fail.
 GRAY_REPORTS = $(CHECK_DIR)/gray_capture.slow.rpt $(CHECK_DIR)/gray_capture.fast.rpt
 
-$(CHECK_DIR)/gray_capture.%.rpt: $(ROUTE_DB) $(SDC_FILES) scripts/gray_report.tcl scripts/load_corner.tcl
+$(CHECK_DIR)/gray_capture.%.rpt: $(HOLD_DB) $(SDC_FILES) scripts/gray_report.tcl scripts/load_corner.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$* CHECK_REPORT=$@ $(RUN_PNR) scripts/gray_report.tcl \
+	@CHECK_DB=$(HOLD_DB) CHECK_CORNER=$* CHECK_REPORT=$@ $(RUN_PNR) scripts/gray_report.tcl \
 	    > $(CHECK_DIR)/gray_capture.$*.log 2>&1 || true
 	@if ! grep -q "^\(PASS\|FAIL\) gray and capture, $* corner: " $@ 2>/dev/null || grep -q "cannot run" $@; then \
 	    grep "^FAIL" $@ 2>/dev/null || echo "FAIL gray and capture, $* corner: no verdict, see $(CHECK_DIR)/gray_capture.$*.log"; \
@@ -44,9 +44,9 @@ check-gray: $(GRAY_REPORTS)
 	done; \
 	exit $$status
 
-check-gray-bad: $(ROUTE_DB)
+check-gray-bad: $(HOLD_DB)
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(ROUTE_DB) CHECK_CORNER=slow CHECK_REPORT=$(CHECK_DIR)/gray_capture_bad.rpt \
+	@CHECK_DB=$(HOLD_DB) CHECK_CORNER=slow CHECK_REPORT=$(CHECK_DIR)/gray_capture_bad.rpt \
 	    CHECK_CASE=tests/cases/gray_capture_bad.tcl \
 	    $(RUN_PNR) scripts/gray_report.tcl > $(CHECK_DIR)/gray_capture_bad.log 2>&1 && status=0 || status=$$?; \
 	grep "^FAIL" $(CHECK_DIR)/gray_capture_bad.log || true; \
@@ -55,11 +55,11 @@ check-gray-bad: $(ROUTE_DB)
 # clock skew, insertion and port groups at both corners and in both modes
 CLOCK_REPORTS = $(foreach corner,slow fast,$(foreach mode,func shift,$(CHECK_DIR)/clock_tree.$(corner).$(mode).rpt))
 
-$(CHECK_DIR)/clock_tree.%.rpt: $(ROUTE_DB) $(SDC_FILES) scripts/clock_report.tcl scripts/load_corner.tcl
+$(CHECK_DIR)/clock_tree.%.rpt: $(HOLD_DB) $(SDC_FILES) scripts/clock_report.tcl scripts/load_corner.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@corner=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); \
-	CHECK_DB=$(ROUTE_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$@ $(RUN_PNR) scripts/clock_report.tcl \
+	CHECK_DB=$(HOLD_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_REPORT=$@ $(RUN_PNR) scripts/clock_report.tcl \
 	    > $(CHECK_DIR)/clock_tree.$*.log 2>&1 || true; \
 	if ! grep -q "^\(PASS\|FAIL\) clocks, $$corner corner, mode $$mode: " $@ 2>/dev/null || grep -q "cannot run" $@; then \
 	    grep "^FAIL" $@ 2>/dev/null || echo "FAIL clocks, $$corner corner, mode $$mode: no verdict, see $(CHECK_DIR)/clock_tree.$*.log"; \
@@ -76,9 +76,9 @@ check-clocks: $(CLOCK_REPORTS)
 	done; \
 	exit $$status
 
-check-clocks-bad: $(ROUTE_DB)
+check-clocks-bad: $(HOLD_DB)
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(ROUTE_DB) CHECK_CORNER=slow CHECK_MODE=func CHECK_REPORT=$(CHECK_DIR)/clock_tree_bad.rpt \
+	@CHECK_DB=$(HOLD_DB) CHECK_CORNER=slow CHECK_MODE=func CHECK_REPORT=$(CHECK_DIR)/clock_tree_bad.rpt \
 	    CHECK_CASE=tests/cases/clock_late_branch.tcl \
 	    $(RUN_PNR) scripts/clock_report.tcl > $(CHECK_DIR)/clock_tree_bad.log 2>&1 && status=0 || status=$$?; \
 	grep "^FAIL" $(CHECK_DIR)/clock_tree_bad.log || true; \

@@ -49,7 +49,7 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
     make views-copy # the built LEF, Liberty and SDC into views/
     make tables     # figure tables of the integration notes, from the layout; RUN_NAME=NN names a recorded run
 
-The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`). Everything is built under `build/`, which is not committed.
+The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Everything is built under `build/`, which is not committed.
 
 ## Tools
 
