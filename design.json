@@ -96,7 +96,8 @@
       "+test=outage +seed=6",
       "+test=config +seed=7",
       "+test=vectors +seed=8",
-      "+test=tiles +seed=9"
+      "+test=tiles +seed=9",
+      "+test=rejoin +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

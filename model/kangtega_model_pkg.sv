@@ -306,6 +306,7 @@ package kangtega_model_pkg;
     int     count_high[2][PIXELS];
     longint sum_high[2][PIXELS];
     int     unsure_value[2][PIXELS];
+    longint pixel_sample[2][PIXELS];
     bit     counters_known;
     int     counter_low[COUNTERS];
     int     counter_high[COUNTERS];
@@ -320,6 +321,7 @@ package kangtega_model_pkg;
         count_high[image][pixel] = 0;
         sum_high[image][pixel] = 0;
         unsure_value[image][pixel] = -1;
+        pixel_sample[image][pixel] = -1;
       end
     endfunction
 
@@ -940,7 +942,7 @@ package kangtega_model_pkg;
       clear_statistics();
     endfunction
 
-    function void process_set(real at_time, entry_t tagged_entry, int region, bit tag_unsure, int extra,
+    function void process_set(longint sample, real at_time, entry_t tagged_entry, int region, bit tag_unsure, int extra,
                               bit [3:0] valid, bit [3:0] unsure, int values[LANES]);
       bit [3:0] present;
       present = valid | unsure;
@@ -997,7 +999,10 @@ package kangtega_model_pkg;
           if (present[lane]) begin
             if (!in_tile) log_event(COUNT_OUT_OF_TILE, at_time + tag_delay, valid[lane]);
             else if (accumulating_pair < 0) log_event(COUNT_DROPPED, at_time + tag_delay, valid[lane]);
-            else image.add(lane, pixel, values[lane], valid[lane]);
+            else begin
+              image.add(lane, pixel, values[lane], valid[lane]);
+              image.pixel_sample[lane][pixel] = sample;
+            end
           end
         end
       end
@@ -1029,7 +1034,7 @@ package kangtega_model_pkg;
         ring_unsure[tick_count & 63] = 1'b0;
         ring_extra[tick_count & 63] = entry_extra;
         tick_count++;
-        process_set(at_time, tagged_entry, region, tag_unsure, extra, valid, unsure, values);
+        process_set(sample, at_time, tagged_entry, region, tag_unsure, extra, valid, unsure, values);
       end
     endfunction
 

@@ -1583,6 +1583,169 @@ module kangtega_mpm_tb;
     check_against_model();
   endtask
 
+  // a lane rejoining 9 to 12 samples ahead of every aligned lane
+
+  typedef struct {
+    int     lane;
+    bit     stopped;
+    int     offset;
+    longint marker;
+  } rejoin_t;
+
+  rejoin_t rejoins[$];
+
+  function automatic string rejoin_name(rejoin_t item);
+    string cause;
+    cause = item.stopped ? "a stopped clock" : "a lane reset";
+    return $sformatf("lane %0d rejoining %0d samples ahead after %s", item.lane, item.offset, cause);
+  endfunction
+
+  function automatic string set_name(longint sample, longint marker);
+    if (sample == marker) return "the marker set";
+    if (sample > marker) return $sformatf("marker set + %0d", sample - marker);
+    return $sformatf("marker set - %0d", marker - sample);
+  endfunction
+
+  // The rejoining lane's pixels from 24 sets before its marker set to 63 after it are taken in
+  // board sample order, and the first that differs from the model is reported.
+  function automatic void check_rejoins(mpm_model model);
+    string failing;
+    failing = "";
+    foreach (rejoins[index]) begin
+      rejoin_t item;
+      longint  wrong;
+      int      checked;
+      bit      marker_seen;
+      string   detail_text;
+      item = rejoins[index];
+      wrong = FOREVER_SAMPLES;
+      checked = 0;
+      marker_seen = 1'b0;
+      detail_text = "";
+      foreach (model.tiles[position]) begin
+        expected_tile expected;
+        flushed_tile  observed;
+        expected = model.tiles[position];
+        observed = observed_tile(expected.epoch, expected.index);
+        if (observed == null) continue;
+        for (int pixel = 0; pixel < PIXELS; pixel++) begin
+          longint sample;
+          int     got_count;
+          longint got_sum;
+          sample = expected.pixel_sample[item.lane][pixel];
+          if (sample < 0) sample = expected.pixel_sample[1 - item.lane][pixel];
+          if (sample < item.marker - 24 || sample >= item.marker + 64) continue;
+          checked++;
+          if (sample == item.marker && expected.pixel_sample[item.lane][pixel] == item.marker) marker_seen = 1'b1;
+          got_count = pixel_count(observed.beats[pixel], item.lane);
+          got_sum = pixel_sum(observed.beats[pixel], item.lane);
+          if (!expected.pixel_matches(item.lane, pixel, got_count, got_sum) && sample < wrong) begin
+            wrong = sample;
+            detail_text = $sformatf("board sample %0d, tile %0d pixel %0d: count %0d sum %0d, expected count %0d..%0d sum %0d",
+                                    sample, expected.id, pixel, got_count, got_sum, expected.count_low[item.lane][pixel],
+                                    expected.count_high[item.lane][pixel], expected.sum_low[item.lane][pixel]);
+          end
+        end
+      end
+      if (!marker_seen) begin
+        fail($sformatf("%s: the lane's marker set reached no pixel, so the rejoin went unchecked", rejoin_name(item)));
+      end else if (wrong != FOREVER_SAMPLES) begin
+        fail($sformatf("%s: first wrong set is %s (%s)", rejoin_name(item), set_name(wrong, item.marker), detail_text));
+        failing = {failing, $sformatf(" %0d", item.offset)};
+      end else begin
+        $display("%s: %0d sets around the marker set correct", rejoin_name(item), checked);
+      end
+    end
+    if (failing != "") $display("rejoin offsets with a wrong set:%s", failing);
+  endfunction
+
+  task automatic test_rejoin();
+    int       base[LANES];
+    int       span[LANES];
+    int       first;
+    real      origin;
+    longint   marker;
+    int       rejoining[4] = '{0, 1, 0, 1};
+    bit [3:0] held[4] = '{4'b0010, 4'b0001, 4'b0110, 4'b0101};
+    mpm_model model;
+
+    // Every lane has the same phase, so each offset is a whole number of samples. Whether a lane
+    // 9 samples ahead takes a third word during the burst of releases depends on where its words
+    // fall against the core clock, and at a phase of 0.7 it does.
+    board.skew = '{0, 1, 10, 12};
+    board.phase = '{0.7, 0.7, 0.7, 0.7};
+    base = '{1000, 1000, 4000, 8000};
+    span = '{15000, 15000, 1, 1};
+    board.set_data(0, FOREVER_SAMPLES, base, span, seed, 1'b1);
+    start_lanes();
+    power_up();
+
+    // Lanes 0 to 2 drop out within vectors, so whether a vector near an outage holds any of their
+    // samples is not decided, and a correction word may or may not follow. Their limits are left
+    // open. Lanes 0 and 1 are checked in the images, and lane 3 in the statistics.
+    load_grid(0);
+    for (int region = 0; region < 16; region++) begin
+      int mean_low[LANES];
+      int mean_high[LANES];
+      int square_low[LANES];
+      int square_high[LANES];
+      mean_low = '{0, 0, 0, 0};
+      mean_high = '{255, 255, 255, 255};
+      square_low = '{0, 0, 0, 0};
+      square_high = '{255, 255, 255, 255};
+      mean_low[3] = random_limit(125, 4, 1'b0);
+      mean_high[3] = random_limit(125, 4, 1'b1);
+      square_low[3] = random_limit(61, 4, 1'b0);
+      square_high[3] = random_limit(61, 4, 1'b1);
+      load_limits(region, mean_low, mean_high, square_low, square_high);
+    end
+    set_random_steps(1500);
+    set_latency(HISTORY_DEPTH - 3);
+    wait_stream_idle();
+
+    origin = board_now();
+    first = -1;
+    for (int tile = 0; tile < 4; tile++) begin
+      int word_number;
+      word_number = scan_every_pixel(tile + 1, 2000 + 100 * tile, 3000, tile, 1'b1);
+      if (first < 0) first = word_number;
+    end
+    void'(send_close());
+
+    // Lanes 0 and 1 rejoin, so that every sample they carry is imaged. Each rejoin takes two
+    // frames. The other of the two, and lane 2 for the larger offsets, is held in reset across
+    // the marker, so that the offset is the one to lane 2 or lane 3. The first tile has no rejoin
+    // and fixes the job start.
+    marker = (longint'(origin) + 640 + 63) / 64 * 64;
+    for (int method = 0; method < 2; method++) begin
+      for (int step = 0; step < 4; step++) begin
+        rejoin_t item;
+        item.lane = rejoining[step];
+        item.stopped = (method == 1);
+        item.marker = marker;
+        item.offset = 1000;
+        for (int other = 0; other < LANES; other++) begin
+          if (other != item.lane && !held[step][other] && board.skew[other] - board.skew[item.lane] < item.offset) begin
+            item.offset = board.skew[other] - board.skew[item.lane];
+          end
+        end
+        rejoins.push_back(item);
+        wait_until(board.edge_time(item.lane, marker - 40) * LANE_PERIOD);
+        if (item.stopped) stop_lanes(4'b0001 << item.lane, 20.0);
+        else lane_reset(item.lane, RESET_LENGTH);
+        lanes_reset(held[step], 78.0 * LANE_PERIOD);
+        marker += 128;
+      end
+    end
+    settle();
+
+    void'(fit_job(first, 0, 0, 6));
+    model = run_model();
+    check_rejoins(model);
+    compare_tiles(model);
+    compare_words(model);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1593,6 +1756,7 @@ module kangtega_mpm_tb;
       "tiles": test_tiles();
       "lane_resets": test_lane_resets();
       "core_resets": test_core_resets();
+      "rejoin": test_rejoin();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
