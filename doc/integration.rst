@@ -51,6 +51,11 @@ Each lane is source synchronous, and data is captured on both edges of its clock
 
 The capture margins in the crossing table below are what the block leaves beyond the window at each corner. A data route longer than the clock route takes from the setup margin and a shorter one from the hold margin.
 
+Sensor heads
+~~~~~~~~~~~~
+
+Every head samples on the same board clock at 40 MHz and sets the frame marker on the same sample. The frame marker period must be at least 32 samples, and the lanes may arrive up to 12 samples apart at the block's pins. A lane that stops its clock is declared lost within 4 core cycles, and the other lanes go on. A lane that rejoins up to 12 samples ahead of or behind the aligned lanes loses no sample from its frame marker on. A rejoining lane that cannot find its frame marker in the aligned lanes is dropped and counted as a lost lane (*Kangtega-MPM specification*, section Known limitations).
+
 Crossings and capture
 ---------------------
 

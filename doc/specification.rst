@@ -171,11 +171,21 @@ JOINING       the marker waits at the head for the set that matches it
 ALIGNED       the lane's head is taken into every released set
 ============  =========================================================================================
 
-A set is released in a core cycle in which at least one lane is ALIGNED and some ALIGNED or JOINING lane holds 14 entries, counting a word that arrives in that cycle. At most one set is released per cycle, and a word that arrives in the release cycle is never part of that set. The set takes the head of each ALIGNED lane, valid as its entry says. ``tick`` pulses in the next cycle with ``set_valid[3:0]`` and ``set_sample`` (lane l at bits 14l + 13 to 14l), and the sample of a lane that is invalid in the set is zero.
+A set is released in a core cycle in which at least one lane is ALIGNED and some ALIGNED or JOINING lane holds 14 entries, counting a word that arrives in that cycle, or a JOINING lane is catching up (below). At most one set is released per cycle, and a word that arrives in the release cycle is never part of that set. The set takes the head of each ALIGNED lane, valid as its entry says. ``tick`` pulses in the next cycle with ``set_valid[3:0]`` and ``set_sample`` (lane l at bits 14l + 13 to 14l), and the sample of a lane that is invalid in the set is zero.
 
 The set of sample instant s therefore leaves when the earliest ALIGNED lane's word s + 13 arrives, 16.0 to 16.4 sample periods after that lane's clock edge for s. The delay is the same whatever the lane mask, at start-up too. A lane up to 12 samples behind the earliest lane always joins, and a lane 13 samples behind never joins.
 
-A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a marker, and its head is part of that set. If every ALIGNED lane is lost first, the JOINING lane becomes ALIGNED at once. A JOINING lane that holds 14 entries also triggers releases, one per cycle, until the marker set has left. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples. A JOINING lane that is full when a word arrives during such a burst drops its oldest entry, and it then joins one set after the marker set for each entry dropped. The lane is invalid in the sets that it misses (see Known limitations).
+A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a marker, and its head is part of that set. If every ALIGNED lane is lost first, the JOINING lane becomes ALIGNED at once.
+
+A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
+
+- Each lane keeps the number of its entries ahead of the marker while its FIFO holds one, and otherwise all of its entries, up to 15. Every entry of an ALIGNED lane that holds no marker belongs to a set before the marker set, so the least of these numbers over the ALIGNED lanes is a lower bound on the sets still to leave before it. It is exact once every ALIGNED lane holds the marker.
+- The bound is registered every cycle, and a release in that cycle lowers it by one. Arrivals and a marker that leaves only raise the true number, and no lane becomes JOINING within 6 sets of a marker set, so the registered value is never too high.
+- A JOINING lane whose entries, counting a word that arrives, plus the bound reach 14 (15 when a set is released in the same cycle) triggers a release in the next cycle.
+
+A set s is therefore never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. A JOINING lane that holds 14 entries triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
+
+A JOINING lane that holds 16 entries when a word arrives is lost: ``event_lost`` pulses for it, its FIFO is flushed and it becomes UNALIGNED (see Known limitations).
 
 Two rules keep an UNALIGNED lane from accepting a wrong marker:
 
@@ -417,7 +427,7 @@ lane reset and core reset together         the lane stays out until both are rel
 Known limitations
 -----------------
 
-A lane that rejoins 9 to 12 samples ahead of every ALIGNED lane can lose up to 2 samples after its marker. Its FIFO fills during the burst of releases that brings the marker set out, and each word that arrives while it is full pushes out the oldest entry, starting with the marker. The lane joins one set later for each entry pushed out, it is invalid in the sets before, and no event counts the loss.
+A JOINING lane can still fill its FIFO when no ALIGNED lane shows the marker of its frame, because the bound then stays at the ALIGNED lanes' entry counts. This happens when that marker has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. The lane is then lost as described under Deskew, and its samples of that frame are missing from the sets and counted as one lost-lane event. It rejoins at its next marker.
 
 Sizes and margins
 -----------------

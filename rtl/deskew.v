@@ -71,6 +71,7 @@ module deskew (
     wire [3:0]  lane_lost;
     wire [3:0]  head_valid;
     wire [55:0] head_sample;
+    wire [15:0] lane_distance;
 
     wire       any_settled      = |lane_settled;
     wire       release_set      = |lane_live && |lane_trigger;
@@ -78,6 +79,26 @@ module deskew (
     wire [3:0] next_position    = (frame_position == POSITION_FAR) ? POSITION_FAR : frame_position + 4'd1;
     wire [3:0] release_position = marker_set ? 4'd0 : next_position;
     wire [3:0] current_position = release_set ? release_position : frame_position;
+
+    // sets known to leave before the next marker set
+    // The least over the aligned lanes is registered. One cycle old and less the release of that
+    // cycle it is never too high, because arrivals and a leaving marker only raise it, and no lane
+    // starts joining within 6 sets of a marker set.
+    reg  [3:0] marker_distance;
+    reg        released;
+    wire [3:0] distance_low   = (lane_distance[3:0] < lane_distance[7:4]) ? lane_distance[3:0] : lane_distance[7:4];
+    wire [3:0] distance_high  = (lane_distance[11:8] < lane_distance[15:12]) ? lane_distance[11:8] : lane_distance[15:12];
+    wire [3:0] distance_least = (distance_low < distance_high) ? distance_low : distance_high;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_distance <= 4'd0;
+            released        <= 1'b0;
+        end else begin
+            marker_distance <= distance_least;
+            released        <= release_set;
+        end
+    end
 
     // a marker that arrives within 5 sets after its own set left comes from a lane 13 to 18 samples
     // late, and an early lane's marker cannot arrive that soon while frames are 32 samples or longer
@@ -92,8 +113,9 @@ module deskew (
             reg [4:0] count;
             reg [3:0] write_pointer;
             reg [3:0] read_pointer;
-            reg [3:0] slide;
             reg [3:0] silence;
+            reg [3:0] before_marker;
+            reg       marker_held;
 
             wire [255:0] storage;
             wire [15:0]  head = storage[16*read_pointer +: 16];
@@ -110,29 +132,68 @@ module deskew (
             wire full         = (count == FIFO_DEPTH);
             wire at_level     = (count >= RELEASE_LEVEL) || ((count == RELEASE_LEVEL - 5'd1) && in_valid[lane]);
 
-            assign lane_settled[lane] = (state == ALIGNED);
-            assign lane_live[lane]    = aligned_live;
-            assign lane_trigger[lane] = (aligned_live || joining_live) && at_level;
-            assign lane_marker[lane]  = aligned_live && has_head && head[15] && head[14];
+            // A joining lane adds the sets still to leave before its marker set to its own entries, so
+            // that an early lane paces the releases from its marker on and never fills its FIFO. The
+            // sum is registered, less the release of its cycle, and so acts one cycle late.
+            reg        catching_up;
+            wire [5:0] joining_level = count + in_valid[lane] + marker_distance;
+            wire       level_held    = (joining_level >= RELEASE_LEVEL + released);
+            wire       level_taken   = (joining_level >= RELEASE_LEVEL + released + 5'd1);
+            wire [3:0] count_ahead   = count[4] ? 4'd15 : count[3:0];
+            wire [3:0] lane_ahead    = marker_held ? before_marker : count_ahead;
 
-            // a joining lane that fills up during a burst drops its oldest entry and counts it in
-            // slide, then joins that many sets after the marker set
+            assign lane_settled[lane]         = (state == ALIGNED);
+            assign lane_live[lane]            = aligned_live;
+            assign lane_trigger[lane]         = ((aligned_live || joining_live) && at_level) || (joining_live && catching_up);
+            assign lane_marker[lane]          = aligned_live && has_head && head[15] && head[14];
+            assign lane_distance[4*lane +: 4] = lane_settled[lane] ? lane_ahead : 4'd15;
+
             // after a stopped lane clock the capture registers hand over one stale word, so the first
             // word after a silence is never taken as a marker
             wire runs_dry     = aligned_live && release_set && !has_head;
-            wire joins        = joining_live && release_set && (slide == release_position);
+            wire joins        = joining_live && marker_set;
             wire take         = (aligned_live && release_set && has_head) || joins;
-            wire slide_head   = joining_live && !joins && in_valid[lane] && full;
+            wire overrun      = joining_live && in_valid[lane] && full;
             wire first_marker = unaligned && fresh && in_valid[lane] && in_good[lane] && in_marker[lane] &&
                                 !stale_marker;
-            wire flush        = in_reset || ((aligned || joining) && broken) || runs_dry;
-            wire push         = in_valid[lane] && (aligned_live || joining_live || first_marker) && !flush;
-            wire pop          = take || slide_head;
+            wire flush        = in_reset || ((aligned || joining) && broken) || runs_dry || overrun;
+            wire accepted     = in_valid[lane] && (aligned_live || joining_live);
+            wire push         = (accepted || first_marker) && !flush;
+            wire pop          = take;
 
             assign lane_take[lane]            = take;
-            assign lane_lost[lane]            = (aligned && broken) || runs_dry;
+            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun;
             assign head_valid[lane]           = head[15];
             assign head_sample[14*lane +: 14] = head[13:0];
+
+            // entries ahead of the marker while the FIFO holds one
+            // a flush is left to the unaligned state that follows it, to keep the release off this path
+            wire marker_in = accepted && in_good[lane] && in_marker[lane];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    catching_up <= 1'b0;
+                end else begin
+                    catching_up <= joining_live && (release_set ? level_taken : level_held);
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    before_marker <= 4'd0;
+                    marker_held   <= 1'b0;
+                end else if (state == UNALIGNED) begin
+                    before_marker <= 4'd0;
+                    marker_held   <= first_marker;
+                end else if (marker_in) begin
+                    before_marker <= pop ? count[3:0] - 4'd1 : count[3:0];
+                    marker_held   <= 1'b1;
+                end else if (pop && head[14]) begin
+                    marker_held <= 1'b0;
+                end else if (pop) begin
+                    before_marker <= before_marker - 4'd1;
+                end
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -150,12 +211,10 @@ module deskew (
                     count         <= 5'd0;
                     write_pointer <= 4'd0;
                     read_pointer  <= 4'd0;
-                    slide         <= 4'd0;
                 end else if (flush) begin
                     state        <= UNALIGNED;
                     count        <= 5'd0;
                     read_pointer <= write_pointer;
-                    slide        <= 4'd0;
                 end else begin
                     if (push) begin
                         write_pointer <= write_pointer + 4'd1;
@@ -173,9 +232,6 @@ module deskew (
                         state <= any_settled ? JOINING : ALIGNED;
                     end else if (joins || (joining_live && !any_settled)) begin
                         state <= ALIGNED;
-                        slide <= 4'd0;
-                    end else if (slide_head) begin
-                        slide <= slide + 4'd1;
                     end
                 end
             end
