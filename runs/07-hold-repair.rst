@@ -26,9 +26,9 @@ The ``u_image`` names are under ``u_tile_accumulator``. Four causes add up:
 - The flow's extraction read every via at 0.002 ohm where the technology LEF and sign-off have 20 ohm, which read one memory data path 12 ps high.
 - The route stage read one nominal SPEF for both corners, about 8 ps high at the fast corner.
 
-The last two were mended in the extraction and the route stage (21e39e2). The first two belong to repairs that must run before routing, so a hold stage now runs between route and final (ca78f4e). It reads the route stage's SPEF at each corner, reads the constraints again with the fast scenes alone, repairs hold to HOLD_MARGIN with the slow scenes loaded, places only the new and resized cells, rips up and routes again only the nets whose pins changed, and extracts. It repeats that while the margin is missed, up to three rounds. On this layout the first round added 40 buffers and resized 17 cells for 104 ends (+0.099 ns after routing, since its own new wires are estimated), and the second added one buffer. The router left 0 violations and 0 antenna violations in both rounds, and the stage took 20 s on four threads.
+The last two were mended in the extraction and the route stage (dbf4fe3). The first two belong to repairs that must run before routing, so a hold stage now runs between route and final (c91cb77). It reads the route stage's SPEF at each corner, reads the constraints again with the fast scenes alone, repairs hold to HOLD_MARGIN with the slow scenes loaded, places only the new and resized cells, rips up and routes again only the nets whose pins changed, and extracts. It repeats that while the margin is missed, up to three rounds. On this layout the first round added 40 buffers and resized 17 cells for 104 ends (+0.099 ns after routing, since its own new wires are estimated), and the second added one buffer. The router left 0 violations and 0 antenna violations in both rounds, and the stage took 20 s on four threads.
 
-Run 06's layout was first rebuilt from commit 0b7c0e1 with ``make final THREADS=4``, and sign-off's slack check gave its recorded +0.047324 and +1.0396 ns again. The flow of commit ca78f4e then ran the same way, and sign-off ran ``--only slack,electrical,routing,antenna`` on the result:
+Run 06's layout was first rebuilt from commit 0b7c0e1 with ``make final THREADS=4``, and sign-off's slack check gave its recorded +0.047324 and +1.0396 ns again. The flow of commit c91cb77 then ran the same way, and sign-off ran ``--only slack,electrical,routing,antenna`` on the result:
 
     PASS  antenna      1 of 1 items passed, 27 s
     PASS  electrical   19 of 19 items passed, 149 s
