@@ -95,6 +95,7 @@
       "+test=core_resets +seed=5",
       "+test=outage +seed=6",
       "+test=config +seed=7",
+      "+test=config_wait +seed=10",
       "+test=vectors +seed=8",
       "+test=tiles +seed=9",
       "+test=rejoin +seed=10"

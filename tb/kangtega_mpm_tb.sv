@@ -1265,6 +1265,120 @@ module kangtega_mpm_tb;
     check_against_model();
   endtask
 
+  // board sample whose lane 0 and lane 1 values a pixel holds
+  function automatic longint sample_in_pixel(bit [63:0] beat, longint last);
+    for (longint sample = last; sample >= 0; sample--) begin
+      if (board.sample_value(0, sample) == pixel_sum(beat, 0) && board.sample_value(1, sample) == pixel_sum(beat, 1)) begin
+        return sample;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A configuration waits behind a single-sample vector, which at its end is held in the sample
+  // path by the tile path alone. The correction word of the checked vector before it marks the
+  // tick of that vector's last sample, and the tiles give the board samples of both, so the
+  // release is timed to the cycle.
+  task automatic test_config_wait();
+    int        base[LANES];
+    int        span[LANES];
+    int        mean_low[LANES];
+    int        mean_high[LANES];
+    int        square_low[LANES];
+    int        square_high[LANES];
+    int        wait_sequence;
+    int        taken_index;
+    real       word_at;
+    real       taken_at;
+    real       ready_at;
+    real       rises[$];
+    bit        ready_before;
+    longint    last_sample;
+    longint    lone_sample;
+    int        first;
+    int        lone;
+    flushed_tile first_tile;
+    flushed_tile lone_tile;
+    board.skew = '{0, 0, 0, 0};
+    base = '{1000, 1000, 1000, 1000};
+    span = '{15000, 15000, 15000, 15000};
+    set_lane_data(0, base, span, seed);
+    start_lanes();
+    power_up();
+
+    // every word of region 1 fails on the lane 0 mean alone, so the vector always gives a word
+    load_grid(0);
+    mean_low = '{255, 0, 0, 0};
+    mean_high = '{255, 255, 255, 255};
+    square_low = '{0, 0, 0, 0};
+    square_high = '{255, 255, 255, 255};
+    load_limits(1, mean_low, mean_high, square_low, square_high);
+    set_step(0, 300);
+    set_latency(HISTORY_DEPTH);
+    wait_stream_idle();
+
+    // rising edges of traj_ready, sampled as the stream sees them
+    ready_before = 1'b0;
+    fork
+      forever begin
+        @(posedge core_clk);
+        if (traj_ready === 1'b1 && !ready_before) rises.push_back($realtime);
+        ready_before = (traj_ready === 1'b1);
+      end
+    join_none
+
+    // The second tile starts ten ticks ahead of the single sample, so that its edge has left the
+    // pixel map by then.
+    first = send_tile(1, 0, 2000, 3000);
+    void'(send_vector(1'b1, 1, 4, 2000.5, 3000.5, 1.0, 0.0));
+    while (observed_words.size() == 0) @(posedge core_clk);
+    word_at = observed_word_time[0] * LANE_PERIOD;
+    void'(send_tile(2, 0, 2100, 3000));
+    wait_samples(10);
+    lone = send_vector(1'b1, 2, 1, 2110.5, 3005.5, 0.0, 0.0);
+    wait_sequence = send_config(3, 0, 64'd0);
+    void'(send_close());
+    settle();
+    void'(fit_job(first, 0, 0, 6));
+    void'(fit_job(lone, 0, 1, 6));
+    check_against_model();
+
+    taken_index = accepted_index(wait_sequence + 1);
+    first_tile = observed_tile(0, 0);
+    lone_tile = observed_tile(0, 1);
+    if (taken_index < 0 || first_tile == null || lone_tile == null) begin
+      fail("the configuration or a tile behind the single-sample vector never came through");
+      return;
+    end
+    taken_at = accepted_time[taken_index] * LANE_PERIOD;
+    ready_at = 0.0;
+    foreach (rises[index]) if (ready_at == 0.0 && rises[index] > taken_at) ready_at = rises[index];
+    last_sample = sample_in_pixel(first_tile.beats[3], longint'(board_now()));
+    lone_sample = sample_in_pixel(lone_tile.beats[5 * 32 + 10], longint'(board_now()));
+    if (last_sample < 0 || lone_sample < 0) begin
+      fail("the last sample of either vector is not in its pixel");
+      return;
+    end
+
+    // The word is registered at cycle 8 of the last sample, and the lone sample is written into
+    // its bank at the end of its cycle 13, so traj_ready rises at its cycle 15. Two cycles either
+    // way cover where the two ticks fall between core clock edges.
+    begin
+      real ticks_apart;
+      real expected;
+      real measured;
+      ticks_apart = real'(lone_sample - last_sample) * LANE_PERIOD / core_period;
+      expected = ticks_apart + 7.0;
+      measured = (ready_at - word_at) / core_period;
+      $display("configuration released %0.0f cycles after the correction word, sets %0d apart, expected %0.1f +- 2",
+               measured, lone_sample - last_sample, expected);
+      if (measured < expected - 2.0 || measured > expected + 2.0) begin
+        fail($sformatf("configuration released %0.1f cycles after the single sample's tick, expected 15",
+                       measured - ticks_apart + 8.0));
+      end
+    end
+  endtask
+
   task automatic test_vectors();
     int mean[LANES];
     int square[LANES];
@@ -1752,6 +1866,7 @@ module kangtega_mpm_tb;
       "lanes": test_lanes();
       "outage": test_outage();
       "config": test_config();
+      "config_wait": test_config_wait();
       "vectors": test_vectors();
       "tiles": test_tiles();
       "lane_resets": test_lane_resets();
