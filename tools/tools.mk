@@ -34,3 +34,6 @@ RUN_SIM = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 # the views are read back by the open timers, as sign-off and a chip team read them
 RUN_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 RUN_STA      = sta -no_init -no_splash -exit
+
+# a mutated copy of the RTL against the RTL, in functional mode
+RUN_MUTANT_PROOF = tools/mutant_proof.sh
