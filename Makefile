@@ -544,6 +544,8 @@ ci:
 	$(MAKE) check-xcheck-bad
 	$(MAKE) check-latency
 	$(MAKE) check-latency-bad
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan

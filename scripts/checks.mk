@@ -11,10 +11,11 @@ export SIM_MODELS
         check-utilization-bad check-scan check-scan-bad check-xcheck check-xcheck-bad check-xcheck-routed \
         check-xcheck-routed-bad
 
-checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency
+checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency \
+        mutant-proofs
 
 checks-bad: crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
-            check-xcheck-routed-bad check-latency-bad hold-bad
+            check-xcheck-routed-bad check-latency-bad hold-bad mutant-proofs-bad
 
 # a broken case passes only when the check fails on it for the reason given
 expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: rejected as expected"; \
@@ -166,3 +167,34 @@ check-latency-bad:
 .PHONY: report-channels
 report-channels: $(PLACE_DB)
 	@CHECK_DB=$(PLACE_DB) $(RUN_PNR) scripts/channel_density.tcl 2>&1 | grep "^channel"
+
+# Mutants that no test can catch, each proved equal to the RTL in functional mode. Every
+# unit at the top but deskew, the position history and the core reset synchronizer is cut
+# out of both designs and compared at its pins, so a case must mutate one of those three.
+.PHONY: mutant-proofs mutant-proofs-bad
+
+MUTANT_DIR   = $(BUILD)/mutants
+MUTANT_CASES = tests/cases/mutant_deskew_set_sample_always.patch
+MUTANT_BAD   = tests/cases/mutant_deskew_set_sample_never.patch
+
+export MUTANT_BOXES = lane_rx traj_parser config_regs position_gen field_correction vector_stats pixel_map \
+                      tile_accumulator small_fifo
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR)
+	@status=0; \
+	for case in $(MUTANT_CASES); do \
+	    log=$(MUTANT_DIR)/$$(basename $$case .patch).log; \
+	    $(RUN_MUTANT_PROOF) $$case $(MUTANT_DIR)/$$(basename $$case .patch) > $$log 2>&1 || status=1; \
+	    grep -A5 "^PASS\|^FAIL" $$log || echo "FAIL mutant proof: $$case gave no verdict, see $$log"; \
+	    grep -q "^PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
+# a set_sample that never loads must be found to differ
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@log=$(MUTANT_DIR)/bad.log; \
+	$(RUN_MUTANT_PROOF) $(MUTANT_BAD) $(MUTANT_DIR)/bad > $$log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $$log || true; \
+	$(call expect_failure,$$log,"^FAIL mutant proof: .* differs from the RTL")

@@ -39,11 +39,12 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 
     make test       # every testbench run in the simulator
     make ci         # what CI runs: the bench in the simulator, the X and correction-latency
-                    # checks, sign-off's lock, design, bench, coverage and mutant checks, the flow
-                    # through global placement with its gates, the floorplan and gate checks and
-                    # their broken cases, equivalence of the placed netlist with the RTL with its
-                    # summary in build/kangtega_mpm/reports/equiv.rpt and its broken cases, and
-                    # sign-off's early run on the placed DEF
+                    # checks, the proofs of mutants that no test can catch, sign-off's lock,
+                    # design, bench, coverage and mutant checks, the flow through global
+                    # placement with its gates, the floorplan and gate checks and their broken
+                    # cases, equivalence of the placed netlist with the RTL with its summary in
+                    # build/kangtega_mpm/reports/equiv.rpt and its broken cases, and sign-off's
+                    # early run on the placed DEF
     make signoff    # every stage from a clean checkout to GDS, then sign-off and the project's own checks
     make views      # hand-off views: GDS, LEF, netlist, SPEF per corner, Liberty and SDC per mode and corner
     make views-copy # the built LEF, Liberty and SDC into views/
