@@ -15,4 +15,4 @@ Run  Stage reached                Depth        WNS (ns)  TNS     Hold      Overf
 07   sign-off slack, routing      16           +1.040    0       +0.100    0         0      812,574     ``07-hold-repair.rst``
 ===  ===========================  ===========  ========  ======  ========  ========  =====  ==========  ==================================
 
-Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 06 recorded, against which every later sign-off run is compared.
+Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 06 recorded, against which every later sign-off run is compared. Run 07 (``07-mutant-survivors.rst``) ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06.
