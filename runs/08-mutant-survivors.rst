@@ -1,4 +1,4 @@
-Run 07: the two surviving mutants of the control draw
+Run 08: the two surviving mutants of the control draw
 =====================================================
 
 Run 06 left two mutants of the control draw alive, and both had been judged unobservable by reading the RTL:
@@ -26,7 +26,7 @@ Sign-off's design, bench and mutant checks on commit 09fa80a:
             note: survivor 90 (control): rtl/deskew.v:254: 'release_set || timebase_tick' stuck at 1 as the condition of 'set_sample <= head_sample & set_mask;', in the logic of u_deskew.set_sample
 
 =====================================  ==============  ==============
-Figure                                 Run 06          Run 07
+Figure                                 Run 06          Run 08
 =====================================  ==============  ==============
 mutants caught, all draw               100% (30)       100% (30)
 mutants caught, control draw           90% (18)        95% (19)
