@@ -108,3 +108,23 @@ Lanes, tiles and resets
      - medium
      - None in hardware. Both tables depend on the job, so cleared tables would be no more correct than undefined ones. The specification requires both to be reloaded after every core reset, before the next vector.
      - ``+test=core_resets``
+
+Deskew rejoin
+-------------
+
+The deskew change that followed DR-17 was reviewed by a reviewer who had no part in it and got only the specification and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Lane 0 rejoins 10 samples ahead of every aligned lane after its own reset. It reaches 14 entries before the aligned lanes show the marker and triggers one release per cycle until its marker set leaves, 12 or 13 releases in a row, while 3 or 4 words arrive into the 2 free entries of its FIFO. The marker and, at 11 and 12 samples ahead, the sample after it are pushed out, the lane joins late and no event counts the loss.
+     - high
+     - Each lane counts its entries ahead of its marker. The least count over the aligned lanes, registered and lowered by the release of its cycle, bounds the sets still to leave before the marker set, and a joining lane whose entries plus that bound reach 14 triggers a release in the next cycle. Releases then never run ahead of the joining lane's own 13-sample point and its FIFO holds at most 14 entries. A joining lane that is still full when a word arrives, which needs the marker to be missing from every aligned lane, is flushed and counted as lost.
+     - ``+test=rejoin``
