@@ -1,6 +1,6 @@
-# A wrapper places the block as one cell and is timed twice with the same
-# clocks, loads and derates, no external delays and no uncertainty: once with
-# the timing model as the cell, once with the routed netlist and its parasitics.
+# The timing model is placed as one cell in a wrapper and timed against the
+# routed netlist and its parasitics, with the same clocks, loads and derates,
+# no external delays and no uncertainty.
 
 set design $::env(DESIGN_NAME)
 set work $::env(MODEL_CHECK_WORK)
@@ -34,34 +34,39 @@ proc measure {} {
     global design work
     lassign [port_clocks $::env(MODEL_CHECK_SDC)] kept ports
 
-    # the wrapper, with the block's ports as they stand in the routed netlist
-    set declarations {}
-    foreach line [read_lines $::env(MODEL_CHECK_NETLIST)] {
-        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
-            lappend declarations "  $direction $range$name;"
-            lappend names $name
-        } elseif {[regexp {^\s*endmodule} $line]} {
-            break
-        }
-    }
-    set wrapper [file join $work wrapper.v]
-    set channel [open $wrapper w]
-    puts $channel "module ${design}_wrapper ([join $names {, }]);"
-    puts $channel [join $declarations \n]
-    puts $channel "  $design u_block ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
-    puts $channel "endmodule"
-    close $channel
-
     foreach lib $::env(MODEL_CHECK_LIBS) {
         read_liberty $lib
     }
+
+    # The routed block is timed as the top design and not inside the wrapper.
+    # Read with -path into the wrapper, the port nets lose their parasitics
+    # (lane0_clk has 49 fF of wire to its root buffer, 21 ps of clock latency),
+    # which the model holds.
     if {$::env(MODEL_CHECK_STEP) eq "block"} {
         read_verilog $::env(MODEL_CHECK_NETLIST)
-    }
-    read_verilog $wrapper
-    link_design ${design}_wrapper
-    if {$::env(MODEL_CHECK_STEP) eq "block"} {
-        read_spef -path u_block $::env(MODEL_CHECK_SPEF)
+        link_design $design
+        read_spef $::env(MODEL_CHECK_SPEF)
+    } else {
+        # the wrapper, with the block's ports as they stand in the routed netlist
+        set declarations {}
+        foreach line [read_lines $::env(MODEL_CHECK_NETLIST)] {
+            if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+                lappend declarations "  $direction $range$name;"
+                lappend names $name
+            } elseif {[regexp {^\s*endmodule} $line]} {
+                break
+            }
+        }
+        set wrapper [file join $work wrapper.v]
+        set channel [open $wrapper w]
+        puts $channel "module ${design}_wrapper ([join $names {, }]);"
+        puts $channel [join $declarations \n]
+        puts $channel "  $design u_block ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
+        puts $channel "endmodule"
+        close $channel
+
+        read_verilog $wrapper
+        link_design ${design}_wrapper
     }
 
     foreach line $kept {
