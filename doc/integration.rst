@@ -142,9 +142,9 @@ The lane data is already constrained at the pins, so its delays are the same at 
 The views are checked in both modes at each corner:
 
 - Each constraints file is read by OpenSTA in an empty folder that holds only the kit's Liberty, the routed netlist, its SPEF and that file. No object may be unmatched and no endpoint unconstrained. The setup and hold slack at every port and timing endpoint must be within 2 ps of the block's own constraints, read as sign-off reads them. The largest difference seen is 1.4 ps.
-- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The same wrapper is timed with the routed netlist and its SPEF. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest differences seen are 17 ps on an input (``lane0_data``) and 36 ps on an output (``pwr_data[0]``, of 3.66 ns at the slow corner). The models are written by the router's timer and the block is timed by OpenSTA, whose delay calculations differ by up to about 1%, so 2% passes that and still rejects an arc that is off by a buffer stage.
+- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The routed netlist is timed as the top design with its SPEF and the same constraints. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest difference seen is 2.5 ps, in both modes at every corner (``scan_out[0]`` at the slow corner, ``traj_data[62]`` at the fast corner). The models are written by the router's timer and the block is timed by OpenSTA, so the tolerance leaves room for a difference in their delay calculation and still rejects an arc that is off by a buffer stage.
 
-Note that the models give every shortest clock-to-output up to 24 ps later than the netlist does, so the chip's hold margin at the block's outputs should cover that.
+Each model holds the wire from every pin to its first cell, so the chip must not add it again. On ``lane0_clk`` that wire is 49 fF at the slow corner and adds 21 ps to the lane's clock insertion.
 
 The GDS is the routed layout merged with the kit's cell and SRAM layouts, and its netlist has the scan chains stitched. The SPEF is extracted with the nominal rules, with the wiring capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
 
