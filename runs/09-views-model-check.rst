@@ -1,7 +1,7 @@
-Run 08: timing models on the layout of run 07
-=============================================
+Run 09: timing models against the routed block
+==============================================
 
-``make views`` on the layout of run 07 failed its model check at the slow corner in the functional mode:
+``make views`` on the layout of commit c3ed239 (the deskew change of DR-17 and the hold stage of run 07) failed its model check at the slow corner in the functional mode:
 
     lane0_data   input  12.438, 12.458             -0.446, -0.467             0.0211 ns at lane0_data[5] FAIL
     scan_in      input  8.965, 8.967               -1.452, -1.454             0.0211 ns at scan_in[0] FAIL
