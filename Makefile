@@ -530,9 +530,12 @@ test:
 	test $$failed -eq 0
 
 # the whole sign-off on the final layout, after the views that it compares with the
-# committed ones; it takes up to an hour
+# committed ones; it takes up to an hour. SIGNOFF_FLAGS=--record renews the
+# figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(GDS_FILE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(MAKE) checks
 	$(MAKE) checks-bad
 	$(MAKE) tables
