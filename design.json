@@ -98,7 +98,8 @@
       "+test=config_wait +seed=10",
       "+test=vectors +seed=8",
       "+test=tiles +seed=9",
-      "+test=rejoin +seed=10"
+      "+test=rejoin +seed=10",
+      "+test=marker_parity +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -709,6 +709,8 @@ package kangtega_model_pkg;
       bit        marker[LANES];
       int        lowest;
       int        highest;
+      bit        marker_shown;
+      bit        marker_maybe;
       valid = '0;
       unsure = '0;
       foreach (delivery[lane]) begin
@@ -731,10 +733,14 @@ package kangtega_model_pkg;
       // lanes that join on this marker, within 12 samples of the aligned lanes
       lowest = 1000;
       highest = -1000;
+      marker_shown = 1'b0;
+      marker_maybe = 1'b0;
       foreach (delivery[lane]) begin
         if (lane_state[lane] == ALIGNED) begin
           if (board.skew[lane] < lowest) lowest = board.skew[lane];
           if (board.skew[lane] > highest) highest = board.skew[lane];
+          if (marker[lane] && delivery[lane] == LANE_DELIVERED) marker_shown = 1'b1;
+          if (marker[lane] && delivery[lane] == LANE_UNSURE) marker_maybe = 1'b1;
         end
       end
       foreach (lane_order[rank]) begin
@@ -747,10 +753,18 @@ package kangtega_model_pkg;
           new_lowest = (board.skew[lane] < lowest) ? board.skew[lane] : lowest;
           new_highest = (board.skew[lane] > highest) ? board.skew[lane] : highest;
           if (new_highest - new_lowest <= 12) begin
-            if (delivery[lane] == LANE_DELIVERED && !lane_quiet_unsure[lane]) begin
+            if (lowest != 1000 && !marker_shown) begin
+              // With no aligned lane showing the marker the joining lane fills to 14 entries and
+              // is dropped there, so it waits for its next marker and counts one lost lane.
+              log_event(COUNT_LOST, board.edge_time(lane, sample + 13) + 2.0,
+                        lane_state[lane] == UNALIGNED && delivery[lane] == LANE_DELIVERED &&
+                        !lane_quiet_unsure[lane] && !marker_maybe);
+              lane_state[lane] = marker_maybe ? MAYBE_ALIGNED : UNALIGNED;
+            end else if (delivery[lane] == LANE_DELIVERED && !lane_quiet_unsure[lane]) begin
               lane_state[lane] = ALIGNED;
               lowest = new_lowest;
               highest = new_highest;
+              marker_shown = 1'b1;
             end else begin
               lane_state[lane] = MAYBE_ALIGNED;
             end

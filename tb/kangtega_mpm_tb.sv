@@ -1860,6 +1860,296 @@ module kangtega_mpm_tb;
     compare_words(model);
   endtask
 
+  // a lane rejoining 6 samples ahead while every aligned lane has bad parity on that frame's marker
+
+  int joining_lane = 1;
+
+  typedef struct {
+    longint   marker;
+    bit [3:0] aligned;
+    real      dropped_at;
+  } marker_loss_t;
+
+  marker_loss_t marker_losses[$];
+
+  // a pixel's board instant, from its own sample or the nearest one in its row
+  function automatic longint pixel_instant(expected_tile expected, int pixel);
+    int column;
+    column = pixel % 32;
+    for (int distance = 0; distance < 32; distance++) begin
+      for (int sign = -1; sign <= 1; sign += 2) begin
+        int other;
+        other = column + sign * distance;
+        if (other < 0 || other > 31) continue;
+        for (int lane = 0; lane < 2; lane++) begin
+          longint sample;
+          sample = expected.pixel_sample[lane][pixel - column + other];
+          if (sample >= 0) return sample - sign * distance;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // the board sample nearest to the expected one whose value a pixel holds
+  function automatic longint carried_sample(int lane, longint expected_sample, longint value);
+    for (int distance = 0; distance <= 16; distance++) begin
+      if (board.sample_value(lane, expected_sample + distance) == value) return expected_sample + distance;
+      if (board.sample_value(lane, expected_sample - distance) == value) return expected_sample - distance;
+    end
+    return -1;
+  endfunction
+
+  function automatic string loss_name(marker_loss_t item);
+    string lanes;
+    lanes = "";
+    for (int lane = 0; lane < LANES; lane++) if (item.aligned[lane]) lanes = {lanes, $sformatf(" %0d", lane)};
+    return $sformatf("lane %0d joining at marker %0d with aligned lanes%s", joining_lane, item.marker, lanes);
+  endfunction
+
+  function automatic void check_marker_losses(mpm_model model);
+    longint set_of_instant[longint];
+    longint repeated[$];
+    int     lane0_checked;
+    int     lane0_wrong;
+    longint lane0_first;
+    string  lane0_text;
+    int     slip_count[int];
+
+    // lane 0 tags and repeated instants, over every pixel
+    lane0_checked = 0;
+    lane0_wrong = 0;
+    lane0_first = FOREVER_SAMPLES;
+    lane0_text = "";
+    foreach (model.tiles[position]) begin
+      expected_tile expected;
+      flushed_tile  observed;
+      expected = model.tiles[position];
+      observed = observed_tile(expected.epoch, expected.index);
+      if (observed == null) continue;
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        longint instant;
+        instant = pixel_instant(expected, pixel);
+        if (instant < 0) continue;
+        for (int image = 0; image < 2; image++) begin
+          int     got_count;
+          longint got_sum;
+          longint carried;
+          got_count = pixel_count(observed.beats[pixel], image);
+          got_sum = pixel_sum(observed.beats[pixel], image);
+          carried = (got_count == 1) ? carried_sample(image, instant, got_sum) : -1;
+          if (carried >= 0) begin
+            if (set_of_instant.exists(carried) && set_of_instant[carried] != position * PIXELS + pixel) begin
+              repeated.push_back(carried);
+            end
+            set_of_instant[carried] = position * PIXELS + pixel;
+          end
+          if (image == 0 && expected.count_low[0][pixel] == expected.count_high[0][pixel]) begin
+            lane0_checked++;
+            if (!expected.pixel_matches(0, pixel, got_count, got_sum)) begin
+              lane0_wrong++;
+              if (carried >= 0 && carried != instant) begin
+                if (!slip_count.exists(int'(carried - instant))) slip_count[int'(carried - instant)] = 0;
+                slip_count[int'(carried - instant)]++;
+              end
+              if (instant < lane0_first) begin
+                lane0_first = instant;
+                lane0_text = (carried >= 0 && carried != instant) ?
+                             $sformatf("holds board sample %0d, tagged %0d sets off", carried, carried - instant) :
+                             $sformatf("count %0d sum %0d, expected count %0d sum %0d", got_count, got_sum,
+                                       expected.count_low[0][pixel], expected.sum_low[0][pixel]);
+              end
+            end
+          end
+        end
+      end
+    end
+    if (lane0_checked == 0) fail("no pixel of image 0 was checked");
+    if (lane0_wrong != 0) begin
+      string slips;
+      slips = "";
+      foreach (slip_count[offset]) slips = {slips, $sformatf(" %0d sets (%0d pixels)", offset, slip_count[offset])};
+      fail($sformatf("image 0: %0d of %0d lane 0 samples wrong, the first board sample %0d (%s); tag offsets seen:%s",
+                     lane0_wrong, lane0_checked, lane0_first, lane0_text, slips == "" ? " none" : slips));
+    end else begin
+      $display("image 0: %0d lane 0 samples with the right tags", lane0_checked);
+    end
+    if (repeated.size() != 0) begin
+      fail($sformatf("%0d board instants came out in two sets, the first board sample %0d", repeated.size(), repeated[0]));
+    end
+
+    // the joining lane, where an image shows it
+    foreach (marker_losses[index]) begin
+      marker_loss_t item;
+      int           present;
+      int           missing;
+      int           dropped_frame;
+      int           next_frame;
+      longint       first_present;
+      longint       first_missing;
+      item = marker_losses[index];
+      if (joining_lane > 1) break;
+      present = 0;
+      missing = 0;
+      dropped_frame = 0;
+      next_frame = 0;
+      first_present = -1;
+      first_missing = -1;
+      foreach (model.tiles[position]) begin
+        expected_tile expected;
+        flushed_tile  observed;
+        expected = model.tiles[position];
+        observed = observed_tile(expected.epoch, expected.index);
+        if (observed == null) continue;
+        for (int pixel = 0; pixel < PIXELS; pixel++) begin
+          longint instant;
+          int     got_count;
+          longint got_sum;
+          instant = pixel_instant(expected, pixel);
+          if (instant < item.marker || instant >= item.marker + 2 * board.frame_length) continue;
+          got_count = pixel_count(observed.beats[pixel], joining_lane);
+          got_sum = pixel_sum(observed.beats[pixel], joining_lane);
+          if (instant < item.marker + board.frame_length) begin
+            dropped_frame++;
+            if (got_count != 0) begin
+              present++;
+              if (first_present < 0 || instant < first_present) first_present = instant;
+            end
+          end else begin
+            next_frame++;
+            if (got_count != 1 || got_sum != board.sample_value(joining_lane, instant)) begin
+              missing++;
+              if (first_missing < 0 || instant < first_missing) first_missing = instant;
+            end
+          end
+        end
+      end
+      if (dropped_frame == 0 || next_frame == 0) begin
+        fail($sformatf("%s: its two frames reached no pixel, so the drop went unchecked", loss_name(item)));
+      end
+      if (present != 0) begin
+        fail($sformatf("%s: %0d of its samples in the frame of the bad marker reached image %0d, the first set %s",
+                       loss_name(item), present, joining_lane, set_name(first_present, item.marker)));
+      end
+      if (missing != 0) begin
+        fail($sformatf("%s: %0d of its samples after its next marker are missing or wrong in image %0d, the first set %s",
+                       loss_name(item), missing, joining_lane, set_name(first_missing, item.marker + board.frame_length)));
+      end
+      if (present == 0 && missing == 0) begin
+        $display("%s: absent for %0d sets, present again for %0d from its next marker", loss_name(item), dropped_frame,
+                 next_frame);
+      end
+    end
+
+    // one lost lane and each bad marker word in the trailer after the drop
+    foreach (observed_tiles[index]) begin
+      real begin_at;
+      real finish;
+      int  lost_expected;
+      int  parity_in_tile;
+      int  lost;
+      int  parity;
+      begin_at = (index == 0) ? first_release : observed_tiles[index - 1].shown;
+      finish = observed_tiles[index].shown;
+      lost_expected = 0;
+      parity_in_tile = 0;
+      foreach (marker_losses[position]) begin
+        marker_loss_t item;
+        real          marker_at;
+        item = marker_losses[position];
+        marker_at = board.edge_time(0, item.marker);
+        if ((item.dropped_at > begin_at - 10.0 && item.dropped_at < begin_at + 10.0) ||
+            (item.dropped_at > finish - 10.0 && item.dropped_at < finish + 10.0) ||
+            (marker_at > begin_at - 10.0 && marker_at < begin_at + 10.0) ||
+            (marker_at > finish - 10.0 && marker_at < finish + 10.0)) begin
+          fail($sformatf("%s: a trailer falls within 10 samples of the drop, so its counters are not decisive",
+                         loss_name(item)));
+        end
+        if (item.dropped_at >= begin_at && item.dropped_at < finish) lost_expected++;
+        if (marker_at >= begin_at && marker_at < finish) parity_in_tile += $countones(item.aligned);
+      end
+      lost = trailer_counter(observed_tiles[index].trailer, COUNT_LOST);
+      parity = trailer_counter(observed_tiles[index].trailer, COUNT_PARITY);
+      if (lost_expected != 0 || parity_in_tile != 0 || lost != 0 || parity != 0) begin
+        if (lost != lost_expected || parity != parity_in_tile) begin
+          fail($sformatf("trailer of tile %0d: %0d lost lanes and %0d parity errors, expected %0d and %0d",
+                         observed_tiles[index].trailer[63:56], lost, parity, lost_expected, parity_in_tile));
+        end else begin
+          $display("trailer of tile %0d: %0d lost lanes and %0d parity errors", observed_tiles[index].trailer[63:56],
+                   lost, parity);
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_marker_parity();
+    int       base[LANES];
+    int       span[LANES];
+    int       low[LANES];
+    int       high[LANES];
+    int       first;
+    real      origin;
+    longint   marker;
+    bit [3:0] joiner;
+    bit [3:0] others;
+    mpm_model model;
+
+    // the other lanes 6 samples behind the joining one, all at one phase
+    joiner = 4'b0001 << joining_lane;
+    if (joining_lane < 1 || joining_lane >= LANES) fail($sformatf("joining lane %0d is not one of lanes 1 to 3", joining_lane));
+    others = ~joiner & 4'b1110;
+    foreach (board.skew[lane]) board.skew[lane] = (lane == joining_lane) ? 0 : 6;
+    foreach (board.phase[lane]) board.phase[lane] = 0.7;
+    base = '{1000, 1000, 4000, 8000};
+    span = '{15000, 15000, 1, 1};
+    board.set_data(0, FOREVER_SAMPLES, base, span, seed, 1'b1);
+    start_lanes();
+    power_up();
+
+    // limits open, because lanes leave within vectors
+    load_grid(0);
+    low = '{0, 0, 0, 0};
+    high = '{255, 255, 255, 255};
+    for (int region = 0; region < 16; region++) load_limits(region, low, high, low, high);
+    set_random_steps(1500);
+    set_latency(HISTORY_DEPTH - 3);
+    wait_stream_idle();
+
+    origin = board_now();
+    first = -1;
+    for (int tile = 0; tile < 3; tile++) begin
+      int word_number;
+      word_number = scan_every_pixel(tile + 1, 2000 + 100 * tile, 3000, tile, 1'b1);
+      if (first < 0) first = word_number;
+    end
+    void'(send_close());
+
+    // Lane 0 is the only aligned lane at the first marker, the other two being held in reset
+    // across it, and all three are aligned at the second. Each aligned lane's marker word has
+    // bad parity. The joining lane is reset 40 samples before each marker.
+    marker = (longint'(origin) + 640 + 63) / 64 * 64;
+    for (int step = 0; step < 2; step++) begin
+      marker_loss_t item;
+      item.marker = marker + 256 * step;
+      item.aligned = (step == 0) ? 4'b0001 : ~joiner;
+      item.dropped_at = board.edge_time(joining_lane, item.marker + 13) + 2.0;
+      for (int lane = 0; lane < LANES; lane++) if (item.aligned[lane]) board.add_parity_error(lane, item.marker);
+      marker_losses.push_back(item);
+    end
+    foreach (marker_losses[step]) begin
+      wait_until(board.edge_time(joining_lane, marker_losses[step].marker - 40) * LANE_PERIOD);
+      lane_reset(joining_lane, RESET_LENGTH);
+      if (step == 0) lanes_reset(others, 78.0 * LANE_PERIOD);
+    end
+    settle();
+
+    void'(fit_job(first, 0, 0, 6));
+    model = run_model();
+    check_marker_losses(model);
+    compare_tiles(model);
+    compare_words(model);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1872,6 +2162,7 @@ module kangtega_mpm_tb;
       "lane_resets": test_lane_resets();
       "core_resets": test_core_resets();
       "rejoin": test_rejoin();
+      "marker_parity": test_marker_parity();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -1881,6 +2172,7 @@ module kangtega_mpm_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("late=%d", late_lane_skew)) ;
+    if ($value$plusargs("joiner=%d", joining_lane)) ;
     detail = $test$plusargs("detail");
     if ($value$plusargs("period_ns=%f", core_period)) ;
     void'($urandom(seed));
