@@ -171,7 +171,7 @@ JOINING       the marker waits at the head for the set that matches it
 ALIGNED       the lane's head is taken into every released set
 ============  =========================================================================================
 
-A set is released in a core cycle in which at least one lane is ALIGNED and some ALIGNED or JOINING lane holds 14 entries, counting a word that arrives in that cycle, or a JOINING lane is catching up (below). At most one set is released per cycle, and a word that arrives in the release cycle is never part of that set. The set takes the head of each ALIGNED lane, valid as its entry says. ``tick`` pulses in the next cycle with ``set_valid[3:0]`` and ``set_sample`` (lane l at bits 14l + 13 to 14l), and the sample of a lane that is invalid in the set is zero.
+A set is released in a core cycle in which at least one lane is ALIGNED and some ALIGNED or JOINING lane holds 14 entries, counting a word that arrives in that cycle, or a JOINING lane is catching up (below). A JOINING lane that is dropped in that cycle (below) triggers no release. At most one set is released per cycle, and a word that arrives in the release cycle is never part of that set. The set takes the head of each ALIGNED lane, valid as its entry says. ``tick`` pulses in the next cycle with ``set_valid[3:0]`` and ``set_sample`` (lane l at bits 14l + 13 to 14l), and the sample of a lane that is invalid in the set is zero.
 
 The set of sample instant s therefore leaves when the earliest ALIGNED lane's word s + 13 arrives, 16.0 to 16.4 sample periods after that lane's clock edge for s. The delay is the same whatever the lane mask, at start-up too. A lane up to 12 samples behind the earliest lane always joins, and a lane 13 samples behind never joins.
 
@@ -179,13 +179,15 @@ A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a 
 
 A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
 
-- Each lane keeps the number of its entries ahead of the marker while its FIFO holds one, and otherwise all of its entries, up to 15. Every entry of an ALIGNED lane that holds no marker belongs to a set before the marker set, so the least of these numbers over the ALIGNED lanes is a lower bound on the sets still to leave before it. It is exact once every ALIGNED lane holds the marker.
-- The bound is registered every cycle, and a release in that cycle lowers it by one. Arrivals and a marker that leaves only raise the true number, and no lane becomes JOINING within 6 sets of a marker set, so the registered value is never too high.
+- Each lane keeps the number of its entries ahead of the marker while its FIFO holds one, and otherwise all of its entries, up to 15. Every entry of an ALIGNED lane that has not yet received the marker belongs to a set before the marker set, so the least of these numbers over the ALIGNED lanes is a lower bound on the sets still to leave before it. It is exact once every ALIGNED lane holds the marker. It is too high only when the marker has arrived with a parity error in every ALIGNED lane, because such a lane then counts its entries behind the marker as well.
+- The bound is registered every cycle, and a release in that cycle lowers it by one. Arrivals and a marker that leaves only raise the true number, and no lane becomes JOINING within 6 sets of a marker set, so registering never makes the bound too high.
 - A JOINING lane whose entries, counting a word that arrives, plus the bound reach 14 (15 when a set is released in the same cycle) triggers a release in the next cycle.
 
-A set s is therefore never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. A JOINING lane that holds 14 entries triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
+While the bound is not too high, a set s is never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. A JOINING lane that holds 14 entries while an ALIGNED lane holds the marker triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
 
-A JOINING lane that holds 16 entries when a word arrives is lost: ``event_lost`` pulses for it, its FIFO is flushed and it becomes UNALIGNED (see Known limitations).
+A JOINING lane that holds 14 entries, counting a word that arrives in that cycle, while no ALIGNED lane holds a marker in its FIFO, is dropped: ``event_lost`` pulses for it, its FIFO is flushed, it becomes UNALIGNED, and it triggers no release in that cycle nor catches up. Only ALIGNED lanes that are not lost in the same cycle are looked at, and while there are none the rule does not apply, so a JOINING lane whose ALIGNED lanes are all lost becomes ALIGNED as described above. With every lane within 12 samples of the others, every ALIGNED lane holds the marker by then, so this happens only when the marker is missing from every ALIGNED lane (a parity error on it) or when the lanes are more than 12 samples apart. The ALIGNED lanes then carry on at their own pace, no set is released twice, and the dropped lane rejoins at its next marker (see Known limitations).
+
+A JOINING lane that holds 16 entries when a word arrives is lost in the same way. This can happen only when the lanes are more than 12 samples apart.
 
 Two rules keep an UNALIGNED lane from accepting a wrong marker:
 
@@ -427,7 +429,9 @@ lane reset and core reset together         the lane stays out until both are rel
 Known limitations
 -----------------
 
-A JOINING lane can still fill its FIFO when no ALIGNED lane shows the marker of its frame, because the bound then stays at the ALIGNED lanes' entry counts. This happens when that marker has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. The lane is then lost as described under Deskew, and its samples of that frame are missing from the sets and counted as one lost-lane event. It rejoins at its next marker.
+A rejoining lane is dropped when it holds 14 entries while no ALIGNED lane holds a marker (see Deskew). With the lanes within 12 samples of each other, this happens only when the marker of its frame has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. Its samples of that frame are missing from the sets and counted as one lost-lane event, and it rejoins at its next marker. The ALIGNED lanes are not lost and no set is released twice.
+
+Note that while such a lane catches up on a marker with a parity error, the bound counts the ALIGNED lanes' entries behind that marker, so sets leave before the 13-sample point of any lane, down to about one entry in the latest ALIGNED lane. Releases then pause until the earliest ALIGNED lane holds 14 entries again. Every set in between still carries the head of each ALIGNED lane, and the sets keep their order.
 
 Sizes and margins
 -----------------

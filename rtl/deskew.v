@@ -65,6 +65,7 @@ module deskew (
 
     wire [3:0]  lane_settled;
     wire [3:0]  lane_live;
+    wire [3:0]  lane_holds_marker;
     wire [3:0]  lane_trigger;
     wire [3:0]  lane_marker;
     wire [3:0]  lane_take;
@@ -74,6 +75,7 @@ module deskew (
     wire [15:0] lane_distance;
 
     wire       any_settled      = |lane_settled;
+    wire       marker_missing   = any_settled && !(|lane_holds_marker);
     wire       release_set      = |lane_live && |lane_trigger;
     wire       marker_set       = release_set && |lane_marker;
     wire [3:0] next_position    = (frame_position == POSITION_FAR) ? POSITION_FAR : frame_position + 4'd1;
@@ -142,11 +144,18 @@ module deskew (
             wire [3:0] count_ahead   = count[4] ? 4'd15 : count[3:0];
             wire [3:0] lane_ahead    = marker_held ? before_marker : count_ahead;
 
+            // A joining lane that reaches 14 entries while no aligned lane holds a marker is dropped.
+            // Its marker is then missing from the aligned lanes or its set has left, so it can never
+            // join there, and its releases would run the aligned lanes dry.
+            wire stray      = joining_live && at_level && marker_missing;
+            wire join_ready = at_level ? !marker_missing : catching_up;
+
             assign lane_settled[lane]         = (state == ALIGNED);
             assign lane_live[lane]            = aligned_live;
-            assign lane_trigger[lane]         = ((aligned_live || joining_live) && at_level) || (joining_live && catching_up);
+            assign lane_trigger[lane]         = (aligned_live && at_level) || (joining_live && join_ready);
             assign lane_marker[lane]          = aligned_live && has_head && head[15] && head[14];
             assign lane_distance[4*lane +: 4] = lane_settled[lane] ? lane_ahead : 4'd15;
+            assign lane_holds_marker[lane]    = lane_settled[lane] && marker_held;
 
             // after a stopped lane clock the capture registers hand over one stale word, so the first
             // word after a silence is never taken as a marker
@@ -156,13 +165,13 @@ module deskew (
             wire overrun      = joining_live && in_valid[lane] && full;
             wire first_marker = unaligned && fresh && in_valid[lane] && in_good[lane] && in_marker[lane] &&
                                 !stale_marker;
-            wire flush        = in_reset || ((aligned || joining) && broken) || runs_dry || overrun;
+            wire flush        = in_reset || ((aligned || joining) && broken) || runs_dry || overrun || stray;
             wire accepted     = in_valid[lane] && (aligned_live || joining_live);
             wire push         = (accepted || first_marker) && !flush;
             wire pop          = take;
 
             assign lane_take[lane]            = take;
-            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun;
+            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun || stray;
             assign head_valid[lane]           = head[15];
             assign head_sample[14*lane +: 14] = head[13:0];
 
