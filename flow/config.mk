@@ -90,8 +90,10 @@ export SCAN_ENABLE_FANOUT = 8
 export SCAN_ENABLE_BUFFER = sg13g2_buf_4
 export SCAN_BAND          = 20
 
-# placement
+# placement, and the soft keep-out (um) each side of a TopMetal1 strap in
+# the lane strip
 export PLACE_DENSITY = 0.62
+export STRAP_KEEPOUT = 1.2
 
 # the library's fanout limit, which holds for tie cells and clock leaves too,
 # and the widest cluster of pins (half perimeter, um) that one tie cell serves

@@ -8,6 +8,27 @@ read_modes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# The core rails reach each TopMetal1 strap through a stack of vias at every
+# row, which takes a third of the vertical tracks of the gcell under the
+# strap. In the lane strip, where the deskew and receiver registers pack
+# tightest, soft blockages keep global placement off those stacks.
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_x1 [expr {[$core xMin] + round($::env(LANE_STRIP) * $units)}]
+set keepout [expr {round($::env(STRAP_KEEPOUT) * $units)}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+            if {[$wire xMin] > $strip_x1} continue
+            set blockage [odb::dbBlockage_create $block [expr {[$wire xMin] - $keepout}] [$core yMin] \
+                              [expr {[$wire xMax] + $keepout}] [$core yMax]]
+            $blockage setSoft
+        }
+    }
+}
+
 # a first placement gives the chains their order
 set tied [lift_tie_cells]
 global_placement -density $::env(PLACE_DENSITY)
