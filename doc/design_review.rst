@@ -128,3 +128,8 @@ The deskew change that followed DR-17 was reviewed by a reviewer who had no part
      - high
      - Each lane counts its entries ahead of its marker. The least count over the aligned lanes, registered and lowered by the release of its cycle, bounds the sets still to leave before the marker set, and a joining lane whose entries plus that bound reach 14 triggers a release in the next cycle. Releases then never run ahead of the joining lane's own 13-sample point and its FIFO holds at most 14 entries. A joining lane that is still full when a word arrives, which needs the marker to be missing from every aligned lane, is flushed and counted as lost.
      - ``+test=rejoin``
+   * - DR-18
+     - Lane 0 is the only aligned lane, lane 3 rejoins 6 samples ahead and lane 0's marker word of that frame has a parity error. The catch-up bound stays at lane 0's whole entry count, 12 sets leave early, lane 0 runs dry and is lost, and lane 3 joins and releases its marker set again, so instants come out twice and the position tags slip by 9 sets. With three aligned lanes carrying the bad marker, three lanes are lost.
+     - medium
+     - A joining lane that holds 14 entries, counting a word that arrives, while no aligned lane holds a marker is dropped and counted as lost, and it triggers no release. The aligned lanes keep their pace and the dropped lane rejoins at its next marker.
+     - ``+test=marker_parity``
