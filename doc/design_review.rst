@@ -112,7 +112,7 @@ Lanes, tiles and resets
 Deskew rejoin
 -------------
 
-The deskew change that followed DR-17 was reviewed by a reviewer who had no part in it and got only the specification and the change. DR-18 is the one fault that the review could show, and its fix was made to the same rule.
+The deskew change that followed DR-17 was reviewed by a reviewer who had no part in it and got only the specification and the change. DR-18 is the one fault that the review showed.
 
 .. list-table::
    :header-rows: 1
