@@ -410,7 +410,7 @@ views-bad: $(VIEW_CHECK_DIR)/$(BAD_VIEW).block $(VIEW_CHECK_DIR)/$(BAD_VIEW).pro
 	$(call expect_failure,$$log,"^FAIL setup slack")
 
 # copy the built abstract, models and constraints into the repository
-views-copy: views
+views-copy: views-files
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
 	rm -f $(COMMITTED_VIEWS_DIR)/*.lef $(COMMITTED_VIEWS_DIR)/*.lib $(COMMITTED_VIEWS_DIR)/*.sdc
 	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
@@ -530,15 +530,18 @@ test:
 	test $$failed -eq 0
 
 # the whole sign-off on the final layout, after the views that it compares with the
-# committed ones; it takes up to an hour. SIGNOFF_FLAGS=--record renews the
+# committed ones, then every own check and broken case, each run even when
+# another fails; it takes about an hour. SIGNOFF_FLAGS=--record renews the
 # figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS_FILE) views
+signoff: $(GDS_FILE) views-files
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
-	$(MAKE) checks
-	$(MAKE) checks-bad
-	$(MAKE) tables
+	@status=0; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-bad || status=1; \
+	$(MAKE) tables || status=1; \
+	exit $$status
 
 # checks on every landing
 ci:

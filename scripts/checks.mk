@@ -12,10 +12,10 @@ export SIM_MODELS
         check-xcheck-routed-bad
 
 checks: check-gray check-clocks check-utilization check-scan check-xcheck check-xcheck-routed check-latency \
-        mutant-proofs
+        mutant-proofs views
 
 checks-bad: crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
-            check-xcheck-routed-bad check-latency-bad hold-bad mutant-proofs-bad
+            check-xcheck-routed-bad check-latency-bad hold-bad mutant-proofs-bad views-bad
 
 # a broken case passes only when the check fails on it for the reason given
 expect_failure = if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "$@: rejected as expected"; \
