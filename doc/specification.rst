@@ -185,7 +185,7 @@ A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest la
 
 While the bound is not too high, a set s is never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. A JOINING lane that holds 14 entries while an ALIGNED lane holds the marker triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
 
-A JOINING lane that holds 14 entries, counting a word that arrives in that cycle, while no ALIGNED lane holds a marker in its FIFO, is dropped: ``event_lost`` pulses for it, its FIFO is flushed, it becomes UNALIGNED, and it triggers no release in that cycle nor catches up. Only ALIGNED lanes that are not lost in the same cycle are looked at, and while there are none the rule does not apply, so a JOINING lane whose ALIGNED lanes are all lost becomes ALIGNED as described above. With every lane within 12 samples of the others, every ALIGNED lane holds the marker by then, so this happens only when the marker is missing from every ALIGNED lane (a parity error on it) or when the lanes are more than 12 samples apart. The ALIGNED lanes then carry on at their own pace, no set is released twice, and the dropped lane rejoins at its next marker (see Known limitations).
+A JOINING lane that holds 14 entries, counting a word that arrives in that cycle, while no ALIGNED lane holds a marker in its FIFO, is dropped: ``event_lost`` pulses for it, its FIFO is flushed, it becomes UNALIGNED, and it triggers no release in that cycle nor catches up. A lane that is lost in that cycle still counts as ALIGNED. While no lane is ALIGNED the rule does not apply, so a JOINING lane whose ALIGNED lanes were all lost in an earlier cycle becomes ALIGNED as described above. With every lane within 12 samples of the others, every ALIGNED lane holds the marker by then, so this happens only when the marker is missing from every ALIGNED lane (a parity error on it) or when the lanes are more than 12 samples apart. The ALIGNED lanes then carry on at their own pace, no set is released twice, and the dropped lane rejoins at its next marker (see Known limitations).
 
 A JOINING lane that holds 16 entries when a word arrives is lost in the same way. This can happen only when the lanes are more than 12 samples apart.
 
@@ -429,9 +429,9 @@ lane reset and core reset together         the lane stays out until both are rel
 Known limitations
 -----------------
 
-A rejoining lane is dropped when it holds 14 entries while no ALIGNED lane holds a marker (see Deskew). With the lanes within 12 samples of each other, this happens only when the marker of its frame has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. Its samples of that frame are missing from the sets and counted as one lost-lane event, and it rejoins at its next marker. The ALIGNED lanes are not lost and no set is released twice.
+A rejoining lane is dropped when it holds 14 entries while no ALIGNED lane holds a marker (see Deskew). With the lanes within 12 samples of each other, this happens only when the marker of its frame has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. Its samples of that frame are missing from the sets and counted as one lost-lane event, and it rejoins at its next marker. In the parity case the ALIGNED lanes are not lost and no set is released twice.
 
-Note that while such a lane catches up on a marker with a parity error, the bound counts the ALIGNED lanes' entries behind that marker, so sets leave before the 13-sample point of any lane, down to about one entry in the latest ALIGNED lane. Releases then pause until the earliest ALIGNED lane holds 14 entries again. Every set in between still carries the head of each ALIGNED lane, and the sets keep their order.
+Note that while such a lane catches up on a marker with a parity error, the bound counts the ALIGNED lanes' entries behind that marker, so sets leave before the 13-sample point of any lane, down to about one entry in the latest ALIGNED lane. Releases then pause until the earliest ALIGNED lane holds 14 entries again. Every set in between still carries the head of each ALIGNED lane, and the sets keep their order. If every ALIGNED lane is also lost during this catch-up, before the lane is dropped, the lane becomes ALIGNED alone, and up to about 12 sets from its marker set on leave a second time.
 
 Sizes and margins
 -----------------
