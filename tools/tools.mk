@@ -25,6 +25,9 @@ export CLOCK_TREE_OPTIONS = -max_skew $(CLOCK_MAX_SKEW)
 # against 39 buffers and 17 resized cells without it.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
+# timer settings of the timing models and hand-off constraints
+export VIEW_TIMING_HOOK = tools/view_timing.tcl
+
 # equivalence of a layout netlist with the RTL, scan held off
 RUN_EQUIV = tools/equiv.sh
 
