@@ -327,11 +327,13 @@ endef
 
 # the timing model, the hand-off constraints and their checks of one mode at one corner
 define view_rules
-$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(MODEL_SDCS) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(MODEL_SDCS) flow/views.tcl \
+        $(VIEW_TIMING_HOOK)
 	$$(call run_stage,model_$(1)_$(2),VIEW_STEP=model VIEW_LIBS="$(LIBS_$(2))" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
 	    VIEW_SDC=$(MODEL_SDC_DIR)/$(DESIGN_NAME).$(1).sdc VIEW_LIBERTY=$$@ $$(RUN_PNR) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(SDC_FILES) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef $(SDC_FILES) flow/views.tcl \
+        $(VIEW_TIMING_HOOK)
 	$$(call run_stage,constraints_$(1)_$(2),VIEW_STEP=constraints VIEW_CORNER=$(2) VIEW_LIBS="$(LIBS_$(2))" \
 	    VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef VIEW_SDC=constraints/$(DESIGN_NAME).$(1).sdc \
 	    VIEW_HANDOFF_SDC=$$@ $$(RUN_PNR) flow/views.tcl)

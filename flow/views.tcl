@@ -9,6 +9,7 @@ proc load_corner {} {
     }
     read_db $::env(FINAL_DB)
     read_spef $::env(VIEW_SPEF)
+    source $::env(VIEW_TIMING_HOOK)
     set ::clock_tree_built 1
 }
 
