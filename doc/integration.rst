@@ -119,7 +119,7 @@ SDC                   the block's constraints for each mode at each corner      
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the files are named ``kangtega_mpm_MODE_CORNER.lib`` and ``kangtega_mpm_MODE_CORNER.sdc``. ``make views`` builds every view from the final layout and checks it, and ``make views-copy`` replaces the committed ones with the views just built. Sign-off confirms that the committed LEF, Liberty and SDC equal the built ones. The first line of each committed file names its generator.
 
-Each timing model is written with one corner loaded, from the mode's constraints without the port drivers, because the chip adds its own. Setup and hold arcs include the block's 5% on-chip variation, so the chip must not derate them again. Clock-to-output arcs are cell delays, so the chip's own derates apply to them.
+Each timing model is written with one corner loaded, from the mode's constraints without the port drivers, because the chip adds its own. Setup and hold arcs include the block's 5% on-chip variation, so the chip must not derate them again. Every input of a gate is timed on its own, with no reduction for inputs that switch together, as sign-off times the block. Clock-to-output arcs are cell delays, so the chip's own derates apply to them.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ The lane data is already constrained at the pins, so its delays are the same at 
 The views are checked in both modes at each corner:
 
 - Each constraints file is read by OpenSTA in an empty folder that holds only the kit's Liberty, the routed netlist, its SPEF and that file. No object may be unmatched and no endpoint unconstrained. The setup and hold slack at every port and timing endpoint must be within 2 ps of the block's own constraints, read as sign-off reads them. The largest difference seen is 1.4 ps.
-- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The routed netlist is timed as the top design with its SPEF and the same constraints. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest difference seen is 2.5 ps, in both modes at every corner (``scan_out[0]`` at the slow corner, ``traj_data[62]`` at the fast corner). The models are written by the router's timer and the block is timed by OpenSTA, so the tolerance leaves room for a difference in their delay calculation and still rejects an arc that is off by a buffer stage.
+- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The routed netlist is timed as the top design with its SPEF and the same constraints. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest difference seen is 2.2 ps (``pwr_data[13]`` at the slow corner, in both modes). The models are written by the router's timer and the block is timed by OpenSTA, so the tolerance leaves room for a difference in their delay calculation and still rejects an arc that is off by a buffer stage.
 
 Each model holds the wire from every pin to its first cell, so the chip must not add it again. On ``lane0_clk`` that wire is 49 fF at the slow corner and adds 21 ps to the lane's clock insertion.
 

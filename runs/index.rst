@@ -15,6 +15,7 @@ Run  Stage reached                Depth        WNS (ns)  TNS     Hold      Overf
 07   sign-off slack, routing      16           +1.040    0       +0.100    0         0      812,574     ``07-hold-repair.rst``
 08   sign-off function only       16           -         -       -         -         -      -           ``08-mutant-survivors.rst``
 09   hand-off views               16           +0.991    0       +0.100    0         -      819,261     ``09-views-model-check.rst``
+10   hand-off views               16           +0.928    0       +0.100    -         -      815,605     ``10-views-joint-inputs.rst``
 ===  ===========================  ===========  ========  ======  ========  ========  =====  ==========  ==================================
 
-Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 06 recorded, against which every later sign-off run is compared. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Run 09 gives the flow's own figures, with extracted wiring, for the layout whose views it checked.
+Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 06 recorded, against which every later sign-off run is compared. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Runs 09 and 10 give the flow's own figures, with extracted wiring, for the layout whose views they checked.
