@@ -3,7 +3,7 @@ Kangtega-MPM integration
 
 Kangtega-MPM is a hard block with nine SRAMs inside, and it is the only instance on the die. The sensor heads connect on its west edge, the trajectory source on its north edge, and the frame store and laser modulator on its east edge. The port formats are given in *Kangtega-MPM interface* and the design in *Kangtega-MPM specification*.
 
-The tables marked as generated are made by ``make tables`` from the layout and the project's own reports, and name the commit and the run that they come from. The other figures come from run 06, the sign-off of commit ``8d51bae`` (*Runs*, run 06). When the release run is recorded, ``make tables RUN_NAME=NN`` refreshes the tables, and the other figures must be updated by hand.
+The tables marked as generated are made by ``make tables`` from the layout and the project's own reports, and name the commit and the run that they come from. The other figures come from run 11, the release sign-off of commit ``8026127`` (*Runs*, run 11). When a later run is recorded, ``make tables RUN_NAME=NN`` refreshes the tables, and the other figures must be updated by hand.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Power and blockages
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its grid uses Metal1 rails, Metal5 straps over the SRAMs and vertical TopMetal1 straps 4 um wide. Every TopMetal1 strap is a supply pin (see the generated table above).
 
-The chip's TopMetal2 grid must run across the block and connect through TopVia2 to every VDD and every VSS strap. The block's static IR drop was 0.027% on each rail in run 06, against its limit of 3% (32.4 mV at 1.08 V). Sign-off fed each rail at every one of its TopMetal1 pin shapes over the whole shape, so this figure holds only when the chip feeds every strap. The chip's own drop, from its pads through TopMetal2 and the vias and along each TopMetal1 strap between the chip's vias, adds to the block's and must fit the chip's share of its total limit.
+The chip's TopMetal2 grid must run across the block and connect through TopVia2 to every VDD and every VSS strap. The block's static IR drop in run 11 was 0.034% on VDD (0.40 mV) and 0.025% on VSS, against its limit of 3% (36 mV of the nominal 1.2 V). Sign-off fed each rail at every one of its TopMetal1 pin shapes over the whole shape, so this figure holds only when the chip feeds every strap. The chip's own drop, from its pads through TopMetal2 and the vias and along each TopMetal1 strap between the chip's vias, adds to the block's and must fit the chip's share of its total limit.
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip reaches the signal pins from outside the block and routes nothing over it below TopMetal2. TopMetal2 is free over the whole block. TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR), in straps and rings too.
 
@@ -141,8 +141,8 @@ The lane data is already constrained at the pins, so its delays are the same at 
 
 The views are checked in both modes at each corner:
 
-- Each constraints file is read by OpenSTA in an empty folder that holds only the kit's Liberty, the routed netlist, its SPEF and that file. No object may be unmatched and no endpoint unconstrained. The setup and hold slack at every port and timing endpoint must be within 2 ps of the block's own constraints, read as sign-off reads them. The largest difference seen is 1.4 ps.
-- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The routed netlist is timed as the top design with its SPEF and the same constraints. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest difference seen is 2.2 ps (``pwr_data[13]`` at the slow corner, in both modes). The models are written by the router's timer and the block is timed by OpenSTA, so the tolerance leaves room for a difference in their delay calculation and still rejects an arc that is off by a buffer stage.
+- Each constraints file is read by OpenSTA in an empty folder that holds only the kit's Liberty, the routed netlist, its SPEF and that file. No object may be unmatched and no endpoint unconstrained. The setup and hold slack at every port and timing endpoint must be within 2 ps of the block's own constraints, read as sign-off reads them. The largest difference in run 11 is 0.9 ps.
+- Each timing model is placed as a cell in a wrapper and timed with the mode's clocks, loads and derates, with no external delay. The routed netlist is timed as the top design with its SPEF and the same constraints. For every input the setup and hold slack must agree within 20 ps, and for every output the longest and shortest clock-to-output within 20 ps or 2%, whichever is larger. The largest difference in run 11 is 2.2 ps (``pwr_data[13]`` at the slow corner, in both modes). The models are written by the router's timer and the block is timed by OpenSTA, so the tolerance leaves room for a difference in their delay calculation and still rejects an arc that is off by a buffer stage.
 
 Each model holds the wire from every pin to its first cell, so the chip must not add it again. On ``lane0_clk`` that wire is 49 fF at the slow corner and adds 21 ps to the lane's clock insertion.
 
@@ -151,7 +151,7 @@ The GDS is the routed layout merged with the kit's cell and SRAM layouts, and it
 Timing at sign-off
 ------------------
 
-Run 06 met setup and hold in both modes at the slow and fast corners, with extracted wiring and 5% on-chip variation. The worst setup slack was +1.040 ns in the functional mode and +1.319 ns in shift, both at the slow corner, and the worst hold slack was +0.047 ns at the fast corner. DRC and LVS were clean with no waiver.
+Run 11 met setup and hold in both modes at the slow, typical and fast corners, with extracted wiring and 5% on-chip variation. The worst setup slack was +1.038 ns in the functional mode and +1.898 ns in shift, both at the slow corner, and the worst hold slack was +0.098 ns at the fast corner. DRC and LVS were clean with no waiver.
 
 What was not covered
 --------------------
