@@ -20,7 +20,7 @@ Every figure comes from run 11: the sign-off command's report and the project's 
 | Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one 8.51 ns cycle, with same-pixel updates back to back in `+test=tiles` | sign-off slack, testbench |
 | Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | `make check-latency` (RTL) |
 | Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | sign-off placement and goals |
-| Starting utilization | 52% | 51.9% at the floorplan, 52.8% placed, 54.1% routed | `make check-utilization` |
+| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | `make check-utilization` |
 | Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | flow and sign-off placement |
 | Synthesized cells | 62,000 at most | 31,075 | sign-off size |
 | SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | sign-off macros |
