@@ -68,7 +68,7 @@ Open:
                     # placement with its gates, the floorplan and gate checks and their broken
                     # cases, equivalence of the placed netlist with the RTL with its summary in
                     # build/kangtega_mpm/reports/equiv.rpt and its broken cases, and sign-off's
-                    # early run on the placed DEF (about 16 minutes on a clean checkout)
+                    # early run on the placed DEF (about 17 minutes on a clean checkout)
     make signoff    # every stage from a clean checkout to GDS and the views, then sign-off, the
                     # project's own checks and their broken cases, and the tables of the
                     # integration notes; SIGNOFF_FLAGS=--record renews runs/signoff.csv
