@@ -10,14 +10,15 @@ name=$(basename "$patch_file" .patch)
 rm -rf "$folder"
 mkdir -p "$folder/in" "$folder/mutant"
 
-# mutated copy of the sources
-cp -r rtl "$folder/mutant/"
+# mutated copy of the sources, which lie in rtl/ below MUTANT_SOURCES
+sources=${MUTANT_SOURCES:-.}
+cp -r "$sources/rtl" "$folder/mutant/"
 patch --quiet --no-backup-if-mismatch -p1 -d "$folder/mutant" < "$patch_file"
-if diff -rq rtl "$folder/mutant/rtl" > /dev/null; then
+if diff -rq "$sources/rtl" "$folder/mutant/rtl" > /dev/null; then
     echo "FAIL mutant proof: $name changes nothing in the RTL"
     exit 1
 fi
-mutant_files=$(for file in $RTL_FILES; do printf '%s ' "$folder/mutant/$file"; done)
+mutant_files=$(for file in $RTL_FILES; do printf '%s ' "$folder/mutant/rtl/$(basename "$file")"; done)
 
 # Units outside the proof are cut out in both designs and compared at their pins, which is
 # enough because the mutant's own module is not among them.
