@@ -50,6 +50,7 @@ all: final
 # are read after them and after the default goal
 include scripts/checks.mk
 include scripts/tables.mk
+include eco/eco.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.
@@ -538,11 +539,12 @@ test:
 SIGNOFF_FLAGS ?=
 
 signoff: $(GDS_FILE) views-files
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-bad || status=1; \
 	$(MAKE) tables || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # checks on every landing
@@ -555,6 +557,8 @@ ci:
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) eco-sources
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

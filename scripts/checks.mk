@@ -3,6 +3,9 @@
 CHECK_DIR = $(BUILD)/checks
 SCAN_CASE = tests/cases/scan_swap.sed
 
+# chain lengths as the layout stitched them
+SCAN_CHAIN_REPORT ?= $(LOGS)/place.log
+
 export CHECK_WORK = $(CHECK_DIR)
 export SIM_COMMAND = $(RUN_SIM)
 export SIM_MODELS
@@ -108,7 +111,7 @@ check-utilization-bad: $(PLACE_DB)
 
 # scan shift through every chain of the final netlist
 check-scan: $(FINAL_DEF)
-	@scripts/scan_shift.sh $(FINAL_NETLIST) $(LOGS)/place.log $(CHECK_DIR)/scan
+	@scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECK_DIR)/scan
 
 check-scan-bad: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)/scan_bad
@@ -116,7 +119,7 @@ check-scan-bad: $(FINAL_DEF)
 	@if cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/scan_bad/$(DESIGN_NAME).v; then \
 	    echo "$@: $(SCAN_CASE) changed nothing in the netlist"; exit 1; \
 	fi
-	@scripts/scan_shift.sh $(CHECK_DIR)/scan_bad/$(DESIGN_NAME).v $(LOGS)/place.log $(CHECK_DIR)/scan_bad \
+	@scripts/scan_shift.sh $(CHECK_DIR)/scan_bad/$(DESIGN_NAME).v $(SCAN_CHAIN_REPORT) $(CHECK_DIR)/scan_bad \
 	    > $(CHECK_DIR)/scan_bad.log 2>&1 && status=0 || status=$$?; \
 	grep "^FAIL" $(CHECK_DIR)/scan_bad.log || true; \
 	$(call expect_failure,$(CHECK_DIR)/scan_bad.log,"^FAIL scan shift: [0-9]* of [0-9]* bits wrong")
