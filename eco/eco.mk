@@ -34,7 +34,8 @@ eco-sources: $(ECO_PATCHED)
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" DESIGN_JSON=$(ECO_DESIGN) \
            PLACE_DB=$(PLACE_DB) PLACE_DEF=$(PLACE_DEF) HOLD_DB=$(ECO_DB) HOLD_SPEF=$(ECO_SPEF) \
            SCAN_CHAIN_REPORT=$(ECO_CHAINS) SIGNOFF_CONFIG=$(ECO_CONFIG) COMMITTED_VIEWS_DIR=views/eco \
-           MUTANT_SOURCES=$(ECO_SOURCES) TABLES_DIR=doc/generated/eco -o $(PLACE_DB) -o $(ECO_DB)
+           MUTANT_SOURCES=$(ECO_SOURCES) TABLES_DIR=doc/generated/eco LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco" \
+           -o $(PLACE_DB) -o $(ECO_DB)
 
 # the changed RTL synthesized alone, which equivalence takes as the reference
 eco-synth: $(ECO_PATCHED)

@@ -37,7 +37,7 @@ $(TABLES_DIR)/pins.rst: $(FINAL_DEF) scripts/pin_table.tcl $(TABLES_STAMP)
 
 $(TABLES_DIR)/scan.rst: $(PLACE_DB) scripts/scan_table.tcl $(TABLES_STAMP)
 	@mkdir -p $(@D)
-	@tclsh scripts/scan_table.tcl $(LOGS)/place.log $@ "$(RUN_NAME)" "$(LAYOUT_COMMIT)"
+	@tclsh scripts/scan_table.tcl $(SCAN_CHAIN_REPORT) $@ "$(RUN_NAME)" "$(LAYOUT_COMMIT)"
 
 # The crossing table must refuse a corner report that lacks a bus, and must
 # judge each figure against its limit itself, whatever the report's own column says.
