@@ -547,18 +547,31 @@ signoff: $(GDS_FILE) views-files
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# checks on every landing
+# Checks on every landing. Sign-off's function checks of both releases run
+# beside the simulations and the flow, each side on its own threads.
+CI_FUNCTION_THREADS = 7
+
+.PHONY: ci-function ci-flow
+
 ci:
+	$(MAKE) eco-sources
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-function
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-eco-function
+
+ci-flow:
 	$(MAKE) test
+	$(MAKE) eco-test
 	$(MAKE) check-xcheck
 	$(MAKE) check-xcheck-bad
 	$(MAKE) check-latency
 	$(MAKE) check-latency-bad
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-bad
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) eco-sources
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
