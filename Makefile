@@ -547,19 +547,22 @@ signoff: $(GDS_FILE) views-files
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Checks on every landing. Sign-off's function checks of both releases run
-# beside the simulations and the flow, each side on its own threads.
+# Checks on every landing. Sign-off's function checks of the two releases
+# run side by side and beside the simulations and the flow, each on its own
+# threads.
 CI_FUNCTION_THREADS = 7
 
-.PHONY: ci-function ci-flow
+.PHONY: ci-function ci-eco-function ci-flow
 
 ci:
 	$(MAKE) eco-sources
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-eco-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-function
+
+ci-eco-function:
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-eco-function
 
