@@ -17,3 +17,7 @@ export ECO_TAP_BUFFER = sg13g2_buf_1
 # enable, and of the fillers taken out round each new cell
 export ECO_REACH      = 250
 export ECO_FILL_REACH = 12
+
+# rounds of timing repair on the routed change, each on the wires that the
+# one before routed
+export ECO_REPAIR_ROUNDS = 3

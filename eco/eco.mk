@@ -44,7 +44,7 @@ eco-synth: $(ECO_PATCHED)
 # the change itself, on the routed release 1.0 database
 ECO_INPUTS   = $(HOLD_DB) $(HOLD_SPEF) $(SDC_FILES) $(LOGS)/place.log flow/setup.tcl flow/report.tcl flow/extract.tcl \
                eco/eco.tcl $(ECO_EDIT) $(TECH_LEF)
-ECO_SETTINGS = ECO_PREFIX ECO_MAX_FANOUT ECO_TAP_BUFFER ECO_REACH ECO_FILL_REACH HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS \
+ECO_SETTINGS = ECO_PREFIX ECO_MAX_FANOUT ECO_TAP_BUFFER ECO_REACH ECO_FILL_REACH ECO_REPAIR_ROUNDS HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS \
                TIMING_DERATE THREADS
 

@@ -371,42 +371,108 @@ foreach inst [$block getInsts] {
     }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $::eco_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 puts "ECO: $removed_fillers fillers taken out"
 
-foreach net [dict values $::eco_touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# The changed cells are legalized with every other cell locked, and only the
+# nets that they touch are routed again, after which the wires are extracted.
+proc eco_route {cells nets} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-global_route -end_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    # the router writes only the violations that it leaves
+    file delete $::drc_report
+    detailed_route -output_drc $::drc_report \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    global_connect
+
+    extract_wires $::env(ECO_SPEF)
+    read_extracted_parasitics $::env(ECO_SPEF) $::scenes
+}
 
 set drc_report $::env(REPORTS)/eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-global_connect
+eco_route $::eco_cells [dict values $::eco_touched]
+puts [format "ECO routed: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" \
+    [corner_slack max slow] [corner_slack min fast]]
 
-extract_wires $::env(ECO_SPEF)
-read_extracted_parasitics $::env(ECO_SPEF) $::scenes
+# Timing repair, while setup or hold misses. Setup takes buffers alone and no
+# cell moves, so that the cells of the start keep their places.
+proc eco_misses {} {
+    expr {[corner_slack max slow] < 0 || [corner_slack min fast] < $::env(HOLD_MARGIN)}
+}
+
+set repair_rounds 0
+while {$repair_rounds < $::env(ECO_REPAIR_ROUNDS) && [eco_misses]} {
+    incr repair_rounds
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {[corner_slack max slow] < 0} {
+        repair_timing -setup -sequence buffer -skip_cell_moves
+    }
+    if {[corner_slack min fast] < $::env(HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+    }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins $name] ||
+                [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]])} {
+            lappend touched $net
+        }
+    }
+    eco_route $changed $touched
+    puts [format "ECO repair round %d: %d new or resized cells, %d nets routed again; setup WNS %.3f ns, hold WNS %.3f ns" \
+        $repair_rounds [llength $changed] [llength $touched] [corner_slack max slow] [corner_slack min fast]]
+}
+puts "ECO: $repair_rounds repair rounds of at most $::env(ECO_REPAIR_ROUNDS)"
+
+# the paths through the new cells at each scene
+set eco_pins [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]]
+foreach scene $::scenes {
+    set late [lindex [find_timing_paths -scenes $scene -through $eco_pins -path_delay max] 0]
+    set early [lindex [find_timing_paths -scenes $scene -through $eco_pins -path_delay min] 0]
+    puts [format "ECO paths %s: setup %.3f ns, hold %.3f ns" $scene [get_property $late slack] [get_property $early slack]]
+}
+
 set setup_routed [corner_slack max slow]
 set hold_routed [corner_slack min fast]
-puts [format "ECO routed: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" $setup_routed $hold_routed]
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
 
 write_db $::env(ECO_DB)
