@@ -48,6 +48,8 @@ ECO_SETTINGS = ECO_PREFIX ECO_MAX_FANOUT ECO_TAP_BUFFER ECO_REACH ECO_FILL_REACH
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS \
                TIMING_DERATE THREADS
 
+# the flow's rules, called with the change as their routed database, skip this
+ifneq ($(HOLD_DB),$(ECO_DB))
 $(ECO_DIR)/inputs.md5: $(HOLD_DB) FORCE
 	$(call update_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
@@ -59,6 +61,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.md5
 	    || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 	@grep "^ECO\|^start:\|^PASS\|^FAIL" $(ECO_LOGS)/eco.log
+endif
 
 eco: $(ECO_DB)
 
