@@ -65,18 +65,27 @@ endif
 
 eco: $(ECO_DB)
 
-# database, netlist, DEF, GDS and picture of release 1.1
-eco-final: $(ECO_DB)
+# Database, netlist, DEF, GDS and picture of release 1.1. The flow's rules
+# take the change's database as given, so whatever they made from an older
+# one is removed first.
+ECO_FINAL_DEF = $(ECO_BUILD)/final/$(DESIGN_NAME).def
+
+ifneq ($(HOLD_DB),$(ECO_DB))
+$(ECO_FINAL_DEF): $(ECO_DB)
+	rm -rf $(ECO_BUILD)/final $(ECO_BUILD)/images $(ECO_BUILD)/checks $(ECO_BUILD)/views $(ECO_BUILD)/views_check
 	$(ECO_MAKE) final
+endif
+
+eco-final: $(ECO_FINAL_DEF)
 
 eco-test: $(ECO_PATCHED)
 	$(ECO_MAKE) test
 
 # hand-off views of release 1.1, committed in views/eco
-eco-views: $(ECO_DB)
+eco-views: $(ECO_FINAL_DEF)
 	$(ECO_MAKE) views
 
-eco-views-copy: $(ECO_DB)
+eco-views-copy: $(ECO_FINAL_DEF)
 	$(ECO_MAKE) views-copy
 
 # every own check on the release 1.1 layout and the changed RTL, and their
@@ -84,13 +93,13 @@ eco-views-copy: $(ECO_DB)
 ECO_CHECKS_BAD = crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad check-xcheck-bad \
                  check-xcheck-routed-bad check-latency-bad mutant-proofs-bad views-bad
 
-eco-checks: $(ECO_DB) $(ECO_PATCHED)
+eco-checks: $(ECO_FINAL_DEF) $(ECO_PATCHED)
 	$(ECO_MAKE) -k checks
 
-eco-checks-bad: $(ECO_DB) $(ECO_PATCHED) eco-bad
+eco-checks-bad: $(ECO_FINAL_DEF) $(ECO_PATCHED) eco-bad
 	$(ECO_MAKE) -k $(ECO_CHECKS_BAD)
 
-eco-tables: $(ECO_DB)
+eco-tables: $(ECO_FINAL_DEF)
 	$(ECO_MAKE) tables
 
 # the stage must reject a layout in which a cell of the start has moved
@@ -108,9 +117,9 @@ eco-bad: $(ECO_DB)
 
 # Sign-off of release 1.1 after release 1.0's: the change on the routed
 # database, its views, the command, then every own check and broken case
-eco-signoff: $(ECO_PATCHED) $(ECO_DB)
+eco-signoff: $(ECO_PATCHED) $(ECO_FINAL_DEF)
 	$(MAKE) eco-synth
-	$(ECO_MAKE) final views-files
+	$(ECO_MAKE) views-files
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) -k eco-checks || status=1; \

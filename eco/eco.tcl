@@ -48,7 +48,8 @@ set ::eco_cells {}
 set ::eco_touched {}
 set ::eco_taps {}
 set ::eco_serial 0
-set ::eco_place_near {}
+set ::eco_clock_buffers {}
+set ::eco_scan {}
 
 proc eco_register {name} {
     if {![dict exists $::registers $name]} {
@@ -173,8 +174,8 @@ proc eco_spare_net {reference pin} {
     error "ECO: no $pin net with a load to spare within $::env(ECO_REACH) um of [$reference getName]"
 }
 
-# The new register gets a leaf buffer of its own on the branch that drives the
-# reference's leaf, because the leaves near deskew are at the fanout limit.
+# The new registers get a leaf buffer of their own on the branch that drives
+# the reference's leaf, because the leaves near deskew are at the fanout limit.
 proc eco_clock_leaf {name reference} {
     set leaf [[$reference findITerm CLK] getNet]
     set driver ""
@@ -196,22 +197,29 @@ proc eco_clock_leaf {name reference} {
     set clock [odb::dbNet_create $::block $::env(ECO_PREFIX)${name}_clock_net]
     $clock setSigType CLOCK
     eco_connect [$buffer findITerm X] $clock
-    lappend ::eco_place_near $buffer
+    lappend ::eco_clock_buffers $buffer
     return $clock
 }
 
-proc eco_flop {name d reference} {
-    set master [[$reference getMaster] getName]
-    set clock [eco_clock_leaf [lindex [split $name .] end] $reference]
+# A new register takes the reset and scan enable of registers near the
+# reference, each net with a load to spare, and joins the scan chain right
+# after the nearest register whose output drives its successor's scan input
+# directly. Its name is the one that synthesis gives it, in the database's
+# escaped form, and its next state is connected later.
+proc eco_flop {name suffix clock reference} {
+    if {[eco_loads $clock] >= $::env(ECO_MAX_FANOUT)} {
+        error "ECO: the new clock leaf [$clock getName] has no load to spare for $name"
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
     set reset [eco_spare_net $reference RESET_B]
     set enable [eco_spare_net $reference SCE]
-    set flop [odb::dbInst_create $::block [$::db findMaster $master] "$name\$_DFF_PP0_"]
+    set flop [odb::dbInst_create $::block [$reference getMaster] "$escaped$suffix"]
     lappend ::eco_cells $flop
-    lappend ::eco_place_near $flop
-    foreach {pin net} [list D $d CLK $clock RESET_B $reset SCE $enable] {
+    dict set ::registers $name $flop
+    foreach {pin net} [list CLK $clock RESET_B $reset SCE $enable] {
         eco_connect [$flop findITerm $pin] $net
     }
-    set q [odb::dbNet_create $::block $name]
+    set q [odb::dbNet_create $::block $escaped]
     [$flop findITerm Q] connect $q
     eco_touch $q
 
@@ -220,20 +228,23 @@ proc eco_flop {name d reference} {
         set previous_q [[$previous findITerm Q] getNet]
         foreach iterm [$previous_q getITerms] {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
                 set held [$previous_q isDoNotTouch]
                 $previous_q setDoNotTouch 0
                 $iterm disconnect
                 $previous_q setDoNotTouch $held
                 eco_connect $iterm $q
                 eco_connect [$flop findITerm SCD] $previous_q
-                set ::eco_scan [list $previous $flop $next]
+                lappend ::eco_scan $flop
                 puts "ECO: [$flop getName] on [$clock getName], in the scan chain after [$previous getName]"
                 return $q
             }
         }
     }
     error "ECO: no scan neighbour for $name"
+}
+
+proc eco_set_d {name net} {
+    eco_connect [[eco_register $name] findITerm D] [eco_source $net]
 }
 
 # The chain that a register is in, from its scan output forward to a port.
@@ -288,21 +299,26 @@ global_route -start_incremental
 source $::env(ECO_EDIT)
 puts "ECO: [llength $::eco_cells] new cells, [dict size $::eco_touched] nets touched"
 
-# chain lengths after the new register
-set chain [eco_chain_of [lindex $::eco_scan 1]]
+# chain lengths after the new registers
+set added {}
+foreach flop $::eco_scan {
+    dict incr added [eco_chain_of $flop]
+}
 set channel [open $::env(ECO_CHAIN_START)]
 set lines [regexp -all -inline -line {^scan chain \d+: \d+ flops.*$} [read $channel]]
 close $channel
 set channel [open $::env(ECO_CHAIN_REPORT) w]
 foreach line $lines {
     regexp {^scan chain (\d+): (\d+) flops(.*)$} $line -> index length rest
-    if {$index == $chain} {
-        incr length
+    if {[dict exists $added $index]} {
+        incr length [dict get $added $index]
     }
     puts $channel "scan chain $index: $length flops$rest"
 }
 close $channel
-puts "ECO: chain $chain is one register longer"
+dict for {index more} $added {
+    puts "ECO: chain $index is $more registers longer"
+}
 
 # Each new cell starts at the middle of the cells that it connects, new ones
 # included, and is then legalized with every cell of the start locked.
@@ -349,8 +365,20 @@ for {set pass 0} {$pass < 4 && [llength $pending]} {incr pass} {
 if {[llength $pending]} {
     error "ECO: [llength $pending] new cells connect to nothing placed"
 }
-foreach {cell beside} $::eco_place_near {
-    $cell setLocation {*}[$beside getLocation]
+# a clock buffer stands among the registers that it drives
+foreach buffer $::eco_clock_buffers {
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            set location [[$iterm getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+            incr sinks
+        }
+    }
+    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
 }
 
 # free sites near the new cells: fillers within reach are taken out

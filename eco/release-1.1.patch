@@ -138,10 +138,26 @@ index 90641d3..54b931e 100644
              end else begin
                lane_state[lane] = MAYBE_ALIGNED;
 diff --git a/rtl/deskew.v b/rtl/deskew.v
-index e7becf1..449fee7 100644
+index e7becf1..93ffceb 100644
 --- a/rtl/deskew.v
 +++ b/rtl/deskew.v
-@@ -88,17 +88,20 @@ module deskew (
+@@ -23,6 +23,7 @@ module deskew (
+     localparam [3:0] SILENCE_LIMIT = 4'd4;
+     localparam [3:0] STALE_SETS    = 4'd6;
+     localparam [3:0] POSITION_FAR  = 4'd15;
++    localparam [5:0] REFUSE_CYCLES = 6'd40;
+ 
+     localparam [9:0] TIMEBASE_STEP   = 10'd16;
+     localparam [9:0] TIMEBASE_PERIOD = 10'd47;
+@@ -66,6 +67,7 @@ module deskew (
+     wire [3:0]  lane_settled;
+     wire [3:0]  lane_live;
+     wire [3:0]  lane_holds_marker;
++    wire [3:0]  lane_joining;
+     wire [3:0]  lane_trigger;
+     wire [3:0]  lane_marker;
+     wire [3:0]  lane_take;
+@@ -88,17 +90,43 @@ module deskew (
      // starts joining within 6 sets of a marker set.
      reg  [3:0] marker_distance;
      reg        released;
@@ -163,10 +179,33 @@ index e7becf1..449fee7 100644
 +            marker_distance    <= distance_least;
 +            released           <= release_set;
 +            marker_was_missing <= marker_missing;
++        end
++    end
++
++    // A catch-up that released sets while no aligned lane held a marker may have reached into the
++    // joining lane's marker set. If every aligned lane is then lost, a lane that aligned alone at
++    // that same marker would release those sets again, so first markers are refused for 40 cycles,
++    // 13 sample periods and a margin, and each refused marker counts as a lost lane.
++    reg        early_risk;
++    reg  [5:0] refuse_count;
++    wire       refuse_start = !any_settled && marker_was_missing && early_risk;
++    wire       refusing     = refuse_start || (refuse_count != 6'd0);
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            early_risk   <= 1'b0;
++            refuse_count <= 6'd0;
++        end else begin
++            early_risk <= |lane_joining && (early_risk || (released && marker_was_missing));
++            if (refuse_start) begin
++                refuse_count <= REFUSE_CYCLES;
++            end else if (refuse_count != 6'd0) begin
++                refuse_count <= refuse_count - 6'd1;
++            end
          end
      end
  
-@@ -150,6 +153,11 @@ module deskew (
+@@ -150,7 +178,15 @@ module deskew (
              wire stray      = joining_live && at_level && marker_missing;
              wire join_ready = at_level ? !marker_missing : catching_up;
  
@@ -175,24 +214,28 @@ index e7becf1..449fee7 100644
 +            // would leave a second time if it took their place.
 +            wire orphan = joining_live && !any_settled && marker_was_missing;
 +
++            wire refused = unaligned && fresh && in_valid[lane] && in_good[lane] && in_marker[lane] && refusing;
++
              assign lane_settled[lane]         = (state == ALIGNED);
++            assign lane_joining[lane]         = (state == JOINING);
              assign lane_live[lane]            = aligned_live;
              assign lane_trigger[lane]         = (aligned_live && at_level) || (joining_live && join_ready);
-@@ -171,7 +179,7 @@ module deskew (
+             assign lane_marker[lane]          = aligned_live && has_head && head[15] && head[14];
+@@ -171,7 +207,7 @@ module deskew (
              wire pop          = take;
  
              assign lane_take[lane]            = take;
 -            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun || stray;
-+            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun || stray || orphan;
++            assign lane_lost[lane]            = (aligned && broken) || runs_dry || overrun || stray || orphan || refused;
              assign head_valid[lane]           = head[15];
              assign head_sample[14*lane +: 14] = head[13:0];
  
-@@ -220,7 +228,7 @@ module deskew (
+@@ -220,7 +256,7 @@ module deskew (
                      count         <= 5'd0;
                      write_pointer <= 4'd0;
                      read_pointer  <= 4'd0;
 -                end else if (flush) begin
-+                end else if (flush || orphan) begin
++                end else if (flush || orphan || refused) begin
                      state        <= UNALIGNED;
                      count        <= 5'd0;
                      read_pointer <= write_pointer;

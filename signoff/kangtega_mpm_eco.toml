@@ -63,16 +63,17 @@ reason = "scan flops and the eight chains are put in by the layout flow, and the
 [frozen]
 start = "build/kangtega_mpm/final/kangtega_mpm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_deskew.marker_was_missing*", "eco_orphan_marker_was_missing_clock"]
-reason = "the change adds one register (u_deskew.marker_was_missing), which takes a clock leaf buffer of its own on an existing branch of the tree"
+except = ["u_deskew.marker_was_missing*", "u_deskew.early_risk*", "u_deskew.refuse_count*", "eco_orphan_deskew_clock"]
+reason = "the change adds eight registers (u_deskew.marker_was_missing, early_risk and the six bits of refuse_count), which take a clock leaf buffer of their own on an existing branch of the tree"
 
-# Bounds from the change, set before its first run. The logic is 24 cells a
-# lane, 13 shared gates, the register and its leaf buffer (111), with up to 12
-# buffers that take over the scan load of a net at the fanout limit. The edit
-# touches 243 nets; the router may rip up neighbours of the new cells too.
+# Bounds from the change, set before its first run. The logic is 31 cells a
+# lane, 29 shared gates, eight registers and their clock leaf buffer (162),
+# with up to 12 buffers that take over the scan load of a net at the fanout
+# limit. The edit touches 310 nets, and the router may rip up neighbours of
+# the new cells too, up to a quarter more.
 [[goal]]
 figure = "cells_added"
-max = 123
+max = 174
 
 [[goal]]
 figure = "cells_moved"
@@ -80,7 +81,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 388
 
 [[rebuilt]]
 committed = "views/eco/kangtega_mpm.lef"
