@@ -133,3 +133,48 @@ The deskew change that followed DR-17 was reviewed by a reviewer who had no part
      - medium
      - A joining lane that holds 14 entries, counting a word that arrives, while no aligned lane holds a marker is dropped and counted as lost, and it triggers no release. The aligned lanes keep their pace and the dropped lane rejoins at its next marker.
      - ``+test=marker_parity``
+
+Deskew double fault (release 1.1)
+---------------------------------
+
+After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 was found while the bench was written for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Lane 0 is aligned with bad parity on its marker, lane 1 rejoins one sample ahead and its catch-up releases sets 192 to 200 early, and lane 0 is then reset. Lane 1 is dropped as intended, but lane 2, 11 samples behind lane 0, brings the same marker after the loss, aligns alone and releases 192 to 200 again. With lanes 0 and 1 reset together no event is counted at all. Release 1.0 has the same fault.
+     - high
+     - A release while a lane joins and no aligned lane holds a marker sets ``early_risk``. When every aligned lane is then lost with none holding a marker, first markers are refused for 41 cycles and each refusal is counted as a lost lane. The review's third-lane sweep (76,320 cases) then showed no repeat, where release 1.0 repeated in 35,637.
+     - ``+test=marker_parity``
+   * - DR-20
+     - Lane 2 is 15 samples behind lane 0 and never joins. Lane 0 is reset, and lane 2's marker arrives just after, finds no aligned lane, and lane 2 releases its two sets that had already left a second time. The repeats grow to 13 at 25 samples behind. Release 1.0 has the same fault.
+     - medium
+     - None. Lanes more than 12 samples apart are outside the specification, and the case is written in its Known limitations.
+     - the review's directed case only, not in the bench
+   * - DR-21
+     - With no parity error, lane 3 rejoins 4 samples behind lane 0 and 6 ahead of lane 1. Lane 0, holding the marker, is reset, and then lane 1 before its marker arrives. Lane 3 is dropped, where release 1.0 aligned it with nothing repeated. Known limitations described the drop for lanes rejoining ahead only.
+     - low
+     - The specification's Known limitations now give the rule as it is: the drop applies whenever no aligned lane holds the marker when the last of them is lost.
+     - the review's directed case only, not in the bench
+   * - DR-22
+     - Release 1.0 repeated up to 24 instants in the double fault, with a lane rejoining 12 samples behind, and the Deskew section said that a lane behind the aligned lanes adds no release, which is false in the parity case.
+     - low
+     - Both statements are corrected in the specification.
+     - the specification
+   * - DR-23
+     - A lane exactly 13 samples behind joins when one of its synchronizers resolves a cycle late, and is lost two cycles later with one event, where the specification said it never joins.
+     - low
+     - The specification now says so. Nothing is repeated and the loss is counted.
+     - the review's directed case only, not in the bench
+   * - DR-24
+     - Lane 1 rejoins one sample ahead of three aligned lanes whose marker has bad parity, and their clocks stop while it catches up. No set leaves twice, but the timebase counts the ticks owed from the last early release, so the tags of every later set are 11 sets off until the next core reset. A catch-up cut short with a good marker shifts them by the sets not yet caught up. Release 1.0 has the same shift.
+     - medium
+     - None. Deskew cannot tell how many sets left early without the marker in an aligned lane. The shift is written in the specification's Known limitations, and the bench checks it against the model.
+     - ``+test=marker_parity``

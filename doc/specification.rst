@@ -173,9 +173,11 @@ ALIGNED       the lane's head is taken into every released set
 
 A set is released in a core cycle in which at least one lane is ALIGNED and some ALIGNED or JOINING lane holds 14 entries, counting a word that arrives in that cycle, or a JOINING lane is catching up (below). A JOINING lane that is dropped in that cycle (below) triggers no release. At most one set is released per cycle, and a word that arrives in the release cycle is never part of that set. The set takes the head of each ALIGNED lane, valid as its entry says. ``tick`` pulses in the next cycle with ``set_valid[3:0]`` and ``set_sample`` (lane l at bits 14l + 13 to 14l), and the sample of a lane that is invalid in the set is zero.
 
-The set of sample instant s therefore leaves when the earliest ALIGNED lane's word s + 13 arrives, 16.0 to 16.4 sample periods after that lane's clock edge for s. The delay is the same whatever the lane mask, at start-up too. A lane up to 12 samples behind the earliest lane always joins, and a lane 13 samples behind never joins.
+The set of sample instant s therefore leaves when the earliest ALIGNED lane's word s + 13 arrives, 16.0 to 16.4 sample periods after that lane's clock edge for s. The delay is the same whatever the lane mask, at start-up too. A lane up to 12 samples behind the earliest lane always joins. A lane 13 samples behind does not join, except that when one of its synchronizers resolves a cycle late it can join for two cycles, after which its FIFO runs dry and it is lost with one lost-lane event.
 
-A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a marker, and its head is part of that set. If every ALIGNED lane is lost first, the JOINING lane becomes ALIGNED at once.
+A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a marker, and its head is part of that set. If every ALIGNED lane is lost first, the JOINING lane becomes ALIGNED in the next cycle, provided that an ALIGNED lane held a marker in the cycle in which the last of them was lost. Otherwise it is dropped in that next cycle: ``event_lost`` pulses for it, its FIFO is flushed and it becomes UNALIGNED. Its catch-up (below) may then have released sets from its own marker set on, because the bound is too high when the marker has a parity error in every ALIGNED lane, and those sets would leave a second time if the lane took their place. A register (``marker_was_missing``) holds for one cycle whether some lane was ALIGNED and none of them held a marker.
+
+A lane that aligns alone at that same marker after the loss could release those sets again too, so the loss is followed by a time in which first markers are refused. A register (``early_risk``) is set by a release in a cycle that follows one in which no ALIGNED lane held a marker, while some lane is JOINING, and is cleared in any cycle in which no lane is JOINING. In the cycle after the last ALIGNED lane is lost while none of them holds a marker and ``early_risk`` is set, and in the 40 cycles after it (``refuse_count``), an UNALIGNED lane's first marker is refused: ``event_lost`` pulses for the lane, its FIFO stays empty, and it waits for its next marker. The 41 cycles are 13.96 sample periods. A lane within 12 samples of the joining lane brings the same marker within 11 sample periods of the loss, because the loss follows the marker's arrival in an ALIGNED lane that is at least one sample behind the joining lane. The next frame's markers arrive at least 19 sample periods after the loss.
 
 A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
 
@@ -183,9 +185,9 @@ A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest la
 - The bound is registered every cycle, and a release in that cycle lowers it by one. Arrivals and a marker that leaves only raise the true number, and no lane becomes JOINING within 6 sets of a marker set, so registering never makes the bound too high.
 - A JOINING lane whose entries, counting a word that arrives, plus the bound reach 14 (15 when a set is released in the same cycle) triggers a release in the next cycle.
 
-While the bound is not too high, a set s is never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. A JOINING lane that holds 14 entries while an ALIGNED lane holds the marker triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
+While the bound is not too high, a set s is never released before the JOINING lane's word s + 13 arrives, which is the 13-sample delay with that lane as the earliest. While the latest ALIGNED lane has not yet received the marker, the joining lane's entries and that lane's entries each trigger a release, two per sample period, so one set is caught up per sample period. With every lane within 12 samples of the others, the latest ALIGNED lane receives the marker before the JOINING lane holds 14 entries, and by then d sets are caught up. The marker set m leaves in the cycle in which the JOINING lane's word m + 13 arrives, or in the next, and the lane holds at most 14 entries between cycles. A lane behind the ALIGNED lanes finds the marker already in them, its sum stays below 14 and it adds no release, so its marker set leaves at the ALIGNED lanes' pace. This is not so when the marker has a parity error in every ALIGNED lane, because the bound is then too high for a lane behind them as well (see Known limitations). A JOINING lane that holds 14 entries while an ALIGNED lane holds the marker triggers a release in every cycle. If the ALIGNED lanes run empty first they are lost, because their skew is beyond 12 samples.
 
-A JOINING lane that holds 14 entries, counting a word that arrives in that cycle, while no ALIGNED lane holds a marker in its FIFO, is dropped: ``event_lost`` pulses for it, its FIFO is flushed, it becomes UNALIGNED, and it triggers no release in that cycle nor catches up. A lane that is lost in that cycle still counts as ALIGNED. While no lane is ALIGNED the rule does not apply, so a JOINING lane whose ALIGNED lanes were all lost in an earlier cycle becomes ALIGNED as described above. With every lane within 12 samples of the others, every ALIGNED lane holds the marker by then, so this happens only when the marker is missing from every ALIGNED lane (a parity error on it) or when the lanes are more than 12 samples apart. The ALIGNED lanes then carry on at their own pace, no set is released twice, and the dropped lane rejoins at its next marker (see Known limitations).
+A JOINING lane that holds 14 entries, counting a word that arrives in that cycle, while no ALIGNED lane holds a marker in its FIFO, is dropped: ``event_lost`` pulses for it, its FIFO is flushed, it becomes UNALIGNED, and it triggers no release in that cycle nor catches up. A lane that is lost in that cycle still counts as ALIGNED. While no lane is ALIGNED the rule does not apply, and a JOINING lane whose ALIGNED lanes were all lost in an earlier cycle becomes ALIGNED or is dropped as described above. With every lane within 12 samples of the others, every ALIGNED lane holds the marker by then, so this happens only when the marker is missing from every ALIGNED lane (a parity error on it) or when the lanes are more than 12 samples apart. The ALIGNED lanes then carry on at their own pace, no set is released twice, and the dropped lane rejoins at its next marker (see Known limitations).
 
 A JOINING lane that holds 16 entries when a word arrives is lost in the same way. This can happen only when the lanes are more than 12 samples apart.
 
@@ -429,9 +431,15 @@ lane reset and core reset together         the lane stays out until both are rel
 Known limitations
 -----------------
 
-A rejoining lane is dropped when it holds 14 entries while no ALIGNED lane holds a marker (see Deskew). With the lanes within 12 samples of each other, this happens only when the marker of its frame has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. Its samples of that frame are missing from the sets and counted as one lost-lane event, and it rejoins at its next marker. In the parity case the ALIGNED lanes are not lost and no set is released twice.
+A rejoining lane is dropped when it holds 14 entries while no ALIGNED lane holds a marker (see Deskew). With the lanes within 12 samples of each other, this happens only when the marker of its frame has a parity error in every ALIGNED lane, and it is not excluded when the lanes are more than 12 samples apart. Its samples of that frame are missing from the sets and counted as one lost-lane event, and it rejoins at its next marker. In the parity case no set is released twice.
 
-Note that while such a lane catches up on a marker with a parity error, the bound counts the ALIGNED lanes' entries behind that marker, so sets leave before the 13-sample point of any lane, down to about one entry in the latest ALIGNED lane. Releases then pause until the earliest ALIGNED lane holds 14 entries again. Every set in between still carries the head of each ALIGNED lane, and the sets keep their order. If every ALIGNED lane is also lost during this catch-up, before the lane is dropped, the lane becomes ALIGNED alone, and up to about 12 sets from its marker set on leave a second time.
+Note that while such a lane catches up on a marker with a parity error, the bound counts the ALIGNED lanes' entries behind that marker, so sets leave before the 13-sample point of any lane, down to about one entry in the latest ALIGNED lane. Releases then pause until the earliest ALIGNED lane holds 14 entries again. Every set in between still carries the head of each ALIGNED lane, and the sets keep their order. If every ALIGNED lane is also lost during this catch-up, the joining lane is dropped in the next cycle, and first markers are refused for 41 cycles (see Deskew), so that neither the joining lane nor a lane behind it can release those sets a second time. The samples of that frame from the joining lane, and from every lane whose marker is refused, are missing from the sets, and each of these lanes is counted as one lost-lane event, beside the events of the ALIGNED lanes.
+
+The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
+
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by up to 12 - d sets (11 in ``+test=marker_parity``, where d is 1). No event counts the shift.
+
+A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
 Sizes and margins
 -----------------
