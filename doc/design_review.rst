@@ -174,7 +174,7 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - The specification now says so. Nothing is repeated and the loss is counted.
      - the review's directed case only, not in the bench
    * - DR-24
-     - Lane 1 rejoins one sample ahead of three aligned lanes whose marker has bad parity, and their clocks stop while it catches up. No set leaves twice, but the timebase counts the ticks owed from the last early release, so the tags of every later set are 11 sets off until the next core reset. A catch-up cut short with a good marker shifts them by the sets not yet caught up. Release 1.0 has the same shift.
+     - Lane 1 rejoins one sample ahead of three aligned lanes whose marker has bad parity, and their clocks stop while it catches up. No set leaves twice, but the timebase counts the ticks owed from the last early release, so the tags of every later set are 11 sets off until the next core reset, and by as many sets as left early in other cases (the review saw up to 24 leave early with a lane 12 samples behind). A catch-up cut short with a good marker shifts them by the sets not yet caught up. Release 1.0 has the same shift.
      - medium
      - None. Deskew cannot tell how many sets left early without the marker in an aligned lane. The shift is written in the specification's Known limitations, and the bench checks it against the model.
      - ``+test=marker_parity``

@@ -54,7 +54,7 @@ The capture margins in the crossing table below are what the block leaves beyond
 Sensor heads
 ~~~~~~~~~~~~
 
-Every head samples on the same board clock at 40 MHz and sets the frame marker on the same sample. The frame marker period must be at least 32 samples, and the lanes may arrive up to 12 samples apart at the block's pins. A lane that stops its clock is declared lost within 4 core cycles, and the other lanes go on. A lane that rejoins up to 12 samples ahead of or behind the aligned lanes loses no sample from its frame marker on. A rejoining lane that cannot find its frame marker in the aligned lanes is dropped and counted as a lost lane (*Kangtega-MPM specification*, section Known limitations).
+Every head samples on the same board clock at 40 MHz and sets the frame marker on the same sample. The frame marker period must be at least 32 samples, and the lanes may arrive up to 12 samples apart at the block's pins. A lane that stops its clock is declared lost within 4 core cycles, and the other lanes go on. A lane that rejoins up to 12 samples ahead of or behind the aligned lanes loses no sample from its frame marker on. A rejoining lane that cannot find its frame marker in the aligned lanes is dropped and counted as a lost lane (*Kangtega-MPM specification*, section Known limitations). In release 1.1 a rejoining lane is also dropped, and markers are refused for 41 core cycles, when every aligned lane is lost while none of them holds the marker, and each such lane counts as a lost lane. A tile whose trailer counts lost lanes can therefore be followed by position tags that are shifted by as many sets as a catch-up sent early, up to about 24 (*Kangtega-MPM specification*, section Known limitations). A controller that needs exact tags after such a tile can restart the job after a core reset.
 
 Crossings and capture
 ---------------------
@@ -102,6 +102,13 @@ shift      1            1              scan shift on eight chains at 25 MHz
 Generated from the placement:
 
 .. include:: generated/scan.rst
+
+Release 1.1
+-----------
+
+Release 1.1 changes the deskew unit only, as an engineering change on the routed layout of release 1.0 (*Kangtega-MPM specification*, section Deskew; *Runs*, run 12). For the chip the block is the same hard block. The outline, the pins with their shapes, layers and order, the supply pins, the blockages and the clock pins are those of release 1.0, and sign-off's frozen check held them against the release 1.0 layout. The LEF of release 1.1 is identical to release 1.0's. Its timing models have the same pins and arcs, with figures that differ from release 1.0's by at most 2.8 ps, and its hand-off constraints differ by at most 0.2 ps. The change adds 171 cells beside deskew and moves none.
+
+Scan chain 4 (``scan_in[4]`` to ``scan_out[4]``) is eight registers longer in release 1.1, 1,746 flops, and test patterns must be made from the release 1.1 netlist. The other chains are unchanged. The views of release 1.1 are in ``views/eco/``, and those of release 1.0 stay in ``views/``. The generated tables of this document come from the release 1.0 layout, and ``doc/generated/eco/`` holds the same tables from the release 1.1 layout.
 
 Hand-off views
 --------------
