@@ -137,7 +137,7 @@ The deskew change that followed DR-17 was reviewed by a reviewer who had no part
 Deskew double fault (release 1.1)
 ---------------------------------
 
-After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 was found while the bench was written for the change.
+After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 and DR-25 were found while the bench was written for the change.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,8 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - medium
      - None. Deskew cannot tell how many sets left early without the marker in an aligned lane. The shift is written in the specification's Known limitations, and the bench checks it against the model.
      - ``+test=marker_parity``
+   * - DR-25
+     - As DR-19, but the joining lanes are reset one core cycle before the aligned lane. The register that remembered the early releases was cleared when no lane was joining any more, so no refusal started, lane 1 aligned alone and five instants left twice with no lost lane counted.
+     - high
+     - ``early_risk`` is kept until a marker set has left or no lane is aligned, whatever happens to the joining lane.
+     - the bench's DR-19 step with the joining lanes reset first, run by hand on a copy of the bench, not in the bench

@@ -177,7 +177,7 @@ The set of sample instant s therefore leaves when the earliest ALIGNED lane's wo
 
 A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a marker, and its head is part of that set. If every ALIGNED lane is lost first, the JOINING lane becomes ALIGNED in the next cycle, provided that an ALIGNED lane held a marker in the cycle in which the last of them was lost. Otherwise it is dropped in that next cycle: ``event_lost`` pulses for it, its FIFO is flushed and it becomes UNALIGNED. Its catch-up (below) may then have released sets from its own marker set on, because the bound is too high when the marker has a parity error in every ALIGNED lane, and those sets would leave a second time if the lane took their place. A register (``marker_was_missing``) holds for one cycle whether some lane was ALIGNED and none of them held a marker.
 
-A lane that aligns alone at that same marker after the loss could release those sets again too, so the loss is followed by a time in which first markers are refused. A register (``early_risk``) is set by a release in a cycle that follows one in which no ALIGNED lane held a marker, while some lane is JOINING, and is cleared in any cycle in which no lane is JOINING. In the cycle after the last ALIGNED lane is lost while none of them holds a marker and ``early_risk`` is set, and in the 40 cycles after it (``refuse_count``), an UNALIGNED lane's first marker is refused: ``event_lost`` pulses for the lane, its FIFO stays empty, and it waits for its next marker. The 41 cycles are 13.96 sample periods. A lane within 12 samples of the joining lane brings the same marker within 11 sample periods of the loss, because the loss follows the marker's arrival in an ALIGNED lane that is at least one sample behind the joining lane. The next frame's markers arrive at least 19 sample periods after the loss.
+A lane that aligns alone at that same marker after the loss could release those sets again too, so the loss is followed by a time in which first markers are refused. A register (``early_risk``) is set one cycle after a release in which some lane was ALIGNED and none of them held a marker, when a lane is JOINING in that later cycle. It is kept, even if the joining lane leaves, until the cycle after a marker set or until no lane is ALIGNED. In the cycle after the last ALIGNED lane is lost while none of them holds a marker and ``early_risk`` is set, and in the 40 cycles after it (``refuse_count``), an UNALIGNED lane's first marker is refused: ``event_lost`` pulses for the lane, its FIFO stays empty, and it waits for its next marker. The 41 cycles are 13.96 sample periods. A lane within 12 samples of the joining lane brings the same marker at most 12 sample periods after the joining lane's, and so within 12 sample periods of a loss during the catch-up.
 
 A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
 

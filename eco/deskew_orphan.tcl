@@ -26,10 +26,16 @@ set marker_was_missing [eco_flop {u_deskew.marker_was_missing} {$_DFF_PP0_} $clo
 eco_set_d {u_deskew.marker_was_missing} $marker_missing
 set orphan_any [eco_gate orphan_any sg13g2_nor2b_1 A $any_settled B_N $marker_was_missing]
 
-# a release while a lane joins and no aligned lane holds a marker
+# a release while a lane joins and no aligned lane holds a marker, kept until a marker set has left
 set early_risk [eco_flop {u_deskew.early_risk} {$_DFF_PP0_} $clock $reference]
-set risk [eco_gate risk sg13g2_a21o_1 A1 [eco_q {u_deskew.released}] A2 $marker_was_missing B1 $early_risk]
-eco_set_d {u_deskew.early_risk} [eco_gate early_risk sg13g2_and2_1 A $any_joining B $risk]
+set released [eco_q {u_deskew.released}]
+set first_position [eco_gate first_position sg13g2_and4_1 A [eco_q_complement {u_deskew.frame_position[0]}] \
+    B [eco_q_complement {u_deskew.frame_position[1]}] C [eco_q_complement {u_deskew.frame_position[2]}] \
+    D [eco_q_complement {u_deskew.frame_position[3]}]]
+set marker_set_kept [eco_gate marker_set_kept sg13g2_nand2_1 A $released B $first_position]
+set risk_new [eco_gate risk_new sg13g2_and3_1 A $any_joining B $released C $marker_was_missing]
+set risk [eco_gate risk sg13g2_or2_1 A $risk_new B $early_risk]
+eco_set_d {u_deskew.early_risk} [eco_gate early_risk sg13g2_and3_1 A $any_settled B $marker_set_kept C $risk]
 
 # refusal count, loaded with 40 and counted down to 0
 set refuse_ready [eco_gate refuse_ready sg13g2_nor2b_1 A $any_settled B_N $marker_was_missing]

@@ -58,7 +58,23 @@ proc eco_register {name} {
     dict get $::registers $name
 }
 
+# A register with an asynchronous set is a reset flop that holds the
+# complement, so its output is taken only where the edit asks for that.
+proc eco_set_type {name} {
+    string match {*$_DFF*_?P1*} [[eco_register $name] getName]
+}
+
 proc eco_q {name} {
+    if {[eco_set_type $name]} {
+        error "ECO: $name has an asynchronous set and holds its complement"
+    }
+    [[eco_register $name] findITerm Q] getNet
+}
+
+proc eco_q_complement {name} {
+    if {![eco_set_type $name]} {
+        error "ECO: $name holds its true value"
+    }
     [[eco_register $name] findITerm Q] getNet
 }
 

@@ -67,13 +67,13 @@ except = ["u_deskew.marker_was_missing*", "u_deskew.early_risk*", "u_deskew.refu
 reason = "the change adds eight registers (u_deskew.marker_was_missing, early_risk and the six bits of refuse_count), which take a clock leaf buffer of their own on an existing branch of the tree"
 
 # Bounds from the change, set before its first run. The logic is 31 cells a
-# lane, 29 shared gates, eight registers and their clock leaf buffer (162),
+# lane, 32 shared gates, eight registers and their clock leaf buffer (165),
 # with up to 12 buffers that take over the scan load of a net at the fanout
-# limit. The edit touches 310 nets, and the router may rip up neighbours of
+# limit. The edit touches 317 nets, and the router may rip up neighbours of
 # the new cells too, up to a quarter more.
 [[goal]]
 figure = "cells_added"
-max = 174
+max = 177
 
 [[goal]]
 figure = "cells_moved"
@@ -81,7 +81,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 388
+max = 396
 
 [[rebuilt]]
 committed = "views/eco/kangtega_mpm.lef"
