@@ -106,7 +106,7 @@ Generated from the placement:
 Release 1.1
 -----------
 
-Release 1.1 changes the deskew unit only, as an engineering change on the routed layout of release 1.0 (*Kangtega-MPM specification*, section Deskew; *Runs*, run 12). For the chip the block is the same hard block. The outline, the pins with their shapes, layers and order, the supply pins, the blockages and the clock pins are those of release 1.0, and sign-off's frozen check held them against the release 1.0 layout. The LEF of release 1.1 is identical to release 1.0's. Its timing models have the same pins and arcs, with figures that differ from release 1.0's by at most 2.8 ps, and its hand-off constraints differ by at most 0.2 ps. The change adds 171 cells beside deskew and moves none.
+Release 1.1 changes the deskew unit only, as an engineering change on the routed layout of release 1.0 (*Kangtega-MPM specification*, section Deskew; *Runs*, run 12). For the chip the block is the same hard block. The outline, the pins with their shapes, layers and order, the supply pins, the blockages and the clock pins are those of release 1.0, and sign-off's frozen check held them against the release 1.0 layout. The LEF of release 1.1 is identical to release 1.0's. Its timing models have the same pins and arcs, with figures that differ from release 1.0's by at most 6.0 ps (at the slow corner), and its hand-off constraints differ by at most 0.2 ps. The change adds 174 cells beside deskew and moves none.
 
 Scan chain 4 (``scan_in[4]`` to ``scan_out[4]``) is eight registers longer in release 1.1, 1,746 flops, and test patterns must be made from the release 1.1 netlist. The other chains are unchanged. The views of release 1.1 are in ``views/eco/``, and those of release 1.0 stay in ``views/``. The generated tables of this document come from the release 1.0 layout, and ``doc/generated/eco/`` holds the same tables from the release 1.1 layout.
 

@@ -15,7 +15,8 @@ export ECO_DEF    = $(ECO_DIR)/$(DESIGN_NAME).def
 export ECO_SPEF   = $(ECO_DIR)/$(DESIGN_NAME).spef
 ECO_CHAINS        = $(ECO_DIR)/chains.rpt
 
-.PHONY: eco-sources eco-synth eco eco-final eco-test eco-views eco-checks eco-checks-bad eco-tables eco-signoff
+.PHONY: eco-sources eco-synth eco eco-final eco-test eco-views eco-views-copy eco-checks eco-checks-bad eco-tables \
+        eco-signoff eco-bad eco-picture
 
 # the release's RTL, bench and model with the change applied
 ECO_PATCHED = $(ECO_SOURCES)/patched
@@ -126,3 +127,7 @@ eco-signoff: $(ECO_PATCHED) $(ECO_FINAL_DEF)
 	$(MAKE) -k eco-checks-bad || status=1; \
 	$(MAKE) eco-tables || status=1; \
 	exit $$status
+
+# the README's picture is the layout of release 1.1
+eco-picture: $(ECO_FINAL_DEF)
+	cp $(ECO_BUILD)/images/$(DESIGN_NAME).final.png doc/layout.png
