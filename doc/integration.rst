@@ -3,7 +3,7 @@ Kangtega-MPM integration
 
 Kangtega-MPM is a hard block with nine SRAMs inside, and it is the only instance on the die. The sensor heads connect on its west edge, the trajectory source on its north edge, and the frame store and laser modulator on its east edge. The port formats are given in *Kangtega-MPM interface* and the design in *Kangtega-MPM specification*.
 
-The tables marked as generated are made by ``make tables`` from the layout and the project's own reports, and name the commit and the run that they come from. The other figures come from run 11, the release sign-off of commit ``8026127`` (*Runs*, run 11). When a later run is recorded, ``make tables RUN_NAME=NN`` refreshes the tables, and the other figures must be updated by hand.
+The tables marked as generated are made by ``make tables`` from the layout and the project's own reports, and name the commit and the run that they come from. The other figures come from run 12, the sign-off of both releases on commit ``25f24ea`` (*Runs*, run 12), whose release 1.0 figures equal those of run 11. When a later run is recorded, ``make tables RUN_NAME=NN`` refreshes the tables, and the other figures must be updated by hand.
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ The GDS is the routed layout merged with the kit's cell and SRAM layouts, and it
 Timing at sign-off
 ------------------
 
-Run 11 met setup and hold in both modes at the slow, typical and fast corners, with extracted wiring and 5% on-chip variation. The worst setup slack was +1.038 ns in the functional mode and +1.898 ns in shift, both at the slow corner, and the worst hold slack was +0.098 ns at the fast corner. DRC and LVS were clean with no waiver.
+Run 12 met setup and hold for both releases in both modes at the slow, typical and fast corners, with extracted wiring and 5% on-chip variation. The worst setup slack was +1.038 ns in the functional mode in both releases and +1.898 ns (release 1.0) and +1.897 ns (release 1.1) in shift, all at the slow corner, and the worst hold slack was +0.098 ns at the fast corner. DRC and LVS were clean with no waiver.
 
 What was not covered
 --------------------
