@@ -1,7 +1,7 @@
 Run 12: release 1.1
 ===================
 
-Run 12 is the release run of release 1.1, which changes deskew by an engineering change on the routed release 1.0 database. It was made on commit ``25f24ea`` from a clean checkout with an empty build folder and an empty home folder, as ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=12``, and took @MINUTES@ minutes on eight threads. The flow rebuilt release 1.0 to GDS and signed it off, then made the change on its routed database, built the views of release 1.1 and signed it off under its own configuration, ``signoff/kangtega_mpm_eco.toml``. Every own check ran on both layouts, and every broken case was rejected.
+Run 12 is the release run of release 1.1, which changes deskew by an engineering change on the routed release 1.0 database. It was made on commit ``25f24ea`` from a clean checkout with an empty build folder and an empty home folder, as ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=12``, and took 87 minutes on eight threads. The flow rebuilt release 1.0 to GDS and signed it off, then made the change on its routed database, built the views of release 1.1 and signed it off under its own configuration, ``signoff/kangtega_mpm_eco.toml``. Every own check ran on both layouts, and every broken case was rejected.
 
 The fault on release 1.0
 ------------------------

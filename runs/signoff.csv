@@ -14,3 +14,18 @@ kangtega_mpm,setup_slack_ns,1.03843
 kangtega_mpm,synth_cells,31075
 kangtega_mpm,timed_endpoints,38305
 kangtega_mpm,wire_length_um,2.33262e+06
+kangtega_mpm_eco,bench_dropped_samples,0
+kangtega_mpm_eco,bench_lane_msps,40
+kangtega_mpm_eco,cell_area_um2,818039
+kangtega_mpm_eco,core_area_um2,3.26256e+06
+kangtega_mpm_eco,die_area_um2,3.34361e+06
+kangtega_mpm_eco,excepted_endpoints,4540
+kangtega_mpm_eco,exceptions,12
+kangtega_mpm_eco,hold_slack_ns,0.097803
+kangtega_mpm_eco,max_delays_ns,6
+kangtega_mpm_eco,period_ns,8.51
+kangtega_mpm_eco,power_mw,33.5151
+kangtega_mpm_eco,setup_slack_ns,1.03843
+kangtega_mpm_eco,synth_cells,31069
+kangtega_mpm_eco,timed_endpoints,38353
+kangtega_mpm_eco,wire_length_um,2.34981e+06

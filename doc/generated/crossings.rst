@@ -1,6 +1,6 @@
 .. Generated from the routed layout by scripts/crossing_table.tcl (make doc/generated/crossings.rst). Do not edit.
 
-These figures come from the routed layout of commit ``942ca80``, run 11.
+These figures come from the routed layout of commit ``942ca80``, run 12.
 
 ====  ==============  ======  ===========  =====  ==========  =====  ======
 Lane  Pointer         Corner  Spread (ns)  Limit  Delay (ns)  Limit  Result

@@ -36,7 +36,7 @@ Every figure comes from run 12: the sign-off command's report and the project's 
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | sign-off routing |
 | DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | sign-off drc, lvs |
 | Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | `make check-scan` |
-| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | `make views`, `make eco-views`, sign-off rebuilt |
+| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`, each model within 2.2 ps of the block; the same pins and arcs as release 1.0, figures within 6.0 ps of them | `make views`, `make eco-views`, sign-off rebuilt |
 
 The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the chip's TopMetal2 grid would, and the chip's own drop adds to it. The correction latency is not seen at the ports, so a directed simulation of the RTL measures it, and it meets the limit with no cycle to spare.
 
