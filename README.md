@@ -4,7 +4,7 @@ Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-
 
 ![Layout of kangtega_mpm](doc/layout.png)
 
-This README describes release 1.1 at commit `25f24ea`, from which run 12 built both layouts. The commits after it add a make rule for the README's picture, the run's record, its figures, the picture and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Both releases were built from a clean checkout of that commit with an empty build folder and passed the whole sign-off in run 12 (`runs/12-release-1.1.rst`): SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`, 30 checks passed) and for release 1.1 (`signoff/kangtega_mpm_eco.toml`, 31 checks passed), none open. The project's own checks passed on both layouts and each rejected its broken case. The layout above is release 1.1. Its outline, pins and views are those of release 1.0 (`doc/integration.rst`, section Release 1.1), and release 1.0 can still be rebuilt and signed off as it was.
+This README describes release 1.1 at commit `25f24ea`, from which run 12 built both layouts. The commits after it add a make rule for the README's picture, the run's record, its figures, the picture and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Both releases were built from a clean checkout of that commit with an empty build folder and passed the whole sign-off in run 12 (`runs/12-release-1.1.rst`): SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`, 30 checks passed) and for release 1.1 (`signoff/kangtega_mpm_eco.toml`, 31 checks passed), none open. The project's own checks passed on both layouts and each rejected its broken case. The layout above is release 1.1. Its outline, pins and LEF are those of release 1.0, and its timing models keep every pin and arc (`doc/integration.rst`, section Release 1.1). Release 1.0 can still be rebuilt and signed off as it was.
 
 ## Targets
 
@@ -43,7 +43,7 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 ## What release 1.1 changed
 
 - Deskew drops a joining lane whose aligned lanes are all lost while none of them holds a marker, counts it as a lost lane, and after a catch-up that released sets while no aligned lane held a marker, refuses first markers for 41 cycles once every aligned lane is lost, counting each refusal as a lost lane. The RTL and test change is the patch `eco/release-1.1.patch`, which make applies to a copy of `rtl/`, `tb/` and `model/`. `rtl/` stays as release 1.0.
-- The ECO stage (`eco/eco.tcl`, edit in `eco/deskew_orphan.tcl`) starts from the routed release 1.0 database. It added 174 cells beside deskew (165 of logic, among them eight scan registers and their clock leaf buffer, and 9 buffers at the fanout limit), moved or removed none, and routed again only the 317 nets that it touched. Sign-off counts 373 nets routed again against the start, within the goal of 396.
+- The ECO stage (`eco/eco.tcl`, edit in `eco/deskew_orphan.tcl`) starts from the routed release 1.0 database. It added 174 cells beside deskew (165 of logic, among them eight scan registers and their clock leaf buffer, and 9 buffers at the fanout limit), moved or removed none, and ripped up only the 317 nets that it touched. Sign-off counts 373 nets whose wiring differs from the start, because the router also moved some neighbours, within the goal of 396.
 - Scan chain 4 is eight registers longer (1,746 flops). The outline, pins, supply pins, blockages and LEF are unchanged, and the timing models keep every pin and arc (`doc/integration.rst`, section Release 1.1).
 - The test change adds the double fault and the review's third-lane case to `+test=marker_parity`, which failed on the earlier RTL, and a lane 3 rejoin ahead to `+test=rejoin`. The review's findings are DR-19 to DR-25 in `doc/design_review.rst`.
 
