@@ -137,7 +137,7 @@ The deskew change that followed DR-17 was reviewed by a reviewer who had no part
 Deskew double fault (release 1.1)
 ---------------------------------
 
-After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 and DR-25 were found while the bench was written for the change.
+After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 and DR-25 were found while the bench was written for the change. In release 1.1's bench the two DR-18 steps of ``+test=marker_parity`` run with the joining lane one sample ahead instead of six, because the lanes' skews hold for a whole run and the double fault repeats most at one sample. The RTL before DR-18 still fails them there.
 
 .. list-table::
    :header-rows: 1
