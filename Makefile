@@ -1,4 +1,9 @@
 include flow/config.mk
+
+# a speed grade's own settings, after the release's
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
 include tools/tools.mk
 
 SHELL = /bin/bash
@@ -51,6 +56,7 @@ all: final
 include scripts/checks.mk
 include scripts/tables.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.
@@ -70,7 +76,7 @@ endef
 
 # synthesis
 SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-SYNTH_SETTINGS = DESIGN_NAME SYNTH_DONT_USE RTL_FILES
+SYNTH_SETTINGS = DESIGN_NAME SYNTH_DONT_USE RTL_FILES SYNTH_CORE_PERIOD
 
 $(SYNTH_DIR)/inputs.md5: FORCE
 	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -79,7 +85,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@rm -rf $(SYNTH_DIR)/stages
 	cp $(SDC_FILES) $(SYNTH_DIR)/
 	cp $(SDC_FUNC) $(SYNTH_SDC)
-	$(call run_stage,synth,$(RUN_SYNTH))
+	$(call run_stage,synth,CORE_PERIOD=$(SYNTH_CORE_PERIOD) $(RUN_SYNTH))
 	@sed -n '/^=== /,/^ *Chip area/p' $(LOGS)/synth.log > $(REPORTS)/synth_cells.rpt
 	@awk '$$3 == "cells" {print "synthesized cells:", $$1, " area:", $$2} \
 	     $$3 ~ /^RM_IHPSG13/ {macros += $$1} END {print "macros:", macros}' $(REPORTS)/synth_cells.rpt
@@ -89,7 +95,7 @@ synth: $(SYNTH_NETLIST)
 # floorplan, macros, pins, scan flops and power grid
 FLOOR_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES)
-FLOOR_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO TILE_CHANNEL CORRECTION_CHANNEL \
+FLOOR_SETTINGS = CORE_PERIOD DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO TILE_CHANNEL CORRECTION_CHANNEL \
                  CORRECTION_GAP LANE_STRIP SITE TRACK_PITCH_X TRACK_PITCH_Y PIN_LAYER_HORIZONTAL \
                  PIN_LAYER_VERTICAL PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
                  PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
@@ -107,7 +113,7 @@ floorplan: $(FLOOR_DB)
 # scan stitching, global placement and repair
 PLACE_INPUTS   = $(FLOOR_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/gates.tcl \
                  flow/report.tcl
-PLACE_SETTINGS = PLACE_DENSITY STRAP_KEEPOUT LANE_STRIP SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_BAND TIE_FANOUT TIE_REACH DONT_USE_CELLS \
+PLACE_SETTINGS = CORE_PERIOD PLACE_DENSITY STRAP_KEEPOUT LANE_STRIP SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_BAND TIE_FANOUT TIE_REACH DONT_USE_CELLS \
                  TIMING_DERATE THREADS
 
 $(PLACE_DIR)/inputs.md5: $(FLOOR_DB) FORCE
@@ -124,7 +130,7 @@ place: $(PLACE_DB) image
 
 # clock trees, with timing repaired at both corners against the trees
 CTS_INPUTS   = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/report.tcl flow/cts.tcl
-CTS_SETTINGS = CLOCK_TRUNK_CELL CLOCK_TRUNK_STEP CLOCK_BUFFERS CLOCK_TREE_OPTIONS TIE_FANOUT HOLD_MARGIN \
+CTS_SETTINGS = CORE_PERIOD CLOCK_TRUNK_CELL CLOCK_TRUNK_STEP CLOCK_BUFFERS CLOCK_TREE_OPTIONS TIE_FANOUT HOLD_MARGIN \
                DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(CTS_DIR)/inputs.md5: $(PLACE_DB) FORCE
@@ -140,7 +146,7 @@ cts: $(CTS_DB)
 # global routing, repair on its wires, antennas and fillers. Detailed routing
 # starts only from a global route without overflow.
 GROUTE_INPUTS   = $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/groute.tcl
-GROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
+GROUTE_SETTINGS = CORE_PERIOD ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
                   FILL_CELLS HOLD_MARGIN DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(GROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
@@ -156,7 +162,7 @@ groute: $(GROUTE_DB)
 # detailed routing
 ROUTE_INPUTS   = $(GROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/route.tcl \
                  $(TECH_LEF)
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CAPACITANCE FAST_CAPACITANCE TIMING_DERATE THREADS
+ROUTE_SETTINGS = CORE_PERIOD MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CAPACITANCE FAST_CAPACITANCE TIMING_DERATE THREADS
 
 $(ROUTE_DIR)/inputs.md5: $(GROUTE_DB) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -172,7 +178,7 @@ route: $(ROUTE_DB)
 # the nets that it changes
 HOLD_INPUTS   = $(ROUTE_DB) $(ROUTE_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl \
                 flow/hold.tcl $(TECH_LEF)
-HOLD_SETTINGS = HOLD_MARGIN HOLD_SETUP_LOSS HOLD_ROUNDS HOLD_REPAIR_OPTIONS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER \
+HOLD_SETTINGS = CORE_PERIOD HOLD_MARGIN HOLD_SETUP_LOSS HOLD_ROUNDS HOLD_REPAIR_OPTIONS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER \
                 MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(HOLD_DIR)/inputs.md5: $(ROUTE_DB) FORCE

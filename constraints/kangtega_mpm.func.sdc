@@ -1,5 +1,8 @@
-# clocks
+# clocks. The speed grade sets its own core period through CORE_PERIOD.
 set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set lane_period 25.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -38,7 +38,9 @@ export SDC_FUNC  = constraints/$(DESIGN_NAME).func.sdc
 export SDC_SHIFT = constraints/$(DESIGN_NAME).shift.sdc
 export SDC_DIR   = /opt/signoff
 
-# every stage
+# every stage. The core period is release 1.0's, and a speed grade sets its own.
+export CORE_PERIOD   = 8.51
+export SYNTH_CORE_PERIOD = $(CORE_PERIOD)
 export THREADS       = 8
 export TIMING_DERATE = 0.05
 
