@@ -19,6 +19,77 @@ Clock                              Source               Functional      Scan shi
 
 Hold uncertainty is 50 ps on every clock. The five clocks are mutually asynchronous. The lanes share one frequency because all heads sample on one board clock, but their phases are unknown, so each transfer from a lane into the core is a crossing. The core period is 8.51 ns and the lane period 25.0 ns. One sample period is 47/16 core periods exactly (2.9375).
 
+Release 1.2 speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1's function laid out for ``core_clk`` at 140 MHz, a period of 7.143 ns, with the same outline, pins and pin order. The lanes stay at 40 MHz (25.0 ns), scan shift stays at 25 MHz on all five clock pins, and the uncertainties are those of the table above. The RTL is release 1.1's, unchanged. One sample period is 3.5 core periods (3.49993), where the RTL's constants assume 47/16.
+
+Every target of this specification holds for the grade as for release 1.1, and the correction latency stays at 8 core cycles or fewer. The interface budgets stay in nanoseconds because the neighbours' delays do not scale with the clock, so the share left inside the block shrinks by the 1.367 ns that the period loses:
+
+======================  ==================================================  ==================  ==================
+Path                    Budget at 7.143 ns                                  At 7.143 ns         At 8.51 ns
+======================  ==================================================  ==================  ==================
+Trajectory input        7.143 - 3.8 - 0.25, port to register, setup         3.093 ns            4.46 ns
+                        included
+``traj_ready`` output   register clock to port                              3.093 ns            4.46 ns
+Flush output and input  7.143 - 4.3 - 0.25, each way                        2.593 ns            3.96 ns
+Power correction        7.143 - 3.4 - 0.25, register clock to port          3.493 ns            4.86 ns
+Lane capture            on the lane clocks, unchanged                       2.2 ns and 2.8 ns   2.2 ns and 2.8 ns
+Scan ports, shift       40% of the 40 ns shift clock, unchanged             16.0 ns             16.0 ns
+Gray pointer buses      delay 6.0 ns and spread 2.0 ns at most, unchanged.  1.14 ns             2.51 ns
+                        A read pointer can change every core period, and
+                        the delay limit leaves this margin within it.
+Elastic-buffer data     6.0 ns at most, read two core periods after the     14.3 ns             17.0 ns
+                        write at the earliest
+SRAM read, two-port     7.143 - 0.25 - 6.63 x 1.05 - 0.30                   -0.37 ns            1.0 ns
+SRAM read, 512x64       7.143 - 0.25 - 6.42 x 1.05 - 0.30                   -0.15 ns            1.2 ns
+SRAM read, 256x32       7.143 - 0.25 - 5.13 x 1.05 - 0.30                   1.21 ns             2.6 ns
+======================  ==================================================  ==================  ==================
+
+The read registers of the tile banks and of the limits table cannot meet setup at the slow corner with a clock balanced to their macro. Their clock must arrive at least 0.37 ns (tile banks) and 0.15 ns (limits table) later than the macro's, plus their wire, and that lead must fit inside the ``core_clk`` skew target of 0.6 ns.
+
+The constants below are counted in core cycles and stand for a time or a rate on the lanes or ports. Each is given at both periods with what it must cover.
+
+==========================  ================  ================  ================  ==============================  ==========================
+Constant                    Value             At 8.51 ns        At 7.143 ns       Must cover                      Holds at 7.143 ns
+==========================  ================  ================  ================  ==============================  ==========================
+``TIMEBASE_STEP``,          16 ticks every    a tick every      a tick every      the sample period, so that the  no, 19.1% fast
+``TIMEBASE_PERIOD``         47 cycles         25.0 ns (40.0     20.98 ns (47.7    tags keep pace through an
+                                              MS/s)             MS/s)             outage
+``TIMEBASE_TOP``            saturation 64     545 ns, 21.8      457 ns, 18.3      the time from the last release  yes
+                            cycles after a    samples           samples           to the loss of the last lane,
+                            release                                               under 2 samples
+``SILENCE_LIMIT``           4 silent cycles   lost at a gap of  lost at a gap of  more than the longest gap of a  no, a running lane reaches
+                                              5 cycles (42.6    5 cycles (35.7    running lane, less than that    it
+                                              ns)               ns)               of one missed edge
+``STALE_SETS``              6 sets            counted in sets   counted in sets   a lane 13 to 18 samples late    yes
+``RELEASE_LEVEL``,          14 and 16         counted in        counted in        13 samples of skew, and the     yes, one word at most
+``FIFO_DEPTH`` of deskew    entries           samples           samples           words that arrive while a       arrives meanwhile
+                                                                                  release is decided
+elastic buffer              16 entries, one   read 2.94 times   read 3.5 times    the write rate and the pointer  yes
+                            read a cycle      as fast as        as fast as        round trip
+                                              written           written
+``REFUSE_CYCLES``           41 cycles         349 ns, 13.96     293 ns, 11.71     12 sample periods after the     no, 0.29 sample periods
+                                              samples           samples           loss, and a margin              short
+lane reset to read-side     4 cycles at most  34.0 ns           28.6 ns           the 50 ns minimum reset length  yes, 21.4 ns to spare
+clear
+bank clear                  512 cycles        4.36 us           3.66 us           no time                         yes
+shortest tile               522 cycles        4.44 us, 178      3.73 us, 150      the flush of the pair before    yes, for tiles of 178
+                                              ticks             ticks from the    it                              ticks or more
+                                                                lanes or 178
+                                                                from the
+                                                                timebase
+correction latency          8 cycles          68.1 ns           57.1 ns           8 cycles                        yes
+==========================  ================  ================  ================  ==============================  ==========================
+
+The timebase issues 16 ticks every 47 cycles, which at 7.143 ns is 1.191 ticks per sample period. While no lane is aligned the position generator then runs ahead of the scan head by 0.19 sets for every sample period of the outage, and 200 sample periods with all lanes stopped give 238 ticks, not 200 ± 1. The tags of every later set stay shifted until the next core reset. In ``+test=outage`` a reset of all four lanes shifts them by 17 sets and a stop of all four lane clocks for 600 samples by 120. The ticks that are owed when the last lane is lost are counted at the same rate.
+
+A running lane delivers a word every 3 or 4 cycles at 7.143 ns. When a synchronizer resolves late on a word that follows a gap of 4 cycles, the gap becomes 5 cycles, the lane reaches 4 silent cycles, and it is lost with its samples up to its next marker. A directed simulation of deskew alone with one such word on all four lanes loses every lane and 31 to 33 sets. The same word is also never taken as a marker, so a joining lane whose marker comes late waits one frame more.
+
+First markers are refused for 41 cycles after the loss, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane can bring its marker after the refusal has ended, align alone and release again the sets that the catch-up sent early, as release 1.0 did.
+
+These three are limitations of release 1.2, because its RTL is release 1.1's. An RTL change would set the constants per core period: ``TIMEBASE_PERIOD`` of 56 (16 ticks every 56 cycles, one per 25.0 ns), ``SILENCE_LIMIT`` of 5 (a missed lane edge still leaves a gap of 7 cycles and is caught before the next word), and ``REFUSE_CYCLES`` of 48 (49 cycles, 14.0 sample periods). On a copy of the RTL with ``TIMEBASE_PERIOD`` of 56 the testbench at 7.143 ns passes ``+test=outage`` and ``+test=vectors``.
+
 Resets
 ------
 
