@@ -183,3 +183,43 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - high
      - ``early_risk`` is kept until a marker set has left or no lane is aligned, whatever happens to the joining lane.
      - the bench's DR-19 step with the joining lanes reset first, run by hand on a copy of the bench, not in the bench
+
+Speed grade at 7.143 ns (release 1.2)
+-------------------------------------
+
+Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows below are cases in which a constant or budget of release 1.1, counted in core cycles or derived from the 8.51 ns period, fails at the new period. The RTL is not changed in this release, so each fix is the RTL change that would close the case, and the case stays open in release 1.2. Testbench runs are those of the grade's design description, which pass ``+period_ns=7.143``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - All four lane clocks stop for 600 samples in ``+test=outage``. The timebase issues 16 ticks every 47 cycles, 1.191 ticks per sample period at 7.143 ns, so the tags after the restart are 120 sets off, and 17 sets off after a reset of all four lanes. In ``+test=vectors`` the 65,535-sample vector runs out during a stop of 59,000 samples, and its last samples, which the lanes should image after the restart, are never imaged. The same fast ticks shift the tags after every catch-up loss in ``+test=marker_parity``.
+     - high
+     - None in release 1.2. ``TIMEBASE_PERIOD`` of 56 gives one tick per 25.0 ns, and with it a copy of the RTL passes ``+test=outage`` and ``+test=vectors`` at 7.143 ns. The specification gives the limitation in its Release 1.2 speed grade section.
+     - ``+test=outage``, ``+test=vectors``, ``+test=marker_parity``, failing at 7.143 ns
+   * - DR-27
+     - A running lane delivers a word every 3 or 4 cycles at 7.143 ns. A write pointer whose synchronizer resolves a cycle late after a gap of 4 cycles makes a gap of 5, the lane reaches the silence limit of 4 cycles and is lost with its frame. With one such word on all four lanes, deskew alone loses every lane and 31 to 33 sets, where at 8.51 ns the same late word leaves a gap of 4 and nothing is lost.
+     - high
+     - None in release 1.2. ``SILENCE_LIMIT`` of 5 keeps a late word, while a missed lane edge still leaves 7 cycles and is caught before the next word.
+     - a directed simulation of deskew alone, not in the bench, because the bench's lane clocks are ideal and its synchronizers never resolve late
+   * - DR-28
+     - First markers are refused for 41 cycles after the loss that DR-19 describes, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane brings the same marker up to 12 sample periods after the loss, so it can align alone after the refusal and release the early sets again.
+     - medium
+     - None in release 1.2. ``REFUSE_CYCLES`` of 48 gives 49 cycles, 14.0 sample periods.
+     - not covered. The bench's refusal steps put the marker about 1 and 9 sample periods after the loss, and its model takes the refusal as 13.96 samples, the length at 8.51 ns.
+   * - DR-29
+     - The read registers of the two-port tile banks and of the 512x64 limits table are left -0.37 ns and -0.15 ns at the slow corner at 7.143 ns with a clock balanced to the macro (clock-to-output derated by 5%, setup and uncertainty).
+     - high
+     - The read registers must be clocked at least 0.37 ns and 0.15 ns after their macros, plus their wire, inside the ``core_clk`` skew target of 0.6 ns. The specification gives the budget.
+     - sign-off setup of the grade
+   * - DR-30
+     - In ``+test=marker_parity`` at 7.143 ns the trailers of tiles 1 to 5 appear within 10 samples of the steps' drops (the trailer of tile 1 at board time 1744.4, the drop expected at 1743.7), because the markers and the flushes move against each other with the core period. The bench then cannot tell which trailer counts each drop and fails, even with DR-26 fixed.
+     - low
+     - None. The bench is release 1.1's, and its steps are placed for 8.51 ns. Its model also takes a word's arrival in deskew as 2.75 samples after its edge, the figure at 8.51 ns.
+     - ``+test=marker_parity``, failing at 7.143 ns
