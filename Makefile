@@ -51,6 +51,7 @@ all: final
 include scripts/checks.mk
 include scripts/tables.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.

@@ -207,7 +207,7 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - A running lane delivers a word every 3 or 4 cycles at 7.143 ns. A write pointer whose synchronizer resolves a cycle late after a gap of 4 cycles makes a gap of 5, the lane reaches the silence limit of 4 cycles and is lost with its frame. With one such word on all four lanes, deskew alone loses every lane and 31 to 33 sets, where at 8.51 ns the same late word leaves a gap of 4 and nothing is lost.
      - high
      - None in release 1.2. ``SILENCE_LIMIT`` of 5 keeps a late word, while a missed lane edge still leaves 7 cycles and is caught before the next word.
-     - a directed simulation of deskew alone, not in the bench, because the bench's lane clocks are ideal and its synchronizers never resolve late
+     - ``make grade-late-word``, a directed simulation of deskew alone, failing at 7.143 ns. The bench does not cover it, because its lane clocks are ideal and its synchronizers never resolve late.
    * - DR-28
      - First markers are refused for 41 cycles after the loss that DR-19 describes, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane brings the same marker up to 12 sample periods after the loss, so it can align alone after the refusal and release the early sets again.
      - medium
