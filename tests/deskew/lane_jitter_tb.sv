@@ -1,0 +1,227 @@
+`timescale 1ns/1ps
+
+module lane_jitter_tb;
+
+  reg         clk = 1'b0;
+  reg         core_rst_n = 1'b1;
+  reg  [3:0]  lane_rst_n = 4'hf;
+  reg  [3:0]  lane_clk = 4'd0;
+  reg  [31:0] lane_data = 32'd0;
+  wire        core_rst_sync_n;
+  wire [3:0]  word_valid;
+  wire [63:0] word_data;
+  wire [3:0]  word_overflow;
+  wire [3:0]  lane_reset;
+  wire        tick;
+  wire [3:0]  set_valid;
+  wire [55:0] set_sample;
+  wire [3:0]  event_overflow;
+  wire [3:0]  event_parity;
+  wire [3:0]  event_lost;
+
+  real    period = 7.142857;
+  real    lane_period = 25.0;
+  real    lane_ppm = 0.0;
+  real    jitter = 0.0;
+  real    spread = 2.0;
+  real    window = 0.05;
+  real    arrival = 0.035;
+  real    lane_step = 1.7;
+  real    bus_delay = 1.0;
+  real    core_start = 10.0;
+  integer samples = 600;
+  integer seed = 1;
+  integer lost_total = 0;
+  integer full_sets = 0;
+
+  reset_sync u_core_reset_sync (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (1'b0),
+      .rst_out_n (core_rst_sync_n)
+  );
+
+  deskew u_deskew (
+      .clk            (clk),
+      .rst_n          (core_rst_sync_n),
+      .test_mode      (1'b0),
+      .word_valid     (word_valid),
+      .word_data      (word_data),
+      .word_overflow  (word_overflow),
+      .lane_reset     (lane_reset),
+      .tick           (tick),
+      .set_valid      (set_valid),
+      .set_sample     (set_sample),
+      .event_overflow (event_overflow),
+      .event_parity   (event_parity),
+      .event_lost     (event_lost)
+  );
+
+  // core clock from absolute edge times, so that the window model knows every edge
+  integer core_edge = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period)) ;
+    forever begin
+      #(core_start + core_edge * period - $realtime) clk = 1'b1;
+      #(core_start + (core_edge + 0.5) * period - $realtime) clk = 1'b0;
+      core_edge = core_edge + 1;
+    end
+  end
+
+  // A pointer bit that reaches the first synchronizer stage within the window of a core edge
+  // resolves to either side of it at random. Those changes are counted as candidates.
+  function automatic integer draw();
+    seed = seed * 1103515245 + 12345;
+    return (seed >>> 16) & 1;
+  endfunction
+
+  function automatic real nearest_edge(real at);
+    return core_start + $floor((at - core_start) / period + 0.5) * period;
+  endfunction
+
+  always @(posedge clk) if (tick && set_valid != 4'd0) full_sets = full_sets + 1;
+
+  // frames of 64 samples, even parity
+  function automatic [15:0] lane_word(integer sample);
+    reg [15:0] word;
+    word = {1'b0, (sample % 64) == 0, sample[13:0]};
+    word[15] = ^word[14:0];
+    return word;
+  endfunction
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      lane_rx u_rx (
+          .lane_clk        (lane_clk[lane]),
+          .lane_rst_n      (lane_rst_n[lane]),
+          .lane_data       (lane_data[8*lane +: 8]),
+          .core_clk        (clk),
+          .core_rst_n      (core_rst_n),
+          .core_rst_sync_n (core_rst_sync_n),
+          .test_mode       (1'b0),
+          .word_valid      (word_valid[lane]),
+          .word_data       (word_data[16*lane +: 16]),
+          .word_overflow   (word_overflow[lane]),
+          .lane_reset      (lane_reset[lane])
+      );
+
+      // Gray bus with bit 0 late by the spread
+      reg [4:0] gray_at_sync = 5'd0;
+      reg [4:0] gray_last = 5'd0;
+      integer   changes = 0;
+      integer   candidates = 0;
+      integer   last_candidate = -100;
+      real      run_start = 0.0;
+      real      run_longest = 0.0;
+      integer   bit_index;
+      real      reach;
+      real      edge_time;
+
+      initial force u_rx.u_write_gray_sync.d = gray_at_sync;
+
+      always @(u_rx.write_gray) begin
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin
+          if (u_rx.write_gray[bit_index] != gray_last[bit_index]) begin
+            reach = $realtime + bus_delay + ((bit_index == 0) ? spread : 0.0);
+            edge_time = nearest_edge(reach);
+            if (reach > edge_time - window && reach < edge_time + window) begin
+              candidates = candidates + 1;
+              if (changes - last_candidate > 2) run_start = reach;
+              if (reach - run_start > run_longest) run_longest = reach - run_start;
+              last_candidate = changes;
+              reach = draw() ? edge_time + 0.005 : edge_time - 0.005;
+            end
+            gray_at_sync[bit_index] <= #(reach - $realtime) u_rx.write_gray[bit_index];
+          end
+        end
+        gray_last = u_rx.write_gray;
+        changes = changes + 1;
+      end
+
+      // lane clock with every other edge early or late by the jitter
+      real    phase;
+      real    lane_edge;
+      real    step;
+      integer sample;
+      reg [15:0] word;
+
+      initial begin
+        #1;
+        step  = lane_period * (1.0 + lane_ppm * 1.0e-6);
+        phase = core_start + 8.0 * period + arrival + jitter - bus_delay + lane * lane_step;
+        for (sample = 0; sample < samples; sample = sample + 1) begin
+          lane_edge = phase + sample * step + ((sample % 2) ? jitter : -jitter);
+          word = lane_word(sample);
+          #(lane_edge - step / 4.0 - $realtime) lane_data[8*lane +: 8] = word[7:0];
+          #(lane_edge - $realtime) lane_clk[lane] = 1'b1;
+          #(lane_edge + step / 4.0 - $realtime) lane_data[8*lane +: 8] = word[15:8];
+          #(lane_edge + step / 2.0 - $realtime) lane_clk[lane] = 1'b0;
+        end
+      end
+
+      // word gaps and losses in the core
+      integer gap = 0;
+      integer gap_least = 99;
+      integer gap_most = 0;
+      integer gaps_long = 0;
+      integer words = 0;
+      integer lost = 0;
+      integer lane_sets = 0;
+      real    lost_first = 0.0;
+      real    lost_last = 0.0;
+
+      always @(posedge clk) begin
+        if (word_valid[lane]) begin
+          if (words > 4 && gap < gap_least) gap_least = gap;
+          if (words > 4 && gap > gap_most) gap_most = gap;
+          if (words > 4 && gap > 4) gaps_long = gaps_long + 1;
+          words = words + 1;
+          gap = 1;
+        end else begin
+          gap = gap + 1;
+        end
+        if (tick && set_valid[lane]) lane_sets = lane_sets + 1;
+        if (event_lost[lane]) begin
+          if (lost == 0) lost_first = $realtime;
+          lost_last = $realtime;
+          lost = lost + 1;
+          lost_total = lost_total + 1;
+        end
+      end
+    end
+  endgenerate
+
+  initial begin
+    if ($value$plusargs("lane_ns=%f", lane_period)) ;
+    if ($value$plusargs("ppm=%f", lane_ppm)) ;
+    if ($value$plusargs("jitter_ns=%f", jitter)) ;
+    if ($value$plusargs("spread_ns=%f", spread)) ;
+    if ($value$plusargs("window_ns=%f", window)) ;
+    if ($value$plusargs("arrival_ns=%f", arrival)) ;
+    if ($value$plusargs("samples=%d", samples)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    #1 core_rst_n = 1'b0;
+    lane_rst_n = 4'd0;
+    #3 core_rst_n = 1'b1;
+    #10 lane_rst_n = 4'hf;
+
+    #(core_start + 8.0 * period + (samples - 2) * lane_period * (1.0 + lane_ppm * 1.0e-6) - $realtime);
+    $display("core period %0.6f ns, lane period %0.3f ns %+0.0f ppm, jitter %0.2f ns, spread %0.2f ns", period,
+             lane_period, lane_ppm, jitter, spread);
+    $display("lane 0: word gaps %0d to %0d cycles, %0d gaps of 5 or more, %0d lost-lane events (%0.2f to %0.2f us), in %0d of %0d sets, %0d of %0d pointer changes in the window, longest run of candidates %0.2f us",
+             g_lane[0].gap_least, g_lane[0].gap_most, g_lane[0].gaps_long, g_lane[0].lost, g_lane[0].lost_first / 1000.0,
+             g_lane[0].lost_last / 1000.0, g_lane[0].lane_sets, full_sets, g_lane[0].candidates, g_lane[0].changes, g_lane[0].run_longest / 1000.0);
+    $display("lane 1: word gaps %0d to %0d cycles, %0d lost-lane events, %0d of %0d pointer changes in the window",
+             g_lane[1].gap_least, g_lane[1].gap_most, g_lane[1].lost, g_lane[1].candidates, g_lane[1].changes);
+    $display("lane 2: word gaps %0d to %0d cycles, %0d lost-lane events, %0d of %0d pointer changes in the window",
+             g_lane[2].gap_least, g_lane[2].gap_most, g_lane[2].lost, g_lane[2].candidates, g_lane[2].changes);
+    $display("lane 3: word gaps %0d to %0d cycles, %0d lost-lane events, %0d of %0d pointer changes in the window",
+             g_lane[3].gap_least, g_lane[3].gap_most, g_lane[3].lost, g_lane[3].candidates, g_lane[3].changes);
+    if (lost_total != 0) $display("FAIL lane jitter: a running lane was lost");
+    else $display("PASS lane jitter");
+    $finish;
+  end
+
+endmodule
