@@ -53,9 +53,9 @@ TILE_SPAN_RUNS = +period_ns=8.51 +restart=127,+period_ns=8.51 +restart=127 +tile
 grade-tile-span: $(ECO_PATCHED)
 	$(call review_runs,tile_span,outage_ticks_tb,$(OUTAGE_TICKS_SOURCES),shortest,tile span,$(TILE_SPAN_RUNS))
 
-# lane reset reaching the core synchronizer later than it clears the write pointer
-RESET_ORDER_RUNS = +reset_delay_ns=7.0,+reset_delay_ns=7.5,+period_ns=8.51 +reset_delay_ns=8.5,\
-                   +period_ns=8.51 +reset_delay_ns=9.0
+# Lane reset reaching the core synchronizer later than it clears the write pointer, by the
+# 6.0 ns that bounds the reset pins and by one core period less the window.
+RESET_ORDER_RUNS = +reset_delay_ns=6.0,+reset_delay_ns=7.0,+period_ns=8.51 +reset_delay_ns=6.0
 
 grade-reset-order: $(ECO_PATCHED)
 	$(call review_runs,reset_order,reset_order_tb,$(RESET_ORDER_SOURCES),^core,reset order,$(RESET_ORDER_RUNS))
