@@ -199,27 +199,62 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - Fix
      - Covered by
    * - DR-26
-     - All four lane clocks stop for 600 samples in ``+test=outage``. The timebase issues 16 ticks every 47 cycles, 1.191 ticks per sample period at 7.143 ns, so the tags after the restart are 120 sets off, and 17 sets off after a reset of all four lanes. In ``+test=vectors`` the 65,535-sample vector runs out during a stop of 59,000 samples, and its last samples, which the lanes should image after the restart, are never imaged. The same fast ticks shift the tags after every catch-up loss in ``+test=marker_parity``.
+     - All four lane clocks stop for 600 samples in ``+test=outage``. The timebase issues 16 ticks every 47 cycles, 1.191 ticks per sample period at 7.143 ns, so the tags after the restart are 120 sets off, and 17 sets off after a reset of all four lanes. In ``+test=vectors`` the 65,535-sample vector runs out during a stop of 59,000 samples, and its last samples, which the lanes should image after the restart, are never imaged. The same fast ticks shift the tags after every catch-up loss in ``+test=marker_parity``. Each realignment from no aligned lane adds about 2.5 ticks more, because the timebase also stands in for the 13 samples that a lane takes to reach the release level after its marker. A stop of 7 samples that ends one sample ahead of a marker moves the tags by 4 sets, and one of 71 samples by 16.
      - high
      - None in release 1.2. ``TIMEBASE_PERIOD`` of 56 gives one tick per 25.0 ns, and with it a copy of the RTL passes ``+test=outage`` and ``+test=vectors`` at 7.143 ns. The specification gives the limitation in its Release 1.2 speed grade section.
-     - ``+test=outage``, ``+test=vectors``, ``+test=marker_parity``, failing at 7.143 ns
+     - ``+test=outage``, ``+test=vectors``, ``+test=marker_parity`` and ``make grade-realign-ticks``, failing at 7.143 ns
    * - DR-27
-     - A running lane delivers a word every 3 or 4 cycles at 7.143 ns. A write pointer whose synchronizer resolves a cycle late after a gap of 4 cycles makes a gap of 5, the lane reaches the silence limit of 4 cycles and is lost with its frame. With one such word on all four lanes, deskew alone loses every lane and 31 to 33 sets, where at 8.51 ns the same late word leaves a gap of 4 and nothing is lost.
+     - A running lane delivers a word every 3 or 4 cycles at 7.143 ns, and a gap of 5 cycles reaches the silence limit of 4, so the lane is lost with its frame. With one word a cycle late on all four lanes, deskew alone loses every lane and 31 to 33 sets, where at 8.51 ns the same late word leaves a gap of 4 and nothing is lost. At exactly 7:2 a word that ends a gap of 4 cycles cannot arrive in a synchronizer window, so the gap of 5 needs two successive write-pointer changes that reach ``u_write_gray_sync`` more than 28.47 ns apart (4 core periods less a 0.1 ns window). Gray bit 0 changes on every other increment, so the 2.0 ns spread enters the interval whole, and lane edges alternately 0.75 ns early and late add 1.5 ns. With lane 0's pointer changes at the worst phase, lane 0 is lost and takes part in 8 of 518 sets. With 0.5 ns of edge jitter, or at 8.51 ns, no gap reaches 5. The specification gives no bound on the lane clock's period jitter.
      - high
-     - None in release 1.2. ``SILENCE_LIMIT`` of 5 keeps a late word, while a missed lane edge still leaves 7 cycles and is caught before the next word.
-     - ``make grade-late-word``, a directed simulation of deskew alone, failing at 7.143 ns. The bench does not cover it, because its lane clocks are ideal and its synchronizers never resolve late.
+     - None in release 1.2. ``SILENCE_LIMIT`` of 5 keeps a late word. A missed lane edge then leaves a gap of 6 cycles or more (50 ns less 2.0 ns of spread and 1.0 ns of jitter is 6.58 core periods), not 7 as first stated, so it is caught with no cycle to spare. The specification now bounds the interval between two pointer changes at the first stage, which the lane clock's jitter and the Gray spread share. The layout must report the spread from the lane clock source, where the lane tree's 0.5 ns of skew adds to it.
+     - ``make grade-late-word``, a directed simulation of deskew alone, and ``make grade-silence-jitter``, of the lane receivers and deskew, both failing at 7.143 ns. The bench does not cover it, because its lane clocks are ideal and its synchronizers never resolve late.
    * - DR-28
-     - First markers are refused for 41 cycles after the loss that DR-19 describes, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane brings the same marker up to 12 sample periods after the loss, so it can align alone after the refusal and release the early sets again.
+     - First markers are refused for 41 cycles after the loss that DR-19 describes, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane brings the same marker up to 12 sample periods after the loss, so it can align alone after the refusal and release the early sets again. The crossing delay of 0 to 2 cycles and the 2.0 ns Gray spread move the end of the window by up to 16 ns either way.
      - medium
      - None in release 1.2. ``REFUSE_CYCLES`` of 48 gives 49 cycles, 14.0 sample periods.
-     - not covered. The bench's refusal steps put the marker about 1 and 9 sample periods after the loss, and its model takes the refusal as 13.96 samples, the length at 8.51 ns.
+     - not covered. The bench's refusal steps put the marker about 1 and 9 sample periods after the loss, and its model takes the refusal as 13.96 samples, the length at 8.51 ns. A directed run needs the catch-up of DR-19 with parity errors in every aligned lane and a lane 12 samples behind, swept across one sample period, and was not written for this release.
    * - DR-29
-     - The read registers of the two-port tile banks and of the 512x64 limits table are left -0.37 ns and -0.15 ns at the slow corner at 7.143 ns with a clock balanced to the macro (clock-to-output derated by 5%, setup and uncertainty).
+     - The read registers of the two-port tile banks and of the 512x64 limits table are left -0.37 ns and -0.22 ns at the slow corner at 7.143 ns with a clock balanced to the macro (clock-to-output derated by 5%, setup and uncertainty). The specification first gave the 512x64 macro's clock-to-output at the smallest slew and load, and -0.15 ns. With 5% OCV on the delayed branch and its wire, the leads are about 0.47 ns and 0.30 ns, and they count inside the skew target, not on top of it. Every path out of a late read register loses its lead (the accumulate loop, the flush skid and the limits queue), and the RTL fixes these paths in cycles.
      - high
-     - The read registers must be clocked at least 0.37 ns and 0.15 ns after their macros, plus their wire, inside the ``core_clk`` skew target of 0.6 ns. The specification gives the budget.
-     - sign-off setup of the grade
+     - None in the RTL. The read registers must be clocked at least 0.37 ns and 0.22 ns after their macros, plus OCV and wire, inside the ``core_clk`` skew target of 0.6 ns. The specification gives the budget with the kit's clock-to-output times.
+     - layout sign-off of release 1.2 (run 17)
    * - DR-30
      - In ``+test=marker_parity`` at 7.143 ns the trailers of tiles 1 to 5 appear within 10 samples of the steps' drops (the trailer of tile 1 at board time 1744.4, the drop expected at 1743.7), because the markers and the flushes move against each other with the core period. The bench then cannot tell which trailer counts each drop and fails, even with DR-26 fixed.
      - low
      - None. The bench is release 1.1's, and its steps are placed for 8.51 ns. Its model also takes a word's arrival in deskew as 2.75 samples after its edge, the figure at 8.51 ns.
      - ``+test=marker_parity``, failing at 7.143 ns
+   * - DR-31
+     - At exactly 7:2 the phase between a lane and the core repeats every two samples, so when a pointer change falls in a synchronizer window, every other change of that lane does. With the lane clock 20 ppm slow, one lane's changes stay within 50 ps of a core edge for 4.95 us (100 of 1,197 changes), and for 0.95 us at 100 ppm. At 8.51 ns 16 of 1,197 changes fall in the window, never two in a row. With DR-27's jitter on top, the 20 ppm lane is lost at 5.35 us and misses 61 of 1,119 sets. A lane 13 samples late that joins for two cycles and a marker that waits a frame become repeatable for that time in the same way.
+     - medium
+     - None. The ratio is set by the period of the grade. The faults it repeats are DR-27 and the phase cases of the specification. The synchronizers' MTBF at 7.143 ns was not computed.
+     - ``make grade-phase-drift``, failing at 7.143 ns with the jitter of DR-27
+   * - DR-32
+     - The interface budgets at 7.143 ns are 2.593 ns for the flush in each direction, 3.093 ns for the trajectory input and 3.493 ns for the power correction, and 0.25 ns less at a register off its group's mean arrival. A port that reaches an SRAM input or a clock-gate enable in the same cycle also loses the lead of the SRAM clock or the gate's early clock. If ``flush_ready`` reached the port-B read enable or address in its cycle, it would keep about 2.14 ns before the macro's setup. The ``pwr_data`` register must sit at the east pins, because the statistics lie in the west half.
+     - medium
+     - None in the RTL. The arithmetic of the budgets holds. Whether a port reaches a macro or a gate enable in its cycle, and the port groups' spread under the useful skew of DR-29, are for the layout's timing.
+     - layout sign-off of release 1.2 (run 17)
+   * - DR-33
+     - Core switching current rises by 140/117.5 (19%), including the tile banks that are accessed every cycle. With release 1.1's grid the 32.4 mV limit holds only if release 1.1 stayed at or below 27.2 mV.
+     - low
+     - None. The grid is release 1.1's, and static IR drop must be analysed again with 140 MHz activity in the core.
+     - layout sign-off of release 1.2 (run 17)
+   * - DR-34
+     - A tile must last 522 core cycles. Where the timebase hands over to the releases, or where the ticks owed at a loss come one per cycle, ticks bunch by up to 3 cycles, so a tile of 178 ticks lasts 520 cycles at 8.51 ns and 519 cycles at 7.143 ns when the timebase paces it. Tiles of 179 ticks last 523 cycles at both periods. A burst of up to 21 owed ticks cannot happen, because the silence limit loses the last lane within 2 samples of its last release, and the longest run of ticks is 2 cycles.
+     - low
+     - None in the RTL, and release 1.1 has the same case. The specification now gives 179 ticks as the shortest tile at both periods.
+     - ``make grade-tile-span``, failing for 178 ticks at both periods and passing for 179
+   * - DR-35
+     - The lane reset reaches ``u_lane_reset_sync`` through one path, and the write pointer's jump to zero reaches ``u_write_gray_sync`` through the lane-domain reset and the Gray bus. The third pointer stage keeps the order only while the first path is no more than one core period longer, 7.0 ns at 7.143 ns against 8.4 ns at 8.51 ns. When it is longer, the read side takes entries from the cleared pointer before the lane reset blocks it.
+     - low
+     - None needed. The reset pins are bounded at 6.0 ns from the pin, which leaves 1.0 ns of the period at 7.143 ns. A skew of 7.5 ns reads an entry again at 7.143 ns, and one of 9.0 ns at 8.51 ns.
+     - ``make grade-reset-order``, passing at 6.0 ns and 7.0 ns
+   * - DR-36
+     - Only functional and shift modes are timed. Capture (``scan_en`` low, ``test_mode`` high) is not, and neither is the return from shift to functional mode, in which the synchronizers hold shifted data. A core reset synchronizer left holding a shifted zero gives a reset pulse in the core alone, which clears the read sides of the elastic buffers while the lane sides keep their pointers. In functional mode the scan ports are timed at 40% of their chain clock's period, so ``scan_in[7:4]`` and ``scan_out[7:4]`` leave 4.04 ns inside the block at 7.143 ns against 4.86 ns at 8.51 ns.
+     - low
+     - Specification correction: a core reset of the minimum length must follow every scan session before the first transfer, and the grade's budgets list the functional scan ports. Capture stays untimed, because the specification's limits time functional and shift modes only.
+     - layout sign-off of release 1.2 (run 17) for the scan ports. The return from shift is not simulated, since the state that shift leaves is arbitrary.
+   * - DR-37
+     - The grade's plan took pins, pin order and macro positions from release 1.0 where the specification names release 1.1, gave signal routing as Metal2 to Metal5 where the specification says Metal1 to Metal5, and gave a third set of SRAM clock-to-output times (6.91 ns and 6.78 ns) beside the specification's two.
+     - low
+     - Specification correction. Release 1.1 is an ECO on release 1.0's routed layout, so its pins, pin order and macro positions are release 1.0's, and the specification says so. Signals are routed on Metal2 to Metal5, inside the target's Metal1 to Metal5. The clock-to-output times are taken once from the kit's slow-corner Liberty.
+     - not a case for a run
