@@ -22,7 +22,7 @@ Hold uncertainty is 50 ps on every clock. The five clocks are mutually asynchron
 Release 1.2 speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is release 1.1's function laid out for ``core_clk`` at 140 MHz, a period of 7.143 ns, with the same outline, pins and pin order. The lanes stay at 40 MHz (25.0 ns), scan shift stays at 25 MHz on all five clock pins, and the uncertainties are those of the table above. The RTL is release 1.1's, unchanged. One sample period is 3.5 core periods (3.49993), where the RTL's constants assume 47/16.
+Release 1.2 is release 1.1's function laid out for ``core_clk`` at 140 MHz, a period of 7.143 ns, with release 1.1's outline, pins, pin order and macro positions. Release 1.1 is an ECO on release 1.0's routed layout, so these are release 1.0's. The lanes stay at 40 MHz (25.0 ns), scan shift stays at 25 MHz on all five clock pins, and the uncertainties are those of the table above. The RTL is release 1.1's, unchanged. One sample period is 3.5 core periods (3.49993), where the RTL's constants assume 47/16.
 
 Every target of this specification holds for the grade as for release 1.1, and the correction latency stays at 8 core cycles or fewer. The interface budgets stay in nanoseconds because the neighbours' delays do not scale with the clock, so the share left inside the block shrinks by the 1.367 ns that the period loses:
 
@@ -41,12 +41,15 @@ Gray pointer buses      delay 6.0 ns and spread 2.0 ns at most, unchanged.  1.14
                         the delay limit leaves this margin within it.
 Elastic-buffer data     6.0 ns at most, read two core periods after the     14.3 ns             17.0 ns
                         write at the earliest
-SRAM read, two-port     7.143 - 0.25 - 6.63 x 1.05 - 0.30                   -0.37 ns            1.0 ns
-SRAM read, 512x64       7.143 - 0.25 - 6.42 x 1.05 - 0.30                   -0.15 ns            1.2 ns
-SRAM read, 256x32       7.143 - 0.25 - 5.13 x 1.05 - 0.30                   1.21 ns             2.6 ns
+Scan ports, functional  40% of the chain clock's period outside the         4.04 ns             4.86 ns
+                        block, so 7.143 - 2.857 - 0.25 for chains 4 to 7.
+                        Chains 0 to 3 keep 14.5 ns on their lane clocks.
+SRAM read, two-port     7.143 - 0.25 - 1.05 x clock-to-output - 0.30        -0.37 ns            1.0 ns
+SRAM read, 512x64       7.143 - 0.25 - 1.05 x clock-to-output - 0.30        -0.22 ns            1.15 ns
+SRAM read, 256x32       7.143 - 0.25 - 1.05 x clock-to-output - 0.30        1.12 ns             2.49 ns
 ======================  ==================================================  ==================  ==================
 
-The read registers of the tile banks and of the limits table cannot meet setup at the slow corner with a clock balanced to their macro. Their clock must arrive at least 0.37 ns (tile banks) and 0.15 ns (limits table) later than the macro's, plus their wire, and that lead must fit inside the ``core_clk`` skew target of 0.6 ns.
+The read registers of the tile banks and of the limits table cannot meet setup at the slow corner with a clock balanced to their macro. Their clock must arrive at least 0.37 ns (tile banks) and 0.22 ns (limits table) later than the macro's, plus their wire. With 5% OCV on the delayed branch the leads are about 0.47 ns and 0.30 ns, and they count inside the ``core_clk`` skew target of 0.6 ns. The clock-to-output times are those of the Memories section. The scan ports are timed in functional mode as in shift, at 40% of the period of the clock that times them, so chains 4 to 7 end at a register that reaches its ``scan_out`` pin within 4.04 ns.
 
 The constants below are counted in core cycles and stand for a time or a rate on the lanes or ports. Each is given at both periods with what it must cover.
 
@@ -74,7 +77,7 @@ elastic buffer              16 entries, one   read 2.94 times   read 3.5 times  
 lane reset to read-side     4 cycles at most  34.0 ns           28.6 ns           the 50 ns minimum reset length  yes, 21.4 ns to spare
 clear
 bank clear                  512 cycles        4.36 us           3.66 us           no time                         yes
-shortest tile               522 cycles        4.44 us, 178      3.73 us, 150      the flush of the pair before    yes, for tiles of 178
+shortest tile               522 cycles        4.44 us, 178      3.73 us, 150      the flush of the pair before    yes, for tiles of 179
                                               ticks             ticks from the    it                              ticks or more
                                                                 lanes or 178
                                                                 from the
@@ -82,13 +85,17 @@ shortest tile               522 cycles        4.44 us, 178      3.73 us, 150    
 correction latency          8 cycles          68.1 ns           57.1 ns           8 cycles                        yes
 ==========================  ================  ================  ================  ==============================  ==========================
 
-The timebase issues 16 ticks every 47 cycles, which at 7.143 ns is 1.191 ticks per sample period. While no lane is aligned the position generator then runs ahead of the scan head by 0.19 sets for every sample period of the outage, and 200 sample periods with all lanes stopped give 238 ticks, not 200 ± 1. The tags of every later set stay shifted until the next core reset. In ``+test=outage`` a reset of all four lanes shifts them by 17 sets and a stop of all four lane clocks for 600 samples by 120. The ticks that are owed when the last lane is lost are counted at the same rate.
+The timebase issues 16 ticks every 47 cycles, which at 7.143 ns is 1.191 ticks per sample period. While no lane is aligned the position generator then runs ahead of the scan head by 0.19 sets for every sample period of the outage, and 200 sample periods with all lanes stopped give 238 or 239 ticks, not 200 ± 1. The tags of every later set stay shifted until the next core reset. In ``+test=outage`` a reset of all four lanes shifts them by 17 sets and a stop of all four lane clocks for 600 samples by 120. The ticks that are owed when the last lane is lost are counted at the same rate. The timebase also paces the 13 samples that a realigned lane takes to reach the release level, so every realignment from no aligned lane adds about 2.5 ticks to the outage's own shift. A stop of 7 samples that ends one sample ahead of a marker shifts the tags by 4 sets.
 
-A running lane delivers a word every 3 or 4 cycles at 7.143 ns. When a synchronizer resolves late on a word that follows a gap of 4 cycles, the gap becomes 5 cycles, the lane reaches 4 silent cycles, and it is lost with its samples up to its next marker. A directed simulation of deskew alone with one such word on all four lanes loses every lane and 31 to 33 sets. The same word is also never taken as a marker, so a joining lane whose marker comes late waits one frame more.
+A running lane delivers a word every 3 or 4 cycles at 7.143 ns. A gap of 5 cycles makes the lane reach 4 silent cycles, and it is lost with its samples up to its next marker. A directed simulation of deskew alone with one word a cycle late on all four lanes loses every lane and 31 to 33 sets. The same word is also never taken as a marker, so a joining lane whose marker comes late waits one frame more.
+
+At exactly 7:2 the gap of 5 cycles comes from the interval between two successive write-pointer changes at the first stage of ``u_write_gray_sync``, not from a late resolution alone. That interval must stay below 28.47 ns, which is 4 core periods less a 0.1 ns synchronizer window. It is the lane clock's period plus the difference of the two bits' delays, and Gray bit 0 changes on every other increment, so the whole 2.0 ns spread enters it. With that spread a lane clock period must therefore never exceed 26.47 ns, and the spread is measured from the lane clock source, where the lane tree's skew adds to it. At 8.51 ns the same interval may reach 33.94 ns.
+
+Because one sample period is exactly 3.5 core periods, a lane whose pointer changes fall within a synchronizer window has every other change there for as long as the two clocks keep their phase. With the lane clock 20 ppm off that lasts about 5 us, and 1 us at 100 ppm.
 
 First markers are refused for 41 cycles after the loss, 11.71 sample periods at 7.143 ns. A lane 12 samples behind the joining lane can bring its marker after the refusal has ended, align alone and release again the sets that the catch-up sent early, as release 1.0 did.
 
-These three are limitations of release 1.2, because its RTL is release 1.1's. An RTL change would set the constants per core period: ``TIMEBASE_PERIOD`` of 56 (16 ticks every 56 cycles, one per 25.0 ns), ``SILENCE_LIMIT`` of 5 (a missed lane edge still leaves a gap of 7 cycles and is caught before the next word), and ``REFUSE_CYCLES`` of 48 (49 cycles, 14.0 sample periods). On a copy of the RTL with ``TIMEBASE_PERIOD`` of 56 the testbench at 7.143 ns passes ``+test=outage`` and ``+test=vectors``.
+These three are limitations of release 1.2, because its RTL is release 1.1's. An RTL change would set the constants per core period: ``TIMEBASE_PERIOD`` of 56 (16 ticks every 56 cycles, one per 25.0 ns), ``SILENCE_LIMIT`` of 5 (a missed lane edge still leaves a gap of 6 cycles or more and is caught, with no cycle to spare), and ``REFUSE_CYCLES`` of 48 (49 cycles, 14.0 sample periods). On a copy of the RTL with ``TIMEBASE_PERIOD`` of 56 the testbench at 7.143 ns passes ``+test=outage`` and ``+test=vectors``.
 
 Resets
 ------
@@ -120,6 +127,8 @@ A lane reset clears the lane side at assertion and needs no lane clock edge. The
 The core reset clears all core registers and all lane sides at assertion. Its synchronizer release and the bank clear act after release, so they set no minimum length.
 
 The 50 ns figure is two lane periods and 5.9 core periods. It covers the lane reset's 34.0 ns with 16 ns to spare and is used for all five resets. After release, the core logic leaves reset two core edges later, a lane side two lane edges later, and ``traj_ready`` rises after the 512-cycle bank clear (4.36 us).
+
+After scan test, ``core_rst_n`` must be held low for at least 50 ns before the first transfer in functional mode. Shift leaves the reset synchronizers and both sides of every elastic buffer in unrelated states, and a core reset is the one that clears both sides.
 
 Clock-domain crossings
 ----------------------
@@ -549,10 +558,9 @@ Timing budgets
 ======================  =====================================================================================
 Path                    Budget
 ======================  =====================================================================================
-SRAM read to register   8.51 - 0.25 uncertainty - 6.63 x 1.05 (two-port clock-to-output at 0.19 ns clock slew
-                        and 8 fF, derated) - 0.30 setup = 1.0 ns for wire, skew and clock variation, so each
-                        read register sits at its macro. At their listed clock-to-output the 512x64 table leaves
-                        1.2 ns and the 256x32 banks 2.6 ns.
+SRAM read to register   8.51 - 0.25 uncertainty - 1.05 x the two-port clock-to-output (derated) - 0.30 setup =
+                        1.0 ns for wire, skew and clock variation, so each read register sits at its macro.
+                        The 512x64 table leaves 1.15 ns and the 256x32 banks 2.49 ns.
 Accumulate loop         one cycle, from the merge compare against three updates in flight through the 24-bit add
                         and saturation back to the accumulate register
 Correction latency      8 registers, 68.1 ns, from the deskew output to the ``pwr_data`` register: tag, capture,
@@ -592,7 +600,7 @@ A checked vector has at least 4 samples. Its region is pushed at its first tick 
 
 Deskew releases a set at 14 entries, 13 samples behind the earliest lane, so a lane 12 samples late has its sample of that instant in place with one sample period left for lane phase and crossing delay. The two further entries of the 16-entry FIFO take the words that arrive while a release is decided. A lane 13 samples late never joins.
 
-With ``flush_ready`` held high, a pair is CLEAN again at most 522 cycles after the tile start that made it FULL: up to 4 cycles for its last update to be written, 1 to start the flush, 513 beats and 4 for the trailer to reach the port. A tile must therefore last at least 522 core cycles (4.44 us, 178 ticks at the nominal rate), or the tile after it finds no clean pair.
+With ``flush_ready`` held high, a pair is CLEAN again at most 522 cycles after the tile start that made it FULL: up to 4 cycles for its last update to be written, 1 to start the flush, 513 beats and 4 for the trailer to reach the port. A tile must therefore last at least 522 core cycles (4.44 us, 178 ticks at the nominal rate), or the tile after it finds no clean pair. Ticks bunch by up to 3 cycles where the timebase hands over to the releases or pays the ticks owed at a loss, so the shortest tile is 179 ticks.
 
 ====================  ==========================================================================================
 Quantity              Range
@@ -619,7 +627,7 @@ Statistics limits          RM_IHPSG13_1P_512x64_c2_bm_bist      1      two reads
                                                                        configuration
 =========================  ===================================  =====  =================================================
 
-BIST inputs are tied off, ``*_DLY`` is tied to 1 and the byte masks are all ones. At the slow corner the clock-to-output time is 6.56 ns (two-port), 6.42 ns (512x64) and 5.13 ns (256x32), so read data is registered at the macro and does not pass through logic in the same cycle. The address hold requirement of the macros is large, and hold buffers are expected on their inputs.
+BIST inputs are tied off, ``*_DLY`` is tied to 1 and the byte masks are all ones. At the slow corner (1.08 V, 125 C), with 0.19 ns of clock slew and 8 fF of load, the kit's Liberty gives a clock-to-output time of 6.63 ns for the two-port banks (``B_DOUT``), 6.49 ns for the 512x64 table and 5.21 ns for the 256x32 banks (``A_DOUT``), rising data being the slower. Every budget in this specification uses these figures. Read data is registered at the macro and does not pass through logic in the same cycle. The address hold requirement of the macros is large, and hold buffers are expected on their inputs.
 
 Floorplan
 ---------
@@ -641,7 +649,7 @@ Floorplan
 
 The tile banks form one column on the east edge, and each image's banks face each other across their channel. The gap between the two pairs holds the flush logic and the east pins. The field-correction banks form a 2 x 2 cluster whose upper pair faces down and lower pair faces up onto one channel with the read registers and interpolation. The limits table lies on the south edge with its pins up, under the statistics logic. The lane receivers and deskew lie along the west edge beside their pins, lane 0 at the top. Macros keep a halo of 40 um and are placed only in R0 or MX. These positions are a starting point, to be confirmed at placement and global route.
 
-Pins are grouped by interface. Each lane's clock pin is in the middle of its eight data pins, and lane 0 is at the top of the west edge. Signals are routed on Metal1 to Metal5.
+Pins are grouped by interface. Each lane's clock pin is in the middle of its eight data pins, and lane 0 is at the top of the west edge. Signals are routed on Metal2 to Metal5, inside the Metal1 to Metal5 that the targets allow, and Metal1 carries the cell pins and rails.
 
 Clock trees
 -----------
