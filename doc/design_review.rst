@@ -187,7 +187,7 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
 Speed grade at 7.143 ns (release 1.2)
 -------------------------------------
 
-Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows below are cases in which a constant or budget of release 1.1, counted in core cycles or derived from the 8.51 ns period, fails at the new period. The RTL is not changed in this release, so each fix is the RTL change that would close the case, and the case stays open in release 1.2. Testbench runs are those of the grade's design description, which pass ``+period_ns=7.143``.
+Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows below are cases in which a constant or budget of release 1.1, counted in core cycles or derived from the 8.51 ns period, fails at the new period. The RTL is not changed in this release, so each fix is the RTL change that would close the case, and the case stays open in release 1.2. Testbench runs are those of the grade's design description, which pass ``+period_ns=7.143``. The grade's plan (the period, the floorplan and the constraint changes) was then reviewed by a reviewer who had no part in it and got only the specification and the plan. DR-31 to DR-37 and the later parts of DR-26 to DR-29 are what that review showed. Its directed runs are the rules of ``grade/review.mk`` (run 15), and the rows that need the layout are left to the grade's layout sign-off (run 17).
 
 .. list-table::
    :header-rows: 1
