@@ -44,6 +44,10 @@ export SYNTH_CORE_PERIOD = $(CORE_PERIOD)
 export THREADS       = 8
 export TIMING_DERATE = 0.05
 
+# a design max transition (ns) on data nets, none in this release, where the
+# library's own limit stands
+export MAX_TRANSITION =
+
 # cells kept out of every stage: pads, bus holders, tristates, the clock gate
 # without a test enable, which would stop the clock in shift, and the drive-2
 # reset flop that the platform bars
@@ -109,6 +113,13 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_STEP = 250
 export CLOCK_BUFFERS    = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_MAX_SKEW   = 0.3
+
+# rounds of later clocks for memory read registers (none in this release),
+# the buffer of each round and the read slack (ns) that ends them
+export MEMORY_READ_ROUNDS = 0
+export MEMORY_READ_BUFFER = sg13g2_buf_4
+export MEMORY_READ_SLACK  = 0.1
+export MEMORY_CLOCK_LEVELS = 0
 
 # hold margin from the tree on, which the memories' address and data hold
 # after extraction needs

@@ -71,6 +71,10 @@ clock_tree_synthesis -root_buf $::env(CLOCK_TRUNK_CELL) -buf_list $::env(CLOCK_B
     -sink_clustering_size $::env(TIE_FANOUT) {*}$::env(CLOCK_TREE_OPTIONS)
 report_cts
 
+if {$::env(MEMORY_READ_ROUNDS) > 0} {
+    source flow/read_clock.tcl
+}
+
 # timing repair against the port budgets that the tree now sets, at both corners
 read_modes_after_tree
 estimate_parasitics -placement

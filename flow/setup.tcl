@@ -47,6 +47,18 @@ proc read_modes {{corners slow}} {
     }
     set_mode func
     set_dont_use $::env(DONT_USE_CELLS)
+    design_max_transition
+}
+
+# a speed grade's own bound on data slews, below the library's, which
+# repair_design then keeps
+proc design_max_transition {} {
+    if {$::env(MAX_TRANSITION) eq ""} return
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $::env(MAX_TRANSITION) [current_design]
+    }
+    set_mode func
 }
 
 # port budgets count from the mean arrival once the tree stands, so the
@@ -57,6 +69,7 @@ proc read_modes_after_tree {} {
         read_constraints $mode $sdc
     }
     set_mode func
+    design_max_transition
 }
 
 proc microns {dbu} {
