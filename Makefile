@@ -95,7 +95,7 @@ synth: $(SYNTH_NETLIST)
 # floorplan, macros, pins, scan flops and power grid
 FLOOR_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES)
-FLOOR_SETTINGS = CORE_PERIOD DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO TILE_CHANNEL CORRECTION_CHANNEL \
+FLOOR_SETTINGS = CORE_PERIOD MAX_TRANSITION DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO TILE_CHANNEL CORRECTION_CHANNEL \
                  CORRECTION_GAP LANE_STRIP SITE TRACK_PITCH_X TRACK_PITCH_Y PIN_LAYER_HORIZONTAL \
                  PIN_LAYER_VERTICAL PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
                  PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
@@ -113,7 +113,7 @@ floorplan: $(FLOOR_DB)
 # scan stitching, global placement and repair
 PLACE_INPUTS   = $(FLOOR_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/gates.tcl \
                  flow/report.tcl
-PLACE_SETTINGS = CORE_PERIOD PLACE_DENSITY STRAP_KEEPOUT LANE_STRIP SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_BAND TIE_FANOUT TIE_REACH DONT_USE_CELLS \
+PLACE_SETTINGS = CORE_PERIOD MAX_TRANSITION PLACE_DENSITY STRAP_KEEPOUT LANE_STRIP SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_BAND TIE_FANOUT TIE_REACH DONT_USE_CELLS \
                  TIMING_DERATE THREADS
 
 $(PLACE_DIR)/inputs.md5: $(FLOOR_DB) FORCE
@@ -129,8 +129,8 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.md5
 place: $(PLACE_DB) image
 
 # clock trees, with timing repaired at both corners against the trees
-CTS_INPUTS   = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/report.tcl flow/cts.tcl
-CTS_SETTINGS = CORE_PERIOD CLOCK_TRUNK_CELL CLOCK_TRUNK_STEP CLOCK_BUFFERS CLOCK_TREE_OPTIONS TIE_FANOUT HOLD_MARGIN \
+CTS_INPUTS   = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/scan.tcl flow/report.tcl flow/cts.tcl flow/read_clock.tcl
+CTS_SETTINGS = CORE_PERIOD MAX_TRANSITION MEMORY_READ_ROUNDS MEMORY_READ_BUFFER MEMORY_READ_SLACK MEMORY_CLOCK_LEVELS CLOCK_TRUNK_CELL CLOCK_TRUNK_STEP CLOCK_BUFFERS CLOCK_TREE_OPTIONS TIE_FANOUT HOLD_MARGIN \
                DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(CTS_DIR)/inputs.md5: $(PLACE_DB) FORCE
@@ -146,7 +146,7 @@ cts: $(CTS_DB)
 # global routing, repair on its wires, antennas and fillers. Detailed routing
 # starts only from a global route without overflow.
 GROUTE_INPUTS   = $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/groute.tcl
-GROUTE_SETTINGS = CORE_PERIOD ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
+GROUTE_SETTINGS = CORE_PERIOD MAX_TRANSITION ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
                   FILL_CELLS HOLD_MARGIN DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(GROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
@@ -162,7 +162,7 @@ groute: $(GROUTE_DB)
 # detailed routing
 ROUTE_INPUTS   = $(GROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl flow/route.tcl \
                  $(TECH_LEF)
-ROUTE_SETTINGS = CORE_PERIOD MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CAPACITANCE FAST_CAPACITANCE TIMING_DERATE THREADS
+ROUTE_SETTINGS = CORE_PERIOD MAX_TRANSITION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLOW_CAPACITANCE FAST_CAPACITANCE TIMING_DERATE THREADS
 
 $(ROUTE_DIR)/inputs.md5: $(GROUTE_DB) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -178,7 +178,7 @@ route: $(ROUTE_DB)
 # the nets that it changes
 HOLD_INPUTS   = $(ROUTE_DB) $(ROUTE_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl \
                 flow/hold.tcl $(TECH_LEF)
-HOLD_SETTINGS = CORE_PERIOD HOLD_MARGIN HOLD_SETUP_LOSS HOLD_ROUNDS HOLD_REPAIR_OPTIONS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER \
+HOLD_SETTINGS = CORE_PERIOD MAX_TRANSITION HOLD_MARGIN HOLD_SETUP_LOSS HOLD_ROUNDS HOLD_REPAIR_OPTIONS ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER \
                 MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(HOLD_DIR)/inputs.md5: $(ROUTE_DB) FORCE
@@ -538,19 +538,31 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off on the final layout, after the views that it compares with the
-# committed ones, then every own check and broken case, each run even when
-# another fails; it takes about an hour. SIGNOFF_FLAGS=--record renews the
-# figures in runs/signoff.csv.
+# The whole sign-off of the three releases: release 1.0 and then release 1.1,
+# which is a change on release 1.0's routed layout, beside release 1.2, which
+# is laid out on its own. Each runs the command on its final layout after the
+# views that it compares with the committed ones, then every own check and
+# broken case, each run even when another fails. It takes about an hour and
+# a half. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS   = 7
 
-signoff: $(GDS_FILE) views-files
+.PHONY: release-signoff releases-signoff
+signoff: eco-sources
+	$(MAKE) -j 2 --output-sync=target -k releases-signoff grade-signoff
+
+releases-signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+release-signoff: $(GDS_FILE) views-files
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-bad || status=1; \
 	$(MAKE) tables || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Checks on every landing. Sign-off's function checks of the two releases

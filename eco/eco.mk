@@ -122,7 +122,7 @@ eco-signoff: $(ECO_PATCHED) $(ECO_FINAL_DEF)
 	$(MAKE) eco-synth
 	$(ECO_MAKE) views-files
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k eco-checks-bad || status=1; \
 	$(MAKE) eco-tables || status=1; \

@@ -1,13 +1,84 @@
-# release 1.2: release 1.1's function with core_clk at 7.143 ns
+# Release 1.2, the 140 MHz speed grade of release 1.1: the changed RTL laid
+# out anew at the grade's core period, inside release 1.0's outline and pins
+GRADE_NAME    = kangtega_mpm_140
+GRADE_BUILD   = build/$(GRADE_NAME)
+GRADE_PERIOD  = 7.143
+GRADE_DESIGN  = grade/design.json
+GRADE_CONFIG  = signoff/$(GRADE_NAME).toml
+GRADE_FLOW    = grade/config.mk
 
-GRADE_DESIGN = grade/design.json
-GRADE_BUILD  = build/grade
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL)" DESIGN_JSON=$(GRADE_DESIGN) CORE_PERIOD=$(GRADE_PERIOD) \
+             FLOW_SETTINGS=$(GRADE_FLOW) SIGNOFF_CONFIG=$(GRADE_CONFIG) COMMITTED_VIEWS_DIR=views/grade \
+             MUTANT_SOURCES=$(ECO_SOURCES) TABLES_DIR=doc/generated/grade
 
-.PHONY: grade-test grade-late-word
+include grade/review.mk
+
+.PHONY: grade-synth grade-place grade-cts grade-groute grade-route grade grade-test grade-late-word grade-views \
+        grade-views-copy grade-checks grade-checks-bad grade-tables grade-signoff grade-picture grade-flow
+
+grade-synth: $(ECO_PATCHED)
+	$(GRADE_MAKE) synth
+
+grade-place: $(ECO_PATCHED)
+	$(GRADE_MAKE) place
+
+grade-cts: $(ECO_PATCHED)
+	$(GRADE_MAKE) cts
+
+grade-groute: $(ECO_PATCHED)
+	$(GRADE_MAKE) groute
+
+grade-route: $(ECO_PATCHED)
+	$(GRADE_MAKE) hold
+
+GRADE_FINAL_DEF = $(GRADE_BUILD)/final/$(DESIGN_NAME).def
+
+grade: $(ECO_PATCHED)
+	$(GRADE_MAKE) final
+
+# hand-off views of release 1.2, committed in views/grade
+grade-views: $(ECO_PATCHED)
+	$(GRADE_MAKE) views
+
+grade-views-copy: $(ECO_PATCHED)
+	$(GRADE_MAKE) views-copy
+
+# every own check on the grade's layout, and their broken cases
+grade-checks: $(ECO_PATCHED)
+	$(GRADE_MAKE) -k checks
+
+grade-checks-bad: $(ECO_PATCHED)
+	$(GRADE_MAKE) -k checks-bad
+
+grade-tables: $(ECO_PATCHED)
+	$(GRADE_MAKE) tables
+
+# Sign-off of release 1.2: the layout and its views, the command, then every
+# own check and broken case, each run even when another fails
+grade-signoff: $(ECO_PATCHED)
+	$(GRADE_MAKE) final views-files
+	@status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
+	$(MAKE) -k grade-checks || status=1; \
+	$(MAKE) -k grade-checks-bad || status=1; \
+	$(MAKE) grade-tables || status=1; \
+	exit $$status
+
+grade-picture: $(ECO_PATCHED)
+	$(GRADE_MAKE) final
+	cp $(GRADE_BUILD)/images/$(DESIGN_NAME).final.png doc/layout-1.2.png
+
+# the grade's flow through global placement, with its gates, equivalence and
+# early sign-off, as release 1.0's runs on every landing
+grade-flow: $(ECO_PATCHED)
+	$(GRADE_MAKE) place
+	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) equiv
+	$(GRADE_MAKE) early
 
 # every run of the bench at the grade's period
 grade-test: $(ECO_PATCHED)
-	$(MAKE) test BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(ECO_RTL)"
+	$(GRADE_MAKE) test
 
 # A lane word one core cycle late, as after a synchronizer that resolves late, at both core
 # periods. At 7.143 ns it meets the silence limit and the lanes are lost.
@@ -26,3 +97,23 @@ grade-late-word: $(ECO_PATCHED)
 	    done; \
 	done; \
 	exit $$status
+
+# failing setup endpoints of a routed layout at the slow corner, by class
+CLASS_DB   = $(HOLD_DB)
+CLASS_SPEF = $(HOLD_SPEF)
+
+.PHONY: timing-classes grade-timing-classes
+timing-classes:
+	@mkdir -p $(REPORTS)
+	CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) $(RUN_PNR) $(or $(CLASS_SCRIPT),scripts/timing_classes.tcl) > $(REPORTS)/$(or $(CLASS_OUT),timing_classes.rpt) 2>&1
+	@grep -v "^\[INFO\|^\[WARN" $(REPORTS)/timing_classes.rpt | sed -n '/^failing/,/^worst paths/p'
+
+grade-timing-classes: $(ECO_PATCHED)
+	$(GRADE_MAKE) timing-classes
+
+grade-checks-clocks: $(ECO_PATCHED)
+	$(GRADE_MAKE) check-clocks
+
+# any rule of the flow in the grade's build folder, e.g. make grade-make-image
+grade-make-%: $(ECO_PATCHED)
+	$(GRADE_MAKE) $*

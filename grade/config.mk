@@ -1,0 +1,16 @@
+# settings of the 140 MHz grade, over release 1.0's in flow/config.mk
+
+# every stage
+# Data slews are held to 1.0 ns. Release 1.1 had 57 data outputs slower than
+# that at the slow corner, the worst driving its worst setup path, and the
+# scan flops' setup rises by 0.17 ns from a 0.1 ns to a 0.5 ns slew at D.
+# Tighter bounds cost more: 0.75 ns left one gcell of global routing over its
+# capacity, and 0.5 ns added 2,600 buffers for 0.05 ns less setup slack.
+export MAX_TRANSITION = 1.0
+
+# clock tree
+# The memories' read access at the slow corner (6.91 ns for the two-port
+# tile banks, 6.78 ns for the limits table) plus the scan flop's setup and
+# the uncertainty exceeds the period, so the registers that take the read
+# data are clocked later than their memory, by up to three buffers.
+export MEMORY_READ_ROUNDS = 3
