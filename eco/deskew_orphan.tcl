@@ -1,7 +1,8 @@
 # Release 1.1 in deskew. A joining lane whose aligned lanes were all lost while
 # none of them held a marker is dropped, and after a catch-up that released
 # sets while no aligned lane held a marker, the loss of every aligned lane
-# makes first markers refused for 40 cycles. The logic is added at the
+# makes first markers refused for 41 cycles, the cycle of the loss and the 40
+# that the count runs down from its load value. The logic is added at the
 # registers that the change reaches, from their outputs and their present
 # next state, so that no gate of release 1.0 changes.
 
