@@ -137,7 +137,7 @@ The deskew change that followed DR-17 was reviewed by a reviewer who had no part
 Deskew double fault (release 1.1)
 ---------------------------------
 
-After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 and DR-25 were found while the bench was written for the change. In release 1.1's bench the two DR-18 steps of ``+test=marker_parity`` run with the joining lane one sample ahead instead of six, because the lanes' skews hold for a whole run and the double fault repeats most at one sample. The RTL before DR-18 still fails them there.
+After release 1.0, a marker with bad parity in every aligned lane, together with every aligned lane being lost during a rejoining lane's catch-up, was found to let that lane align alone and release again the sets that the catch-up had sent early (11 instants at a lead of one sample in ``+test=marker_parity``). Release 1.1 drops such a joining lane instead. The change was reviewed by a reviewer who had no part in it and got only the specification and the change, and who simulated deskew alone over about 300,000 rejoin and loss cases. DR-19 to DR-23 are the faults that the review showed. DR-24 and DR-25 were found while the bench was written for the change. In release 1.1's bench the two DR-18 steps of ``+test=marker_parity`` run with the joining lane one sample ahead instead of six, because the lanes' skews hold for a whole run and the double fault repeats most at one sample. The RTL before DR-18 still fails them there. The later steps of ``+test=marker_parity`` make the double fault with lane 0 joining, the DR-19 case with the lanes in three orders so that every lane is refused in one of them, DR-21, DR-25, and a marker in the last cycle of the refusal. A marker in the first cycle after the refusal is not a step (see DR-19).
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - Lane 0 is aligned with bad parity on its marker, lane 1 rejoins one sample ahead and its catch-up releases sets 192 to 200 early, and lane 0 is then reset. Lane 1 is dropped as intended, but lane 2, 11 samples behind lane 0, brings the same marker after the loss, aligns alone and releases 192 to 200 again. With lanes 0 and 1 reset together no event is counted at all. Release 1.0 has the same fault.
      - high
      - A release while a lane joins and no aligned lane holds a marker sets ``early_risk``. When every aligned lane is then lost with none holding a marker, first markers are refused for 41 cycles and each refusal is counted as a lost lane. The review's third-lane sweep (76,320 cases) then showed no repeat, where release 1.0 repeated in 35,637.
-     - ``+test=marker_parity``
+     - ``+test=marker_parity``, with every lane refused in one of its steps, and a lane 16 samples behind whose marker comes in the last refused cycle. The refusal's end cannot be reached within the lane budget, and at the ports a synchronizer moves it by a cycle (specification, Deskew). A marker in the first cycle after it is not checked, so a load value of 41 passes the bench.
    * - DR-20
      - Lane 2 is 15 samples behind lane 0 and never joins. Lane 0 is reset, and lane 2's marker arrives just after, finds no aligned lane, and lane 2 releases its two sets that had already left a second time. The repeats grow to 13 at 25 samples behind. Release 1.0 has the same fault.
      - medium
@@ -162,7 +162,7 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - With no parity error, lane 3 rejoins 4 samples behind lane 0 and 6 ahead of lane 1. Lane 0, holding the marker, is reset, and then lane 1 before its marker arrives. Lane 3 is dropped, where release 1.0 aligned it with nothing repeated. Known limitations described the drop for lanes rejoining ahead only.
      - low
      - The specification's Known limitations now give the rule as it is: the drop applies whenever no aligned lane holds the marker when the last of them is lost.
-     - the review's directed case only, not in the bench
+     - ``+test=marker_parity``, the step with clean markers
    * - DR-22
      - Release 1.0 repeated up to 24 instants in the double fault, with a lane rejoining 12 samples behind, and the Deskew section said that a lane behind the aligned lanes adds no release, which is false in the parity case.
      - low
@@ -182,4 +182,4 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
      - As DR-19, but the joining lanes are reset one core cycle before the aligned lane. The register that remembered the early releases was cleared when no lane was joining any more, so no refusal started, lane 1 aligned alone and five instants left twice with no lost lane counted.
      - high
      - ``early_risk`` is kept until a marker set has left or no lane is aligned, whatever happens to the joining lane.
-     - the bench's DR-19 step with the joining lanes reset first, run by hand on a copy of the bench, not in the bench
+     - ``+test=marker_parity``, the DR-19 step with the joining lanes reset one core cycle before the aligned lane

@@ -179,6 +179,8 @@ A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a 
 
 A lane that aligns alone at that same marker after the loss could release those sets again too, so the loss is followed by a time in which first markers are refused. A register (``early_risk``) is set one cycle after a release in which some lane was ALIGNED and none of them held a marker, when a lane is JOINING in that later cycle. It is kept, even if the joining lane leaves, until the cycle after a marker set or until no lane is ALIGNED. In the cycle after the last ALIGNED lane is lost while none of them holds a marker and ``early_risk`` is set, and in the 40 cycles after it (``refuse_count``), an UNALIGNED lane's first marker is refused: ``event_lost`` pulses for the lane, its FIFO stays empty, and it waits for its next marker. The 41 cycles are 13.96 sample periods. A lane within 12 samples of the joining lane brings the same marker at most 12 sample periods after the joining lane's, and so within 12 sample periods of a loss during the catch-up.
 
+The end of the refusal cannot be reached by a lane within the lane budget. Deskew takes a word in the fourth core cycle after the first core edge that follows its write into the elastic buffer, and it stops counting a reset lane as ALIGNED in the second cycle after the first core edge that follows the reset. A loss during a catch-up comes at least one cycle after the joining lane's marker is taken, so a lane 12 samples behind that lane brings its marker no later than about 35 cycles after the loss, and the last 6 cycles of the refusal are seen only with a lane further behind. At the ports the length also depends on the synchronizers, each of which can resolve a cycle late in silicon, so it is known there to within a cycle or two. In simulation the synchronizers resolve at the first edge, and the testbench places a marker in the last refused cycle with a lane 16 samples behind.
+
 A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
 
 - Each lane keeps the number of its entries ahead of the marker while its FIFO holds one, and otherwise all of its entries, up to 15. Every entry of an ALIGNED lane that has not yet received the marker belongs to a set before the marker set, so the least of these numbers over the ALIGNED lanes is a lower bound on the sets still to leave before it. It is exact once every ALIGNED lane holds the marker. It is too high only when the marker has arrived with a parity error in every ALIGNED lane, because such a lane then counts its entries behind the marker as well.
