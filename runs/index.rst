@@ -18,6 +18,7 @@ Run  Stage reached                Depth        WNS (ns)  TNS     Hold      Overf
 10   hand-off views               16           +0.928    0       +0.100    -         -      815,605     ``10-views-joint-inputs.rst``
 11   sign-off, PASS, release 1.0  16           +1.038    0       +0.098    0         0      815,605     ``11-release.rst``
 12   sign-off, PASS, 1.0 and 1.1  16           +1.038    0       +0.098    0         0      818,039     ``12-release-1.1.rst``
+13   sign-off function only, 1.1  16           -         -       -         -         -      -           ``13-release-1.1-bench.rst``
 ===  ===========================  ===========  ========  ======  ========  ========  =====  ==========  ==================================
 
-Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 12 recorded for both releases (``kangtega_mpm`` and ``kangtega_mpm_eco``), against which every later sign-off run is compared. Row 12 gives release 1.1, the ECO on release 1.0's routed layout, whose own figures equal run 11's. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Runs 09 and 10 give the flow's own figures, with extracted wiring, for the layout whose views they checked.
+Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 12 recorded for both releases (``kangtega_mpm`` and ``kangtega_mpm_eco``), against which every later sign-off run is compared. Row 12 gives release 1.1, the ECO on release 1.0's routed layout, whose own figures equal run 11's. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Run 13 ran only the function checks of both releases, after steps were added to release 1.1's bench. Runs 09 and 10 give the flow's own figures, with extracted wiring, for the layout whose views they checked.

@@ -6,6 +6,8 @@ Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-
 
 This README describes release 1.1 at commit `25f24ea`, from which run 12 built both layouts. The commits after it add a make rule for the README's picture, the run's record, its figures, the picture and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Both releases were built from a clean checkout of that commit with an empty build folder and passed the whole sign-off in run 12 (`runs/12-release-1.1.rst`): SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`, 30 checks passed) and for release 1.1 (`signoff/kangtega_mpm_eco.toml`, 31 checks passed), none open. The project's own checks passed on both layouts and each rejected its broken case. The layout above is release 1.1. Its outline, pins and LEF are those of release 1.0, and its timing models keep every pin and arc (`doc/integration.rst`, section Release 1.1). Release 1.0 can still be rebuilt and signed off as it was.
 
+Release 1.1's bench gained six steps in `+test=marker_parity` at commit `034a85b` (`runs/13-release-1.1-bench.rst`): the review's DR-21 and DR-25, the double fault with lane 0 joining, two more lane orders of DR-19 so that every lane is refused in one step, and a marker in the last refused cycle. Only the test part of `eco/release-1.1.patch` and a comment of the ECO edit changed, so no layout changed and run 12's figures stand.
+
 ## Targets
 
 Every figure comes from run 12: the sign-off command's report and the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. Release 1.0's figures equal those of its first sign-off, run 11.
@@ -45,7 +47,7 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 - Deskew drops a joining lane whose aligned lanes are all lost while none of them holds a marker, counts it as a lost lane, and after a catch-up that released sets while no aligned lane held a marker, refuses first markers for 41 cycles once every aligned lane is lost, counting each refusal as a lost lane. The RTL and test change is the patch `eco/release-1.1.patch`, which make applies to a copy of `rtl/`, `tb/` and `model/`. `rtl/` stays as release 1.0.
 - The ECO stage (`eco/eco.tcl`, edit in `eco/deskew_orphan.tcl`) starts from the routed release 1.0 database. It added 174 cells beside deskew (165 of logic, among them eight scan registers and their clock leaf buffer, and 9 buffers at the fanout limit), moved or removed none, and ripped up only the 317 nets that it touched. Sign-off counts 373 nets whose wiring differs from the start, because the router also moved some neighbours, within the goal of 396.
 - Scan chain 4 is eight registers longer (1,746 flops). The outline, pins, supply pins, blockages and LEF are unchanged, and the timing models keep every pin and arc (`doc/integration.rst`, section Release 1.1).
-- The test change adds the double fault and the review's third-lane case to `+test=marker_parity`, which failed on the earlier RTL, and a lane 3 rejoin ahead to `+test=rejoin`. The review's findings are DR-19 to DR-25 in `doc/design_review.rst`.
+- The test change adds the double fault and the review's third-lane case to `+test=marker_parity`, which failed on the earlier RTL, and a lane 3 rejoin ahead to `+test=rejoin`. Run 13 added DR-21, DR-25, lane 0 joining, two more lane orders and the last refused cycle to `+test=marker_parity`. The review's findings are DR-19 to DR-25 in `doc/design_review.rst`.
 
 ## Closed and open
 
@@ -60,7 +62,7 @@ Open:
 - After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift.
 - A lane 13 to 25 samples behind the others repeats up to its lag less 12 sets once the last aligned lane is lost (DR-20). This lies outside the 12 samples that the heads must keep, and no event counts it when the loss is a lane reset.
 - Release 1.1 drops or refuses a clean lane in some losses where release 1.0 aligned it correctly, and that lane misses one frame, counted as a lost lane.
-- DR-20, DR-21, DR-23 and DR-25 were shown by directed simulations of deskew alone or of a copy of the bench, and are not runs of the bench. The refusal's length is checked from 28 cycles up by the bench, not at its 41 cycles exactly.
+- DR-20 and DR-23 were shown by directed simulations of deskew alone, and are not runs of the bench. The bench places a marker in the last refused cycle, with a lane 16 samples behind, but none in the first cycle after it, so a refusal one cycle longer would pass. Within the lane budget the last 6 cycles of the refusal cannot be reached (specification, Deskew).
 - The deskew `set_sample` mutant is proved equivalent in functional mode only, so sign-off lists it as the one survivor of the control draw in both releases (19 of 20 caught).
 - Sign-off reads the fast-corner hold slack as +0.098 ns in both releases, 2 ps under the 0.1 ns to which the flow repairs. The flow's extraction reads it as +0.100 ns.
 - The correction latency meets its limit with no cycle to spare.
