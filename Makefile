@@ -549,6 +549,7 @@ SIGNOFF_JOBS   = 7
 
 .PHONY: release-signoff releases-signoff
 signoff: eco-sources
+	$(MAKE) -j 2 --output-sync=target $(GDS_FILE) grade
 	$(MAKE) -j 2 --output-sync=target -k releases-signoff grade-signoff
 
 releases-signoff:
@@ -565,16 +566,15 @@ release-signoff: $(GDS_FILE) views-files
 	$(MAKE) tables || status=1; \
 	exit $$status
 
-# Checks on every landing. Sign-off's function checks of the two releases
-# run side by side and beside the simulations and the flow, each on its own
-# threads.
-CI_FUNCTION_THREADS = 7
+# Checks on every landing. Sign-off's function checks of the three releases
+# run side by side and beside the simulations and the two flows.
+CI_FUNCTION_THREADS = 4
 
-.PHONY: ci-function ci-eco-function ci-flow
+.PHONY: ci-function ci-eco-function ci-grade-function ci-flow ci-grade-flow
 
 ci:
 	$(MAKE) eco-sources
-	$(MAKE) -j 3 --output-sync=target ci-function ci-eco-function ci-flow
+	$(MAKE) -j 5 --output-sync=target ci-function ci-eco-function ci-grade-function ci-flow ci-grade-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
@@ -583,6 +583,14 @@ ci-function:
 ci-eco-function:
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-eco-function
+
+# The grade's coverage and mutant runs stop on the bench runs that fail at
+# its period (signoff/pending), so only its bench runs here.
+ci-grade-function:
+	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-grade-function
+
+ci-grade-flow:
+	$(MAKE) grade-flow
 
 ci-flow:
 	$(MAKE) test
