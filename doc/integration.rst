@@ -110,6 +110,17 @@ Release 1.1 changes the deskew unit only, as an engineering change on the routed
 
 Scan chain 4 (``scan_in[4]`` to ``scan_out[4]``) is eight registers longer in release 1.1, 1,746 flops, and test patterns must be made from the release 1.1 netlist. The other chains are unchanged. The views of release 1.1 are in ``views/eco/``, and those of release 1.0 stay in ``views/``. The generated tables of this document come from the release 1.0 layout, and ``doc/generated/eco/`` holds the same tables from the release 1.1 layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 140 MHz grade of release 1.1: the same function, laid out anew for ``core_clk`` at 7.143 ns (*Kangtega-MPM specification*, section Release 1.2 speed grade; *Runs*, runs 16 and 17). The chip must supply ``core_clk`` at 140 MHz at most, with the same uncertainty as before. The lane clocks stay at 40 MHz and scan shift at 25 MHz on all five clock pins.
+
+For the chip the block drops into release 1.1's place. The outline, the pins with their shapes, layers and order, and the supply pins are those of release 1.0, and sign-off's frozen check held them against the release 1.0 layout. The LEF of release 1.2 differs from release 1.0's only in the antenna figures of the pins, because the wiring behind them is new. Its views are in ``views/grade/``, and ``doc/generated/grade/`` holds the generated tables from its layout.
+
+The port budgets outside the block are unchanged in nanoseconds (3.8 ns on the trajectory stream, 4.3 ns on the flush interface, 3.4 ns on the power correction, and the lane data window), so the block keeps 1.367 ns less of each cycle inside. The hand-off constraints of release 1.2 give them at 7.143 ns. The registers that take the tile banks' and the limits table's read data are clocked up to three buffers later than the rest of the tree, because the memories' read access at the slow corner leaves no room at 7.143 ns with a balanced clock. None of them is a port register, and the port register groups keep their 0.25 ns of the mean.
+
+The scan chains of release 1.2 are stitched anew, so test patterns must be made from its own netlist. The three limitations of its RTL constants at 7.143 ns (the timebase while no lane is aligned, the silence limit and the refusal window) are given in the specification, and a controller that sees a lost lane after an outage must restart the job after a core reset to have exact tags.
+
 Hand-off views
 --------------
 

@@ -51,6 +51,8 @@ SRAM read, 256x32       7.143 - 0.25 - 1.05 x clock-to-output - 0.30        1.12
 
 The read registers of the tile banks and of the limits table cannot meet setup at the slow corner with a clock balanced to their macro. Their clock must arrive at least 0.37 ns (tile banks) and 0.22 ns (limits table) later than the macro's, plus their wire. With 5% OCV on the delayed branch the leads are about 0.47 ns and 0.30 ns, and they count inside the ``core_clk`` skew target of 0.6 ns. The clock-to-output times are those of the Memories section. The scan ports are timed in functional mode as in shift, at 40% of the period of the clock that times them, so chains 4 to 7 end at a register that reaches its ``scan_out`` pin within 4.04 ns.
 
+The layout of release 1.2 gives the read registers of the tile banks and of the limits table a clock up to three buffers later than their macro's, which leaves the reads 0.12 to 0.17 ns at the slow corner. The read registers are then the latest sinks of the tree and the macros among its earliest, so the ``core_clk`` skew over every register and macro clock pin is 0.698 ns at the slow corner, over the 0.6 ns target, and 0.297 ns at the fast corner (*Runs*, run 16). A lead that just meets the reads would still be about 0.58 ns, at the target with nothing to spare. The skew target is therefore not met in release 1.2. An RTL change would give each of these reads two core cycles: the read address issued a cycle ahead, with the same-pixel update of the accumulate loop forwarded around the read.
+
 The constants below are counted in core cycles and stand for a time or a rate on the lanes or ports. Each is given at both periods with what it must cover.
 
 ==========================  ================  ================  ================  ==============================  ==========================
