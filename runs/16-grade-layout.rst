@@ -35,20 +35,20 @@ No failing path has a slew over 1.0 ns or runs over 1,000 um, and none ends at a
 Closure
 -------
 
-=====  ==========================================================  ===============  ======  =====================  ================
-Run    Change against the one before                               Setup WNS / TNS  Hold    Core skew / insertion  Failing
-=====  ==========================================================  ===============  ======  =====================  ================
-base   release 1.1's netlist, period only                          -0.495 / -43.35  +0.101  -                      197
-synth  synthesis at 7.143 ns                                       -0.252 / -39.64  +0.101  -                      195
-A      the tree builder's own useful skew, 0.45 ns, bound 0.5 ns   -0.295 / -22.78  -       0.626 at the tree      (clock tree)
-B      read registers clocked later, up to 3 buffers               +0.093 / 0       +0.101  0.675 / 2.711          0
-C, D   B with a tree bound of 0.15 or 0.2 ns                       reads -0.19 / -0.09 at the tree; 1 gcell overflow  -
-E      B, and later memories' clocks moved up to the earliest      +0.103 / 0       +0.100  0.763 / 2.815          0
-F, G   B, and memory clocks one or two levels higher               +0.115, +0.099   +0.100  0.819 / 2.732, 0.833 / 2.596  0
-H      B with data slews held to 0.75 ns                           1 gcell overflow at global route                    -
-I      B with data slews held to 0.5 ns                            +0.069 / 0       +0.101  -                      0
-J      B with data slews held to 1.0 ns (release 1.2)              +0.118 / 0       +0.101  0.698 / 2.592          0
-=====  ==========================================================  ===============  ======  =====================  ================
+=====  =========================================================  ==========================  ======  ============================  ================
+Run    Change against the one before                              Setup WNS / TNS             Hold    Core skew / insertion         Failing
+=====  =========================================================  ==========================  ======  ============================  ================
+base   release 1.1's netlist, period only                         -0.495 / -43.35             +0.101  -                             197
+synth  synthesis at 7.143 ns                                      -0.252 / -39.64             +0.101  -                             195
+A      the tree builder's own useful skew, 0.45 ns, bound 0.5 ns  -0.295 / -22.78 (tree)      -       0.626 at the tree             -
+B      read registers clocked later, up to 3 buffers              +0.093 / 0                  +0.101  0.675 / 2.711                 0
+C, D   B with a tree bound of 0.15 or 0.2 ns                      reads -0.19 / -0.09 (tree)  -       -                             1 gcell overflow
+E      B, and later memories' clocks moved up to the earliest     +0.103 / 0                  +0.100  0.763 / 2.815                 0
+F, G   B, and memory clocks one or two levels higher              +0.115, +0.099              +0.100  0.819 / 2.732, 0.833 / 2.596  0
+H      B with data slews held to 0.75 ns                          -                           -       -                             1 gcell overflow
+I      B with data slews held to 0.5 ns                           +0.069 / 0                  +0.101  -                             0
+J      B with data slews held to 1.0 ns (release 1.2)             +0.118 / 0                  +0.101  0.698 / 2.592                 0
+=====  =========================================================  ==========================  ======  ============================  ================
 
 Synthesis at the grade's period took the field-correction class from -0.353 to -0.112 ns, and the repairs closed it. It cured the overflow too: with 473 more cells the first global route had no overflow. The memory reads were left, since no synthesis or placement shortens a memory's access.
 
