@@ -187,7 +187,7 @@ After release 1.0, a marker with bad parity in every aligned lane, together with
 Speed grade at 7.143 ns (release 1.2)
 -------------------------------------
 
-Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows below are cases in which a constant or budget of release 1.1, counted in core cycles or derived from the 8.51 ns period, fails at the new period. The RTL is not changed in this release, so each fix is the RTL change that would close the case, and the case stays open in release 1.2. Testbench runs are those of the grade's design description, which pass ``+period_ns=7.143``. The grade's plan (the period, the floorplan and the constraint changes) was then reviewed by a reviewer who had no part in it and got only the specification and the plan. DR-31 to DR-37 and the later parts of DR-26 to DR-29 are what that review showed. Its directed runs are the rules of ``grade/review.mk`` (run 15), and the rows that need the layout are left to the grade's layout sign-off (run 17).
+Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows below are cases in which a constant or budget of release 1.1, counted in core cycles or derived from the 8.51 ns period, fails at the new period. The RTL is not changed in this release, so each fix is the RTL change that would close the case, and the case stays open in release 1.2. Testbench runs are those of the grade's design description, which pass ``+period_ns=7.143``. The grade's plan (the period, the floorplan and the constraint changes) was then reviewed by a reviewer who had no part in it and got only the specification and the plan. DR-31 to DR-37 and the later parts of DR-26 to DR-29 are what that review showed. Its directed runs are the rules of ``grade/review.mk`` (run 15), and the rows that need the layout are covered by the grade's layout (run 16) and its sign-off (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - The read registers of the two-port tile banks and of the 512x64 limits table are left -0.37 ns and -0.22 ns at the slow corner at 7.143 ns with a clock balanced to the macro (clock-to-output derated by 5%, setup and uncertainty). The specification first gave the 512x64 macro's clock-to-output at the smallest slew and load, and -0.15 ns. With 5% OCV on the delayed branch and its wire, the leads are about 0.47 ns and 0.30 ns, and they count inside the skew target, not on top of it. Every path out of a late read register loses its lead (the accumulate loop, the flush skid and the limits queue), and the RTL fixes these paths in cycles.
      - high
      - None in the RTL. The read registers must be clocked at least 0.37 ns and 0.22 ns after their macros, plus OCV and wire, inside the ``core_clk`` skew target of 0.6 ns. The specification gives the budget with the kit's clock-to-output times.
-     - layout sign-off of release 1.2 (run 17)
+     - run 16 and the sign-off of run 17: the read registers are clocked up to three buffers later than their memory, and the reads keep +0.12 to +0.17 ns at the slow corner. The ``core_clk`` skew over every register and memory clock pin is then 0.698 ns at the slow corner, over the 0.6 ns target, and stays open in ``signoff/pending``.
    * - DR-30
      - In ``+test=marker_parity`` at 7.143 ns the trailers of tiles 1 to 5 appear within 10 samples of the steps' drops (the trailer of tile 1 at board time 1744.4, the drop expected at 1743.7), because the markers and the flushes move against each other with the core period. The bench then cannot tell which trailer counts each drop and fails, even with DR-26 fixed.
      - low
@@ -232,12 +232,12 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - The interface budgets at 7.143 ns are 2.593 ns for the flush in each direction, 3.093 ns for the trajectory input and 3.493 ns for the power correction, and 0.25 ns less at a register off its group's mean arrival. A port that reaches an SRAM input or a clock-gate enable in the same cycle also loses the lead of the SRAM clock or the gate's early clock. If ``flush_ready`` reached the port-B read enable or address in its cycle, it would keep about 2.14 ns before the macro's setup. The ``pwr_data`` register must sit at the east pins, because the statistics lie in the west half.
      - medium
      - None in the RTL. The arithmetic of the budgets holds. Whether a port reaches a macro or a gate enable in its cycle, and the port groups' spread under the useful skew of DR-29, are for the layout's timing.
-     - layout sign-off of release 1.2 (run 17)
+     - the sign-off of run 17: every port path meets its budget in both modes at both corners, the worst setup slack of the block being +0.113 ns, and the port register groups lie within 0.009 ns of their mean arrival.
    * - DR-33
      - Core switching current rises by 140/117.5 (19%), including the tile banks that are accessed every cycle. With release 1.1's grid the 32.4 mV limit holds only if release 1.1 stayed at or below 27.2 mV.
      - low
      - None. The grid is release 1.1's, and static IR drop must be analysed again with 140 MHz activity in the core.
-     - layout sign-off of release 1.2 (run 17)
+     - the sign-off of run 17: 0.036% (0.43 mV) on the worst rail, with 37.8 mW on the workload at 7.143 ns.
    * - DR-34
      - A tile must last 522 core cycles. Where the timebase hands over to the releases, or where the ticks owed at a loss come one per cycle, ticks bunch by up to 3 cycles, so a tile of 178 ticks lasts 520 cycles at 8.51 ns and 519 cycles at 7.143 ns when the timebase paces it. Tiles of 179 ticks last 523 cycles at both periods. A burst of up to 21 owed ticks cannot happen, because the silence limit loses the last lane within 2 samples of its last release, and the longest run of ticks is 2 cycles.
      - low
@@ -252,7 +252,7 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - Only functional and shift modes are timed. Capture (``scan_en`` low, ``test_mode`` high) is not, and neither is the return from shift to functional mode, in which the synchronizers hold shifted data. A core reset synchronizer left holding a shifted zero gives a reset pulse in the core alone, which clears the read sides of the elastic buffers while the lane sides keep their pointers. In functional mode the scan ports are timed at 40% of their chain clock's period, so ``scan_in[7:4]`` and ``scan_out[7:4]`` leave 4.04 ns inside the block at 7.143 ns against 4.86 ns at 8.51 ns.
      - low
      - Specification correction: a core reset of the minimum length must follow every scan session before the first transfer, and the grade's budgets list the functional scan ports. Capture stays untimed, because the specification's limits time functional and shift modes only.
-     - layout sign-off of release 1.2 (run 17) for the scan ports. The return from shift is not simulated, since the state that shift leaves is arbitrary.
+     - the sign-off of run 17 for the scan ports, which meet their functional budgets. The return from shift is not simulated, since the state that shift leaves is arbitrary.
    * - DR-37
      - The grade's plan took pins, pin order and macro positions from release 1.0 where the specification names release 1.1, gave signal routing as Metal2 to Metal5 where the specification says Metal1 to Metal5, and gave a third set of SRAM clock-to-output times (6.91 ns and 6.78 ns) beside the specification's two.
      - low

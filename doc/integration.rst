@@ -119,7 +119,18 @@ For the chip the block drops into release 1.1's place. The outline, the pins wit
 
 The port budgets outside the block are unchanged in nanoseconds (3.8 ns on the trajectory stream, 4.3 ns on the flush interface, 3.4 ns on the power correction, and the lane data window), so the block keeps 1.367 ns less of each cycle inside. The hand-off constraints of release 1.2 give them at 7.143 ns. The registers that take the tile banks' and the limits table's read data are clocked up to three buffers later than the rest of the tree, because the memories' read access at the slow corner leaves no room at 7.143 ns with a balanced clock. None of them is a port register, and the port register groups keep their 0.25 ns of the mean.
 
-The scan chains of release 1.2 are stitched anew, so test patterns must be made from its own netlist. The three limitations of its RTL constants at 7.143 ns (the timebase while no lane is aligned, the silence limit and the refusal window) are given in the specification, and a controller that sees a lost lane after an outage must restart the job after a core reset to have exact tags.
+=============================  ==============================================  ==============================
+What the chip gets             Release 1.2                                     Release 1.1
+=============================  ==============================================  ==============================
+``core_clk``                   140 MHz (7.143 ns) at most                      117.5 MHz (8.51 ns) at most
+Trajectory stream, in and out  3.8 ns outside, 3.093 ns inside the block       3.8 ns outside, 4.46 ns inside
+Tile flush, in and out         4.3 ns outside, 2.593 ns inside                 4.3 ns outside, 3.96 ns inside
+Power correction, out          3.4 ns outside, 3.493 ns inside                 3.4 ns outside, 4.86 ns inside
+Power on the workload          37.8 mW                                         33.5 mW
+Outline, pins, supply pins     release 1.0's                                   release 1.0's
+=============================  ==============================================  ==============================
+
+The power is sign-off's figure on the testbench's workload at the period of each release (run 17). The scan chains of release 1.2 are stitched anew, so test patterns must be made from its own netlist. The three limitations of its RTL constants at 7.143 ns (the timebase while no lane is aligned, the silence limit and the refusal window) are given in the specification, and a controller that sees a lost lane after an outage must restart the job after a core reset to have exact tags.
 
 Hand-off views
 --------------
