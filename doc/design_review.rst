@@ -232,7 +232,7 @@ Release 1.2 lays out release 1.1's RTL for ``core_clk`` at 7.143 ns. The rows be
      - The interface budgets at 7.143 ns are 2.593 ns for the flush in each direction, 3.093 ns for the trajectory input and 3.493 ns for the power correction, and 0.25 ns less at a register off its group's mean arrival. A port that reaches an SRAM input or a clock-gate enable in the same cycle also loses the lead of the SRAM clock or the gate's early clock. If ``flush_ready`` reached the port-B read enable or address in its cycle, it would keep about 2.14 ns before the macro's setup. The ``pwr_data`` register must sit at the east pins, because the statistics lie in the west half.
      - medium
      - None in the RTL. The arithmetic of the budgets holds. Whether a port reaches a macro or a gate enable in its cycle, and the port groups' spread under the useful skew of DR-29, are for the layout's timing.
-     - the sign-off of run 17: every port path meets its budget in both modes at both corners, the worst setup slack of the block being +0.113 ns, and the port register groups lie within 0.009 ns of their mean arrival.
+     - the sign-off of run 17: every port path meets its budget in both modes at both corners, the worst setup slack of the block being +0.113 ns, and the port register groups lie within 0.008 ns of their mean arrival.
    * - DR-33
      - Core switching current rises by 140/117.5 (19%), including the tile banks that are accessed every cycle. With release 1.1's grid the 32.4 mV limit holds only if release 1.1 stayed at or below 27.2 mV.
      - low

@@ -34,7 +34,7 @@ Every figure comes from run 17: the sign-off command's report and the project's 
 | ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | sign-off frozen and goals |
 | `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.698 / 2.592 ns (skew over the target, listed), 0.297 / 1.125 ns | `make check-clocks` |
 | Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.042 / 0.915 ns, 0.033 / 0.394 ns | `make check-clocks` |
-| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.009 ns worst | `make check-clocks` |
+| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.008 ns worst | `make check-clocks` |
 | Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.286 / 0.120 ns | `make check-gray` |
 | Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.472 / 0.193 ns | `make check-gray` |
 | Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.588 / +2.405 ns, +2.562 / +2.700 ns | `make check-gray` |
@@ -66,8 +66,8 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 
 Closed in release 1.2:
 
-- A faster grade of the block for a chip that runs `core_clk` at up to 140 MHz, with the same outline, pins and pin order, setup and hold met in both modes at both corners, and every physical check of sign-off passed.
-- The review of the grade (DR-26 to DR-37) has a row for every finding, and each fault that it showed on the function has a bench run or a directed run (`grade/review.mk`, run 15).
+- A layout of release 1.1 for `core_clk` at 140 MHz, with the same outline, pins and pin order, setup and hold met in both modes at both corners, and every physical and timing check of sign-off passed. Its function at 140 MHz keeps the open items below.
+- The review of the grade (DR-26 to DR-37) has a row for every finding, and each fault that it showed on the function, but the refusal window (DR-28), has a bench run or a directed run (`grade/review.mk`, run 15).
 - Release 1.1's bench now runs the review's cases DR-21 and DR-25, the double fault with lane 0 joining and every lane's refusal, and a marker in the last refused cycle (run 13).
 
 Closed in release 1.1:
