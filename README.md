@@ -107,7 +107,7 @@ Open in release 1.1 and, where it applies, release 1.2:
                     # its gates, the floorplan and gate checks and their broken cases,
                     # equivalence of the placed netlists with the RTL with its summary in
                     # build/*/reports/equiv.rpt and its broken cases, and sign-off's early run on
-                    # each placed DEF (CI_MINUTES minutes on a clean checkout)
+                    # each placed DEF (19 minutes on a clean checkout)
     make signoff    # release 1.0 from a clean checkout to GDS and the views, its sign-off, the
                     # project's own checks and their broken cases and the tables of the
                     # integration notes, then the same for release 1.1 (make eco-signoff),
