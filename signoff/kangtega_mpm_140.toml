@@ -60,7 +60,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are put in by the layout flow, and the RTL ties scan_out low"
 
-# Release 1.2 is laid out anew, inside release 1.0's outline and with its
+# Release 1.3 is laid out anew, inside release 1.0's outline and with its
 # pins, so that it drops into the same place in the chip.
 [frozen]
 start = "build/kangtega_mpm/final/kangtega_mpm.def"
