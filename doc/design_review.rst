@@ -333,3 +333,73 @@ Release 1.3 derives the silence limit, the refusal and the timebase of ``deskew`
      - low
      - None in the RTL. The reset pins are bounded at 6.0 ns from the pin (DR-35), and the Gray spread is measured from the lane clock source, where the lane trees' skew adds to it.
      - ``make grade-reset-order`` for the order (run 19), and the own Gray capture check on the routed layout for the spread. No run resets the block while the refusal counts above 40.
+
+Release 1.4
+-----------
+
+Release 1.4, the derivative with split memories, changes the memories and the floorplan of release 1.3 and keeps its function (specification, Release 1.4). DR-50 to DR-53 are the findings of the review of the derivative's plan. The specification's section on the derivative was then reviewed before the RTL was written by a reviewer who had no part in it and got only the specification and the plan. DR-54 to DR-60 are that review's findings. Testbench runs are those of the derivative's design description, at 7.143 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - At 52% the core is about 2,427 x 1,517 um. Every signal pin of the 256x32 two-port half is on its south edge, so a channel serves two facing halves, and one east column of eight halves takes 8 x 136.97 + 4 x 135 = 1,636 um, taller than the core before halos.
+     - high
+     - The tile halves stand in the north-east in two blocks, one for each image, and the field-correction cluster and the limits halves in the band below them. DR-54 turned the plan's two columns of four into two 2 x 2 blocks.
+     - the floorplan trial of run 23 through placement and global route, and ``make split-make-check-floorplan`` on the placed design
+   * - DR-51
+     - A read of the 512x64 table over two cycles breaks the limits fetch. At ``latency`` 1, with a catch-up releasing a set every cycle and a checked 4-sample vector starting in it, words 2r and 2r + 1 are read in consecutive cycles, and the entry is complete only in the cycle in which the statistics first use it. A two-cycle read completes it two cycles later, so samples 0 and 1 accumulate against no limits or the previous vector's. With every lane 0 sample at 5,120 and a low mean limit of 100 the sum 20,480 is below 25,600 but not below 12,800, so no correction word is sent.
+     - high
+     - The limits table is two 256x64 halves read in one cycle with 1.10 ns of margin. The two-cycle read is withdrawn.
+     - a bench step at ``latency`` 1 with consecutive ticks and a vector on its limit (run 24)
+   * - DR-52
+     - Pixels p and p + 256 share a macro address in different halves. A merge compare narrowed to the 8-bit macro address makes a vector down column 5 with a Y step of 8 (pixel 5, then 261, 3 cycles apart) write {2, s0 + s1} into pixel 261. A read-data half select one stage late also passes the bench, because same-pixel back-to-back updates ignore the bank data and samples come 3 or 4 cycles apart. Pixels 255 and 256 differ in every bit and catch neither.
+     - medium
+     - The merge compares the full 9-bit pixel index and the bank within its bank pair.
+     - bench steps with p then p + 256 and the reverse at 1 to 4 cycles apart, updates alternating halves in a catch-up burst, a flush of pixels 254 to 257, 510 and 511 with ``flush_ready`` low across 255 and 256, and a shadow memory of every bank at its wrapper, each seen to fail on a scratch copy with its fault (run 24)
+   * - DR-53
+     - At 0.19 ns clock slew and 8 fF the slow Liberty gives 5.21 ns for the 256x32 single-port macro and 6.49 ns for the 512x64, where the plan gave 5.13 and 6.52 ns.
+     - low
+     - Specification correction: every access time is taken from the Liberty at one stated condition, by ``make split-access-times``.
+     - sign-off's timing
+   * - DR-54
+     - In two columns of four, each image's merge between its banks faces the backs of two halves, walled off from both channels by a half and its halos, with about 2 um of rows left for the merge, adders and write history of about 210 flip-flops per image. The column heights and the band (940 + 580 um) also exceeded the 1,517 um core.
+     - high
+     - Each image is a 2 x 2 block around one channel of 150 um, which takes its read registers, half selects and merge. The specification derives every dimension from the macro sizes, one halo rule and the channels.
+     - run 23: placement and global route without overflow, setup at the slow corner +0.46 ns after routing, and the accumulate loop within it
+   * - DR-55
+     - Side by side, the field-correction cluster and the limits halves take about 1,860 um, wider than the 1,530 um of tile columns that they were drawn under, and the statistics logic of about 1,400 flip-flops had no stated place beside the limits.
+     - medium
+     - The band runs along the whole south edge east of the lane strip: the limits halves beside the lane strip with the statistics logic in their channel and north of them, then the south pins, then the field-correction cluster under the tile blocks.
+     - run 23: the placed design and its timing, with the capture stage and the correction port within their budgets at both corners
+   * - DR-56
+     - ``VDDARRAY!`` of a 256-word half spans only 83.6 um (two-port) or 73.3 um (single-port) of its height on Metal4. Metal5 straps at a pitch near 100 um can miss it in one orientation and leave the array unsupplied.
+     - medium
+     - The memories' Metal5 straps run at a pitch of 20 um, which crosses every array band in both orientations. The specification's power grid section says so.
+     - sign-off's grid, IR and LVS checks on the derivative (run 25)
+   * - DR-57
+     - The read margin of 0.99 ns must cover the skew between a macro and its own read registers, which the tree-wide 0.6 ns bound does not limit on its own. A release 1.3 setting that finds the read registers by query would rebuild the lead on the derivative.
+     - low
+     - No read lead and no clock latency is set on the derivative (``MEMORY_READ_ROUNDS`` 0 and ``MEMORY_READ_LEAD`` empty), and the flow reports each memory's lead and read slack on the routed layout.
+     - ``make split-read-lead`` on the layout of run 23, and the own clock check at both corners
+   * - DR-58
+     - Image 1's halves lie far from the east pins. If ``flush_ready`` reached a macro enable in the same cycle, that path would have to fit the port's 2.59 ns input budget with the enables' 0.41 ns setup.
+     - low
+     - None in the RTL: ``flush_ready`` only stops the issue of beats, and the read enable is the registered ``read_issue``. The specification says so.
+     - sign-off's port timing of ``flush_ready`` (run 25), and the flush steps of DR-52
+   * - DR-59
+     - The plan reused release 1.3's bench, which has no reason to meet the split's cases: p and p + 256 in both orders, region 127 then region 128 at ``latency`` 1 in a catch-up, a limits write to one half before a fetch from the other, and a core reset in the bank clear at the step from pixel 255 to 256. No check ties each split wrapper to a 512-word memory, and the select registers' reset state was unstated.
+     - medium
+     - The bench gains the steps of DR-51, DR-52 and these cases, and every run checks each wrapper against a shadow memory. The select registers have no reset, as the read registers, and the specification says so.
+     - the bench steps of run 24. The derivative's RTL is not proven equal to release 1.3's with the wrappers as black boxes.
+   * - DR-60
+     - The plan gave 1.0 ns of tile read margin where the specification gives 0.99 ns, and 0.197 mm2 for the field-correction banks, which take 0.198 mm2.
+     - low
+     - Specification correction: each figure is given once, with its derivation.
+     - not a case for a run

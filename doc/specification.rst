@@ -724,3 +724,109 @@ Scan
 ----
 
 There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``, and chains 4 to 7 split the core domain. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In a lane chain the falling-edge capture flip-flops come ahead of the rising-edge ones, or a lockup latch is placed between them. Shift runs at 25 MHz (40 ns), and each port is timed at 40% of its clock's period in shift mode.
+
+Release 1.4: 140 MHz derivative with split memories
+---------------------------------------------------
+
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its function, clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade) and its bench. It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+
+Memories
+~~~~~~~~
+
+===============================  ====================================  =====  ================  ====================
+Use                              Macro                                 Count  Size (um)         Clock to output
+===============================  ====================================  =====  ================  ====================
+Field-correction banks           RM_IHPSG13_1P_256x32_c2_bm_bist       4      416.64 x 118.78   5.21 ns (unchanged)
+Tile banks, two halves each      RM_IHPSG13_2P_256x32_c2_bm_bist       8      702.83 x 136.97   5.34 ns (512x32:
+                                                                                                6.63 ns)
+Statistics limits, two halves    RM_IHPSG13_1P_256x64_c2_bm_bist       2      784.48 x 118.78   5.23 ns (512x64:
+                                                                                                6.49 ns)
+===============================  ====================================  =====  ================  ====================
+
+The clock-to-output times are the kit's slow Liberty (1.08 V, 125 C) at one condition, 0.19 ns of clock slew and 8 fF of load, the worse of rising and falling read data, on port B of a two-port macro and port A of a single-port one, interpolated in its tables by ``scripts/access_times.py`` (``make split-access-times``). The 14 macros take 0.198 + 0.770 + 0.186 = 1.154 mm2, against 0.951 mm2 in release 1.3.
+
+Each 512-word tile bank is a pair of 256-word two-port halves behind one wrapper, ``sram_2p_512x32``, with release 1.3's ports. Bit 8 of the pixel index (bit 3 of the tile row) selects the half and bits 7 to 0 are the half's address, on each port alike. A port enables only the half that its address selects: an update's read, a flush read, an accumulate write and a clear write each enable one half, and the other half of the same port is idle in that cycle. Each half's read data is registered at the macro. The read port's half select is registered with the address, in the cycle that the macro takes it, only when the port reads, and once more with the read data, and it picks one of the two read registers after them. The wrapper's read data therefore shows the last read of either half, a cycle after the macro's, as a 512-word macro's read register does. The select registers have no reset, like the read registers, so the read data is unknown until the first read, as in release 1.3. Bank clears and flushes go through both halves in pixel order, so pixel 255 is in the lower half and pixel 256 in the upper one. ``flush_ready`` reaches no macro enable in the cycle in which it falls: it stops the issue of beats, and the flush read enable is the registered ``read_issue``, so the port's input budget ends at registers beside the east pins.
+
+The 512-word limits table is a pair of 256x64 single-port halves behind ``sram_1p_512x64``, with release 1.3's ports. Its address is {region, word}, word 0 the mean limits and word 1 the mean-square limits, and bit 8 of the address, bit 7 of the region, selects the half. Words 2r and 2r + 1 of region r are therefore in one half, at half addresses 2r mod 256 and 2r + 1 mod 256, and a fetch reads them in consecutive cycles from one half. A configuration write and a fetch read enable only the half that they address. The read data is registered at each half and the half select is registered as in the tile banks, on reads only.
+
+The merge in each image accumulator compares the full pixel index, 9 bits, and the bank within its bank pair, as in release 1.3. Pixels p and p + 256 share a macro address in different halves, and they never merge.
+
+Read budget
+~~~~~~~~~~~
+
+==========================  ===========================================================  ============
+Read                        Slack for wire, skew and clock variation at 7.143 ns         Release 1.3
+==========================  ===========================================================  ============
+Tile halves                 7.143 - 0.25 uncertainty - 1.05 x 5.34 - 0.30 setup = 0.99   -0.37 ns
+Limits halves               7.143 - 0.25 - 1.05 x 5.23 - 0.30 = 1.10 ns                  -0.22 ns
+Field-correction banks      7.143 - 0.25 - 1.05 x 5.21 - 0.30 = 1.12 ns                  1.12 ns
+==========================  ===========================================================  ============
+
+The factor 1.05 is the timing derate of the flow and sign-off, and 0.30 ns is the scan flop's setup at the slow corner. Release 1.0's tile banks had 1.00 ns at 8.51 ns, so the derivative's reads keep release 1.0's margin at 7.143 ns, and no read register is clocked apart from the tree. The half select after the read registers adds one two-input multiplexer at the start of the accumulate loop and of the flush and limits paths, which each have a whole cycle. The limits table is not read over two cycles: a fetch reads words 2r and 2r + 1 in consecutive cycles, and at ``latency`` 1 the entry is complete only in the cycle in which the statistics first use it, so a longer read would take sample 0 against no limits or the previous vector's (DR-51).
+
+Outline
+~~~~~~~
+
+The plan's estimate was about 0.76 mm2 of cells with scan flops and 1.154 mm2 of memories, a core of 3.68 mm2 at 52% starting utilization and 1.6 to 1, long side east to west, and 3.77 mm2 of die within the locked ceiling of 3.9 mm2. The outline was set at the derivative's RTL freeze from the measured netlist. Synthesis gives 32,043 cells. Counted as for release 1.0, with scan flops in place of plain ones and one tie cell for every 8 tied pins, they take 0.768 mm2, so with the memories the start area is 1.922 mm2. At 52% that needs a core 1,519.9 um high and 2,431.9 um wide, which rounds up to 403 rows of 3.78 um and 5,067 sites of 0.48 um:
+
+===========  =============================  ==========================
+Outline      Size (um)                      Placement (um)
+===========  =============================  ==========================
+Core         2,432.16 x 1,523.34            10.08, 11.34 to 2,442.24, 1,534.68
+Die          2,452.32 x 1,546.02            0, 0 to 2,452.32, 1,546.02
+===========  =============================  ==========================
+
+The margins are release 1.0's. The die is 3,791,336 um2, and the starting utilization 51.9%. The flow holds these numbers as settings, a later netlist changes only the utilization, and the floorplan stops at one point over 52%.
+
+The derivative does not fit release 1.0's outline or its slot in the chip. Its pins keep release 1.0's sides, groups and order, placed on the new edges by the same rules.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+    north: trajectory pins, west half
+    +---------------------------------------------------------------------------------+
+    | parser,            | image 1 bank 0 half 1, R0 |  | image 1 bank 1 half 1, R0 |   |
+    | position           |   image 1 channel: read registers, merge and adders    | f |
+    | generator,         | image 1 bank 0 half 0, MX |  | image 1 bank 1 half 0, MX | l |
+    | history,           |                                                        | u |
+    | deskew             | image 0 bank 0 half 1, R0 |  | image 0 bank 1 half 1, R0 | s |
+    |                    |   image 0 channel: read registers, merge and adders    | h |
+    | lanes              | image 0 bank 0 half 0, MX |  | image 0 bank 1 half 0, MX |   |
+    | (west   +--------------------+       +----------------------------+             |
+    |  strip) | limits half 1, R0  |       | FC0 R0            FC1 R0   |             |
+    |         |  statistics       |       |   interpolation channel    |             |
+    |         | limits half 0, MX  |       | FC2 MX            FC3 MX   |             |
+    +---------------------------------------------------------------------------------+
+    south: core_clk, core_rst_n, scan_en, test_mode, core scan pins (between the limits and FC)
+
+Every signal pin of a 256-word half is on its south edge, so one channel serves the halves that face it from both sides: a half above the channel stands in R0 with its pins down, one below in MX. Eight halves in one east column would take 8 x 136.97 + 4 x 135 = 1,636 um, taller than the core (DR-50), and two columns of four would wall each image's merge off from its channels behind the backs of two halves (DR-54). Each image's four halves therefore stand as a 2 x 2 block around one channel, bank 0 to the west, image 1 above image 0. The channel takes the image's read registers, the half selects, the merge, the adders and the write history, and a bank's two halves face each other across it, so that the half select is local. The flush logic lies in a strip at the east edge beside the blocks, between the two images' channels, with the flush pins.
+
+All macros keep a halo of 40 um, so two facing halos leave a channel's width less 80 um to cells. Each dimension of the floorplan follows from the macro sizes and these spaces:
+
+================================  ==================================================  ==========
+Dimension                         Derivation                                          um
+================================  ==================================================  ==========
+tile block width                  2 x 702.83 + 120 between the banks                  1,525.66
+tile block height                 2 x 136.97 + a channel of 150                       423.94
+tile region height                2 x 423.94 + 120 between the images                 967.88
+flush strip                       east of the blocks                                  120
+band height                       2 x 118.78 + a channel of 150, on the south edge    387.56
+space between band and blocks     1,523.34 - 967.88 - 387.56                          167.90
+limits pair, from the lane strip  320 + 40, then 784.48                               360 to 1,144
+south pins                        a gap of 160                                        1,144 to 1,305
+field-correction cluster          2 x 416.64 + 100                                    1,305 to 2,238
+================================  ==================================================  ==========
+
+The band below the tile blocks holds the limits halves, facing across the statistics channel, east of the lane strip, and the field-correction cluster under the tile blocks, its four banks facing one channel as in release 1.0. The statistics logic lies in the statistics channel and north of the limits, beside deskew, and the correction word travels to the east pins through one register stage. The lane receivers and deskew lie along the west edge beside their pins, and the parser, position generator and history in the north-west. The core clock pin is at the middle of the south edge. The first placement and global route of this floorplan gave 52.9% placed utilization and no overflow (*Runs*, run 23).
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` is one balanced tree over every register and macro clock pin, with release 1.0's targets of 0.6 ns skew and 2.7 ns insertion at both corners. No register is clocked apart from the tree, and no clock latency or read lead is set on the read registers, which the flow's settings of release 1.3 did. The read budget's 0.99 ns covers the wire, the clock skew between a macro and its own read registers, and the clock variation on their uncommon path. The flow reports each memory's lead of its read registers and their read slack on the routed layout (``make split-read-lead``), and the lead must stay within the tree's skew. The lane trees and the port groups keep release 1.0's targets.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's. The array supply ``VDDARRAY!`` of a 256-word half runs upright on Metal4 over 83.6 um of a two-port half's height and 73.3 um of a single-port one's, against 146 to 166 um in the 512-word macros. The memories' Metal5 straps, 2.0 um wide at a pitch of 20.0 um, cross every such band in both orientations, and sign-off's grid check judges every supply pin of every macro (run 23).
