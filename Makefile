@@ -57,6 +57,7 @@ include scripts/checks.mk
 include scripts/tables.mk
 include eco/eco.mk
 include grade/grade.mk
+include split/split.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.
@@ -93,10 +94,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 synth: $(SYNTH_NETLIST)
 
 # floorplan, macros, pins, scan flops and power grid
-FLOOR_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+FLOOR_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/floorplan_split.tcl flow/pdn.tcl flow/scan.tcl \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES)
-FLOOR_SETTINGS = CORE_PERIOD MAX_TRANSITION DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO TILE_CHANNEL CORRECTION_CHANNEL \
-                 CORRECTION_GAP LANE_STRIP ROW_CUTS SITE TRACK_PITCH_X TRACK_PITCH_Y PIN_LAYER_HORIZONTAL \
+FLOOR_SETTINGS = CORE_PERIOD MAX_TRANSITION DIE_AREA CORE_AREA CORE_UTILIZATION UTILIZATION_TOLERANCE MACRO_PLACEMENT MACRO_HALO TILE_CHANNEL \
+                 CORRECTION_CHANNEL CORRECTION_GAP LANE_STRIP FLUSH_STRIP TILE_BANK_GAP TILE_IMAGE_GAP LIMITS_CHANNEL SOUTH_GAP ROW_CUTS SITE TRACK_PITCH_X TRACK_PITCH_Y PIN_LAYER_HORIZONTAL \
                  PIN_LAYER_VERTICAL PIN_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
                  PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
                  PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH SCAN_CELL_MAP TIE_FANOUT TIMING_DERATE THREADS
@@ -544,20 +545,20 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of the three releases: release 1.0 and then release 1.1,
-# which is a change on release 1.0's routed layout, beside release 1.2, which
-# is laid out on its own. Each runs the command on its final layout after the
-# views that it compares with the committed ones, then every own check and
-# broken case, each run even when another fails. It takes about an hour and
-# a half. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# The whole sign-off of the four releases: release 1.0 and then release 1.1,
+# which is a change on release 1.0's routed layout, beside release 1.3 and the
+# derivative, release 1.4, which are laid out on their own. Each runs the
+# command on its final layout after the views that it compares with the
+# committed ones, then every own check and broken case, each run even when
+# another fails. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS   = 7
+SIGNOFF_JOBS   = 5
 
 .PHONY: release-signoff releases-signoff
-signoff: eco-sources grade-sources
+signoff: eco-sources grade-sources split-sources
 	$(MAKE) eco-synth
-	$(MAKE) -j 2 --output-sync=target $(GDS_FILE) grade
-	$(MAKE) -j 2 --output-sync=target -k releases-signoff grade-signoff
+	$(MAKE) -j 3 --output-sync=target $(GDS_FILE) grade split
+	$(MAKE) -j 3 --output-sync=target -k releases-signoff grade-signoff split-signoff
 
 releases-signoff:
 	@status=0; \
@@ -573,19 +574,21 @@ release-signoff: $(GDS_FILE) views-files
 	$(MAKE) tables || status=1; \
 	exit $$status
 
-# Checks on every landing. Sign-off's function checks of the three releases
-# run side by side and beside the simulations and the two flows. Release
-# 1.1's mutant runs repeat its long bench and are left to make signoff, so
-# that CI judges mutants on releases 1.0 and 1.3.
-CI_FUNCTION_THREADS       = 5
-CI_ECO_FUNCTION_THREADS   = 3
-CI_GRADE_FUNCTION_THREADS = 5
+# Checks on every landing. Sign-off's function checks of the releases run
+# side by side and beside the simulations and the flows. The mutant runs of
+# releases 1.1 and 1.3 repeat their long benches and are left to make
+# signoff, so that CI judges mutants on releases 1.0 and 1.4.
+CI_FUNCTION_THREADS       = 4
+CI_ECO_FUNCTION_THREADS   = 2
+CI_GRADE_FUNCTION_THREADS = 2
+CI_SPLIT_FUNCTION_THREADS = 4
 
-.PHONY: ci-function ci-eco-function ci-grade-function ci-flow ci-grade-flow
+.PHONY: ci-function ci-eco-function ci-grade-function ci-split-function ci-flow ci-grade-flow ci-split-flow
 
 ci:
-	$(MAKE) eco-sources grade-sources
-	$(MAKE) -j 5 --output-sync=target ci-function ci-eco-function ci-grade-function ci-flow ci-grade-flow
+	$(MAKE) eco-sources grade-sources split-sources
+	$(MAKE) -j 7 --output-sync=target ci-function ci-eco-function ci-grade-function ci-split-function ci-flow \
+	    ci-grade-flow ci-split-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
@@ -596,8 +599,12 @@ ci-eco-function:
 	    --out build/signoff/ci-eco-function
 
 ci-grade-function:
-	signoff run $(GRADE_CONFIG) -j $(CI_GRADE_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run $(GRADE_CONFIG) -j $(CI_GRADE_FUNCTION_THREADS) --only lock,design,bench,coverage \
 	    --out build/signoff/ci-grade-function
+
+ci-split-function:
+	signoff run $(SPLIT_CONFIG) -j $(CI_SPLIT_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-split-function
 
 ci-grade-flow:
 	$(MAKE) grade-constants
@@ -605,6 +612,11 @@ ci-grade-flow:
 	$(MAKE) grade-bench-eco
 	$(MAKE) grade-bench-release-bad
 	$(MAKE) grade-flow
+
+ci-split-flow:
+	$(MAKE) split-constants
+	$(MAKE) split-access-times
+	$(MAKE) split-flow
 
 ci-flow:
 	$(MAKE) test

@@ -65,6 +65,9 @@ export DIE_AREA              = 0 0 2303.52 1451.52
 export CORE_AREA             = 10.08 11.34 2293.44 1440.18
 export CORE_UTILIZATION      = 52
 export UTILIZATION_TOLERANCE = 1.0
+# the release's memories: tile banks in one east column, field-correction
+# cluster and limits table west of it
+export MACRO_PLACEMENT      = column
 export MACRO_HALO           = 40
 export TILE_CHANNEL         = 135
 export CORRECTION_CHANNEL   = 150

@@ -73,25 +73,6 @@ set row_height [microns [$site getHeight]]
 puts [format "frozen core %.2f x %.2f um, %d rows, start area %.0f um2, utilization %.1f%%" \
     $core_width $core_height [llength [$block getRows]] $start_area $start_utilization]
 
-# macros, found by unit and numbered by the indices in their names
-set tile_banks {}
-set correction_banks {}
-set statistics_table {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set indices [regexp -all -inline {[0-9]+} $name]
-    switch -glob -- $name {
-        u_tile_accumulator.* { dict set tile_banks [lrange $indices 0 1] $inst }
-        u_field_correction.* { dict set correction_banks [lindex $indices 0] $inst }
-        u_vector_stats.*     { lappend statistics_table $inst }
-        default              { error "macro $name has no place in the floorplan" }
-    }
-}
-if {[dict size $tile_banks] != 4 || [dict size $correction_banks] != 4 || [llength $statistics_table] != 1} {
-    error "expected four tile banks, four correction banks and one statistics table"
-}
-
 proc snap {value origin step direction} {
     expr {$origin + $step * ($direction eq "up" ? ceil(($value - $origin) / $step) : floor(($value - $origin) / $step))}
 }
@@ -106,50 +87,76 @@ proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 
 set halo $::env(MACRO_HALO)
 
-# tile banks: one column on the east edge, each image's banks face each other across a channel
-set tile_width [width_of [dict get $tile_banks {0 0}]]
-set tile_height [height_of [dict get $tile_banks {0 0}]]
-set tile_x [snap [expr {$core_x1 - $tile_width}] $core_x0 $site_width down]
-set channel $::env(TILE_CHANNEL)
+set pitch $::env(PIN_PITCH)
 
-set image1_bank0_y [snap [expr {$core_y1 - $tile_height}] $core_y0 $row_height down]
-set image1_bank1_y [snap [expr {$image1_bank0_y - $channel - $tile_height}] $core_y0 $row_height down]
-set image0_bank0_y $core_y0
-set image0_bank1_y [snap [expr {$core_y0 + $tile_height + $channel}] $core_y0 $row_height up]
-place_memory [dict get $tile_banks {1 0}] $tile_x $image1_bank0_y R0
-place_memory [dict get $tile_banks {1 1}] $tile_x $image1_bank1_y MX
-place_memory [dict get $tile_banks {0 1}] $tile_x $image0_bank1_y R0
-place_memory [dict get $tile_banks {0 0}] $tile_x $image0_bank0_y MX
+# memories, by the arrangement that MACRO_PLACEMENT names
+if {$::env(MACRO_PLACEMENT) eq "split"} {
+    source flow/floorplan_split.tcl
+} else {
+    # macros, found by unit and numbered by the indices in their names
+    set tile_banks {}
+    set correction_banks {}
+    set statistics_table {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set indices [regexp -all -inline {[0-9]+} $name]
+        switch -glob -- $name {
+            u_tile_accumulator.* { dict set tile_banks [lrange $indices 0 1] $inst }
+            u_field_correction.* { dict set correction_banks [lindex $indices 0] $inst }
+            u_vector_stats.*     { lappend statistics_table $inst }
+            default              { error "macro $name has no place in the floorplan" }
+        }
+    }
+    if {[dict size $tile_banks] != 4 || [dict size $correction_banks] != 4 || [llength $statistics_table] != 1} {
+        error "expected four tile banks, four correction banks and one statistics table"
+    }
 
-set flush_gap_y0 [expr {$image0_bank1_y + $tile_height}]
-set flush_gap_y1 $image1_bank1_y
-if {$flush_gap_y1 - $flush_gap_y0 < 2 * $halo} {
-    error "no room for the flush logic between the tile bank pairs"
-}
+    # tile banks: one column on the east edge, each image's banks face each other across a channel
+    set tile_width [width_of [dict get $tile_banks {0 0}]]
+    set tile_height [height_of [dict get $tile_banks {0 0}]]
+    set tile_x [snap [expr {$core_x1 - $tile_width}] $core_x0 $site_width down]
+    set channel $::env(TILE_CHANNEL)
 
-# field-correction banks: 2 x 2 around a shared channel, upper pair facing down
-set correction_width [width_of [dict get $correction_banks 0]]
-set correction_height [height_of [dict get $correction_banks 0]]
-set cluster_width [expr {2 * $correction_width + $::env(CORRECTION_GAP)}]
-set cluster_height [expr {2 * $correction_height + $::env(CORRECTION_CHANNEL)}]
-set free_x0 [expr {$core_x0 + $::env(LANE_STRIP)}]
-set free_x1 [expr {$tile_x - $halo}]
-set cluster_x [snap [expr {($free_x0 + $free_x1 - $cluster_width) / 2}] $core_x0 $site_width down]
-set cluster_y [snap [expr {($core_y0 + $core_y1 - $cluster_height) / 2}] $core_y0 $row_height down]
-set east_x [snap [expr {$cluster_x + $correction_width + $::env(CORRECTION_GAP)}] $core_x0 $site_width up]
-set upper_y [snap [expr {$cluster_y + $correction_height + $::env(CORRECTION_CHANNEL)}] $core_y0 $row_height up]
-place_memory [dict get $correction_banks 0] $cluster_x $upper_y R0
-place_memory [dict get $correction_banks 1] $east_x $upper_y R0
-place_memory [dict get $correction_banks 2] $cluster_x $cluster_y MX
-place_memory [dict get $correction_banks 3] $east_x $cluster_y MX
+    set image1_bank0_y [snap [expr {$core_y1 - $tile_height}] $core_y0 $row_height down]
+    set image1_bank1_y [snap [expr {$image1_bank0_y - $channel - $tile_height}] $core_y0 $row_height down]
+    set image0_bank0_y $core_y0
+    set image0_bank1_y [snap [expr {$core_y0 + $tile_height + $channel}] $core_y0 $row_height up]
+    place_memory [dict get $tile_banks {1 0}] $tile_x $image1_bank0_y R0
+    place_memory [dict get $tile_banks {1 1}] $tile_x $image1_bank1_y MX
+    place_memory [dict get $tile_banks {0 1}] $tile_x $image0_bank1_y R0
+    place_memory [dict get $tile_banks {0 0}] $tile_x $image0_bank0_y MX
 
-# statistics table on the south edge below the cluster, pins up
-set statistics_table [lindex $statistics_table 0]
-set statistics_width [width_of $statistics_table]
-set statistics_x [snap [expr {$cluster_x + ($cluster_width - $statistics_width) / 2}] $core_x0 $site_width down]
-place_memory $statistics_table $statistics_x $core_y0 MX
-if {$cluster_y - ($core_y0 + [height_of $statistics_table]) < 2 * $halo} {
-    error "the statistics table reaches the field-correction cluster"
+    set flush_gap_y0 [expr {$image0_bank1_y + $tile_height}]
+    set flush_gap_y1 $image1_bank1_y
+    if {$flush_gap_y1 - $flush_gap_y0 < 2 * $halo} {
+        error "no room for the flush logic between the tile bank pairs"
+    }
+
+    # field-correction banks: 2 x 2 around a shared channel, upper pair facing down
+    set correction_width [width_of [dict get $correction_banks 0]]
+    set correction_height [height_of [dict get $correction_banks 0]]
+    set cluster_width [expr {2 * $correction_width + $::env(CORRECTION_GAP)}]
+    set cluster_height [expr {2 * $correction_height + $::env(CORRECTION_CHANNEL)}]
+    set free_x0 [expr {$core_x0 + $::env(LANE_STRIP)}]
+    set free_x1 [expr {$tile_x - $halo}]
+    set cluster_x [snap [expr {($free_x0 + $free_x1 - $cluster_width) / 2}] $core_x0 $site_width down]
+    set cluster_y [snap [expr {($core_y0 + $core_y1 - $cluster_height) / 2}] $core_y0 $row_height down]
+    set east_x [snap [expr {$cluster_x + $correction_width + $::env(CORRECTION_GAP)}] $core_x0 $site_width up]
+    set upper_y [snap [expr {$cluster_y + $correction_height + $::env(CORRECTION_CHANNEL)}] $core_y0 $row_height up]
+    place_memory [dict get $correction_banks 0] $cluster_x $upper_y R0
+    place_memory [dict get $correction_banks 1] $east_x $upper_y R0
+    place_memory [dict get $correction_banks 2] $cluster_x $cluster_y MX
+    place_memory [dict get $correction_banks 3] $east_x $cluster_y MX
+
+    # statistics table on the south edge below the cluster, pins up
+    set statistics_table [lindex $statistics_table 0]
+    set statistics_width [width_of $statistics_table]
+    set statistics_x [snap [expr {$cluster_x + ($cluster_width - $statistics_width) / 2}] $core_x0 $site_width down]
+    place_memory $statistics_table $statistics_x $core_y0 MX
+    if {$cluster_y - ($core_y0 + [height_of $statistics_table]) < 2 * $halo} {
+        error "the statistics table reaches the field-correction cluster"
+    }
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -168,8 +175,6 @@ foreach {x0 y0 x1 y1} $::env(ROW_CUTS) {
 }
 
 # pins by interface
-set pitch $::env(PIN_PITCH)
-
 proc place_pin_group {pins side center pitch} {
     set die [[ord::get_db_block] getDieArea]
     set layer [expr {$side in {west east} ? $::env(PIN_LAYER_HORIZONTAL) : $::env(PIN_LAYER_VERTICAL)}]
@@ -199,29 +204,33 @@ proc bus {name first last} {
     return $bits
 }
 
-# west: one group a lane, lane 0 at the top, each clock between its data nibbles
-for {set lane 0} {$lane < 4} {incr lane} {
-    set pins [concat lane${lane}_rst_n [bus lane${lane}_data 7 4] lane${lane}_clk [bus lane${lane}_data 3 0] \
-                     "scan_in\[$lane\]" "scan_out\[$lane\]"]
-    set center [expr {$core_y1 - ($lane + 0.5) * $core_height / 4}]
-    place_pin_group $pins west $center $pitch
+if {$::env(MACRO_PLACEMENT) eq "split"} {
+    place_split_pins
+} else {
+    # west: one group a lane, lane 0 at the top, each clock between its data nibbles
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set pins [concat lane${lane}_rst_n [bus lane${lane}_data 7 4] lane${lane}_clk [bus lane${lane}_data 3 0] \
+                         "scan_in\[$lane\]" "scan_out\[$lane\]"]
+        set center [expr {$core_y1 - ($lane + 0.5) * $core_height / 4}]
+        place_pin_group $pins west $center $pitch
+    }
+
+    # north: trajectory stream over the west half
+    set pins [concat traj_valid traj_ready [bus traj_data 63 0]]
+    place_pin_group $pins north [expr {$core_x0 + $core_width / 4}] $pitch
+
+    # east: flush and correction between the tile bank pairs
+    set pins [concat flush_valid flush_ready flush_last [bus flush_data 63 0] pwr_valid [bus pwr_data 15 0]]
+    set gap [expr {$flush_gap_y1 - $flush_gap_y0}]
+    set east_pitch [expr {min($pitch, $gap / ([llength $pins] + 1))}]
+    place_pin_group $pins east [expr {($flush_gap_y0 + $flush_gap_y1) / 2}] $east_pitch
+
+    # south: clock, reset, test controls and the core chains, between the statistics table and the tile column
+    set pins [concat [bus scan_in 4 7] scan_en core_clk core_rst_n test_mode [bus scan_out 4 7]]
+    set south_x0 [expr {$statistics_x + $statistics_width + $halo}]
+    set south_x1 [expr {$tile_x - $halo}]
+    place_pin_group $pins south [expr {($south_x0 + $south_x1) / 2}] $pitch
 }
-
-# north: trajectory stream over the west half
-set pins [concat traj_valid traj_ready [bus traj_data 63 0]]
-place_pin_group $pins north [expr {$core_x0 + $core_width / 4}] $pitch
-
-# east: flush and correction between the tile bank pairs
-set pins [concat flush_valid flush_ready flush_last [bus flush_data 63 0] pwr_valid [bus pwr_data 15 0]]
-set gap [expr {$flush_gap_y1 - $flush_gap_y0}]
-set east_pitch [expr {min($pitch, $gap / ([llength $pins] + 1))}]
-place_pin_group $pins east [expr {($flush_gap_y0 + $flush_gap_y1) / 2}] $east_pitch
-
-# south: clock, reset, test controls and the core chains, between the statistics table and the tile column
-set pins [concat [bus scan_in 4 7] scan_en core_clk core_rst_n test_mode [bus scan_out 4 7]]
-set south_x0 [expr {$statistics_x + $statistics_width + $halo}]
-set south_x1 [expr {$tile_x - $halo}]
-place_pin_group $pins south [expr {($south_x0 + $south_x1) / 2}] $pitch
 
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {

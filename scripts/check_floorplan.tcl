@@ -3,8 +3,15 @@
 
 set target_utilization 52.0
 set target_aspect 1.6
-set frozen_die {0 0 2303.52 1451.52}
-set frozen_core {10.08 11.34 2293.44 1440.18}
+# outlines frozen at RTL freeze: release 1.0's, which releases 1.1 and 1.3
+# keep, and the split derivative's
+if {$::env(MACRO_PLACEMENT) eq "split"} {
+    set frozen_die {0 0 2452.32 1546.02}
+    set frozen_core {10.08 11.34 2442.24 1534.68}
+} else {
+    set frozen_die {0 0 2303.52 1451.52}
+    set frozen_core {10.08 11.34 2293.44 1440.18}
+}
 set target_halo 40.0
 set target_chains 8
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

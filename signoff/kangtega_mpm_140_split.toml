@@ -1,0 +1,89 @@
+include = "signoff/kangtega_mpm_140_split.limits.toml"
+name = "kangtega_mpm_140_split"
+design = "split/design.json"
+
+[files]
+synth = "build/kangtega_mpm_140_split/synth/kangtega_mpm.synth.v"
+def = "build/kangtega_mpm_140_split/final/kangtega_mpm.def"
+gds = "build/kangtega_mpm_140_split/final/kangtega_mpm.gds"
+
+# the functional constraints at the derivative's core period
+[[mode]]
+name = "func"
+sdc = ["constraints/kangtega_mpm.func.sdc"]
+vars = { CORE_PERIOD = "7.143" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kangtega_mpm.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray"]
+reason = "Gray-coded elastic-buffer pointers, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_lane_rx.g_entry*.value"]
+reason = "elastic-buffer words, read through the core mux only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane*_rst_n"]
+to = ["g_lane*.u_lane_rx.u_lane_reset_sync.stage1"]
+reason = "the lane reset enters the core domain as data through a two-flop synchronizer and clears the read side synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane*_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset pin inactive through shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are put in by the layout flow, and the RTL ties scan_out low"
+
+# The derivative has an outline of its own, so only its ports and the edge and
+# order of its pins are release 1.0's.
+[frozen]
+start = "build/kangtega_mpm/final/kangtega_mpm.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative takes release 1.0's place in the chip's netlist with a larger outline, so its ports and the edge and order of its pins stay those of release 1.0"
+
+[[goal]]
+figure = "period_ns"
+max = 7.143
+
+# the outline set at the derivative's RTL freeze, within the plan's ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 3773299
+
+[[rebuilt]]
+committed = "views/split/kangtega_mpm.lef"
+built = "build/kangtega_mpm_140_split/views/kangtega_mpm.lef"
+
+[[rebuilt]]
+committed = "views/split/kangtega_mpm_*.lib"
+built = "build/kangtega_mpm_140_split/views/kangtega_mpm_*.lib"
+
+[[rebuilt]]
+committed = "views/split/kangtega_mpm_*.sdc"
+built = "build/kangtega_mpm_140_split/views/kangtega_mpm_*.sdc"

@@ -1,0 +1,33 @@
+# settings of the split-memory derivative, over release 1.0's in flow/config.mk
+
+# libraries and views: 256-word halves in place of the 512-word memories
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# every stage
+# Data slews are held to 1.0 ns, as in release 1.3 at the same period.
+export MAX_TRANSITION = 1.0
+
+# floorplan: the outline set at the derivative's RTL freeze from its
+# synthesized cells, at 52% and 1.6:1 (specification, Release 1.4)
+export DIE_AREA  = 0 0 2452.32 1546.02
+export CORE_AREA = 10.08 11.34 2442.24 1534.68
+
+# Each image's four tile halves stand as a 2 x 2 block around one channel,
+# image 1 above image 0, with a strip for the flush logic east of them. The
+# channel is wider than release 1.0's because it takes four halves' read
+# registers and the image's merge and adders. The limits halves and the
+# field-correction cluster lie in the band below, the south pins between them.
+export MACRO_PLACEMENT = split
+export TILE_CHANNEL    = 150
+export TILE_BANK_GAP   = 120
+export TILE_IMAGE_GAP  = 120
+export FLUSH_STRIP     = 120
+export LIMITS_CHANNEL  = 150
+export SOUTH_GAP       = 160
+
+# Sign-off extracts at the slow corner with 1.12 times the capacitance that
+# the flow estimates, so repair on the global routes keeps 15% of each
+# capacitance limit in hand, as in release 1.3.
+export REPAIR_CAP_MARGIN = 15
