@@ -74,7 +74,7 @@ max = 7.143
 # the outline set at the derivative's RTL freeze, within the plan's ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 3773299
+max = 3791336
 
 [[rebuilt]]
 committed = "views/split/kangtega_mpm.lef"

@@ -109,7 +109,7 @@ split-access-times:
 	    $(foreach m,$(ACCESS_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 # the derivative's own checks beyond the flow's
-SPLIT_OWN_CHECKS = split-constants split-access-times
+SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
@@ -134,3 +134,42 @@ split-flow: $(SPLIT_PATCHED)
 	$(SPLIT_MAKE) check-floorplan
 	$(SPLIT_MAKE) equiv
 	$(SPLIT_MAKE) early
+
+# the read registers' lead over their memories and the core_clk skew without
+# them, on the derivative's routed layout at the slow corner
+.PHONY: split-read-lead
+split-read-lead: $(SPLIT_PATCHED)
+	$(SPLIT_MAKE) read-lead
+
+# Each split wrapper against a 512-word memory under random reads, writes
+# and idle cycles, most at the halves' edges. The broken case selects the
+# half one stage late, and the check must fail on it.
+WRAPPER_SOURCES = $(SPLIT_SOURCES)/rtl/sram_2p_256x32.v $(SPLIT_SOURCES)/rtl/sram_1p_256x64.v
+WRAPPER_DIR     = $(SPLIT_BUILD)/wrappers
+SPLIT_SIM_MODELS = $(subst 512x64,256x64,$(subst 2P_512x32,2P_256x32,$(SIM_MODELS)))
+
+.PHONY: split-wrappers split-wrappers-bad
+split-wrappers: $(SPLIT_PATCHED)
+	@mkdir -p $(WRAPPER_DIR)
+	@$(RUN_SIM) --top wrapper_tb --seed 1 $(SPLIT_SIM_MODELS) $(WRAPPER_SOURCES) $(SPLIT_SOURCES)/rtl/sram_2p_512x32.v \
+	    $(SPLIT_SOURCES)/rtl/sram_1p_512x64.v tests/split/wrapper_tb.sv > $(WRAPPER_DIR)/wrappers.log 2>&1 || true
+	@grep "^PASS wrappers\|^FAIL wrappers\|^ERROR" $(WRAPPER_DIR)/wrappers.log | head -6 || echo "FAIL wrappers: no verdict, see $(WRAPPER_DIR)/wrappers.log"
+	@grep -q "^PASS wrappers" $(WRAPPER_DIR)/wrappers.log
+
+split-wrappers-bad: $(SPLIT_PATCHED)
+	@mkdir -p $(WRAPPER_DIR)/bad
+	@for wrapper in sram_2p_512x32 sram_1p_512x64; do \
+	    sed -f tests/cases/split_late_select.sed $(SPLIT_SOURCES)/rtl/$$wrapper.v > $(WRAPPER_DIR)/bad/$$wrapper.v; \
+	    if cmp -s $(SPLIT_SOURCES)/rtl/$$wrapper.v $(WRAPPER_DIR)/bad/$$wrapper.v; then \
+	        echo "$@: the case changed nothing in $$wrapper.v"; exit 1; \
+	    fi; \
+	done
+	@log=$(WRAPPER_DIR)/bad/wrappers.log; \
+	$(RUN_SIM) --top wrapper_tb --seed 1 $(SPLIT_SIM_MODELS) $(WRAPPER_SOURCES) $(WRAPPER_DIR)/bad/sram_2p_512x32.v \
+	    $(WRAPPER_DIR)/bad/sram_1p_512x64.v tests/split/wrapper_tb.sv > $$log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $$log || true; \
+	if grep -q "^FAIL wrappers" $$log && grep -q "tile bank read" $$log && grep -q "limits table read" $$log; then \
+	    echo "$@: rejected as expected"; \
+	else \
+	    echo "$@: the check did not reject the late select, see $$log"; exit 1; \
+	fi
