@@ -142,7 +142,7 @@ The derivations hold at these two periods, and are not claimed for others. Betwe
 
 The other constants of the Release 1.2 table are counted in samples, sets or entries, or their time holds at both periods, and they are unchanged.
 
-The ``core_clk`` skew target is not met in release 1.3. Its layout keeps release 1.2's later clocks for the read registers. At the slow corner the tile banks' read registers lead their memories by 0.52 to 0.61 ns with 0.10 to 0.18 ns of read slack, and the limits table's by 0.44 ns with 0.09 ns, so the reads need about 0.43 to 0.50 ns and 0.35 ns of lead. Without the 320 read registers the tree's skew is 0.356 ns (0.328 ns in release 1.0), and with them 0.719 ns. A tree that builds the lead in before it is balanced spans 0.645 ns before routing, with the reads met (*Runs*, run 20). The skew can come down no further than the tile banks' lead plus the spread of their read registers, about 0.6 ns, so the target cannot be met with single-cycle reads of these memories at 7.143 ns.
+The ``core_clk`` skew target is not met in release 1.3. Its layout keeps release 1.2's later clocks for the read registers. At the slow corner the tile banks' read registers lead their memories by 0.52 to 0.61 ns with 0.10 to 0.18 ns of read slack, and the limits table's by 0.44 ns with 0.09 ns, so the reads need about 0.43 to 0.50 ns and 0.35 ns of lead. Without the 320 read registers the tree's skew is 0.356 ns (0.328 ns in release 1.0), and with them 0.719 ns. A tree that builds the lead in before it is balanced spans 0.645 ns before routing, with the reads met (*Runs*, run 20). The skew can come down no further than the tile banks' lead plus the spread of their read registers, about 0.6 ns, so the target cannot be met with single-cycle reads of these memories at 7.143 ns. It is met only with 256-word memories in a larger outline: release 1.4, with the same function at 7.143 ns in 2,452.32 x 1,546.02 um, has a ``core_clk`` skew of 0.324 ns at the slow corner and 0.123 ns at the fast corner with one balanced tree (Release 1.4, *Runs*, run 23).
 
 Resets
 ------
