@@ -371,8 +371,8 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
    * - DR-54
      - In two columns of four, each image's merge between its banks faces the backs of two halves, walled off from both channels by a half and its halos, with about 2 um of rows left for the merge, adders and write history of about 210 flip-flops per image. The column heights and the band (940 + 580 um) also exceeded the 1,517 um core.
      - high
-     - Each image is a 2 x 2 block around one channel of 150 um, which takes its read registers, half selects and merge. The specification derives every dimension from the macro sizes, one halo rule and the channels.
-     - run 23: placement and global route without overflow, setup at the slow corner +0.46 ns after routing, and the accumulate loop within it
+     - Each image is a 2 x 2 block around one channel of 170 um, which takes its read registers, half selects and merge. The specification derives every dimension from the macro sizes, one halo rule and the channels.
+     - run 23: placement and global route without overflow, and setup met at both corners after routing
    * - DR-55
      - Side by side, the field-correction cluster and the limits halves take about 1,860 um, wider than the 1,530 um of tile columns that they were drawn under, and the statistics logic of about 1,400 flip-flops had no stated place beside the limits.
      - medium

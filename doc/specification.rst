@@ -809,11 +809,11 @@ All macros keep a halo of 40 um, so two facing halos leave a channel's width les
 Dimension                         Derivation                                          um
 ================================  ==================================================  ==========
 tile block width                  2 x 702.83 + 120 between the banks                  1,525.66
-tile block height                 2 x 136.97 + a channel of 150                       423.94
-tile region height                2 x 423.94 + 120 between the images                 967.88
+tile block height                 2 x 136.97 + a channel of 170                       443.94
+tile region height                2 x 443.94 + 120 between the images                 1,007.88
 flush strip                       east of the blocks                                  120
 band height                       2 x 118.78 + a channel of 150, on the south edge    387.56
-space between band and blocks     1,523.34 - 967.88 - 387.56                          167.90
+space between band and blocks     1,523.34 - 1,007.88 - 387.56                        127.90
 limits pair, from the lane strip  320 + 40, then 784.48                               360 to 1,144
 south pins                        a gap of 160                                        1,144 to 1,305
 field-correction cluster          2 x 416.64 + 100                                    1,305 to 2,238

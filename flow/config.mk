@@ -48,6 +48,9 @@ export TIMING_DERATE = 0.05
 # library's own limit stands
 export MAX_TRANSITION =
 
+# a bound on the wire (um) that one driver may take, none in this release
+export MAX_WIRE_LENGTH =
+
 # cells kept out of every stage: pads, bus holders, tristates, the clock gate
 # without a test enable, which would stop the clock in shift, and the drive-2
 # reset flop that the platform bars

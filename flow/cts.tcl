@@ -82,7 +82,7 @@ if {$::env(MEMORY_READ_ROUNDS) > 0} {
 # timing repair against the port budgets that the tree now sets, at both corners
 read_modes_after_tree
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_limit]
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -30,7 +30,7 @@ global_route_without_overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
 set cap_margin [expr {$::env(REPAIR_CAP_MARGIN) > 0 ? [list -cap_margin $::env(REPAIR_CAP_MARGIN)] : {}}]
-repair_design {*}$cap_margin
+repair_design {*}$cap_margin {*}[wire_limit]
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

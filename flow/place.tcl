@@ -47,7 +47,7 @@ buffer_tree test_mode $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER)
 global_connect
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_limit]
 repair_timing -setup
 detailed_placement
 global_connect

@@ -50,6 +50,15 @@ proc read_modes {{corners slow}} {
     design_max_transition
 }
 
+# a bound on the wire (um) that one driver may take, which repair_design then
+# buffers; none in the releases
+proc wire_limit {} {
+    if {$::env(MAX_WIRE_LENGTH) eq ""} {
+        return {}
+    }
+    return [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+
 # a speed grade's own bound on data slews, below the library's, which
 # repair_design then keeps
 proc design_max_transition {} {

@@ -9,6 +9,11 @@ SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
 # Data slews are held to 1.0 ns, as in release 1.3 at the same period.
 export MAX_TRANSITION = 1.0
 
+# A driver's wire is held to 500 um. The trajectory pins' input buffers drove
+# 850 um of wire to the parser unbuffered, and the timing models of three of
+# those inputs then took setup 47 to 97 ps off the block's.
+export MAX_WIRE_LENGTH = 500
+
 # floorplan: the outline set at the derivative's RTL freeze from its
 # synthesized cells, at 52% and 1.6:1 (specification, Release 1.4)
 export DIE_AREA  = 0 0 2452.32 1546.02
@@ -17,10 +22,12 @@ export CORE_AREA = 10.08 11.34 2442.24 1534.68
 # Each image's four tile halves stand as a 2 x 2 block around one channel,
 # image 1 above image 0, with a strip for the flush logic east of them. The
 # channel is wider than release 1.0's because it takes four halves' read
-# registers and the image's merge and adders. The limits halves and the
+# registers and the image's merge and adders. At 150 um it overflowed one
+# vertical track at one gcell of image 0's channel once the wire bound's
+# repeaters were in. The limits halves and the
 # field-correction cluster lie in the band below, the south pins between them.
 export MACRO_PLACEMENT = split
-export TILE_CHANNEL    = 150
+export TILE_CHANNEL    = 170
 export TILE_BANK_GAP   = 120
 export TILE_IMAGE_GAP  = 120
 export FLUSH_STRIP     = 120
