@@ -104,7 +104,10 @@
       "+test=vectors +seed=8 +period_ns=7.143",
       "+test=tiles +seed=9 +period_ns=7.143",
       "+test=rejoin +seed=10 +period_ns=7.143",
-      "+test=marker_parity +seed=11 +period_ns=7.143"
+      "+test=marker_parity +seed=11 +period_ns=7.143",
+      "+test=split +seed=12 +period_ns=7.143",
+      "+test=limits +seed=13 +period_ns=7.143",
+      "+test=refusal +seed=14 +period_ns=7.143"
     ]
   },
   "spec": "doc/specification.rst",
