@@ -142,8 +142,8 @@ split-read-lead: $(SPLIT_PATCHED)
 	$(SPLIT_MAKE) read-lead
 
 # Each split wrapper against a 512-word memory under random reads, writes
-# and idle cycles, most at the halves' edges. The broken case selects the
-# half one stage late, and the check must fail on it.
+# and idle cycles, most at the halves' edges. The broken cases select the
+# half one stage late and one stage early, and the check must fail on each.
 WRAPPER_SOURCES = $(SPLIT_SOURCES)/rtl/sram_2p_256x32.v $(SPLIT_SOURCES)/rtl/sram_1p_256x64.v
 WRAPPER_DIR     = $(SPLIT_BUILD)/wrappers
 SPLIT_SIM_MODELS = $(subst 512x64,256x64,$(subst 2P_512x32,2P_256x32,$(SIM_MODELS)))
@@ -157,19 +157,21 @@ split-wrappers: $(SPLIT_PATCHED)
 	@grep -q "^PASS wrappers" $(WRAPPER_DIR)/wrappers.log
 
 split-wrappers-bad: $(SPLIT_PATCHED)
-	@mkdir -p $(WRAPPER_DIR)/bad
-	@for wrapper in sram_2p_512x32 sram_1p_512x64; do \
-	    sed -f tests/cases/split_late_select.sed $(SPLIT_SOURCES)/rtl/$$wrapper.v > $(WRAPPER_DIR)/bad/$$wrapper.v; \
-	    if cmp -s $(SPLIT_SOURCES)/rtl/$$wrapper.v $(WRAPPER_DIR)/bad/$$wrapper.v; then \
-	        echo "$@: the case changed nothing in $$wrapper.v"; exit 1; \
+	@for case in late early; do \
+	    folder=$(WRAPPER_DIR)/bad_$$case; mkdir -p $$folder; \
+	    for wrapper in sram_2p_512x32 sram_1p_512x64; do \
+	        sed -f tests/cases/split_$${case}_select.sed $(SPLIT_SOURCES)/rtl/$$wrapper.v > $$folder/$$wrapper.v; \
+	        if cmp -s $(SPLIT_SOURCES)/rtl/$$wrapper.v $$folder/$$wrapper.v; then \
+	            echo "$@: the $$case case changed nothing in $$wrapper.v"; exit 1; \
+	        fi; \
+	    done; \
+	    log=$$folder/wrappers.log; \
+	    $(RUN_SIM) --top wrapper_tb --seed 1 $(SPLIT_SIM_MODELS) $(WRAPPER_SOURCES) $$folder/sram_2p_512x32.v \
+	        $$folder/sram_1p_512x64.v tests/split/wrapper_tb.sv > $$log 2>&1 || true; \
+	    grep "^FAIL" $$log || true; \
+	    if grep -q "^FAIL wrappers" $$log && grep -q "tile bank read" $$log && grep -q "limits table read" $$log; then \
+	        echo "$@: the $$case select rejected as expected"; \
+	    else \
+	        echo "$@: the check did not reject the $$case select, see $$log"; exit 1; \
 	    fi; \
 	done
-	@log=$(WRAPPER_DIR)/bad/wrappers.log; \
-	$(RUN_SIM) --top wrapper_tb --seed 1 $(SPLIT_SIM_MODELS) $(WRAPPER_SOURCES) $(WRAPPER_DIR)/bad/sram_2p_512x32.v \
-	    $(WRAPPER_DIR)/bad/sram_1p_512x64.v tests/split/wrapper_tb.sv > $$log 2>&1 && status=0 || status=$$?; \
-	grep "^FAIL" $$log || true; \
-	if grep -q "^FAIL wrappers" $$log && grep -q "tile bank read" $$log && grep -q "limits table read" $$log; then \
-	    echo "$@: rejected as expected"; \
-	else \
-	    echo "$@: the check did not reject the late select, see $$log"; exit 1; \
-	fi
