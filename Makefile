@@ -616,6 +616,10 @@ ci-grade-flow:
 ci-split-flow:
 	$(MAKE) split-constants
 	$(MAKE) split-access-times
+	$(MAKE) split-wrappers
+	$(MAKE) split-wrappers-bad
+	$(MAKE) split-probes
+	$(MAKE) split-probes-bad
 	$(MAKE) split-flow
 
 ci-flow:

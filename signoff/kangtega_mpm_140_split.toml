@@ -33,6 +33,20 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The bench takes twelve runs, all of them release 1.3's, so the derivative's
+# three runs are a second bench of the same testbench: p and p + 256 in the
+# split banks with a held flush, the limits fetch at latency 1 across both
+# halves, and the refusal's end, a core reset inside it and the silence
+# threshold of a first marker.
+[[extra_bench]]
+top = "kangtega_mpm_tb"
+files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
+         "build/kangtega_mpm_140_split/sources/tb/kangtega_probe_pkg.sv",
+         "build/kangtega_mpm_140_split/sources/tb/kangtega_mpm_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +period_ns=7.143",
+            "+test=refusal +seed=14 +period_ns=7.143"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_lane_rx.write_gray", "g_lane*.u_lane_rx.read_gray"]

@@ -86,6 +86,7 @@
     "top": "kangtega_mpm_tb",
     "files": [
       "build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
+      "build/kangtega_mpm_140_split/sources/tb/kangtega_probe_pkg.sv",
       "build/kangtega_mpm_140_split/sources/tb/kangtega_mpm_tb.sv"
     ],
     "inc": [],
@@ -104,10 +105,7 @@
       "+test=vectors +seed=8 +period_ns=7.143",
       "+test=tiles +seed=9 +period_ns=7.143",
       "+test=rejoin +seed=10 +period_ns=7.143",
-      "+test=marker_parity +seed=11 +period_ns=7.143",
-      "+test=split +seed=12 +period_ns=7.143",
-      "+test=limits +seed=13 +period_ns=7.143",
-      "+test=refusal +seed=14 +period_ns=7.143"
+      "+test=marker_parity +seed=11 +period_ns=7.143"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,9 +55,11 @@ split-route: $(SPLIT_PATCHED)
 split: $(SPLIT_PATCHED)
 	$(SPLIT_MAKE) final
 
-# every run of the derivative's bench at its period
+# every run of the derivative's bench at its period, those of its design
+# description and of its second bench, as sign-off runs them
 split-test: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) test
+	$(call split_bench_runs,$(SPLIT_RTL),$(SPLIT_BUILD)/test,)
+	@grep -q "^runs: [0-9]* passed, 0 failed" $(SPLIT_BUILD)/test/summary.txt
 
 # hand-off views of release 1.4, committed in views/split
 split-views: $(SPLIT_PATCHED)
@@ -109,7 +111,8 @@ split-access-times:
 	    $(foreach m,$(ACCESS_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 # the derivative's own checks beyond the flow's
-SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad
+SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad split-probes \
+                   split-probes-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
@@ -175,3 +178,48 @@ split-wrappers-bad: $(SPLIT_PATCHED)
 	        echo "$@: the check did not reject the $$case select, see $$log"; exit 1; \
 	    fi; \
 	done
+
+# Every run of the derivative's bench with its probes bound inside the RTL: a
+# shadow memory of each tile bank and of the limits table at its wrapper, the
+# update pairs of the split banks, the limits fetch at latency 1 and the
+# refusal count at the core reset. Sign-off's bench may not reach inside the
+# design, so these run here. A run passes only with every probe bound, and
+# the broken case, the half select one stage late, must fail the shadows.
+SPLIT_PROBES     = $(SPLIT_SOURCES)/tb/kangtega_mpm_probes.sv
+SPLIT_PROBES_DIR = $(SPLIT_BUILD)/probes
+
+define split_bench_runs
+	@mkdir -p $(2)
+	@rtl="$(1)"; bench="$$(DESIGN_JSON=$(SPLIT_DESIGN) python3 -c 'import json; d = json.load(open("$(SPLIT_DESIGN)")); \
+	    print(" ".join(d["bench"]["files"]))')"; \
+	passed=0; failed=0; \
+	while read -r args; do \
+	    log=$(2)/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    if $(RUN_SIM) --top kangtega_mpm_tb --seed 1 $(addprefix -D,$(SPLIT_DEFINES)) $(SPLIT_SIM_MODELS) $$rtl \
+	           $(3) $$bench $$args > $$log 2>&1 \
+	       && tail -1 $$log | grep -q "BENCH PASS" && { [ -z "$(3)" ] || ! grep -q "^NOTE: no RTL probe is bound" $$log; }; then \
+	        passed=$$((passed + 1)); echo "pass $$args"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$args ($$log)"; \
+	    fi; \
+	done < <(python3 -c 'import json, tomllib; runs = json.load(open("$(SPLIT_DESIGN)"))["bench"]["plusargs"]; \
+	    runs += [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb")).get("extra_bench", []) for run in extra["plusargs"]]; \
+	    print("\n".join(runs))'); \
+	echo "runs: $$passed passed, $$failed failed" | tee $(2)/summary.txt
+endef
+
+.PHONY: split-probes split-probes-bad
+split-probes: $(SPLIT_PATCHED)
+	$(call split_bench_runs,$(SPLIT_RTL),$(SPLIT_PROBES_DIR),$(SPLIT_PROBES))
+	@grep -q "^runs: [0-9]* passed, 0 failed" $(SPLIT_PROBES_DIR)/summary.txt
+
+split-probes-bad: $(SPLIT_PATCHED)
+	@mkdir -p $(SPLIT_PROBES_DIR)/bad
+	@sed -f tests/cases/split_late_select.sed $(SPLIT_SOURCES)/rtl/sram_2p_512x32.v > $(SPLIT_PROBES_DIR)/bad/sram_2p_512x32.v
+	$(call split_bench_runs,$(filter-out %/sram_2p_512x32.v,$(SPLIT_RTL)) $(SPLIT_PROBES_DIR)/bad/sram_2p_512x32.v,$(SPLIT_PROBES_DIR)/bad,$(SPLIT_PROBES))
+	@status=1; \
+	for log in $(SPLIT_PROBES_DIR)/bad/*test=*.log; do \
+	    grep -q "bank .* read at address .* gives" $$log || status=0; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "$@: every run rejected the late select at a shadow"; \
+	else echo "$@: a run missed the late select at the shadows, see $(SPLIT_PROBES_DIR)/bad"; exit 1; fi
