@@ -292,12 +292,12 @@ Release 1.3 derives the silence limit, the refusal and the timebase of ``deskew`
      - The first word after 4 silent cycles was never taken as a marker. Left at 4 beside a limit of 5, a marker after a running lane's gap of 5 cycles at 7.143 ns would be ignored, and in a phase lock at 7:2 frame after frame.
      - medium
      - None in the RTL: the threshold is ``fresh``, which compares with ``SILENCE_LIMIT`` itself, so it moves with the limit. Specification correction.
-     - ``make grade-late-word`` at 7.143 ns (run 19), in which words one cycle late keep every lane aligned. A marker word of an unaligned lane after exactly 5 silent cycles is not placed by any run.
+     - ``make grade-late-word`` at 7.143 ns (run 19), in which words one cycle late keep every lane aligned. A marker word of an unaligned lane after exactly 5 silent cycles is not placed by any run of release 1.3. Release 1.4's ``+test=refusal`` (run 24) places one after 4 silent cycles, which is taken, and one after 5, which is not, and fails with the threshold one higher or one lower.
    * - DR-42
      - The refusal checks did not pin ``REFUSE_CYCLES``. A model that takes the refusal from the RTL's formula passes with a wrong formula too. DR-28's failure with release 1.1's 41 cycles shows only if the loss comes within about 4 cycles of the joining lane's marker, and the bench's step at the last refused cycle was placed for 8.51 ns.
      - medium
      - The model takes the constants from the specification's table for the two periods and stops any run at another period. The DR-28 steps place the loss 2 cycles after the joining lane's marker is taken, the earliest that arms the refusal, and move the lane behind across one sample period by its clock phase. The step with a lane 16 samples behind lands in the last refused cycle at both periods.
-     - ``+test=marker_parity`` (run 18): with ``REFUSE_CYCLES`` of 40 at 7.143 ns steps 13 and 18 to 20 fail, with 47 step 13 fails, and 48 and 49 pass. A refusal one cycle longer than the derived one is caught by no step, as in release 1.1.
+     - ``+test=marker_parity`` (run 18): with ``REFUSE_CYCLES`` of 40 at 7.143 ns steps 13 and 18 to 20 fail, with 47 step 13 fails, and 48 and 49 pass. A refusal one cycle longer than the derived one is caught by no step of release 1.3, as in release 1.1. Release 1.4's ``+test=refusal`` (run 24) places lane 1's marker in the first cycle after the refusal, which must be taken, and fails with ``REFUSE_CYCLES`` + 1.
    * - DR-43
      - A missed-edge run with edges alternately early and late has the same sign on both sides of the missed edge, so its interval is 50.0 ns and the gap is 7 cycles at every phase, which a limit of 6 survives. In simulation the synchronizers never resolve late and the Gray bus has no spread.
      - medium
@@ -332,7 +332,7 @@ Release 1.3 derives the silence limit, the refusal and the timebase of ``deskew`
      - ``refuse_count`` now reaches 41 to 48, values that release 1.1 never held, and no reset is placed while it does. The lane reset's path to ``u_lane_reset_sync`` against the lane-side clear and the Gray bus has one core period of margin, 7.0 ns at 7.143 ns, and the skew across a synchronizer's five first-stage flops adds to the Gray spread.
      - low
      - None in the RTL. The reset pins are bounded at 6.0 ns from the pin (DR-35), and the Gray spread is measured from the lane clock source, where the lane trees' skew adds to it.
-     - ``make grade-reset-order`` for the order (run 19), and the own Gray capture check on the routed layout for the spread. No run resets the block while the refusal counts above 40.
+     - ``make grade-reset-order`` for the order (run 19), and the own Gray capture check on the routed layout for the spread. No run of release 1.3 resets the block while the refusal counts above 40. Release 1.4's ``+test=refusal`` (run 24) resets the core while it counts 44, and fails with the count kept through the reset.
 
 Release 1.4
 -----------
@@ -357,12 +357,12 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
      - A read of the 512x64 table over two cycles breaks the limits fetch. At ``latency`` 1, with a catch-up releasing a set every cycle and a checked 4-sample vector starting in it, words 2r and 2r + 1 are read in consecutive cycles, and the entry is complete only in the cycle in which the statistics first use it. A two-cycle read completes it two cycles later, so samples 0 and 1 accumulate against no limits or the previous vector's. With every lane 0 sample at 5,120 and a low mean limit of 100 the sum 20,480 is below 25,600 but not below 12,800, so no correction word is sent.
      - high
      - The limits table is two 256x64 halves read in one cycle with 1.10 ns of margin. The two-cycle read is withdrawn.
-     - a bench step at ``latency`` 1 with consecutive ticks and a vector on its limit (run 24)
+     - ``+test=limits`` (run 24): ``latency`` 1 in catch-up bursts, with vectors on their limits in regions r and r + 128 of the two halves. A read one cycle late fails it, at the correction words and at the table's shadow.
    * - DR-52
      - Pixels p and p + 256 share a macro address in different halves. A merge compare narrowed to the 8-bit macro address makes a vector down column 5 with a Y step of 8 (pixel 5, then 261, 3 cycles apart) write {2, s0 + s1} into pixel 261. A read-data half select one stage late also passes the bench, because same-pixel back-to-back updates ignore the bank data and samples come 3 or 4 cycles apart. Pixels 255 and 256 differ in every bit and catch neither.
      - medium
      - The merge compares the full 9-bit pixel index and the bank within its bank pair.
-     - bench steps with p then p + 256 and the reverse at 1 to 4 cycles apart, updates alternating halves in a catch-up burst, a flush of pixels 254 to 257, 510 and 511 with ``flush_ready`` low across 255 and 256, and a shadow memory of every bank at its wrapper, each seen to fail on a scratch copy with its fault (run 24)
+     - ``+test=split`` (run 24): p then p + 256 and the reverse at 1 to 4 cycles apart in catch-up bursts, and a flush of pixels 254 to 257, 510 and 511 with ``flush_ready`` low across 255 and 256, then zeros there in the next tile. A shadow memory of every bank at its wrapper checks each read in every run of ``make split-probes``, and ``make split-wrappers`` checks each wrapper against a 512-word memory. The 8-bit compare fails ``+test=split``, and the late half select fails at the shadows and the wrapper check.
    * - DR-53
      - At 0.19 ns clock slew and 8 fF the slow Liberty gives 5.21 ns for the 256x32 single-port macro and 6.49 ns for the 512x64, where the plan gave 5.13 and 6.52 ns.
      - low
@@ -397,7 +397,7 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
      - The plan reused release 1.3's bench, which has no reason to meet the split's cases: p and p + 256 in both orders, region 127 then region 128 at ``latency`` 1 in a catch-up, a limits write to one half before a fetch from the other, and a core reset in the bank clear at the step from pixel 255 to 256. No check ties each split wrapper to a 512-word memory, and the select registers' reset state was unstated.
      - medium
      - The bench gains the steps of DR-51, DR-52 and these cases, and every run checks each wrapper against a shadow memory. The select registers have no reset, as the read registers, and the specification says so.
-     - the bench steps of run 24. The derivative's RTL is not proven equal to release 1.3's with the wrappers as black boxes.
+     - ``+test=split`` and ``+test=limits`` (run 24) for the pairs, the halves of the limits table and the latency-1 fetch, ``make split-probes`` for the shadows, and ``make split-wrappers`` for each wrapper against a 512-word memory. Not covered: region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own, and the derivative's RTL is not proven equal to release 1.3's with the wrappers as black boxes.
    * - DR-60
      - The plan gave 1.0 ns of tile read margin where the specification gives 0.99 ns, and 0.197 mm2 for the field-correction banks, which take 0.198 mm2.
      - low

@@ -728,7 +728,7 @@ There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``,
 Release 1.4: 140 MHz derivative with split memories
 ---------------------------------------------------
 
-Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its function, clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade) and its bench. It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its function, clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
 
 Memories
 ~~~~~~~~
