@@ -620,6 +620,8 @@ ci-split-flow:
 	$(MAKE) split-wrappers-bad
 	$(MAKE) split-probes
 	$(MAKE) split-probes-bad
+	$(MAKE) split-rtl-same
+	$(MAKE) split-rtl-same-bad
 	$(MAKE) split-flow
 
 ci-flow:

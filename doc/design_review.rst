@@ -397,7 +397,7 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
      - The plan reused release 1.3's bench, which has no reason to meet the split's cases: p and p + 256 in both orders, region 127 then region 128 at ``latency`` 1 in a catch-up, a limits write to one half before a fetch from the other, and a core reset in the bank clear at the step from pixel 255 to 256. No check ties each split wrapper to a 512-word memory, and the select registers' reset state was unstated.
      - medium
      - The bench gains the steps of DR-51, DR-52 and these cases, and every run checks each wrapper against a shadow memory. The select registers have no reset, as the read registers, and the specification says so.
-     - ``+test=split`` and ``+test=limits`` (run 24) for the pairs, the halves of the limits table and the latency-1 fetch, ``make split-probes`` for the shadows, and ``make split-wrappers`` for each wrapper against a 512-word memory. Not covered: region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own, and the derivative's RTL is not proven equal to release 1.3's with the wrappers as black boxes.
+     - ``+test=split`` and ``+test=limits`` (run 24) for the pairs, the halves of the limits table and the latency-1 fetch, ``make split-probes`` for the shadows, and ``make split-wrappers`` for each wrapper against a 512-word memory. Not covered: region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own, The derivative's RTL is release 1.3's file for file outside the four wrapper files (``make split-rtl-same``), so the wrapper check stands for the equivalence of the two designs with the wrappers as black boxes, which was not run as a proof.
    * - DR-60
      - The plan gave 1.0 ns of tile read margin where the specification gives 0.99 ns, and 0.197 mm2 for the field-correction banks, which take 0.198 mm2.
      - low

@@ -112,7 +112,7 @@ split-access-times:
 
 # the derivative's own checks beyond the flow's
 SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad split-probes \
-                   split-probes-bad
+                   split-probes-bad split-rtl-same split-rtl-same-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
@@ -223,3 +223,24 @@ split-probes-bad: $(SPLIT_PATCHED)
 	done; \
 	if [ $$status -eq 1 ]; then echo "$@: every run rejected the late select at a shadow"; \
 	else echo "$@: a run missed the late select at the shadows, see $(SPLIT_PROBES_DIR)/bad"; exit 1; fi
+
+# Outside the memory wrappers the derivative's RTL is release 1.3's, file for
+# file. The broken case changes one line of image_accumulator.v and must fail.
+SPLIT_WRAPPERS = sram_2p_512x32.v sram_1p_512x64.v sram_2p_256x32.v sram_1p_256x64.v
+
+define split_rtl_same
+	diff -r -q $(addprefix --exclude=,$(SPLIT_WRAPPERS)) $(GRADE_SOURCES)/rtl $(1)
+endef
+
+.PHONY: split-rtl-same split-rtl-same-bad
+split-rtl-same: $(SPLIT_PATCHED)
+	@$(call split_rtl_same,$(SPLIT_SOURCES)/rtl) && echo "PASS RTL: release 1.3's outside the four memory wrappers"
+
+split-rtl-same-bad: $(SPLIT_PATCHED)
+	@rm -rf $(SPLIT_BUILD)/rtl_bad && cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_BUILD)/rtl_bad
+	@sed -i 's/{fetch_bank, fetch_pixel}/{fetch_bank, 1'"'"'b0, fetch_pixel[7:0]}/' $(SPLIT_BUILD)/rtl_bad/image_accumulator.v
+	@if $(call split_rtl_same,$(SPLIT_BUILD)/rtl_bad) > $(SPLIT_BUILD)/rtl_bad.log 2>&1; then \
+	    echo "$@: the check took a changed image_accumulator.v"; exit 1; \
+	else \
+	    cat $(SPLIT_BUILD)/rtl_bad.log; echo "$@: rejected as expected"; \
+	fi
