@@ -29,6 +29,21 @@ kangtega_mpm_140,setup_slack_ns,0.090456
 kangtega_mpm_140,synth_cells,31573
 kangtega_mpm_140,timed_endpoints,38335
 kangtega_mpm_140,wire_length_um,2.40411e+06
+kangtega_mpm_140_split,bench_dropped_samples,0
+kangtega_mpm_140_split,bench_lane_msps,40
+kangtega_mpm_140_split,cell_area_um2,866312
+kangtega_mpm_140_split,core_area_um2,3.70501e+06
+kangtega_mpm_140_split,die_area_um2,3.79134e+06
+kangtega_mpm_140_split,excepted_endpoints,4534
+kangtega_mpm_140_split,exceptions,12
+kangtega_mpm_140_split,hold_slack_ns,0.096652
+kangtega_mpm_140_split,max_delays_ns,6
+kangtega_mpm_140_split,period_ns,7.143
+kangtega_mpm_140_split,power_mw,38.6117
+kangtega_mpm_140_split,setup_slack_ns,0.49361
+kangtega_mpm_140_split,synth_cells,32029
+kangtega_mpm_140_split,timed_endpoints,39691
+kangtega_mpm_140_split,wire_length_um,3.10769e+06
 kangtega_mpm_eco,bench_dropped_samples,0
 kangtega_mpm_eco,bench_lane_msps,40
 kangtega_mpm_eco,cell_area_um2,818039
