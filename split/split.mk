@@ -146,7 +146,8 @@ split-read-lead: $(SPLIT_PATCHED)
 
 # Each split wrapper against a 512-word memory under random reads, writes
 # and idle cycles, most at the halves' edges. The broken cases select the
-# half one stage late and one stage early, and the check must fail on each.
+# half one stage late, one stage early, and with the select toggling between
+# reads (run 25's surviving mutant), and the check must fail on each.
 WRAPPER_SOURCES = $(SPLIT_SOURCES)/rtl/sram_2p_256x32.v $(SPLIT_SOURCES)/rtl/sram_1p_256x64.v
 WRAPPER_DIR     = $(SPLIT_BUILD)/wrappers
 SPLIT_SIM_MODELS = $(subst 512x64,256x64,$(subst 2P_512x32,2P_256x32,$(SIM_MODELS)))
@@ -160,7 +161,7 @@ split-wrappers: $(SPLIT_PATCHED)
 	@grep -q "^PASS wrappers" $(WRAPPER_DIR)/wrappers.log
 
 split-wrappers-bad: $(SPLIT_PATCHED)
-	@for case in late early; do \
+	@for case in late early hold; do \
 	    folder=$(WRAPPER_DIR)/bad_$$case; mkdir -p $$folder; \
 	    for wrapper in sram_2p_512x32 sram_1p_512x64; do \
 	        sed -f tests/cases/split_$${case}_select.sed $(SPLIT_SOURCES)/rtl/$$wrapper.v > $$folder/$$wrapper.v; \
