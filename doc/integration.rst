@@ -146,6 +146,21 @@ For the chip, release 1.3 changes the following against release 1.2:
 
 The ``core_clk`` skew inside the block is 0.719 ns at the slow corner, over the 0.6 ns target, because the tile banks' and the limits table's read registers are clocked later than their memories. None of them is a port register, and the port register groups stay within 0.25 ns of their mean, so the chip's budgets are not affected.
 
+Release 1.4
+-----------
+
+Release 1.4 is a derivative of release 1.3 with 256-word memories, a product of its own beside it (*Kangtega-MPM specification*, section Release 1.4; *Runs*, runs 23 to 25). Its function, clocks, port budgets and port names are release 1.3's at 7.143 ns, and it meets the ``core_clk`` skew target that release 1.3 misses. It does not fit release 1.0's place in the chip.
+
+For the chip, release 1.4 differs from release 1.3 as follows:
+
+- The outline is 2,452.32 x 1,546.02 um (3.79 mm2), against 2,303.52 x 1,451.52 um (3.34 mm2). The core is 2,432.16 x 1,523.34 um at 10.08 and 11.34 um from the die's edges, as before.
+- The pins keep release 1.0's sides, groups and order, which sign-off's frozen check held against the release 1.0 layout, but their positions are new. The lane groups are spread over the taller west edge, the trajectory group is centred a quarter of the width from the west corner, the flush group lies at the height of the gap between the two tile blocks, the correction group near the south-east corner, and the south group between the limits halves and the field-correction cluster, with ``core_clk`` at x 1,232.64 um. ``doc/generated/split/pins.rst`` gives every pin.
+- The block holds 14 SRAMs: four RM_IHPSG13_1P_256x32_c2_bm_bist, eight RM_IHPSG13_2P_256x32_c2_bm_bist and two RM_IHPSG13_1P_256x64_c2_bm_bist. Their BIST inputs are tied off in the block, as before.
+- The supply pins are TopMetal1 straps 4 um wide at release 1.0's pitch of 50.4 um over the new outline, so there are more of them, and the chip's TopMetal2 grid must reach every one.
+- ``core_clk`` is one balanced tree, with a skew of 0.400 ns at the slow corner and 0.163 ns at the fast corner, and the port register groups stay within 0.058 ns of their mean.
+- The LEF, timing models, hand-off constraints and scan chains are new, and test patterns must be made from release 1.4's netlist. The views are in ``views/split/``, and ``doc/generated/split/`` holds the generated tables of its layout.
+- Power on the workload is 38.6 mW at 7.143 ns (release 1.3: 37.3 mW), of which 10.8 mW is clock, and the static IR drop 0.051% (0.61 mV) on the worst rail, sign-off's figures from run 25.
+
 Hand-off views
 --------------
 

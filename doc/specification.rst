@@ -142,7 +142,7 @@ The derivations hold at these two periods, and are not claimed for others. Betwe
 
 The other constants of the Release 1.2 table are counted in samples, sets or entries, or their time holds at both periods, and they are unchanged.
 
-The ``core_clk`` skew target is not met in release 1.3. Its layout keeps release 1.2's later clocks for the read registers. At the slow corner the tile banks' read registers lead their memories by 0.52 to 0.61 ns with 0.10 to 0.18 ns of read slack, and the limits table's by 0.44 ns with 0.09 ns, so the reads need about 0.43 to 0.50 ns and 0.35 ns of lead. Without the 320 read registers the tree's skew is 0.356 ns (0.328 ns in release 1.0), and with them 0.719 ns. A tree that builds the lead in before it is balanced spans 0.645 ns before routing, with the reads met (*Runs*, run 20). The skew can come down no further than the tile banks' lead plus the spread of their read registers, about 0.6 ns, so the target cannot be met with single-cycle reads of these memories at 7.143 ns. It is met only with 256-word memories in a larger outline: release 1.4, with the same function at 7.143 ns in 2,452.32 x 1,546.02 um, has a ``core_clk`` skew of 0.324 ns at the slow corner and 0.123 ns at the fast corner with one balanced tree (Release 1.4, *Runs*, run 23).
+The ``core_clk`` skew target is not met in release 1.3. Its layout keeps release 1.2's later clocks for the read registers. At the slow corner the tile banks' read registers lead their memories by 0.52 to 0.61 ns with 0.10 to 0.18 ns of read slack, and the limits table's by 0.44 ns with 0.09 ns, so the reads need about 0.43 to 0.50 ns and 0.35 ns of lead. Without the 320 read registers the tree's skew is 0.356 ns (0.328 ns in release 1.0), and with them 0.719 ns. A tree that builds the lead in before it is balanced spans 0.645 ns before routing, with the reads met (*Runs*, run 20). The skew can come down no further than the tile banks' lead plus the spread of their read registers, about 0.6 ns, so the target cannot be met with single-cycle reads of these memories at 7.143 ns. It is met only with 256-word memories in a larger outline: release 1.4, with the same function at 7.143 ns in 2,452.32 x 1,546.02 um, has a ``core_clk`` skew of 0.400 ns at the slow corner and 0.163 ns at the fast corner with one balanced tree (Release 1.4, *Runs*, run 25).
 
 Resets
 ------
@@ -767,7 +767,7 @@ The factor 1.05 is the timing derate of the flow and sign-off, and 0.30 ns is th
 Outline
 ~~~~~~~
 
-The plan's estimate was about 0.76 mm2 of cells with scan flops and 1.154 mm2 of memories, a core of 3.68 mm2 at 52% starting utilization and 1.6 to 1, long side east to west, and 3.77 mm2 of die within the locked ceiling of 3.9 mm2. The outline was set at the derivative's RTL freeze from the measured netlist. Synthesis gives 32,043 cells. Counted as for release 1.0, with scan flops in place of plain ones and one tie cell for every 8 tied pins, they take 0.768 mm2, so with the memories the start area is 1.922 mm2. At 52% that needs a core 1,519.9 um high and 2,431.9 um wide, which rounds up to 403 rows of 3.78 um and 5,067 sites of 0.48 um:
+The plan's estimate was about 0.76 mm2 of cells with scan flops and 1.154 mm2 of memories, a core of 3.68 mm2 at 52% starting utilization and 1.6 to 1, long side east to west, and 3.77 mm2 of die within the locked ceiling of 3.9 mm2. The outline was set at the derivative's RTL freeze from the measured netlist. Synthesis gives 32,029 standard cells beside the 14 memories. Counted as for release 1.0, with scan flops in place of plain ones and one tie cell for every 8 tied pins, they take 0.768 mm2, so with the memories the start area is 1.922 mm2. At 52% that needs a core 1,519.9 um high and 2,431.9 um wide, which rounds up to 403 rows of 3.78 um and 5,067 sites of 0.48 um:
 
 ===========  =============================  ==========================
 Outline      Size (um)                      Placement (um)
@@ -819,7 +819,7 @@ south pins                        a gap of 160                                  
 field-correction cluster          2 x 416.64 + 100                                    1,305 to 2,238
 ================================  ==================================================  ==========
 
-The band below the tile blocks holds the limits halves, facing across the statistics channel, east of the lane strip, and the field-correction cluster under the tile blocks, its four banks facing one channel as in release 1.0. The statistics logic lies in the statistics channel and north of the limits, beside deskew, and the correction word travels to the east pins through one register stage. The lane receivers and deskew lie along the west edge beside their pins, and the parser, position generator and history in the north-west. The core clock pin is at the middle of the south edge. The first placement and global route of this floorplan gave 52.9% placed utilization and no overflow (*Runs*, run 23).
+The band below the tile blocks holds the limits halves, facing across the statistics channel, east of the lane strip, and the field-correction cluster under the tile blocks, its four banks facing one channel as in release 1.0. The statistics logic lies in the statistics channel and north of the limits, beside deskew, and the correction word travels to the east pins through one register stage. The lane receivers and deskew lie along the west edge beside their pins, and the parser, position generator and history in the north-west. The core clock pin is at the middle of the south edge. The kept floorplan gave 53.2% placed utilization and no overflow at global route (*Runs*, run 23).
 
 Clock tree
 ~~~~~~~~~~
@@ -829,4 +829,4 @@ Clock tree
 Power grid
 ~~~~~~~~~~
 
-The grid is release 1.0's. The array supply ``VDDARRAY!`` of a 256-word half runs upright on Metal4 over 83.6 um of a two-port half's height and 73.3 um of a single-port one's, against 146 to 166 um in the 512-word macros. The memories' Metal5 straps, 2.0 um wide at a pitch of 20.0 um, cross every such band in both orientations, and sign-off's grid check judges every supply pin of every macro (run 23).
+The grid is release 1.0's. The array supply ``VDDARRAY!`` of a 256-word half runs upright on Metal4 over 83.6 um of a two-port half's height and 73.3 um of a single-port one's, against 146 to 166 um in the 512-word macros. The memories' Metal5 straps, 2.0 um wide at a pitch of 20.0 um, cross every such band in both orientations, and sign-off's grid check found every supply pin of every macro connected (*Runs*, run 25).

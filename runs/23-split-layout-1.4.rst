@@ -68,4 +68,4 @@ utilization, placed / routed          53.2% / 54.7%          53.2% / 54.5%
 ``core_clk`` insertion, slow / fast   2.551 / 1.115 ns       2.416 / 1.061 ns
 ====================================  =====================  ===================
 
-One balanced ``core_clk`` tree serves every register and memory clock pin, with no read lead. The read registers lead their memories by -0.09 to +0.19 ns, and the reads keep 0.76 to 1.24 ns of slack at the slow corner (``make split-read-lead``). The own checks passed on the kept layout: the Gray buses and lane capture (worst delay 0.545 ns, spread 0.336 ns), the clocks at both corners in both modes with the port groups within 0.058 ns, the placed utilization, scan shift through the eight chains, the four-state checks, the correction latency of 8 cycles, the views, and the wrappers against 512-word memories. Not checked here: the function checks with the derivative's bench, which are run 24, and the whole sign-off, which is run 25.
+One balanced ``core_clk`` tree serves every register and memory clock pin, with no read lead. The read registers lead their memories by -0.04 to +0.27 ns, and the reads keep 0.77 to 1.22 ns of slack at the slow corner (``make split-read-lead``, the same in run 25). The own checks passed on the kept layout: the Gray buses and lane capture (worst delay 0.545 ns, spread 0.336 ns), the clocks at both corners in both modes with the port groups within 0.058 ns, the placed utilization, scan shift through the eight chains, the four-state checks, the correction latency of 8 cycles, the views, and the wrappers against 512-word memories. Not checked here: the function checks with the derivative's bench, which are run 24, and the whole sign-off, which is run 25.

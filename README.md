@@ -4,48 +4,50 @@ Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-
 
 ![Layout of kangtega_mpm, release 1.1](doc/layout.png)
 
-This README describes release 1.3 at commit `f060c91`. Run 21 built all three layouts from commit `b9e0a1c`, and run 22 signed release 1.3 off again at `f060c91`, after a step was added to its bench; no layout changed between them. The commits after it add the runs' records, their figures and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section, `doc/integration.rst`, section Release 1.3). It replaces release 1.2, which laid out release 1.1's RTL unchanged at 7.143 ns and failed three bench runs there. The picture above is release 1.1, and `doc/layout-1.3.png` is release 1.3.
+This README describes release 1.4 at commit `8759096`, on which run 25 built all four layouts and signed each off. The commits after it add the runs' records, their figures, one more broken case of the wrapper check and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section). It replaces release 1.2. Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it: the same function at 7.143 ns, with 256-word memories in place of the 512-word ones, laid out in a larger outline of its own, where it meets the `core_clk` skew target that release 1.3 misses (the specification's Release 1.4 section, `doc/integration.rst`, sections Release 1.3 and Release 1.4). The picture above is release 1.1, `doc/layout-1.3.png` is release 1.3 and `doc/layout-1.4.png` is release 1.4:
 
-Run 21 (`runs/21-release-1.3.rst`) built the three layouts from a clean checkout with an empty build folder and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`) and release 1.3 (`signoff/kangtega_mpm_140.toml`). Its mutant check left one mutant of release 1.3's field correction alive, so the bench gained a step that catches it, and run 22 rebuilt release 1.3 from a clean checkout and ran its whole sign-off again: SIGNOFF PASS. The project's own checks passed on all three layouts and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
+![Layout of kangtega_mpm_140_split, release 1.4](doc/layout-1.4.png)
+
+Run 25 (`runs/25-release-1.4.rst`) built the four layouts from a clean checkout with an empty build folder and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`), release 1.3 (`signoff/kangtega_mpm_140.toml`) and release 1.4 (`signoff/kangtega_mpm_140_split.toml`). The project's own checks passed on all four layouts and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
 
 Release 1.2 stays buildable from its release commit: `git worktree add ../kangtega-1.2 71b1b3c && make -C ../kangtega-1.2 grade` builds its layout, and `make -C ../kangtega-1.2 grade-signoff` signs it off (run 17, `runs/17-release-1.2.rst`).
 
 ## Targets
 
-Every figure comes from run 21, and release 1.3's coverage and mutants from run 22: the sign-off command's report and the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. The figures of releases 1.0 and 1.1 equal those of run 12.
+Every figure comes from run 25: the sign-off command's report and the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. The figures of releases 1.0 and 1.1 equal those of run 12, and those of release 1.3 those of runs 21 and 22.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Source |
-|---|---|---|---|---|---|
-| `core_clk` period | 8.51 ns (1.0, 1.1), 7.143 ns (1.3) | 8.51 ns | 8.51 ns | 7.143 ns | sign-off goals |
-| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | sign-off slack |
-| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | sign-off slack |
-| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | sign-off slack |
-| Sustained rate of the lowest lane | 40 MS/s on all four lanes | 40 MS/s | 40 MS/s | 40 MS/s | testbench `+test=workload` |
-| Samples dropped in the workload | 0 | 0 | 0 | 0 | testbench `+test=workload` |
-| Testbench runs that pass | every run | 12 of 12 | 12 of 12 | 12 of 12 at 7.143 ns | sign-off bench |
-| Coverage, lines / branches | 90% | 99.4% / 97.6% | 99.4% / 97.6% | 99.4% / 97.6% | sign-off coverage |
-| Mutants caught, general / control draw | 85% / 70% | 100% / 95% (the `set_sample` mutant, proved equal in functional mode) | 100% / 95% (`make signoff` only) | 100% / 95% (run 22; 96.7% / 95% in run 21, before the saturation step) | sign-off mutants |
-| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | sign-off slack, testbench |
-| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | `make check-latency` (RTL) |
-| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | sign-off placement, goals and frozen |
-| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | `make check-utilization` |
-| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | flow and sign-off placement |
-| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | sign-off size |
-| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | sign-off placement |
-| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | sign-off macros |
-| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | sign-off frozen and goals |
-| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | `make check-clocks` |
-| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | `make check-clocks` |
-| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | `make check-clocks` |
-| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | `make check-gray` |
-| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | `make check-gray` |
-| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | `make check-gray` |
-| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | sign-off ir (fed at every TopMetal1 pin shape) |
-| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | sign-off power |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | sign-off routing |
-| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | sign-off drc, lvs |
-| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | `make check-scan` |
-| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | `make views`, `make eco-views`, `make grade-views`, sign-off rebuilt |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Release 1.4 (140 MHz, split) | Source |
+|---|---|---|---|---|---|---|
+| `core_clk` period | 8.51 ns (1.0, 1.1), 7.143 ns (1.3, 1.4) | 8.51 ns | 8.51 ns | 7.143 ns | 7.143 ns | sign-off goals |
+| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | +0.494 / +1.769 ns | sign-off slack |
+| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | +1.201 ns | sign-off slack |
+| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | +0.097 ns | sign-off slack |
+| Sustained rate of the lowest lane | 40 MS/s on all four lanes | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | testbench `+test=workload` |
+| Samples dropped in the workload | 0 | 0 | 0 | 0 | 0 | testbench `+test=workload` |
+| Testbench runs that pass | every run | 12 of 12 | 12 of 12 | 12 of 12 at 7.143 ns | 12 of 12 and the 3 of the second bench, at 7.143 ns | sign-off bench |
+| Coverage, lines / branches | 90% | 99.4% / 97.6% | 99.4% / 97.6% | 99.4% / 97.6% | 99.5% / 97.7% | sign-off coverage |
+| Mutants caught, general / control draw | 85% / 70% | 100% / 95% (the `set_sample` mutant, proved equal in functional mode) | 100% / 95% (`make signoff` only) | 100% / 95% (run 22; 96.7% / 95% in run 21, before the saturation step) | 96.7% / 95% (the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, and `set_sample`) | sign-off mutants |
+| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | the same, at 7.143 ns | sign-off slack, testbench |
+| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | 8 on all 19 words (57.1 ns) | `make check-latency` (RTL) |
+| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | its own at RTL freeze: die 2,452.32 x 1,546.02 um (3,791,336 um2, ceiling 3,900,000), core 2,432.16 x 1,523.34 um (1.597:1); ports and pin order held by the frozen check | sign-off placement, goals and frozen |
+| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | 51.9% at the floorplan, 53.2% placed, 54.5% routed | `make check-utilization` |
+| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | 39,122 placed, 41,860 routed | flow and sign-off placement |
+| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | 32,029 (at 7.143 ns) | sign-off size |
+| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | 866,312 um2 | sign-off placement |
+| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | 14: four 256x32, eight 256x32 two-port, two 256x64 | sign-off macros |
+| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | - | sign-off frozen and goals |
+| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | 0.400 / 2.416 ns, 0.163 / 1.061 ns | `make check-clocks` |
+| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | 0.070 / 1.019 ns, 0.029 / 0.445 ns | `make check-clocks` |
+| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | 0.058 ns worst | `make check-clocks` |
+| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | 0.336 / 0.141 ns | `make check-gray` |
+| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | 0.545 / 0.216 ns | `make check-gray` |
+| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | +2.625 / +2.326 ns, +2.568 / +2.670 ns | `make check-gray` |
+| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | 0.051% worst rail | sign-off ir (fed at every TopMetal1 pin shape) |
+| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | 38.6 mW | sign-off power |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | the same | sign-off routing |
+| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | 0 and clean | sign-off drc, lvs |
+| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | 8 chains, 8,404 flops, 8,916 bits | `make check-scan` |
+| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | all built, in `views/split/`, each model within 6.8 ps of the block | `make views`, `make eco-views`, `make grade-views`, `make split-views`, sign-off rebuilt |
 
 The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the chip's TopMetal2 grid would, and the chip's own drop adds to it. The correction latency is not seen at the ports, so a directed simulation of the RTL measures it, and it meets the limit with no cycle to spare.
 
@@ -65,7 +67,31 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 - The LEF differs from release 1.0's in the pins' antenna figures and in one VSS TopMetal1 shape fewer, the strap segment over the rows removed from the gap (x 941.28 to 945.28 um, y 759.15 to 964.53 um).
 - The grade's views in `views/grade/`, its generated tables in `doc/generated/grade/` and its picture `doc/layout-1.3.png` are release 1.3's.
 
+## What release 1.4 changed
+
+- Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it, not a replacement. Each 512-word tile bank is two 256-word two-port halves selected by bit 8 of the pixel index, and the 512x64 limits table is two 256x64 halves with the two words of a region in one half: 14 SRAMs. Each half is enabled only when addressed, its read data is registered at the macro, and a registered half select picks the read register after them, so the wrappers keep release 1.3's ports. The RTL and test change is the patch `split/release-1.4.patch`, which make applies after release 1.1's and release 1.3's patches. `rtl/` and both earlier patches are unchanged.
+- The 256-word macros read in 5.34 and 5.23 ns at the slow corner, against 6.63 and 6.49 ns, which leaves 0.99 and 1.10 ns of each 7.143 ns cycle for wire, skew and clock variation (`make split-access-times`). One balanced `core_clk` tree then serves every register and memory clock pin, with no read lead (`MEMORY_READ_ROUNDS` 0).
+- The outline is set from the synthesized cells at 52% and 1.6:1: a die of 2,452.32 x 1,546.02 um (3.79 mm2). Each image's four halves stand as a 2 x 2 block around one channel in the north-east, and the limits halves and the field-correction cluster lie along the south edge (`flow/floorplan_split.tcl`, `MACRO_PLACEMENT` in `split/config.mk`). The pins keep release 1.0's sides, groups and order, which the frozen check holds, at new positions. Run 23 (`runs/23-split-layout-1.4.rst`) records the floorplan trial and each attempt.
+- Two flow settings are new and off for the other releases: a bound on the wire that one driver takes (`MAX_WIRE_LENGTH`, 500 um in the derivative), and the derivative's floorplan script.
+- The bench adds three runs: p and p + 256 in the split banks with a held flush, the limits fetch at `latency` 1 across both halves, and the refusal's end, a core reset inside it and a marker after 4 and 5 silent cycles (run 24). Sign-off's bench takes twelve runs at most, so the three are a second bench of the same testbench in `signoff/kangtega_mpm_140_split.toml`, which sign-off counts for coverage and mutants but not under its release bars. Shadow memories of every bank, bound inside the RTL, run by `make split-probes`, and `make split-wrappers` checks each wrapper against a 512-word memory.
+- The derivative's views are in `views/split/`, its generated tables in `doc/generated/split/` and its picture in `doc/layout-1.4.png`.
+
 ## Closed and open
+
+Closed in release 1.4:
+
+- The `core_clk` skew target at 7.143 ns: 0.400 ns at the slow corner and 0.163 ns at the fast corner, with insertion 2.416 and 1.061 ns, from one balanced tree over every register and memory clock pin with no read lead, with 256-word memories in a larger outline. Every other target of the specification is met at 7.143 ns, and sign-off has no pending row for release 1.4.
+- The review of the derivative's plan (DR-50 to DR-53) and the review of its specification before the RTL (DR-54 to DR-60) have a row for every finding with its fix and its run, or the reason that none exists.
+- Release 1.3's three uncovered refusal cases have steps in release 1.4's bench, on the same deskew RTL: a refusal one cycle longer than derived (DR-42), a core reset while the refusal counts 44 (DR-49), and a marker after exactly 4 and 5 silent cycles (DR-41). Each step fails on a copy of the RTL with its fault (run 24).
+
+Open in release 1.4:
+
+- Sign-off's bench takes twelve runs at most, so the derivative's three runs are a second bench of the same testbench, which sign-off counts for coverage and mutants but would not count under its release bars. Folding them into the twelve runs is not done.
+- The shadow memories and the runs' reach checks need probes inside the RTL, which sign-off's bench may not have, so they run only in `make split-probes`. Without them, the faults of the wrappers must show at the ports.
+- The mutant that toggles a split bank's half select between reads survives sign-off's bench, because no register takes a bank's read data after the cycle of its read. Only `make split-wrappers` rejects that change.
+- Region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own (DR-59). The limits table's half select taken one stage early fails no bench run, only the wrapper check. The derivative's RTL equals release 1.3's outside the four wrapper files (`make split-rtl-same`), which was not run as an equivalence proof with the wrappers as black boxes.
+- CI took 106 minutes beside run 25, not the 20 minutes that it took before: sign-off's simulator compiles the derivative's bench in about 20 minutes a build, against about 4 for release 1.3's, and its bench, coverage and mutant checks each build it, the mutants twice. It was not timed alone.
+- Sign-off reads the fast-corner hold slack of release 1.4 as +0.097 ns, under the flow's 0.1 ns margin.
 
 Closed in release 1.3:
 
@@ -82,18 +108,18 @@ Closed in release 1.1:
 
 Open in release 1.3, listed in `signoff/pending` where sign-off or an own check sees them:
 
-- `core_clk` skew at the slow corner is 0.719 ns over every register and memory clock pin, against the 0.6 ns target. The tile banks' read registers need 0.43 to 0.50 ns of lead over their memories and the limits table's 0.35 ns, and without them the tree's skew is 0.356 ns (0.328 ns in release 1.0). A tree that builds the lead in before it is balanced spans 0.645 ns before routing (run 20), so the target cannot be met with single-cycle reads of these memories at 7.143 ns.
+- `core_clk` skew at the slow corner is 0.719 ns over every register and memory clock pin, against the 0.6 ns target. The tile banks' read registers need 0.43 to 0.50 ns of lead over their memories and the limits table's 0.35 ns, and without them the tree's skew is 0.356 ns (0.328 ns in release 1.0). A tree that builds the lead in before it is balanced spans 0.645 ns before routing (run 20), so the target cannot be met with single-cycle reads of these memories at 7.143 ns. It is met only with 256-word memories in a larger outline, as release 1.4 shows (0.400 ns, run 25).
 - The derivations hold at 8.51 ns and 7.143 ns only (DR-39). The model stops at any other period, and `make grade-constants` checks the grade's.
-- A refusal one cycle longer than the derived one is caught by no bench step, and a lane within the budget reaches neither end of the refusal (DR-42). No bench run resets the block while the refusal counts above 40 (DR-49), and no run places a marker after exactly 5 silent cycles (DR-41).
+- Release 1.3's own bench has no step for a refusal one cycle longer than the derived one (DR-42), a reset while the refusal counts above 40 (DR-49) or a marker after exactly 5 silent cycles (DR-41). Release 1.4's bench has them, on the same deskew RTL. A lane within the budget reaches neither end of the refusal.
 - At 8.51 ns a tile of 179 ticks with a lane rejoining 12 samples ahead inside it can last 490.6 cycles, under the bank clear's 522 (DR-48), and a 178-tick tile fails `make grade-tile-span` at 8.51 ns (DR-34). Both hold at 7.143 ns.
 
-Open in release 1.1 and, where it applies, release 1.3:
+Open in release 1.1 and, where it applies, releases 1.3 and 1.4:
 
 - After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift.
 - A lane 13 to 25 samples behind the others repeats up to its lag less 12 sets once the last aligned lane is lost (DR-20). This lies outside the 12 samples that the heads must keep, and no event counts it when the loss is a lane reset.
 - Release 1.1 drops or refuses a clean lane in some losses where release 1.0 aligned it correctly, and that lane misses one frame, counted as a lost lane.
 - DR-20 and DR-23 were shown by directed simulations of deskew alone, and are not runs of the bench. The synchronizers never resolve late in the bench, and the silence limit's edges are held by directed runs alone.
-- The deskew `set_sample` mutant is proved equivalent in functional mode only, so sign-off lists it as the one survivor of the control draw in releases 1.0, 1.1 and 1.3 (19 of 20 caught).
+- The deskew `set_sample` mutant is proved equivalent in functional mode only, so sign-off lists it as the one survivor of the control draw in releases 1.0, 1.1, 1.3 and 1.4 (19 of 20 caught).
 - Sign-off reads the fast-corner hold slack as +0.098 ns in releases 1.0 and 1.1, and +0.094 ns in release 1.3, under the 0.1 ns to which the flow repairs. The flow's extraction reads +0.100 and +0.101 ns.
 - The correction latency meets its limit with no cycle to spare.
 - Sign-off did not check metal density or fill, and it treats the SRAMs as black boxes in DRC and LVS. The stricter antenna deck was not run.
@@ -106,25 +132,27 @@ Open in release 1.1 and, where it applies, release 1.3:
     make ci         # what CI runs: the bench of releases 1.0 and 1.1 in the simulator, the X
                     # and correction-latency checks, the proofs of mutants that no test can
                     # catch, sign-off's lock, design, bench, coverage and mutant checks of
-                    # releases 1.0 and 1.3 (1.3 at 7.143 ns) and its lock, design, bench and
-                    # coverage checks of release 1.1, whose mutants only make signoff runs, the
-                    # grade's period and constants checks, its bench on releases 1.1 and 1.0,
-                    # the flow of releases 1.0 and 1.3 through global placement with its gates,
-                    # the floorplan and gate checks and their broken cases, equivalence of the
-                    # placed netlists with the RTL with its summary in build/*/reports/equiv.rpt
-                    # and its broken cases, and sign-off's early run on each placed DEF
-                    # (20 minutes on a clean checkout, 24 beside a sign-off run)
+                    # releases 1.0 and 1.4 and its lock, design, bench and coverage checks of
+                    # releases 1.1 and 1.3, whose mutants only make signoff runs, release 1.3's
+                    # period and constants checks and its bench on releases 1.1 and 1.0, release
+                    # 1.4's constants, access-time, wrapper, probe and RTL checks with their
+                    # broken cases, the flow of releases 1.0, 1.3 and 1.4 through global
+                    # placement with its gates, the floorplan and gate checks and their broken
+                    # cases, equivalence of the placed netlists with the RTL with its summary in
+                    # build/*/reports/equiv.rpt and its broken cases, and sign-off's early run on
+                    # each placed DEF (106 minutes on a clean checkout beside a release run; not timed alone)
     make signoff    # release 1.0 from a clean checkout to GDS and the views, its sign-off, the
                     # project's own checks and their broken cases and the tables of the
                     # integration notes, then the same for release 1.1 (make eco-signoff),
                     # beside the same for release 1.3 (make grade-signoff), with its
-                    # equivalence with release 1.1, its constants check and the read-lead report;
+                    # equivalence with release 1.1, its constants check and the read-lead report,
+                    # and for release 1.4 (make split-signoff), with its own checks;
                     # SIGNOFF_FLAGS=--record renews runs/signoff.csv
     make views      # hand-off views: GDS, LEF, netlist, SPEF per corner, Liberty and SDC per mode and corner, with their checks
     make views-copy # the built LEF, Liberty and SDC into views/
     make tables     # figure tables of the integration notes, from the layout; RUN_NAME=NN names a recorded run
 
-The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
+The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.4 has `make split-sources`, `split-synth`, `split-floorplan`, `split-place`, `split-cts`, `split-groute`, `split-route`, `split` (to GDS), `split-test` (its fifteen runs at 7.143 ns), `split-probes`, `split-wrappers`, `split-rtl-same`, `split-constants`, `split-access-times`, `split-read-lead`, `split-flow`, `split-views`, `split-views-copy`, `split-checks`, `split-checks-bad`, `split-tables`, `split-picture`, `split-signoff`, `split-timing-classes` and `split-make-TARGET`. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
 
 ## Tools
 
@@ -146,9 +174,10 @@ The flow's stages can also be run one at a time (`make synth`, `floorplan`, `pla
 | `scripts/` | the project's own checks and reports |
 | `eco/` | release 1.1: the RTL and test patch, the change's make rules, settings and design description, and the ECO stage and its edit |
 | `grade/` | release 1.3: the RTL and test patch applied after release 1.1's, its design description, flow settings, make rules, the bench's rules on earlier releases and the review's directed runs |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.3, locked limits and open items |
+| `split/` | release 1.4: the RTL and test patch applied after release 1.3's, its design description, flow settings and make rules |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.3 and 1.4, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, generated figure tables and the layout picture |
-| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, and of release 1.3 in `views/grade/`, by `make grade-views-copy` |
+| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, of release 1.3 in `views/grade/`, by `make grade-views-copy`, and of release 1.4 in `views/split/`, by `make split-views-copy` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written by the project, scan and X-check benches |
 | `design.json` | the design's description for sign-off |
