@@ -90,7 +90,7 @@ Open in release 1.4:
 - The shadow memories and the runs' reach checks need probes inside the RTL, which sign-off's bench may not have, so they run only in `make split-probes`. Without them, the faults of the wrappers must show at the ports.
 - The mutant that toggles a split bank's half select between reads survives sign-off's bench, because no register takes a bank's read data after the cycle of its read. Only `make split-wrappers` rejects that change.
 - Region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own (DR-59). The limits table's half select taken one stage early fails no bench run, only the wrapper check. The derivative's RTL equals release 1.3's outside the four wrapper files (`make split-rtl-same`), which was not run as an equivalence proof with the wrappers as black boxes.
-- CI took 106 minutes beside run 25, not the 20 minutes that it took before: sign-off's simulator compiles the derivative's bench in about 20 minutes a build, against about 4 for release 1.3's, and its bench, coverage and mutant checks each build it, the mutants twice. It was not timed alone.
+- CI took 106 minutes beside run 25, not the 20 minutes that it took before. Sign-off's simulator compiles the derivative's bench in 22 minutes on its own, against about 4 for release 1.3's, and its mutant check builds it twice more, which took 41 minutes and over 50 for the two builds in a CI run alone on the landing's head. The bench's one long coroutine, into which the simulator inlines every test, grew with the three runs.
 - Sign-off reads the fast-corner hold slack of release 1.4 as +0.097 ns, under the flow's 0.1 ns margin.
 
 Closed in release 1.3:
@@ -140,7 +140,7 @@ Open in release 1.1 and, where it applies, releases 1.3 and 1.4:
                     # placement with its gates, the floorplan and gate checks and their broken
                     # cases, equivalence of the placed netlists with the RTL with its summary in
                     # build/*/reports/equiv.rpt and its broken cases, and sign-off's early run on
-                    # each placed DEF (106 minutes on a clean checkout beside a release run; not timed alone)
+                    # each placed DEF (106 minutes on a clean checkout beside a release run, most of it in the derivative's mutant builds)
     make signoff    # release 1.0 from a clean checkout to GDS and the views, its sign-off, the
                     # project's own checks and their broken cases and the tables of the
                     # integration notes, then the same for release 1.1 (make eco-signoff),
