@@ -102,9 +102,8 @@ min = 40.0
 figure = "bench_dropped_samples"
 max = 0
 
-# outline: a ceiling from the plan's estimate (about 0.76 mm2 of cells and 1.15 mm2 of
-# memories at 52% starting utilization, 1.6:1, give about 3.77 mm2 of die), replaced by
-# the outline set at the derivative's RTL freeze
+# outline set at the derivative's RTL freeze: die 2,452.32 x 1,546.02 um
+# (core 2,432.16 x 1,523.34 um, 1.6:1, 52% starting utilization)
 [[goal]]
 figure = "die_area_um2"
-max = 3900000
+max = 3791400
