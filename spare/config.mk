@@ -1,0 +1,28 @@
+# release 1.5: spare cells on the routed release 1.1 database
+
+SPARE_NAME  = $(DESIGN_NAME)_spare
+SPARE_BUILD = build/$(SPARE_NAME)
+
+# The core is cut into equal bins of at most 200 um a side (12 x 8 bins of
+# 190.28 x 178.61 um on this outline). A bin whose standard cells and free
+# sites cover 15% of it or more gets a group, and a bin of 250 registers or
+# more a second one. The set is generic and was fixed before any change was
+# chosen for it.
+export SPARE_BIN             = 200
+export SPARE_BIN_MIN_ROWS    = 0.15
+export SPARE_DENSE_REGISTERS = 250
+
+# cells of a group, as master:count
+export SPARE_GROUP = sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_inv_1:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 \
+                     sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_buf_8:1 sg13g2_inv_8:1 sg13g2_antennanp:1 \
+                     sg13g2_sdfrbpq_1:2
+
+# Every logic input and each flop's data input is tied low, at most eight pins
+# to a tie cell of the group. The diode stays open until an edit needs it.
+export SPARE_TIE        = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+
+# new cells take this prefix; the flops' clock comes from a leaf buffer of
+# their own, on a branch within reach that has a load to spare
+export SPARE_PREFIX = spare_
+export SPARE_REACH  = 250
