@@ -43,3 +43,6 @@ RUN_STA      = sta -no_init -no_splash -exit
 
 # a mutated copy of the RTL against the RTL, in functional mode
 RUN_MUTANT_PROOF = tools/mutant_proof.sh
+
+# logic mapped onto a spare group's cell types alone
+RUN_SPARE_MAP = $(SYNTH_TOOL) tools/spare_map.tcl
