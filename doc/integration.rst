@@ -161,6 +161,39 @@ For the chip, release 1.4 differs from release 1.3 as follows:
 - The LEF, timing models, hand-off constraints and scan chains are new, and test patterns must be made from release 1.4's netlist. The views are in ``views/split/``, and ``doc/generated/split/`` holds the generated tables of its layout.
 - Power on the workload is 38.6 mW at 7.143 ns (release 1.3: 37.3 mW), of which 10.8 mW is clock, and the static IR drop 0.051% (0.61 mV) on the worst rail, sign-off's figures from run 25.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.1 with spare cells added to its routed layout, so that a later change of function can be made in metal and via alone (*Kangtega-MPM specification*, section Releases 1.5 and 1.6). Its function, clocks, port budgets, trailers and tags are release 1.1's at 8.51 ns, and for the chip the block drops into release 1.1's place. The outline, the pins with their shapes, layers and order, the supply pins and the blockages are release 1.0's. The frozen check of its sign-off holds the ports, pins, pin order, outline, placement and clock tree against the release 1.1 layout, with the spare cells excepted.
+
+For the chip, release 1.5 differs from release 1.1 as follows:
+
+- Each of the 81 spare groups has two scan flops, and they join the core chains, so chains 4 to 7 are longer (table below). Chains 0 to 3 are unchanged. Test patterns must be made from release 1.5's netlist. The spare flops shift like any other register, are cleared by ``core_rst_n`` and hold 0 in functional mode.
+- The LEF keeps release 1.1's outline, pin shapes and blockages, and its antenna figures change only at pins whose nets the spare cells join, such as ``scan_en``. The timing models and hand-off constraints are built from release 1.5's layout, and the views are in ``views/spare/``.
+- The 162 spare flops and their 81 clock leaf buffers are clocked in every cycle. The power on the workload has not yet been measured on release 1.5.
+
+=====================  ================  ================
+Scan chain             Release 1.5       Release 1.1
+=====================  ================  ================
+4                      1,794 flops       1,746 flops
+5                      1,768 flops       1,738 flops
+6                      1,768 flops       1,738 flops
+7                      1,789 flops       1,735 flops
+0 to 3                 312 flops each    312 flops each
+all eight              8,367 flops       8,205 flops
+=====================  ================  ================
+
+Sign-off has not yet been run on release 1.5. The layout stage's own readings and its checks are given in the specification.
+
+Release 1.6
+-----------
+
+Release 1.6 is a change of deskew's timebase that was to be made in metal alone on release 1.5's layout (*Kangtega-MPM specification*, section Releases 1.5 and 1.6). It is not built. The change needs more spare cells than lie within reach of deskew, so release 1.6 has no layout, views or sign-off. Its RTL and bench change is kept as a patch after release 1.1's.
+
+Had it been built, release 1.6 would have differed from release 1.5 only in the tags after a loss during a catch-up. After every aligned lane is lost during a catch-up on a marker with a parity error in every aligned lane, the position tags of later sets would stay correct to within one set, where release 1.1 leaves them shifted by up to about 24 sets until the next core reset. The trailer of such a tile would still count the lost lanes and the parity errors, and no field would show the correction. During the refusal that follows the loss, up to 13 fewer sets without a valid lane would leave deskew than in release 1.1. The ports, pins, timing models and scan chains would be release 1.5's.
+
+Until then, a controller that needs exact tags after a tile whose trailer counts lost lanes must restart the job after a core reset, as in release 1.1 (section Sensor heads).
+
 Hand-off views
 --------------
 

@@ -830,3 +830,144 @@ Power grid
 ~~~~~~~~~~
 
 The grid is release 1.0's. The array supply ``VDDARRAY!`` of a 256-word half runs upright on Metal4 over 83.6 um of a two-port half's height and 73.3 um of a single-port one's, against 146 to 166 um in the 512-word macros. The memories' Metal5 straps, 2.0 um wide at a pitch of 20.0 um, cross every such band in both orientations, and sign-off's grid check found every supply pin of every macro connected (*Runs*, run 25).
+
+Releases 1.5 and 1.6: spare cells and a metal-only change
+---------------------------------------------------------
+
+Release 1.5, the level ``kangtega_mpm_spare``, is release 1.1's routed layout with spare cells added in its free sites by a scripted layout stage. The spares are in the base layers, so that a later change of function costs only metal and via masks. Release 1.5 keeps release 1.1's function, clocks, outline, pins and pin order at 8.51 ns, under the locked limits of release 1.0. Release 1.6, the level ``kangtega_mpm_metal``, is a change of deskew's timebase to be made in metal alone on release 1.5's layout. Its RTL is written and passes its bench, but the change does not fit the spares within reach of deskew, and its metal edit has not been made (see Release 1.6 below).
+
+======================  =======  ============================  ==============================================
+Level                   Release  Start                         What may change
+======================  =======  ============================  ==============================================
+``kangtega_mpm_spare``  1.5      release 1.1's routed layout   spare cells in free sites, their tie nets, and
+                                                               the spare flops' clock, reset and scan
+                                                               connections
+``kangtega_mpm_metal``  1.6      release 1.5's routed layout   metal and via only, with the same cells in the
+                                                               same places
+======================  =======  ============================  ==============================================
+
+At both levels the outline, ports, pins and pin order are kept, and no cell of the start is moved, removed or resized.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare set is generic. It was fixed before any change was chosen for it, and release 1.6 did not alter it. It is placed in groups of 13 cells, each taking 66.2 um of row:
+
+=====================  =====  ================================================
+Cell                   Count  Use in an edit
+=====================  =====  ================================================
+``sg13g2_nand2_1``     1      two-input logic
+``sg13g2_nor2_1``      1      two-input logic
+``sg13g2_inv_1``       2      inversion
+``sg13g2_a21oi_1``     1      AND-OR-invert
+``sg13g2_o21ai_1``     1      OR-AND-invert
+``sg13g2_mux2_1``      1      2:1 selection
+``sg13g2_xor2_1``      1      parity and counters
+``sg13g2_buf_8``       1      drive for a long new net
+``sg13g2_inv_8``       1      inverting drive for a long new net
+``sg13g2_antennanp``   1      antenna diode for a new net
+``sg13g2_sdfrbpq_1``   2      register with asynchronous reset, in a scan chain
+=====================  =====  ================================================
+
+A metal edit can neither resize a cell nor insert a buffer or diode, so each group carries its own strong drivers and diode for the nets that an edit adds (DR-65).
+
+The core is cut into 12 x 8 equal bins, the fewest that keep each side at or under 200 um, so each bin is 2,283.36 / 12 = 190.28 um wide and 1,428.84 / 8 = 178.605 um high. Columns are counted from the west edge and rows from the south edge. A bin whose standard cells and free sites cover 15% of its area or more takes one group, and a bin that holds 250 registers or more takes a second one. On release 1.1, 80 bins take a group and the 16 bins under the tile banks and the limits table take none. One bin on the north edge beside the position history (column 5, row 7) holds 250 registers or more and takes two. That gives 81 groups. A group is named ``spare_COLUMN_ROW_COPY`` after its bin, with COPY 0 or 1. Its place is the free site nearest the middle of the bin's free sites, the second group of a dense bin standing a quarter bin east of the first, and its cells are packed into the runs of free sites nearest that place inside the bin. The 81 groups hold 81 x 13 = 1,053 spare cells, 2.8% of release 1.1's 37,996 routed cells. The project's group check on the final layout (``make spare-groups``) finds every bin's groups complete and every spare cell inside its bin.
+
+Every logic input and each flop's data input is tied low through ``sg13g2_tielo`` cells of the group. A group has 19 logic inputs and 2 data inputs, so three tie cells drive seven pins each, within the fanout limit of 8. The diode's pin stays open until an edit needs it, and every output is open. With their inputs low, the inverting cells (NAND2, NOR2, both inverters, AOI21, OAI21 and the strong inverter) give a constant 1 and the multiplexer, XOR2 and strong buffer a constant 0, and the structure check must accept these constant outputs.
+
+Spare flops
+~~~~~~~~~~~
+
+A metal edit cannot add a clock buffer, the leaf buffers of ``core_clk`` are at the fanout limit, and the fast-corner hold slack is under 0.1 ns at sign-off (0.098 ns in release 1.1) with no cell that an edit could add to repair it (DR-62). The spare flops are therefore connected in release 1.5 itself, and an edit rewires only their D and Q:
+
+- Clock: each group has a leaf buffer of its own, ``spare_<group>_clock``, of the same cell as the leaf buffers of the branch that it hangs on. The branch is the nearest of the 58 branches that drive the core clock's ungated leaf buffers with a load to spare. The tree gains 81 leaf buffers, each with two sinks.
+- Reset: the nearest net of the core reset tree with room for two loads. The tree is the one below the test-mode reset multiplexer, so the spare flops are reset with every core register, from ``core_rst_n`` directly in shift.
+- Scan enable: the nearest net of the scan-enable tree with a load to spare, for each flop.
+- Scan chain: both flops of a group join a core chain one after the other, behind the nearest ``core_clk`` register whose output drives its successor's scan input directly.
+
+===========================  ==========================  ==========================
+Connection                   Farthest from its group     Median
+===========================  ==========================  ==========================
+clock branch                 405 um                      65 um
+core reset                   620 um                      112 um
+scan chain                   382 um                      10 um
+scan enable                  250 um                      26 um
+===========================  ==========================  ==========================
+
+Chains 4 to 7 grow by 48, 30, 30 and 54 registers, to 1,794, 1,768, 1,768 and 1,789 flops (release 1.1: 1,746, 1,738, 1,738 and 1,735). Chains 0 to 3 are unchanged at 312 flops each. Hold on the new scan hops is repaired with buffers alone, with every cell of the start held. The stage adds 1,053 spare cells, 243 tie cells, 81 clock leaf buffers and 10 hold buffers, 1,387 cells in all.
+
+The spare flops are registers that release 1.1 does not have. In functional mode they are not observable at the ports, because their D is tied low, their Q drives only the next scan input, and ``scan_en`` is held low. Release 1.5's function is release 1.1's, and equivalence with release 1.1 treats the 162 spare registers as unobservable.
+
+Kept from release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage fails when a cell of the start has been moved, removed or resized. It legalizes the new cells with every cell of the start locked, and routes again only the nets that the spares join. Sign-off's frozen check holds placement, ports, pins, pin order, outline and the clock tree against release 1.1's routed layout, with the spare cells and their leaf buffers excepted by the name ``spare_*``. Its goals bound the cells added to 1,400, the cells moved to 0 and the nets routed again to 1,000. The stage touched 786 nets, and its one round of hold repair routed 20 nets again.
+
+The figures below are the layout stage's own readings, with its own extraction, at its start (release 1.1's routed layout) and after it. Sign-off has not yet been run on release 1.5, and its figures will be given in *Runs* with the release's sign-off run.
+
+=============================================  ==========  ==============  =================
+Figure                                         Start       After routing   After hold repair
+=============================================  ==========  ==============  =================
+setup WNS, slow corner, worst of both modes    0.928 ns    0.823 ns        0.823 ns
+setup WNS, slow corner, functional mode                                    0.915 ns
+hold WNS, fast corner, worst of both modes     0.100 ns    0.075 ns        0.101 ns
+cells, fillers aside                           37,996                      39,383
+router and antenna violations                                              0 and 0
+=============================================  ==========  ==============  =================
+
+The worst setup path after the stage is the reset recovery from ``core_rst_n`` to the spare flops of group ``spare_10_1_0`` in shift mode, where ``test_mode`` takes the pin to the flops within the 6.0 ns bound on the reset pins. The flow repairs hold to a margin of 0.100 ns. After routing, 11 endpoints were under that margin, the worst a scan input 25 ps short, and ten hold buffers restored it.
+
+Release 1.6
+~~~~~~~~~~~
+
+The weakness of release 1.1 that matters most to the user is given in Known limitations. After every ALIGNED lane is lost during a catch-up, the timebase counts its ticks from the last release, which the catch-up sent off the joining lane's schedule, and the position tags of every later set stay shifted until the next core reset. The shift is not counted. Release 1.6 keeps the timebase on the joining lane's schedule. Two registers are added to ``deskew``, each reset to 0 by the core reset:
+
+==================  ====  =====================================================================
+Register            Bits  Function
+==================  ====  =====================================================================
+``slip_armed``      1     a parity error has arrived since the last marker set
+``slip_sets``       4     words of the joining lane after the last parity error, inverted when
+                          the refusal starts
+==================  ====  =====================================================================
+
+During a catch-up, deskew counts the words of the lowest-numbered JOINING lane that arrive after the last parity error in any lane. The count is armed by a parity error while some lane is ALIGNED, and disarmed by the next marker set or when no lane is ALIGNED. It is cleared by every parity error while some lane is ALIGNED and by every release in which no lane is JOINING. In the cycle in which the refusal of first markers starts, the count is inverted. In each later cycle of the refusal, a timebase tick that falls due while the count is not all ones is withheld and raises the count by one. A withheld tick still subtracts ``TIMEBASE_PERIOD`` from the accumulator, so the ticks that follow keep their phase. The count is cleared when the refusal ends.
+
+A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set, one set early for each word of the joining lane after that marker. The count therefore equals the sets released early, and the timebase withholds as many ticks. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. No lane can be ALIGNED before the refusal ends, so every set that carries a lane after the loss has its tag on schedule.
+
+For the host, the sets after such a loss keep their tags, tile toggles, last and checked flags, so vectors, tiles, flushes and configuration packets go on as before. The tags of the sets that carry a lane are on the joining lane's schedule to within one set, where release 1.1 left them shifted by up to about 24 sets. Up to 13 timebase ticks are withheld during the refusal, so up to 13 fewer sets, each with no valid lane, leave deskew in that time than in release 1.1. The trailers are unchanged. They count the lost lanes, refused markers among them, and the parity errors as in release 1.1, and no counter or field shows the withheld ticks.
+
+The change removes the shift in the case that the bench makes, and it leaves smaller shifts in these cases:
+
+- The count starts at the last parity error in any lane. A second parity error between the marker and the loss shortens it, and the tags are then late by the sets that the catch-up sent between the two errors.
+- A parity error earlier in the same frame arms the count for a lane that rejoins ahead of the ALIGNED lanes before their marker has reached deskew. If they are lost then, the tags are early by the joining lane's lead d, where release 1.1 left them early by d less the sets caught up.
+- A catch-up cut short without any parity error in the frame shifts the tags by at most d sets, as in release 1.1.
+- If the joining lane is dropped at 14 entries and the ALIGNED lanes are lost before they release again, the whole count is still withheld, and the tags are late by the ALIGNED lanes' words between the drop and the loss.
+- For a lane that rejoins behind the ALIGNED lanes, the count starts at its own marker, because their parity error came first. The withheld ticks then put the timebase on the ALIGNED lanes' schedule, which is correct when a lane at their latency aligns first after the loss. If only the joining lane returns, the tags are late by its lag behind them, at most 12 sets.
+
+The RTL, model and bench change is a patch applied after release 1.1's. Its bench run ``+test=catch_up_loss`` makes the failing case: lane 1 rejoins one sample ahead of lanes 0, 2 and 3, whose marker word has bad parity, and their clocks stop 12.5 samples after lane 1's marker edge for 20 samples. It then checks the tags of every later set against the board samples with no slip fitted, and a configuration packet and a vector after the loss (DR-61, DR-63). The run fails on release 1.1's RTL, with tags 11 sets off, and passes on release 1.6's. In ``+test=marker_parity`` the tags after each loss on a bad marker are 0 sets off, against 9 to 11 sets in release 1.1, and one set early for the two losses that come earlier in the catch-up.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The changed RTL was synthesized against release 1.1's, and the changed logic alone was mapped onto the spare group's cell types, untimed. Against release 1.1's netlist the design gains 49 cells and 5 registers (``slip_armed`` and ``slip_sets[3:0]``), each of which can take a spare flop with its D and Q rewired. The other cell types move by up to 100 cells each because the whole design is mapped again, so only the mapping of the changed logic says what the edit needs:
+
+=====================  ==================  ===================  ==============================
+Cell                   Mapped by           Spares in six        Mapping on paper, with
+                       synthesis           groups               stand-ins
+=====================  ==================  ===================  ==============================
+``sg13g2_nand2_1``     10                  6                    6
+``sg13g2_nor2_1``      10                  6                    6
+``sg13g2_inv_1``       5                   12                   9
+``sg13g2_a21oi_1``     8                   6                    6
+``sg13g2_o21ai_1``     6                   6                    4
+``sg13g2_mux2_1``      0                   6                    5
+``sg13g2_xor2_1``      3                   6                    4
+logic cells            42                  48                   40
+``sg13g2_sdfrbpq_1``   5                   12                   5
+=====================  ==================  ===================  ==============================
+
+The changed logic is the parity OR over four lanes, the joining lane's word select, the all-ones detect and the withhold gate on the timebase tick, the arm and clear terms, and the 4-bit counter with clear, inversion and increment. Synthesis maps it onto 10 NAND2, 10 NOR2 and 8 AOI21 cells, which takes 10 groups by the scarcest type, and about six groups lie within reach of deskew in the west strip. The mapping on paper fits six groups only with an AOI21 in place of one NAND2 and OAI21 cells in place of three NOR2, their third input tied low by the group's tie cells, and it leaves no NAND2, NOR2 or AOI21 spare. It also reads signals that exist only inside the RTL (``any_settled``, ``lane_joining``, ``release_set``, ``timebase_tick``, ``refuse_start``, ``marker_set_left``), which release 1.1's optimized netlist does not hold as nets of their own, so an edit could not reach them without rebuilding their logic from spares too.
+
+The metal edit of release 1.5's layout is therefore not made, and release 1.6 exists as RTL with its bench only. A spare rule that would have served is two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um in the west strip, where deskew and the lane receivers hold most of the core's registers. Either gives 10 groups within reach, which takes the synthesized mapping as it is. The signals that such a change reads would also have to be kept as nets of their own when the base layout is synthesized. No smaller change keeps the function. A change that only reports the shift needs the same count of early sets, and the trailer has no free field to carry it, so it would add an interface change to the same registers. Marking every later set untagged is not a fallback, because the statistics then never release a region's limits and the next configuration packet waits until a core reset (DR-61).
+
+A metal edit on release 1.5 uses only spares within reach and the tie cells already placed, and it is never made by adding cells. Its layout is proven equal to the changed RTL, the bench step that shows the fault must fail on the earlier release and pass on the edit, and every target of this specification holds at 8.51 ns. Its new nets are timed at both corners with the spares' own drive, and an antenna violation is fixed by routing or by the group's diode.
