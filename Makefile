@@ -58,6 +58,7 @@ include scripts/tables.mk
 include eco/eco.mk
 include grade/grade.mk
 include split/split.mk
+include spare/spare.mk
 include metal/metal.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is

@@ -22,7 +22,11 @@ export SPARE_GROUP = sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_inv_1:2 sg13g2_a21o
 export SPARE_TIE        = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8
 
-# new cells take this prefix; the flops' clock comes from a leaf buffer of
-# their own, on a branch within reach that has a load to spare
+# New cells take this prefix. The flops' clock comes from a leaf buffer of
+# the group's own, on the nearest branch of the core clock's leaf buffers that
+# has a load to spare.
 export SPARE_PREFIX = spare_
-export SPARE_REACH  = 250
+
+# rounds of hold repair on the new scan hops, each on the wires that the one
+# before routed
+export SPARE_REPAIR_ROUNDS = 3
