@@ -577,36 +577,46 @@ release-signoff: $(GDS_FILE) views-files
 	exit $$status
 
 # Checks on every landing. Sign-off's function checks of the releases run
-# side by side and beside the simulations and the flows. The mutant runs of
-# releases 1.1 and 1.3 repeat their long benches and are left to make
-# signoff, so that CI judges mutants on releases 1.0 and 1.4.
+# side by side and beside the simulations and the flows. The benches of
+# releases 1.0, 1.1 and 1.3 are the locked testbench, whose runs the
+# simulator builds as one routine that takes the C++ compiler 7 to 11
+# minutes, and sign-off builds it once for each of bench, coverage and
+# mutants. CI therefore builds it once for releases 1.1 and 1.3 (bench) and
+# twice for release 1.0 (bench and coverage), and leaves their mutants and
+# the coverage of releases 1.1 and 1.3 to make signoff. The derivative's bench
+# builds in about a minute, and CI runs all its function checks.
 CI_FUNCTION_THREADS       = 4
 CI_ECO_FUNCTION_THREADS   = 2
 CI_GRADE_FUNCTION_THREADS = 2
 CI_SPLIT_FUNCTION_THREADS = 4
 
-.PHONY: ci-function ci-eco-function ci-grade-function ci-split-function ci-flow ci-grade-flow ci-split-flow
+.PHONY: ci-function ci-eco-function ci-grade-function ci-split-function ci-flow ci-grade-flow ci-split-flow ci-metal
 
 ci:
-	$(MAKE) eco-sources grade-sources split-sources
-	$(MAKE) -j 7 --output-sync=target ci-function ci-eco-function ci-grade-function ci-split-function ci-flow \
-	    ci-grade-flow ci-split-flow
+	$(MAKE) eco-sources grade-sources split-sources metal-sources
+	$(MAKE) -j 8 --output-sync=target ci-function ci-eco-function ci-grade-function ci-split-function ci-flow \
+	    ci-grade-flow ci-split-flow ci-metal
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage \
 	    --out build/signoff/ci-function
 
 ci-eco-function:
-	signoff run $(ECO_CONFIG) -j $(CI_ECO_FUNCTION_THREADS) --only lock,design,bench,coverage \
+	signoff run $(ECO_CONFIG) -j $(CI_ECO_FUNCTION_THREADS) --only lock,design,bench \
 	    --out build/signoff/ci-eco-function
 
 ci-grade-function:
-	signoff run $(GRADE_CONFIG) -j $(CI_GRADE_FUNCTION_THREADS) --only lock,design,bench,coverage \
+	signoff run $(GRADE_CONFIG) -j $(CI_GRADE_FUNCTION_THREADS) --only lock,design,bench \
 	    --out build/signoff/ci-grade-function
 
 ci-split-function:
 	signoff run $(SPLIT_CONFIG) -j $(CI_SPLIT_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-split-function
+
+# release 1.6's step on its own RTL, and on release 1.1's, where it must fail
+ci-metal:
+	$(MAKE) metal-shift
+	$(MAKE) metal-shift-base
 
 ci-grade-flow:
 	$(MAKE) grade-constants
