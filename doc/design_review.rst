@@ -403,3 +403,83 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
      - low
      - Specification correction: each figure is given once, with its derivation.
      - not a case for a run
+
+Releases 1.5 and 1.6
+--------------------
+
+Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is a change of deskew's timebase to be made in metal alone on them (specification, Releases 1.5 and 1.6). DR-61 to DR-65 are the findings of the review of the plan for the two releases. The specification's section on them was then reviewed, before any metal edit, by a reviewer who had no part in it and got only the specification, the interface and the plan. DR-66 to DR-73 are that review's findings. Testbench runs are those of release 1.1's design description and release 1.6's, at 8.51 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-61
+     - After every ALIGNED lane is lost during a catch-up, a change that marks later sets untagged never lets the statistics release a region's limits, because they are released only at a tagged last sample while regions are still pushed. The sample path never reports empty, and the next configuration packet holds ``traj_ready`` low until a core reset.
+     - critical
+     - Release 1.6 keeps tags, tile toggles, last and checked flags, and puts the timebase back on the joining lane's schedule by withholding as many ticks as the catch-up sent sets early.
+     - ``+test=catch_up_loss`` (run 28): a configuration packet and a vector after the loss are taken and checked on release 1.6. ``make metal-shift-base`` shows the run failing on release 1.1. The metal edit is not made (DR-66), so no layout carries the change.
+   * - DR-62
+     - Release 1.6 needs registers. With the spare flops' clock tied, an edit must hang them on a ``core_clk`` leaf, and the leaves are at the fanout limit while fast-corner hold is under 0.1 ns with no cell to repair it.
+     - high
+     - Release 1.5 clocks, resets and stitches the spare flops itself, from a leaf buffer of each group's own on a branch with a load to spare. Sign-off's frozen check excepts the spare sinks by name.
+     - release 1.5's layout stage and sign-off (runs 27 and 29): frozen, clocks, slack and crossings, and the scan check's chain lengths
+   * - DR-63
+     - Three lanes stop while the fourth rejoins, as in ``+test=marker_parity``. Untagged until a core reset, no image fills and no vector is checked for the rest of the build, and a reset also clears the grid and limits tables.
+     - high
+     - As DR-61. The specification and the interface state what the host sees and when the tags are correct again.
+     - ``+test=catch_up_loss`` checks the tags of every later set against the board samples (run 28). In ``+test=marker_parity`` release 1.6's tags after each loss on a bad marker are 0 sets off, against 9 to 11 in release 1.1.
+   * - DR-64
+     - A tie net per group would drive about 28 pins, over the fanout limit of 8. The spares' constant outputs and the registers that release 1.1 lacks would stop the structure and equivalence checks, and the frozen check proves only what it keeps.
+     - medium
+     - Three tie cells a group, seven pins each. Equivalence compares in functional mode with ``scan_en`` held low, where the spare flops are unobservable. The frozen check keeps placement, ports, pins, pin order, outline and the clock tree with ``spare_*`` excepted, and goals bound the cells added (1,400), moved (0) and nets routed again (1,000).
+     - ``make spare-groups`` and its broken case, and release 1.5's sign-off (run 29): structure, equiv, frozen and goals
+   * - DR-65
+     - An edit on the history-to-statistics hop takes a weak spare up to 140 um off the path and detours about 300 um, on a path that crosses the block in one cycle. Release 1.6 can neither resize, buffer nor add a diode.
+     - medium
+     - Each group holds a strong buffer, a strong inverter and an antenna diode. The edit is placed where its nets stay short, in the groups over deskew, and its new nets are timed at both corners with the spares' own drive.
+     - not covered: the edit is not made (DR-66), so no new net is timed
+   * - DR-66
+     - The record of the decision not to make the edit did not prove it. Reach was never defined, the OAI21 stand-in for a NOR2 was given its third input tied low (which makes it a constant), a spare rule was said to give ten groups where it gives twelve cells of each type in six, and a smaller change that holds back the catch-up was not examined.
+     - high
+     - Reach is defined as 400 um from the middle of deskew's control registers, which holds ten groups. The decision rests on the netlist: the change reads ``release_set``, the timebase tick, ``any_settled``, ``lane_joining``, ``refuse_start`` and ``marker_set_left``, of which only the OR of the first two is a net. The stand-in and the rule are corrected, and the other change is named as not evaluated.
+     - ``make metal-spare-map`` for the cone on the spare types (run 28). Not covered: a mapping on release 1.5's netlist with the real spares, an equivalence of it with release 1.6's RTL, and the change that holds back the catch-up.
+   * - DR-67
+     - A spare leaf buffer hangs on the nearest branch with a load to spare, up to 405 um away, and drives two sinks, so the spare flops are clocked off their neighbours' time by an amount nobody reported. An edit's short path from a deskew register through one gate into a spare flop can then miss hold at the fast corner, with no buffer to fix it.
+     - high
+     - Report each spare flop's clock arrival against the mean of its bin's registers at both corners, bound it, and take the branch that clocks the group's own bin.
+     - release 1.5's sign-off clocks and the own clock check count the spare flops among ``core_clk``'s registers (run 29). Not covered: the arrival of each spare flop against its bin, the bound and the branch rule, and an edit's hold.
+   * - DR-68
+     - Release 1.5's figures were the layout stage's own. Its hold of 0.101 ns after repair could read under 0.1 ns at sign-off, fillers taken out could count as removed cells, the spare flops are constant in functional mode, and equivalence must be held to functional mode.
+     - high
+     - Sign-off run on release 1.5 with equivalence in functional mode and the frozen check on placement, fillers aside.
+     - release 1.5's sign-off (runs 27 and 29)
+   * - DR-69
+     - A disconnected lane 3 that sends parity errors every few cycles clears the count, so after a loss the tags stay 9 to 11 sets off as in release 1.1. With lanes 1 and 2 rejoining 1 and 4 samples ahead, the count follows lane 1 while lane 2 drives the releases, and about 3 ticks too few are withheld.
+     - medium
+     - Arm and clear the count on parity errors of ALIGNED lanes only, and count the words of the earliest JOINING lane. Both cost gates that the spares within reach do not hold (DR-66).
+     - not covered: the RTL keeps the rule, the specification lists the cases, and neither has a bench step
+   * - DR-70
+     - The host was promised tags within one set of schedule, while the residual cases leave them up to 12 sets late, and a parity error earlier in the frame leaves them early by d, which is worse than release 1.1. The Deskew section said that ticks never stop and Known limitations did not say that release 1.5 keeps the shift.
+     - medium
+     - Specification correction: the promise is given for the bench's case, the residual shifts are listed with the one that is worse, and Deskew and Known limitations are qualified by release.
+     - not a case for a run. Not covered: a sweep of the lead d from -12 to +12 samples and of the stop time.
+   * - DR-71
+     - The specification said that the west strip holds most of the core's registers, where deskew and the lane receivers hold about 2,250 of 8,205, and every spare flop is on ``core_clk``, so a change in a lane domain cannot take a register.
+     - medium
+     - Specification correction: the claim is removed, and the lane-domain limit is stated.
+     - not a case for a run
+   * - DR-72
+     - The chip sees more change than the plan said: release 1.5 changes every mask, chains 4 to 7 grow by 30 to 54 flops and their spread from 11 to 26, test patterns and the chain description must be made again, and the timing views change at ``core_rst_n``, ``scan_en`` and the clock.
+     - low
+     - The integration notes list these for the chip. The chains are not balanced again.
+     - ``views/spare`` compared by [[rebuilt]] (run 29). Not covered: pattern generation and its coverage on release 1.5.
+   * - DR-73
+     - Which of a counted word and the count's inversion wins in the cycle in which the refusal starts was not stated, nor the bench step's tolerance, and the trial's 49 cells read as the change's own.
+     - low
+     - Specification correction: the inversion takes precedence, the step passes only with a fitted slip of 0 sets, and the 49 cells are the whole design's difference against the 42 of the changed logic.
+     - not a case for a run

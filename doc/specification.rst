@@ -335,7 +335,7 @@ An ALIGNED lane is lost in three cases, and ``event_lost`` then pulses for it, i
 
 A running lane delivers a word every 2 or 3 cycles, one more when a synchronizer resolves late, so it never reaches 4 silent cycles. A lane clock that misses even one edge leaves a gap of about 5.9 cycles, and the lane is lost before its next word can join the wrong set. A JOINING lane that falls silent for 4 cycles or delivers a flagged word drops its marker and becomes UNALIGNED with no event. A lane whose ``lane_reset`` is high becomes UNALIGNED, its FIFO is flushed and its words are ignored, and a lane reset is never counted as lost.
 
-While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop.
+While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. In release 1.6 up to 13 ticks that fall due in the refusal after a loss during a catch-up are withheld (Releases 1.5 and 1.6).
 
 Trajectory parser
 ~~~~~~~~~~~~~~~~~
@@ -568,7 +568,7 @@ Note that while such a lane catches up on a marker with a parity error, the boun
 
 The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
 
-The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted.
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for every release built, release 1.5 included. Release 1.6, which exists as RTL only, keeps the tags on the joining lane's schedule in this case, and the shifts that it leaves, one of them larger than release 1.1's (early by d where release 1.1 is early by d less the sets caught up), are listed in Releases 1.5 and 1.6.
 
 A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
@@ -851,7 +851,7 @@ At both levels the outline, ports, pins and pin order are kept, and no cell of t
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set is generic. It was fixed before any change was chosen for it, and release 1.6 did not alter it. It is placed in groups of 13 cells, each taking 66.2 um of row:
+The spare set is generic. It was fixed before any change was chosen for it, and release 1.6 did not alter it. It is placed in groups of 13 cells, each taking 138 sites (66.24 um) of row:
 
 =====================  =====  ================================================
 Cell                   Count  Use in an edit
@@ -872,6 +872,8 @@ Cell                   Count  Use in an edit
 A metal edit can neither resize a cell nor insert a buffer or diode, so each group carries its own strong drivers and diode for the nets that an edit adds (DR-65).
 
 The core is cut into 12 x 8 equal bins, the fewest that keep each side at or under 200 um, so each bin is 2,283.36 / 12 = 190.28 um wide and 1,428.84 / 8 = 178.605 um high. Columns are counted from the west edge and rows from the south edge. A bin whose standard cells and free sites cover 15% of its area or more takes one group, and a bin that holds 250 registers or more takes a second one. On release 1.1, 80 bins take a group and the 16 bins under the tile banks and the limits table take none. One bin on the north edge beside the position history (column 5, row 7) holds 250 registers or more and takes two. That gives 81 groups. A group is named ``spare_COLUMN_ROW_COPY`` after its bin, with COPY 0 or 1. Its place is the free site nearest the middle of the bin's free sites, the second group of a dense bin standing a quarter bin east of the first, and its cells are packed into the runs of free sites nearest that place inside the bin. The 81 groups hold 81 x 13 = 1,053 spare cells, 2.8% of release 1.1's 37,996 routed cells. The project's group check on the final layout (``make spare-groups``) finds every bin's groups complete and every spare cell inside its bin.
+
+All spare flops are on ``core_clk``, so a change in a lane clock domain cannot take a register from the spares.
 
 Every logic input and each flop's data input is tied low through ``sg13g2_tielo`` cells of the group. A group has 19 logic inputs and 2 data inputs, so three tie cells drive seven pins each, within the fanout limit of 8. The diode's pin stays open until an edit needs it, and every output is open. With their inputs low, the inverting cells (NAND2, NOR2, both inverters, AOI21, OAI21 and the strong inverter) give a constant 1 and the multiplexer, XOR2 and strong buffer a constant 0, and the structure check must accept these constant outputs.
 
@@ -944,7 +946,7 @@ The change removes the shift in the case that the bench makes, and it leaves sma
 - If the joining lane is dropped at 14 entries and the ALIGNED lanes are lost before they release again, the whole count is still withheld, and the tags are late by the ALIGNED lanes' words between the drop and the loss.
 - For a lane that rejoins behind the ALIGNED lanes, the count starts at its own marker, because their parity error came first. The withheld ticks then put the timebase on the ALIGNED lanes' schedule, which is correct when a lane at their latency aligns first after the loss. If only the joining lane returns, the tags are late by its lag behind them, at most 12 sets.
 
-The RTL, model and bench change is a patch applied after release 1.1's. Its bench run ``+test=catch_up_loss`` makes the failing case: lane 1 rejoins one sample ahead of lanes 0, 2 and 3, whose marker word has bad parity, and their clocks stop 12.5 samples after lane 1's marker edge for 20 samples. It then checks the tags of every later set against the board samples with no slip fitted, and a configuration packet and a vector after the loss (DR-61, DR-63). The run fails on release 1.1's RTL, with tags 11 sets off, and passes on release 1.6's. In ``+test=marker_parity`` the tags after each loss on a bad marker are 0 sets off, against 9 to 11 sets in release 1.1, and one set early for the two losses that come earlier in the catch-up.
+The RTL, model and bench change is a patch applied after release 1.1's. Its bench run ``+test=catch_up_loss`` makes the failing case: lane 1 rejoins one sample ahead of lanes 0, 2 and 3, whose marker word has bad parity, and their clocks stop 12.5 samples after lane 1's marker edge for 20 samples. It then checks the tags of every later set against the board samples with no slip fitted, and a configuration packet and a vector after the loss (DR-61, DR-63). The run fails on release 1.1's RTL, with tags 11 sets off, and passes on release 1.6's, where the slip that best fits the tile after the loss must be 0 sets. In ``+test=marker_parity`` the tags after each loss on a bad marker are 0 sets off, against 9 to 11 sets in release 1.1 (11 for the lane one sample ahead that Known limitations names), and one set early for the two losses that come earlier in the catch-up. When a word of the joining lane arrives in the cycle in which the refusal starts, the inversion takes precedence and the word is not counted.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -966,8 +968,12 @@ logic cells            42                  48                   40
 ``sg13g2_sdfrbpq_1``   5                   12                   5
 =====================  ==================  ===================  ==============================
 
-The changed logic is the parity OR over four lanes, the joining lane's word select, the all-ones detect and the withhold gate on the timebase tick, the arm and clear terms, and the 4-bit counter with clear, inversion and increment. Synthesis maps it onto 10 NAND2, 10 NOR2 and 8 AOI21 cells, which takes 10 groups by the scarcest type, and about six groups lie within reach of deskew in the west strip. The mapping on paper fits six groups only with an AOI21 in place of one NAND2 and OAI21 cells in place of three NOR2, their third input tied low by the group's tie cells, and it leaves no NAND2, NOR2 or AOI21 spare. It also reads signals that exist only inside the RTL (``any_settled``, ``lane_joining``, ``release_set``, ``timebase_tick``, ``refuse_start``, ``marker_set_left``), which release 1.1's optimized netlist does not hold as nets of their own, so an edit could not reach them without rebuilding their logic from spares too.
+The changed logic is the parity OR over four lanes, the joining lane's word select, the all-ones detect and the withhold gate on the timebase tick, the arm and clear terms, and the 4-bit counter with clear, inversion and increment. Synthesis maps it onto 10 NAND2, 10 NOR2 and 8 AOI21 cells. The 49 cells of the table's first line are the difference of the whole design, and the changed logic alone is the 42 cells and 5 flops of the second column.
 
-The metal edit of release 1.5's layout is therefore not made, and release 1.6 exists as RTL with its bench only. A spare rule that would have served is two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um in the west strip, where deskew and the lane receivers hold most of the core's registers. Either gives 10 groups within reach, which takes the synthesized mapping as it is. The signals that such a change reads would also have to be kept as nets of their own when the base layout is synthesized. No smaller change keeps the function. A change that only reports the shift needs the same count of early sets, and the trailer has no free field to carry it, so it would add an interface change to the same registers. Marking every later set untagged is not a fallback, because the statistics then never release a region's limits and the next configuration packet waits until a core reset (DR-61).
+Reach is taken as 400 um (Manhattan) from the middle of deskew's 41 control registers (the timebase, the refusal count, ``released``, ``frame_position``, the lane states, the input and event registers and ``tick``), at (351, 675) um, which is about the farthest clock branch that the spare stage itself used (405 um). No edit was timed at that distance. Ten groups lie within that reach (``spare_1_2_0``, ``2_2_0``, ``0_3_0``, ``1_3_0``, ``2_3_0``, ``3_3_0``, ``1_4_0``, ``2_4_0``, ``3_4_0`` and ``1_5_0``), five within 300 um and three within 200 um. The synthesized mapping fits those ten groups by count, with no NAND2 or NOR2 left over. The mapping on paper needs fewer, and an OAI21 stands in for a NOR2 there only with its AND input held high by the constant 1 of a spare inverter, since the groups tie low.
+
+The mapping does not fit for another reason. It reads signals that exist only inside the RTL (``any_settled``, ``lane_joining``, ``release_set``, ``timebase_tick``, ``refuse_start``, ``marker_set_left``), and release 1.1's optimized netlist does not hold them as nets of their own. ``release_set`` and the timebase tick are functions of every lane's FIFO level and marker state, and only their OR, the D input of ``tick``, is a net. ``any_settled`` and ``lane_joining`` come from the lane state registers through about 16 more gates, and ``refuse_start`` and ``marker_set_left`` need the refusal count and ``frame_position`` decoded again. An edit could reach these only by rebuilding their logic from spares, which takes more than the ten groups hold, and the RTL would have to be rewritten on the nets that the netlist has and verified again.
+
+The metal edit of release 1.5's layout is therefore not made, and release 1.6 exists as RTL with its bench only. A spare rule that would have served has two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um over deskew, so that the groups within reach hold about twice the mapping. The signals that such a change reads would also have to be kept as nets of their own when the base layout is synthesized. A change that only reports the shift needs the same count of early sets, and the trailer has no free field to carry it, so it would add an interface change to the same registers. A smaller change of a different kind, which holds back a joining lane's catch-up while an ALIGNED lane has had a parity error since the lane joined, needs one register, but it changes how a lane with a lead rejoins and was not evaluated. Marking every later set untagged is not a fallback, because the statistics then never release a region's limits and the next configuration packet waits until a core reset (DR-61).
 
 A metal edit on release 1.5 uses only spares within reach and the tie cells already placed, and it is never made by adding cells. Its layout is proven equal to the changed RTL, the bench step that shows the fault must fail on the earlier release and pass on the edit, and every target of this specification holds at 8.51 ns. Its new nets are timed at both corners with the spares' own drive, and an antenna violation is fixed by routing or by the group's diode.
