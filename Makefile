@@ -547,26 +547,23 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of the four releases: release 1.0 and then release 1.1,
-# which is a change on release 1.0's routed layout, beside release 1.3 and the
-# derivative, release 1.4, which are laid out on their own. Each runs the
-# command on its final layout after the views that it compares with the
-# committed ones, then every own check and broken case, each run even when
-# another fails. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# The whole sign-off of the releases. Release 1.1 is a change on release
+# 1.0's routed layout and release 1.5 adds spares to release 1.1's, while
+# releases 1.3 and 1.4 are laid out on their own, so the layouts are built
+# first, side by side where they can be. Each release then runs the command
+# on its final layout after the views that it compares with the committed
+# ones, then every own check and broken case, each run even when another
+# fails. Release 1.6 is RTL and bench only, and gets sign-off's function
+# checks. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS   = 5
+SIGNOFF_JOBS   = 3
 
-.PHONY: release-signoff releases-signoff
-signoff: eco-sources grade-sources split-sources
+.PHONY: release-signoff
+signoff: eco-sources grade-sources split-sources metal-sources
 	$(MAKE) eco-synth
-	$(MAKE) -j 3 --output-sync=target $(GDS_FILE) grade split
-	$(MAKE) -j 3 --output-sync=target -k releases-signoff grade-signoff split-signoff
-
-releases-signoff:
-	@status=0; \
-	$(MAKE) release-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+	$(MAKE) -j 4 --output-sync=target $(GDS_FILE) $(ECO_FINAL_DEF) $(SPARE_FINAL_DEF) grade split
+	$(MAKE) -j 6 --output-sync=target -k release-signoff eco-signoff spare-signoff grade-signoff split-signoff \
+	    metal-function
 
 release-signoff: $(GDS_FILE) views-files
 	@status=0; \

@@ -20,7 +20,7 @@ $(METAL_PATCHED): $(METAL_PATCH) $(ECO_PATCHED)
 
 METAL_MAKE = $(MAKE) BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)" DESIGN_JSON=$(METAL_DESIGN) MUTANT_SOURCES=$(METAL_SOURCES)
 
-.PHONY: metal-sources metal-synth metal-shift metal-shift-base metal-test metal-spare-map
+.PHONY: metal-sources metal-synth metal-shift metal-shift-base metal-test metal-spare-map metal-function
 
 metal-sources: $(METAL_PATCHED)
 
@@ -70,3 +70,10 @@ metal-spare-map:
 	    SPARE_NETLIST=$(METAL_SPARE_DIR)/slip_cone.v $(RUN_SPARE_MAP) > $(METAL_SPARE_DIR)/spare_map.log 2>&1 \
 	    || { tail -20 $(METAL_SPARE_DIR)/spare_map.log; exit 1; }
 	@sed -n '/^=== /,/^ *Chip area/p' $(METAL_SPARE_DIR)/spare_map.log
+
+# Sign-off's function checks of release 1.6's RTL and bench, both benches.
+# Its layout is not made, so the run stays partial.
+METAL_CONFIG = signoff/$(METAL_NAME).toml
+
+metal-function: $(METAL_PATCHED)
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/metal
