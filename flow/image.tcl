@@ -6,7 +6,9 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # cells, macros and signal routing over the bare core, without the grid that
-# would cover them. IMAGE_WIDTH, where given, sets the width in pixels.
+# would cover them. IMAGE_WIDTH, where given, sets the width in pixels, and
+# IMAGE_HIGHLIGHT marks the instances whose names match it, over the
+# placement alone.
 proc draw_layout {} {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -18,6 +20,12 @@ proc draw_layout {} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+        # marked cells show only over the placement, without the routing
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    }
     if {[info exists ::env(IMAGE_WIDTH)]} {
         save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
     } else {

@@ -121,3 +121,14 @@ spare-signoff: $(ECO_PATCHED) $(SPARE_FINAL_DEF)
 	$(MAKE) -k spare-checks-bad || status=1; \
 	$(MAKE) spare-tables || status=1; \
 	exit $$status
+
+# the README's picture of release 1.5, its spare groups marked
+SPARE_PICTURE = $(SPARE_BUILD)/images/$(DESIGN_NAME).spares.png
+
+$(SPARE_PICTURE): $(SPARE_FINAL_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_HIGHLIGHT='$(SPARE_PREFIX)*' IMAGE_DEF=$(SPARE_FINAL_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1000 \
+	    $(RUN_IMAGE) flow/image.tcl > $(SPARE_LOGS)/picture.log 2>&1 || { tail -20 $(SPARE_LOGS)/picture.log; exit 1; }
+
+spare-picture: $(SPARE_PICTURE)
+	cp $< doc/layout-1.5.png
