@@ -131,28 +131,29 @@ Open in release 1.1 and, where it applies, releases 1.3 and 1.4:
     make test       # every testbench run in the simulator
     make ci         # what CI runs: the bench of releases 1.0 and 1.1 in the simulator, the X
                     # and correction-latency checks, the proofs of mutants that no test can
-                    # catch, sign-off's lock, design, bench, coverage and mutant checks of
-                    # releases 1.0 and 1.4 and its lock, design, bench and coverage checks of
-                    # releases 1.1 and 1.3, whose mutants only make signoff runs, release 1.3's
-                    # period and constants checks and its bench on releases 1.1 and 1.0, release
-                    # 1.4's constants, access-time, wrapper, probe and RTL checks with their
-                    # broken cases, the flow of releases 1.0, 1.3 and 1.4 through global
+                    # catch, sign-off's lock, design, bench and coverage checks of release 1.0,
+                    # its lock, design and bench checks of releases 1.1 and 1.3, and its bench,
+                    # coverage and mutant checks of release 1.4 (the mutants of releases 1.0,
+                    # 1.1 and 1.3 and the coverage of 1.1 and 1.3 run in make signoff), release
+                    # 1.3's period and constants checks and its bench on releases 1.1 and 1.0,
+                    # release 1.4's constants, access-time, wrapper, probe and RTL checks with
+                    # their broken cases, release 1.6's step on its RTL and its failure on
+                    # release 1.1's, the flow of releases 1.0, 1.3 and 1.4 through global
                     # placement with its gates, the floorplan and gate checks and their broken
                     # cases, equivalence of the placed netlists with the RTL with its summary in
                     # build/*/reports/equiv.rpt and its broken cases, and sign-off's early run on
-                    # each placed DEF (106 minutes on a clean checkout beside a release run, most of it in the derivative's mutant builds)
-    make signoff    # release 1.0 from a clean checkout to GDS and the views, its sign-off, the
-                    # project's own checks and their broken cases and the tables of the
-                    # integration notes, then the same for release 1.1 (make eco-signoff),
-                    # beside the same for release 1.3 (make grade-signoff), with its
-                    # equivalence with release 1.1, its constants check and the read-lead report,
-                    # and for release 1.4 (make split-signoff), with its own checks;
+                    # each placed DEF (28 minutes beside two sign-off runs, run 26)
+    make signoff    # the layouts of releases 1.0, 1.1, 1.5, 1.3 and 1.4 from a clean checkout to
+                    # GDS, then side by side the sign-off of each with its views, the project's
+                    # own checks and their broken cases and the tables of the integration notes
+                    # (make eco-signoff, spare-signoff, grade-signoff, split-signoff), and
+                    # sign-off's function checks of release 1.6 (make metal-function);
                     # SIGNOFF_FLAGS=--record renews runs/signoff.csv
     make views      # hand-off views: GDS, LEF, netlist, SPEF per corner, Liberty and SDC per mode and corner, with their checks
     make views-copy # the built LEF, Liberty and SDC into views/
     make tables     # figure tables of the integration notes, from the layout; RUN_NAME=NN names a recorded run
 
-The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.4 has `make split-sources`, `split-synth`, `split-floorplan`, `split-place`, `split-cts`, `split-groute`, `split-route`, `split` (to GDS), `split-test` (its fifteen runs at 7.143 ns), `split-probes`, `split-wrappers`, `split-rtl-same`, `split-constants`, `split-access-times`, `split-read-lead`, `split-flow`, `split-views`, `split-views-copy`, `split-checks`, `split-checks-bad`, `split-tables`, `split-picture`, `split-signoff`, `split-timing-classes` and `split-make-TARGET`. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
+The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.4 has `make split-sources`, `split-synth`, `split-floorplan`, `split-place`, `split-cts`, `split-groute`, `split-route`, `split` (to GDS), `split-test` (its fifteen runs at 7.143 ns), `split-probes`, `split-wrappers`, `split-rtl-same`, `split-constants`, `split-access-times`, `split-read-lead`, `split-flow`, `split-views`, `split-views-copy`, `split-checks`, `split-checks-bad`, `split-tables`, `split-picture`, `split-signoff`, `split-timing-classes` and `split-make-TARGET`. Release 1.5 has `make spare` (the spare stage on the routed release 1.1 database), `spare-final`, `spare-groups` and `spare-groups-bad` (the group check and its broken case), `spare-bad`, `spare-views`, `spare-views-copy`, `spare-checks`, `spare-checks-bad`, `spare-tables`, `spare-picture` and `spare-signoff`. Release 1.6 has `make metal-sources`, `metal-synth`, `metal-spare-map` (the changed logic on the spare types), `metal-shift`, `metal-shift-base`, `metal-test` and `metal-function`. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
 
 ## Tools
 
@@ -175,9 +176,11 @@ The flow's stages can also be run one at a time (`make synth`, `floorplan`, `pla
 | `eco/` | release 1.1: the RTL and test patch, the change's make rules, settings and design description, and the ECO stage and its edit |
 | `grade/` | release 1.3: the RTL and test patch applied after release 1.1's, its design description, flow settings, make rules, the bench's rules on earlier releases and the review's directed runs |
 | `split/` | release 1.4: the RTL and test patch applied after release 1.3's, its design description, flow settings and make rules |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.3 and 1.4, locked limits and open items |
+| `spare/` | release 1.5: the spare set and bin rule, the layout stage that adds the spares to release 1.1's routed database, and its make rules |
+| `metal/` | release 1.6: the RTL and test patch applied after release 1.1's, its design description and second bench, the changed logic on its own for the spare mapping, and its make rules |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6 (function only), locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, generated figure tables and the layout picture |
-| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, of release 1.3 in `views/grade/`, by `make grade-views-copy`, and of release 1.4 in `views/split/`, by `make split-views-copy` |
+| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, of release 1.3 in `views/grade/`, by `make grade-views-copy`, of release 1.4 in `views/split/`, by `make split-views-copy`, and of release 1.5 in `views/spare/`, by `make spare-views-copy` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written by the project, scan and X-check benches |
 | `design.json` | the design's description for sign-off |
