@@ -452,7 +452,7 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
      - A spare leaf buffer hangs on the nearest branch with a load to spare, up to 405 um away, and drives two sinks, so the spare flops are clocked off their neighbours' time by an amount nobody reported. An edit's short path from a deskew register through one gate into a spare flop can then miss hold at the fast corner, with no buffer to fix it.
      - high
      - Report each spare flop's clock arrival against the mean of its bin's registers at both corners, bound it, and take the branch that clocks the group's own bin.
-     - release 1.5's sign-off clocks and the own clock check count the spare flops among ``core_clk``'s registers (run 29). Not covered: the arrival of each spare flop against its bin, the bound and the branch rule, and an edit's hold.
+     - ``make spare-clock-report`` (run 27): the 150 spare flops in bins with ``core_clk`` registers arrive -0.085 to +0.145 ns from their bin's mean at the slow corner and -0.053 to +0.057 ns at the fast corner, and 12 stand in bins with none. Release 1.5's sign-off clocks and the own clock check count them among ``core_clk``'s registers (run 29). Not covered: a bound, the branch rule, and an edit's hold.
    * - DR-68
      - Release 1.5's figures were the layout stage's own. Its hold of 0.101 ns after repair could read under 0.1 ns at sign-off, fillers taken out could count as removed cells, the spare flops are constant in functional mode, and equivalence must be held to functional mode.
      - high

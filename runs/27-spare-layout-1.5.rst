@@ -70,7 +70,12 @@ utilization                                    54.2%       54.9%
 
 The worst setup path after the stage is in the shift mode, the recovery of ``core_rst_n`` at a far group's flops through the long reset branch. The own checks passed on the layout (``make spare-checks``): ``core_clk`` skew 0.425 ns and insertion 2.309 ns at the slow corner, 0.171 and 0.993 ns at the fast corner, port groups within 0.033 ns, and a scan shift of 8 chains and 8,367 flops. Sign-off of release 1.5 is run 29.
 
-Not done
---------
+Clock arrival of the spare flops
+--------------------------------
 
-The spare flops' clock arrival against the registers of their own bin was not reported or bounded (DR-67), and the chains were not balanced again after they grew (DR-72).
+``make spare-clock-report`` gives each spare flop's clock arrival, midway between early and late, against the mean of the ``core_clk`` registers of its bin (DR-67)::
+
+    spare flops, slow corner: 150 against their bin, arrival -0.085 to +0.145 ns from the bin mean, median -0.014 ns
+    spare flops, fast corner: 150 against their bin, arrival -0.053 to +0.057 ns from the bin mean, median -0.007 ns
+
+The other 12 spare flops stand in west bins with no ``core_clk`` register. The latest are the second group of the dense bin (5, 7), 0.113 ns after its mean at the slow corner. No bound was set on these arrivals, and the chains were not balanced again after they grew (DR-72).

@@ -11,7 +11,7 @@ export SPARE_SPEF = $(SPARE_DIR)/$(DESIGN_NAME).spef
 SPARE_CHAINS      = $(SPARE_DIR)/chains.rpt
 
 .PHONY: spare spare-final spare-views spare-views-copy spare-checks spare-checks-bad spare-tables spare-signoff \
-        spare-bad spare-groups spare-groups-bad spare-picture
+        spare-bad spare-groups spare-groups-bad spare-picture spare-clock-report
 
 # The function is release 1.1's, so its RTL, bench and synthesized netlist
 # serve, and the flow's own rules take the spare database as routed.
@@ -132,3 +132,14 @@ $(SPARE_PICTURE): $(SPARE_FINAL_DEF) flow/image.tcl
 
 spare-picture: $(SPARE_PICTURE)
 	cp $< doc/layout-1.5.png
+
+# The spare flops' clock arrival against their bin's registers at both
+# corners, a report for the design review (DR-67) that judges nothing.
+spare-clock-report: $(SPARE_FINAL_DEF)
+	@mkdir -p $(SPARE_BUILD)/checks $(SPARE_REPORTS)
+	@for corner in slow fast; do \
+	    CHECK_DB=$(SPARE_DB) CHECK_WORK=$(SPARE_BUILD)/checks CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(SPARE_REPORTS)/spare_clock.$$corner.rpt $(RUN_PNR) scripts/spare_clock.tcl \
+	        > $(SPARE_BUILD)/checks/spare_clock.$$corner.log 2>&1 || { tail -5 $(SPARE_BUILD)/checks/spare_clock.$$corner.log; exit 1; }; \
+	    tail -1 $(SPARE_REPORTS)/spare_clock.$$corner.rpt; \
+	done

@@ -76,7 +76,34 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 - The bench adds three runs: p and p + 256 in the split banks with a held flush, the limits fetch at `latency` 1 across both halves, and the refusal's end, a core reset inside it and a marker after 4 and 5 silent cycles (run 24). Sign-off's bench takes twelve runs at most, so the three are a second bench of the same testbench in `signoff/kangtega_mpm_140_split.toml`, which sign-off counts for coverage and mutants but not under its release bars. Shadow memories of every bank, bound inside the RTL, run by `make split-probes`, and `make split-wrappers` checks each wrapper against a 512-word memory.
 - The derivative's views are in `views/split/`, its generated tables in `doc/generated/split/` and its picture in `doc/layout-1.4.png`.
 
+## What release 1.5 changed
+
+- Release 1.5 (`kangtega_mpm_spare`) is release 1.1's routed layout with spare cells in its free sites, so that a later change of function costs metal and via masks alone. Its function, clocks, outline, pins and pin order are release 1.1's at 8.51 ns, under the locked limits of release 1.0. The stage (`spare/spare.tcl`, settings in `spare/config.mk`) moves, removes and resizes no cell of the start, and sign-off's frozen check holds placement, ports, pins, pin order, outline and the clock tree against release 1.1, with `spare_*` excepted.
+- The set was fixed before the change of release 1.6 was chosen: a group of 13 cells (two-input NAND and NOR, two inverters, an AOI21 and an OAI21, a 2:1 mux, an XOR, a strong buffer and a strong inverter, an antenna diode and two scan flops with reset) in every bin of 190.28 x 178.61 um whose standard cells and free sites cover 15% of it, and a second in a bin of 250 registers or more: 81 groups, 1,053 spare cells. Their inputs are tied low by three tie cells a group, seven pins each. `make spare-groups` checks a whole group in every bin and the counts by type on the final DEF, and rejects a copy with one inverter resized.
+- The spare flops are clocked by `core_clk` from a leaf buffer of each group's own, reset by the core reset and stitched into the core's scan chains in release 1.5 itself, so that an edit rewires only D and Q (DR-62). Chains 4 to 7 grow by 48, 30, 30 and 54 flops, and the chip needs new test patterns. Hold repair on the new scan hops added 10 buffers. The stage added 1,387 cells in all.
+- Runs 27 and 29 record the stage and its sign-off, and `doc/layout-1.5.png` shows the groups.
+
+![Release 1.5 with its spare groups marked](doc/layout-1.5.png)
+
+## What release 1.6 changes, and why it is not built
+
+- Release 1.6 (`kangtega_mpm_metal`) removes the shift of the position tags after every aligned lane is lost during a catch-up: deskew counts the joining lane's words after the last parity error (`slip_armed`, `slip_sets[3:0]`) and, once the refusal starts, withholds as many timebase ticks, so that later tags keep to the joining lane's schedule (the specification's Releases 1.5 and 1.6 section). The RTL and test change is `metal/release-1.6.patch`, applied after release 1.1's. `+test=catch_up_loss` shows the shift: it fails on release 1.1's RTL with tags 11 sets off and passes on release 1.6's, with a configuration packet and a vector after the loss (`make metal-shift`, `make metal-shift-base`, in CI).
+- The metal edit on release 1.5 was not made. The changed logic maps onto 42 spare cells and 5 flops, which the ten groups within 400 um of deskew's control registers hold only by count, and it reads six signals (`any_settled`, `lane_joining`, `release_set`, `timebase_tick`, `refuse_start`, `marker_set_left`) that release 1.1's netlist does not hold as nets. Rebuilding them takes more than those groups (run 28, DR-66). A spare rule of two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um over deskew, with those signals kept as nets at synthesis, would have served. No cell was added to make the edit fit.
+
 ## Closed and open
+
+Closed in releases 1.5 and 1.6:
+
+- CI is back under 30 minutes: 28 minutes with two sign-off runs beside it, against 112 minutes alone before (run 26). The derivative's bench compiled in one C++ routine of 177,584 lines, and each run now starts from an initial block of its own, so its bench and coverage take 272 s. The locked testbench of releases 1.0, 1.1 and 1.3 is built once or twice in CI, and its remaining builds run in `make signoff`.
+- Release 1.5's spare groups stand in every bin that needs one, with the flops clocked, reset and in the chains, and sign-off passes it at 8.51 ns (run 29). The reviews of the plan (DR-61 to DR-65) and of the specification (DR-66 to DR-73) have a row for every finding with its fix and its run, or the reason that none exists.
+- Release 1.6's RTL keeps the tags on schedule in the bench's case, and its step fails on release 1.1 and passes on release 1.6, with its coverage and mutants passing.
+
+Open in releases 1.5 and 1.6:
+
+- Release 1.6's metal edit is not made, so release 1.6 has no layout, views, equivalence of a layout with its RTL or sign-off, and the tags stay shifted in every built release (DR-66). The change that holds back a joining lane's catch-up while an aligned lane has had a parity error was not evaluated.
+- Release 1.6's count is cleared by parity errors of an unaligned lane and follows the lowest-numbered joining lane, so a noisy lane or two joining lanes leave the tags shifted (DR-69), and the residual shifts of the specification have no bench step. `metal/slip_cone.v` repeats the new RTL by hand, unchecked.
+- The spare flops' clock arrival against their bin's registers is not reported or bounded, and their leaf buffers hang up to 405 um from their group (DR-67). The core reset reaches some groups over 620 um. Chains 4 to 7 were not balanced again, and test patterns were not generated on release 1.5 (DR-72).
+- CI was not timed alone after the change: both measured runs shared the machine with sign-off runs (run 26).
 
 Closed in release 1.4:
 
@@ -90,7 +117,6 @@ Open in release 1.4:
 - The shadow memories and the runs' reach checks need probes inside the RTL, which sign-off's bench may not have, so they run only in `make split-probes`. Without them, the faults of the wrappers must show at the ports.
 - The mutant that toggles a split bank's half select between reads survives sign-off's bench, because no register takes a bank's read data after the cycle of its read. Only `make split-wrappers` rejects that change.
 - Region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own (DR-59). The limits table's half select taken one stage early fails no bench run, only the wrapper check. The derivative's RTL equals release 1.3's outside the four wrapper files (`make split-rtl-same`), which was not run as an equivalence proof with the wrappers as black boxes.
-- CI took 106 minutes beside run 25, not the 20 minutes that it took before. Sign-off's simulator compiles the derivative's bench in 22 minutes on its own, against about 4 for release 1.3's, and its mutant check builds it twice more, which took 41 minutes and over 50 for the two builds in a CI run alone on the landing's head. The bench's one long coroutine, into which the simulator inlines every test, grew with the three runs.
 - Sign-off reads the fast-corner hold slack of release 1.4 as +0.097 ns, under the flow's 0.1 ns margin.
 
 Closed in release 1.3:
@@ -113,9 +139,9 @@ Open in release 1.3, listed in `signoff/pending` where sign-off or an own check 
 - Release 1.3's own bench has no step for a refusal one cycle longer than the derived one (DR-42), a reset while the refusal counts above 40 (DR-49) or a marker after exactly 5 silent cycles (DR-41). Release 1.4's bench has them, on the same deskew RTL. A lane within the budget reaches neither end of the refusal.
 - At 8.51 ns a tile of 179 ticks with a lane rejoining 12 samples ahead inside it can last 490.6 cycles, under the bank clear's 522 (DR-48), and a 178-tick tile fails `make grade-tile-span` at 8.51 ns (DR-34). Both hold at 7.143 ns.
 
-Open in release 1.1 and, where it applies, releases 1.3 and 1.4:
+Open in release 1.1 and, where it applies, releases 1.3, 1.4 and 1.5:
 
-- After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift.
+- After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift, and so does release 1.5. Release 1.6's RTL removes it in the bench's case but is not built.
 - A lane 13 to 25 samples behind the others repeats up to its lag less 12 sets once the last aligned lane is lost (DR-20). This lies outside the 12 samples that the heads must keep, and no event counts it when the loss is a lane reset.
 - Release 1.1 drops or refuses a clean lane in some losses where release 1.0 aligned it correctly, and that lane misses one frame, counted as a lost lane.
 - DR-20 and DR-23 were shown by directed simulations of deskew alone, and are not runs of the bench. The synchronizers never resolve late in the bench, and the silence limit's edges are held by directed runs alone.
