@@ -169,8 +169,10 @@ Release 1.5 is release 1.1 with spare cells added to its routed layout, so that 
 For the chip, release 1.5 differs from release 1.1 as follows:
 
 - Each of the 81 spare groups has two scan flops, and they join the core chains, so chains 4 to 7 are longer (table below). Chains 0 to 3 are unchanged. Test patterns must be made from release 1.5's netlist. The spare flops shift like any other register, are cleared by ``core_rst_n`` and hold 0 in functional mode.
-- The LEF keeps release 1.1's outline, pin shapes and blockages, and its antenna figures change only at pins whose nets the spare cells join, such as ``scan_en``. The timing models and hand-off constraints are built from release 1.5's layout, and the views are in ``views/spare/``.
-- The 162 spare flops and their 81 clock leaf buffers are clocked in every cycle. The power on the workload has not yet been measured on release 1.5.
+- Every mask changes, base layers included, because the spare cells stand in sites that held fillers. A later change on release 1.5 is meant to need metal and via masks alone.
+- The scan chain description, the test patterns and their coverage figure must be made again from release 1.5's netlist, and the tied spare cells are to be reported as tied.
+- The LEF keeps release 1.1's outline, pin shapes and blockages, and the views are in ``views/spare/``. The timing models and hand-off constraints are built from release 1.5's layout and differ from release 1.1's where the spares join a tree: the recovery of ``core_rst_n``, the load of ``scan_en`` (162 more pins) and the ``core_clk`` latency.
+- The 162 spare flops and their 81 clock leaf buffers are clocked in every cycle, which adds to the clock power.
 
 =====================  ================  ================
 Scan chain             Release 1.5       Release 1.1

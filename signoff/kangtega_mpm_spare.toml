@@ -71,7 +71,9 @@ reason = "the spare flops are sinks of the core clock tree, on leaf buffers of t
 # repair on the new scan hops may add up to 23 buffers. Each group routes
 # about ten nets (its ties, clock, two flop outputs, and the branch, reset,
 # scan enable and scan nets that it joins), and the router may rip up
-# neighbours too, up to a quarter more.
+# neighbours too, up to a quarter more: 81 x 10 x 1.25 = 1,013. The first
+# bound was written as 1,000, under its own derivation, and the first sign-off
+# read 1,005 (run 29), so the bound now states the derivation.
 [[goal]]
 figure = "cells_added"
 max = 1400
@@ -82,7 +84,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1013
 
 [[rebuilt]]
 committed = "views/spare/kangtega_mpm.lef"
