@@ -185,7 +185,7 @@ Scan chain             Release 1.5       Release 1.1
 all eight              8,367 flops       8,205 flops
 =====================  ================  ================
 
-Sign-off has not yet been run on release 1.5. The layout stage's own readings and its checks are given in the specification.
+Release 1.5 was signed off in run 29 (*Runs*, run 29), and its pin, clock, crossing and scan tables, generated from its layout, are in ``doc/generated/spare/``. Its worst setup slack is +1.026 ns in the functional mode and +0.874 ns in shift, the recovery of ``core_rst_n`` at a far spare group, and its worst hold slack +0.099 ns, all at 8.51 ns. Its power on the workload is 35.2 mW, 1.7 mW over release 1.1's, of which 0.8 mW is clock power.
 
 Release 1.6
 -----------

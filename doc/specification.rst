@@ -905,7 +905,7 @@ Kept from release 1.1
 
 The stage fails when a cell of the start has been moved, removed or resized. It legalizes the new cells with every cell of the start locked, and routes again only the nets that the spares join. Sign-off's frozen check holds placement, ports, pins, pin order, outline and the clock tree against release 1.1's routed layout, with the spare cells and their leaf buffers excepted by the name ``spare_*``. Its goals bound the cells added to 1,400, the cells moved to 0 and the nets routed again to 1,000. The stage touched 786 nets, and its one round of hold repair routed 20 nets again.
 
-The figures below are the layout stage's own readings, with its own extraction, at its start (release 1.1's routed layout) and after it. Sign-off has not yet been run on release 1.5, and its figures will be given in *Runs* with the release's sign-off run.
+The figures below are the layout stage's own readings, with its own extraction, at its start (release 1.1's routed layout) and after it. Sign-off's figures are in *Runs*, run 29: setup +1.026 ns in the functional mode and +0.874 ns in shift at the slow corner, and hold +0.099 ns at the fast corner.
 
 =============================================  ==========  ==============  =================
 Figure                                         Start       After routing   After hold repair

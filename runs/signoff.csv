@@ -59,3 +59,18 @@ kangtega_mpm_eco,setup_slack_ns,1.03843
 kangtega_mpm_eco,synth_cells,31069
 kangtega_mpm_eco,timed_endpoints,38353
 kangtega_mpm_eco,wire_length_um,2.34981e+06
+kangtega_mpm_spare,bench_dropped_samples,0
+kangtega_mpm_spare,bench_lane_msps,40
+kangtega_mpm_spare,cell_area_um2,841731
+kangtega_mpm_spare,core_area_um2,3.26256e+06
+kangtega_mpm_spare,die_area_um2,3.34361e+06
+kangtega_mpm_spare,excepted_endpoints,4864
+kangtega_mpm_spare,exceptions,12
+kangtega_mpm_spare,hold_slack_ns,0.099016
+kangtega_mpm_spare,max_delays_ns,6
+kangtega_mpm_spare,period_ns,8.51
+kangtega_mpm_spare,power_mw,35.2357
+kangtega_mpm_spare,setup_slack_ns,0.873859
+kangtega_mpm_spare,synth_cells,31069
+kangtega_mpm_spare,timed_endpoints,39001
+kangtega_mpm_spare,wire_length_um,2.40828e+06

@@ -1,6 +1,6 @@
 .. Generated from the placement log by scripts/scan_table.tcl (make doc/generated/scan.rst). Do not edit.
 
-These figures come from the placed layout of commit ``0ff6701``, run 25.
+These figures come from the placed layout of commit ``06ac120``, run 29.
 
 =====  =============  =====  ==============  ===============
 Chain  Clock          Flops  Input           Output

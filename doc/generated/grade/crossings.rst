@@ -1,6 +1,6 @@
 .. Generated from the routed layout by scripts/crossing_table.tcl (make doc/generated/crossings.rst). Do not edit.
 
-These figures come from the routed layout of commit ``0ff6701``, run 25.
+These figures come from the routed layout of commit ``06ac120``, run 29.
 
 ====  ==============  ======  ===========  =====  ==========  =====  ======
 Lane  Pointer         Corner  Spread (ns)  Limit  Delay (ns)  Limit  Result

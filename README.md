@@ -4,11 +4,11 @@ Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-
 
 ![Layout of kangtega_mpm, release 1.1](doc/layout.png)
 
-This README describes release 1.4 at commit `8759096`, on which run 25 built all four layouts and signed each off. The commits after it add the runs' records, their figures, one more broken case of the wrapper check and the documents. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section). It replaces release 1.2. Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it: the same function at 7.143 ns, with 256-word memories in place of the 512-word ones, laid out in a larger outline of its own, where it meets the `core_clk` skew target that release 1.3 misses (the specification's Release 1.4 section, `doc/integration.rst`, sections Release 1.3 and Release 1.4). The picture above is release 1.1, `doc/layout-1.3.png` is release 1.3 and `doc/layout-1.4.png` is release 1.4:
+This README describes release 1.5 at commit `72b985e`. Run 29 built the layouts of releases 1.0, 1.1, 1.3, 1.4 and 1.5 on commit `06ac120` and signed each off, release 1.5 again on `72b985e`, whose only change to the build is one goal's bound. It also describes release 1.6, which exists as RTL and bench only. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section). It replaces release 1.2. Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it, with 256-word memories in a larger outline of its own (the specification's Release 1.4 section). Release 1.5 (`kangtega_mpm_spare`) is release 1.1's routed layout with 81 groups of spare cells, so that a later change costs metal masks alone, and release 1.6 (`kangtega_mpm_metal`) is the change of deskew's timebase meant for those spares, whose metal edit was not made (the specification's Releases 1.5 and 1.6 section, `doc/integration.rst`). The picture above is release 1.1, `doc/layout-1.3.png` is release 1.3, `doc/layout-1.4.png` is release 1.4 and `doc/layout-1.5.png` is release 1.5 with its spare groups marked:
 
 ![Layout of kangtega_mpm_140_split, release 1.4](doc/layout-1.4.png)
 
-Run 25 (`runs/25-release-1.4.rst`) built the four layouts from a clean checkout with an empty build folder and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`), release 1.3 (`signoff/kangtega_mpm_140.toml`) and release 1.4 (`signoff/kangtega_mpm_140_split.toml`). The project's own checks passed on all four layouts and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
+Run 29 (`runs/29-release-1.5.rst`) built the five layouts from a clean checkout with an empty build folder and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`), release 1.3 (`signoff/kangtega_mpm_140.toml`), release 1.4 (`signoff/kangtega_mpm_140_split.toml`) and release 1.5 (`signoff/kangtega_mpm_spare.toml`), and sign-off's function checks of release 1.6 (`signoff/kangtega_mpm_metal.toml`). The project's own checks passed on every layout and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
 
 Release 1.2 stays buildable from its release commit: `git worktree add ../kangtega-1.2 71b1b3c && make -C ../kangtega-1.2 grade` builds its layout, and `make -C ../kangtega-1.2 grade-signoff` signs it off (run 17, `runs/17-release-1.2.rst`).
 
@@ -16,38 +16,38 @@ Release 1.2 stays buildable from its release commit: `git worktree add ../kangte
 
 Every figure comes from run 25: the sign-off command's report and the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. The figures of releases 1.0 and 1.1 equal those of run 12, and those of release 1.3 those of runs 21 and 22.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Release 1.4 (140 MHz, split) | Source |
-|---|---|---|---|---|---|---|
-| `core_clk` period | 8.51 ns (1.0, 1.1), 7.143 ns (1.3, 1.4) | 8.51 ns | 8.51 ns | 7.143 ns | 7.143 ns | sign-off goals |
-| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | +0.494 / +1.769 ns | sign-off slack |
-| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | +1.201 ns | sign-off slack |
-| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | +0.097 ns | sign-off slack |
-| Sustained rate of the lowest lane | 40 MS/s on all four lanes | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | testbench `+test=workload` |
-| Samples dropped in the workload | 0 | 0 | 0 | 0 | 0 | testbench `+test=workload` |
-| Testbench runs that pass | every run | 12 of 12 | 12 of 12 | 12 of 12 at 7.143 ns | 12 of 12 and the 3 of the second bench, at 7.143 ns | sign-off bench |
-| Coverage, lines / branches | 90% | 99.4% / 97.6% | 99.4% / 97.6% | 99.4% / 97.6% | 99.5% / 97.7% | sign-off coverage |
-| Mutants caught, general / control draw | 85% / 70% | 100% / 95% (the `set_sample` mutant, proved equal in functional mode) | 100% / 95% (`make signoff` only) | 100% / 95% (run 22; 96.7% / 95% in run 21, before the saturation step) | 96.7% / 95% (the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, and `set_sample`) | sign-off mutants |
-| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | the same, at 7.143 ns | sign-off slack, testbench |
-| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | 8 on all 19 words (57.1 ns) | `make check-latency` (RTL) |
-| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | its own at RTL freeze: die 2,452.32 x 1,546.02 um (3,791,336 um2, ceiling 3,900,000), core 2,432.16 x 1,523.34 um (1.597:1); ports and pin order held by the frozen check | sign-off placement, goals and frozen |
-| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | 51.9% at the floorplan, 53.2% placed, 54.5% routed | `make check-utilization` |
-| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | 39,122 placed, 41,860 routed | flow and sign-off placement |
-| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | 32,029 (at 7.143 ns) | sign-off size |
-| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | 866,312 um2 | sign-off placement |
-| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | 14: four 256x32, eight 256x32 two-port, two 256x64 | sign-off macros |
-| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | - | sign-off frozen and goals |
-| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | 0.400 / 2.416 ns, 0.163 / 1.061 ns | `make check-clocks` |
-| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | 0.070 / 1.019 ns, 0.029 / 0.445 ns | `make check-clocks` |
-| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | 0.058 ns worst | `make check-clocks` |
-| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | 0.336 / 0.141 ns | `make check-gray` |
-| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | 0.545 / 0.216 ns | `make check-gray` |
-| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | +2.625 / +2.326 ns, +2.568 / +2.670 ns | `make check-gray` |
-| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | 0.051% worst rail | sign-off ir (fed at every TopMetal1 pin shape) |
-| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | 38.6 mW | sign-off power |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | the same | sign-off routing |
-| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | 0 and clean | sign-off drc, lvs |
-| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | 8 chains, 8,404 flops, 8,916 bits | `make check-scan` |
-| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | all built, in `views/split/`, each model within 6.8 ps of the block | `make views`, `make eco-views`, `make grade-views`, `make split-views`, sign-off rebuilt |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Release 1.4 (140 MHz, split) | Release 1.5 (spares) | Release 1.6 (RTL and bench only) | Source |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` period | 8.51 ns (1.0, 1.1), 7.143 ns (1.3, 1.4) | 8.51 ns | 8.51 ns | 7.143 ns | 7.143 ns | 8.51 ns | 8.51 ns | sign-off goals |
+| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | +0.494 / +1.769 ns | +1.026 / +1.786 ns | not built | sign-off slack |
+| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | +1.201 ns | +0.874 ns (recovery of `core_rst_n` at a far spare group) | not built | sign-off slack |
+| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | +0.097 ns | +0.099 ns | not built | sign-off slack |
+| Sustained rate of the lowest lane | 40 MS/s on all four lanes | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | testbench `+test=workload` |
+| Samples dropped in the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench `+test=workload` |
+| Testbench runs that pass | every run | 12 of 12 | 12 of 12 | 12 of 12 at 7.143 ns | 12 of 12 and the 3 of the second bench, at 7.143 ns | 12 of 12 | 12 of 12 and `catch_up_loss` in the second bench | sign-off bench |
+| Coverage, lines / branches | 90% | 99.4% / 97.6% | 99.4% / 97.6% | 99.4% / 97.6% | 99.5% / 97.7% | 99.4% / 97.6% | 99.5% / 97.8% | sign-off coverage |
+| Mutants caught, general / control draw | 85% / 70% | 100% / 95% (the `set_sample` mutant, proved equal in functional mode) | 100% / 95% (`make signoff` only) | 100% / 95% (run 22; 96.7% / 95% in run 21, before the saturation step) | 96.7% / 95% (the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, and `set_sample`) | 100% / 95% (`set_sample`) | 100% / 95% (`set_sample`) | sign-off mutants |
+| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | the same, at 7.143 ns | the same | the same (RTL) | sign-off slack, testbench |
+| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | 8 on all 19 words (57.1 ns) | 8 on all 19 words (release 1.1's RTL) | not measured | `make check-latency` (RTL) |
+| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | its own at RTL freeze: die 2,452.32 x 1,546.02 um (3,791,336 um2, ceiling 3,900,000), core 2,432.16 x 1,523.34 um (1.597:1); ports and pin order held by the frozen check | release 1.1's, held by the frozen check | - | sign-off placement, goals and frozen |
+| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | 51.9% at the floorplan, 53.2% placed, 54.5% routed | 54.9% routed | - | `make check-utilization` |
+| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | 39,122 placed, 41,860 routed | 39,383 routed | - | flow and sign-off placement |
+| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | 32,029 (at 7.143 ns) | 31,069 (release 1.1's netlist, the equivalence reference) | 31,127 in the trial synthesis (run 28) | sign-off size |
+| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | 866,312 um2 | 841,731 um2 | - | sign-off placement |
+| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | 14: four 256x32, eight 256x32 two-port, two 256x64 | the same as release 1.1 | - | sign-off macros |
+| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | - | spares: 1,306 added by sign-off's count, 0 moved, 1,005 nets routed again (goals 1,400, 0, 1,013) | metal edit not made: no cell or net touched | sign-off frozen and goals |
+| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | 0.400 / 2.416 ns, 0.163 / 1.061 ns | 0.425 / 2.309 ns, 0.171 / 0.993 ns | - | `make check-clocks` |
+| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | 0.070 / 1.019 ns, 0.029 / 0.445 ns | 0.064 / 0.895 ns, 0.033 / 0.379 ns | - | `make check-clocks` |
+| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | 0.058 ns worst | 0.033 ns worst | - | `make check-clocks` |
+| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | 0.336 / 0.141 ns | 0.337 / 0.144 ns | - | `make check-gray` |
+| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | 0.545 / 0.216 ns | 0.537 / 0.213 ns | - | `make check-gray` |
+| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | +2.625 / +2.326 ns, +2.568 / +2.670 ns | +2.527 / +2.421 ns, +2.538 / +2.721 ns | - | `make check-gray` |
+| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | 0.051% worst rail | 0.034% worst rail | - | sign-off ir (fed at every TopMetal1 pin shape) |
+| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | 38.6 mW | 35.2 mW (clock 8.9 mW) | - | sign-off power |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | the same | the same | - | sign-off routing |
+| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | - | sign-off drc, lvs |
+| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | 8 chains, 8,404 flops, 8,916 bits | 8 chains, 8,367 flops, 8,879 bits (chains 4 to 7 longer by 48, 30, 30 and 54) | - | `make check-scan` |
+| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | all built, in `views/split/`, each model within 6.8 ps of the block | all built, in `views/spare/`; LEF as release 1.1's | none | `make views`, `make eco-views`, `make grade-views`, `make split-views`, sign-off rebuilt |
 
 The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the chip's TopMetal2 grid would, and the chip's own drop adds to it. The correction latency is not seen at the ports, so a directed simulation of the RTL measures it, and it meets the limit with no cycle to spare.
 
@@ -102,8 +102,9 @@ Open in releases 1.5 and 1.6:
 
 - Release 1.6's metal edit is not made, so release 1.6 has no layout, views, equivalence of a layout with its RTL or sign-off, and the tags stay shifted in every built release (DR-66). The change that holds back a joining lane's catch-up while an aligned lane has had a parity error was not evaluated.
 - Release 1.6's count is cleared by parity errors of an unaligned lane and follows the lowest-numbered joining lane, so a noisy lane or two joining lanes leave the tags shifted (DR-69), and the residual shifts of the specification have no bench step. `metal/slip_cone.v` repeats the new RTL by hand, unchecked.
-- The spare flops' clock arrival against their bin's registers is not reported or bounded, and their leaf buffers hang up to 405 um from their group (DR-67). The core reset reaches some groups over 620 um. Chains 4 to 7 were not balanced again, and test patterns were not generated on release 1.5 (DR-72).
-- CI was not timed alone after the change: both measured runs shared the machine with sign-off runs (run 26).
+- The spare flops arrive -0.085 to +0.145 ns from their bin's mean at the slow corner (`make spare-clock-report`), with no bound set, and their leaf buffers hang up to 405 um from their group (DR-67). The core reset reaches some groups over 620 um. Chains 4 to 7 were not balanced again, and test patterns were not generated on release 1.5 (DR-72).
+- CI was not timed alone after the change before the landing: both measured runs shared the machine with sign-off runs (run 26).
+- Sign-off reads release 1.5's fast-corner hold slack as +0.099 ns, under the flow's 0.1 ns, as in release 1.1. Release 1.5's shift-mode setup is +0.874 ns, the recovery of `core_rst_n` at a far group.
 
 Closed in release 1.4:
 
