@@ -29,6 +29,7 @@ ci28     b9804e8    derivative's bench in initial blocks; the release 1.5     1,
                     layout stage ran beside it
 ci29     564772d    and the CI split above; the release 1.5 sign-off run      1,708 s
                     and release 1.6's function checks ran beside it
+ci30     c8f558e    the landing's content, alone on a quiet machine           1,040 s
 =======  =========  =======================================================  =========
 
-In ``ci29`` the longest job was release 1.0's bench and coverage (1,704 s), which built the locked bench twice while two sign-off runs shared the machine. Its release 1.4 function checks took 1,256 s with the mutants, and releases 1.1 and 1.3 took 1,152 and 1,173 s for one build and the runs each. A CI run alone on the changed checkout was not made before this record, because the machine was busy with the release run. The landing's CI run is the figure alone.
+In ``ci29`` the longest job was release 1.0's bench and coverage (1,704 s), which built the locked bench twice while two sign-off runs shared the machine. Its release 1.4 function checks took 1,256 s with the mutants, and releases 1.1 and 1.3 took 1,152 and 1,173 s for one build and the runs each. Run alone after run 29 (``ci30``), CI took 1,040 s, 17 minutes, against 6,729 s before.
