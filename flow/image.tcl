@@ -8,7 +8,8 @@ read_def $::env(IMAGE_DEF)
 # cells, macros and signal routing over the bare core, without the grid that
 # would cover them. IMAGE_WIDTH, where given, sets the width in pixels, and
 # IMAGE_HIGHLIGHT marks the instances whose names match it, over the
-# placement alone.
+# placement alone, and IMAGE_EDIT_NETS the nets whose names match it in a
+# second colour, with the instances that they join.
 proc draw_layout {} {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -25,6 +26,9 @@ proc draw_layout {} {
         gui::set_display_controls "Nets/*" visible false
         gui::set_display_controls "Shape Types/Routing/*" visible false
         select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    }
+    if {[info exists ::env(IMAGE_EDIT_NETS)]} {
+        select -type Net -name $::env(IMAGE_EDIT_NETS) -highlight 1
     }
     if {[info exists ::env(IMAGE_WIDTH)]} {
         save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
