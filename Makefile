@@ -549,21 +549,21 @@ test:
 
 # The whole sign-off of the releases. Release 1.1 is a change on release
 # 1.0's routed layout and release 1.5 adds spares to release 1.1's, while
-# releases 1.3 and 1.4 are laid out on their own, so the layouts are built
-# first, side by side where they can be. Each release then runs the command
-# on its final layout after the views that it compares with the committed
-# ones, then every own check and broken case, each run even when another
-# fails. Release 1.6 is RTL and bench only, and gets sign-off's function
-# checks. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# releases 1.3 and 1.4 are laid out on their own, and release 1.6 is a metal
+# edit of release 1.5's, so the layouts are built first, side by side where
+# they can be. Each release then runs the command on its final layout after
+# the views that it compares with the committed ones, then every own check and
+# broken case, each run even when another fails. SIGNOFF_FLAGS=--record renews
+# the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS   = 3
 
 .PHONY: release-signoff
 signoff: eco-sources grade-sources split-sources metal-sources
 	$(MAKE) eco-synth
-	$(MAKE) -j 4 --output-sync=target $(GDS_FILE) $(ECO_FINAL_DEF) $(SPARE_FINAL_DEF) grade split
+	$(MAKE) -j 4 --output-sync=target $(GDS_FILE) $(ECO_FINAL_DEF) $(SPARE_FINAL_DEF) $(METAL_FINAL_DEF) grade split
 	$(MAKE) -j 6 --output-sync=target -k release-signoff eco-signoff spare-signoff grade-signoff split-signoff \
-	    metal-function
+	    metal-signoff
 
 release-signoff: $(GDS_FILE) views-files
 	@status=0; \

@@ -1,5 +1,5 @@
-# Release 1.6 exists as RTL and bench only: its metal edit on release 1.5 is
-# not made, so only the function checks run on it (make metal-function).
+# Release 1.6: release 1.1's RTL with deskew's change, made in metal and via
+# alone on release 1.5's spare cells (metal/metal.tcl, metal/edit.tcl).
 include = ["signoff/kangtega_mpm.limits.toml", "metal/bench.toml"]
 name = "kangtega_mpm_metal"
 design = "metal/design.json"
@@ -65,3 +65,28 @@ reason = "scan flops and the eight chains are put in by the layout flow, and the
 start = "build/kangtega_mpm_spare/final/kangtega_mpm.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.6 may rewire only spare cells and placed tie cells, in metal and via"
+
+# A metal-only change adds, removes and resizes no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[rebuilt]]
+committed = "views/metal/kangtega_mpm.lef"
+built = "build/kangtega_mpm_metal/views/kangtega_mpm.lef"
+
+[[rebuilt]]
+committed = "views/metal/kangtega_mpm_*.lib"
+built = "build/kangtega_mpm_metal/views/kangtega_mpm_*.lib"
+
+[[rebuilt]]
+committed = "views/metal/kangtega_mpm_*.sdc"
+built = "build/kangtega_mpm_metal/views/kangtega_mpm_*.sdc"
