@@ -104,7 +104,7 @@ METAL_SETTINGS = METAL_REACH METAL_ALTERNATE_COST SPARE_PREFIX ROUTE_LAYER_ADJUS
 
 METAL_RUN = METAL_START_DB=$(SPARE_DB) METAL_START_SPEF=$(SPARE_SPEF)
 
-.PHONY: metal metal-final metal-bad
+.PHONY: metal metal-final metal-bad metal-nets
 
 ifneq ($(HOLD_DB),$(METAL_DB))
 $(METAL_DIR)/inputs.md5: $(SPARE_DB) FORCE
@@ -193,3 +193,9 @@ $(METAL_PICTURE): $(METAL_FINAL_DEF) flow/image.tcl
 
 metal-picture: $(METAL_PICTURE)
 	cp $< doc/layout-1.6.png
+
+# The nets of release 1.5's final netlist that carry the functions of
+# deskew's registers which the edit reads: a finder for metal/edit.tcl's
+# sources, whose choice equivalence then proves.
+metal-nets: $(SPARE_FINAL_DEF)
+	python3 scripts/net_functions.py $(firstword $(SLOW_LIB_FILES)) $(SPARE_BUILD)/final/$(DESIGN_NAME).v
