@@ -15,7 +15,11 @@
 # eco_orphan_any_joining_net, eco_orphan_joining_N_net (lane N JOINING),
 # eco_orphan_counting_net (refuse_count non-zero), eco_orphan_refuse_start_net,
 # eco_orphan_refusing_net and eco_orphan_marker_set_kept_net (not
-# marker_set_left).
+# marker_set_left), and for the inputs of lanes 2 and 3, whose registers drive
+# eight pins already, eco_orphan_tap_5_net (a buffer of in_valid[2]) and
+# _01532_ (the inverse of in_valid[3]). No source takes more than the
+# library's fanout limit of 8, and refuse_start reaches the counter through a
+# spare buffer for that reason.
 #
 #   parity_seen = |event_parity
 #   slip_armed' = any_settled & (parity_seen | slip_armed & !marker_set_left)
@@ -47,12 +51,14 @@ set ::metal_edit {
     {slip_sets_next_1    nor2  {421 653} {A slip_clear B flip_n_1}}
     {slip_sets_next_2    nor2  {424 789} {A slip_clear B flip_n_2}}
     {slip_sets_next_3    nor2  {276 820} {A slip_clear B flip_n_3}}
-    {toggle_0_n          nor2  {288 627} {A net:eco_orphan_refuse_start_net B slip_step}}
+    {refuse_start_local  buf   {near net:eco_orphan_refuse_start_net slip_sets_0 slip_sets_1 slip_sets_2 slip_sets_3}
+                               {A net:eco_orphan_refuse_start_net}}
+    {toggle_0_n          nor2  {288 627} {A refuse_start_local B slip_step}}
     {toggle_1_n          a21oi {421 653}
-                               {A1 slip_step A2 slip_sets_0 B1 net:eco_orphan_refuse_start_net}}
-    {toggle_2_n          nor2  {424 789} {A net:eco_orphan_refuse_start_net B carry_2}}
+                               {A1 slip_step A2 slip_sets_0 B1 refuse_start_local}}
+    {toggle_2_n          nor2  {424 789} {A refuse_start_local B carry_2}}
     {toggle_3_n          a21oi {276 820}
-                               {A1 carry_2 A2 slip_sets_2 B1 net:eco_orphan_refuse_start_net}}
+                               {A1 carry_2 A2 slip_sets_2 B1 refuse_start_local}}
     {carry_2             nor2  {421 653} {A slip_step_n B sets_01_n}}
     {slip_step_n         mux2  {421 653}
                                {S net:eco_orphan_any_settled_net A0 withheld_tick_n A1 armed_word_n}}
@@ -67,10 +73,10 @@ set ::metal_edit {
                                {A net:eco_orphan_any_settled_net B sets_full}}
     {withholding         mux2  {424 789}
                                {S net:eco_orphan_counting_net A0 lo A1 refusal_open}}
-    {joining_3_word      mux2  {near net:eco_orphan_joining_3_net reg:u_deskew.in_valid[3]}
-                               {S net:eco_orphan_joining_3_net A0 lo A1 reg:u_deskew.in_valid[3]}}
-    {joining_2_word      mux2  {near joining_3_word net:eco_orphan_joining_2_net reg:u_deskew.in_valid[2]}
-                               {S net:eco_orphan_joining_2_net A0 joining_3_word A1 reg:u_deskew.in_valid[2]}}
+    {joining_3_word      mux2  {near net:eco_orphan_joining_3_net net:_01532_}
+                               {S net:_01532_ A0 net:eco_orphan_joining_3_net A1 lo}}
+    {joining_2_word      mux2  {near joining_3_word net:eco_orphan_joining_2_net net:eco_orphan_tap_5_net}
+                               {S net:eco_orphan_joining_2_net A0 joining_3_word A1 net:eco_orphan_tap_5_net}}
     {joining_1_word      mux2  {near joining_2_word net:eco_orphan_joining_1_net reg:u_deskew.in_valid[1]}
                                {S net:eco_orphan_joining_1_net A0 joining_2_word A1 reg:u_deskew.in_valid[1]}}
     {joining_word        mux2  {near joining_1_word net:eco_orphan_joining_0_net reg:u_deskew.in_valid[0]}

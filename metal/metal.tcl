@@ -417,6 +417,10 @@ if {![file exists $drc_report]} {
     result routing [expr {$lines == 0}] "$lines lines of violations in metal_drc.rpt"
 }
 result antennas [expr {$antennas == 0}] "$antennas violations, $diodes spare diodes joined"
+set channel [open $::env(REPORTS)/metal.electrical.rpt]
+set electrical [llength [regexp -all -inline -line {VIOLATED} [read $channel]]]
+close $channel
+result electrical [expr {$electrical == 0}] "$electrical slew, capacitance or fanout violations in metal.electrical.rpt"
 result setup [expr {$setup_routed >= 0}] [format "slow corner WNS %.3f ns, %.3f ns at the start" $setup_routed $setup_start]
 result hold [expr {$hold_routed >= 0}] \
     [format "fast corner WNS %.3f ns, %.3f ns at the start; no cell can repair it" $hold_routed $hold_start]
