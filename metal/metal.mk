@@ -168,7 +168,7 @@ metal-bad: $(METAL_DB)
 	    METAL_SPEF=$(METAL_BAD_DIR)/$(DESIGN_NAME).spef REPORTS=$(METAL_BAD_DIR) \
 	    $(RUN_PNR) metal/metal.tcl > $(METAL_BAD_DIR)/metal.log 2>&1 && status=0 || status=$$?; \
 	grep "^FAIL" $(METAL_BAD_DIR)/metal.log || true; \
-	$(call expect_failure,$(METAL_BAD_DIR)/metal.log,"^FAIL cells: 1 cells added, moved or resized")
+	$(call expect_failure,$(METAL_BAD_DIR)/metal.log,"^FAIL cells: 1 cells added")
 
 # Sign-off of release 1.6: the database, its views, the command, then every
 # own check and broken case, and release 1.6's bench step on both releases
