@@ -407,7 +407,7 @@ Release 1.4, the derivative with split memories, changes the memories and the fl
 Releases 1.5 and 1.6
 --------------------
 
-Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is a change of deskew's timebase to be made in metal alone on them (specification, Releases 1.5 and 1.6). DR-61 to DR-65 are the findings of the review of the plan for the two releases. The specification's section on them was then reviewed, before any metal edit, by a reviewer who had no part in it and got only the specification, the interface and the plan. DR-66 to DR-73 are that review's findings. Testbench runs are those of release 1.1's design description and release 1.6's, at 8.51 ns.
+Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is a change of deskew's timebase made in metal alone on them (specification, Releases 1.5 and 1.6). DR-61 to DR-65 are the findings of the review of the plan for the two releases. The specification's section on them was then reviewed, before any metal edit, by a reviewer who had no part in it and got only the specification, the interface and the plan. DR-66 to DR-73 are that review's findings, and DR-74 and DR-75 the designers' own from the metal edit. Testbench runs are those of release 1.1's design description and release 1.6's, at 8.51 ns.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +422,7 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
      - After every ALIGNED lane is lost during a catch-up, a change that marks later sets untagged never lets the statistics release a region's limits, because they are released only at a tagged last sample while regions are still pushed. The sample path never reports empty, and the next configuration packet holds ``traj_ready`` low until a core reset.
      - critical
      - Release 1.6 keeps tags, tile toggles, last and checked flags, and puts the timebase back on the joining lane's schedule by withholding as many ticks as the catch-up sent sets early.
-     - ``+test=catch_up_loss`` (run 28): a configuration packet and a vector after the loss are taken and checked on release 1.6. ``make metal-shift-base`` shows the run failing on release 1.1. The metal edit is not made (DR-66), so no layout carries the change.
+     - ``+test=catch_up_loss`` (run 28): a configuration packet and a vector after the loss are taken and checked on release 1.6. ``make metal-shift-base`` shows the run failing on release 1.1. Release 1.6's layout is proven equal to that RTL, and its gate-level simulation runs the step on the final netlist (sign-off equiv, rtl and gatesim, run 31).
    * - DR-62
      - Release 1.6 needs registers. With the spare flops' clock tied, an edit must hang them on a ``core_clk`` leaf, and the leaves are at the fanout limit while fast-corner hold is under 0.1 ns with no cell to repair it.
      - high
@@ -442,17 +442,17 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
      - An edit on the history-to-statistics hop takes a weak spare up to 140 um off the path and detours about 300 um, on a path that crosses the block in one cycle. Release 1.6 can neither resize, buffer nor add a diode.
      - medium
      - Each group holds a strong buffer, a strong inverter and an antenna diode. The edit is placed where its nets stay short, in the groups over deskew, and its new nets are timed at both corners with the spares' own drive.
-     - not covered: the edit is not made (DR-66), so no new net is timed
+     - the metal stage's report of the paths through the new nets at both corners (run 30: setup +0.99 ns at the slow corner, hold +0.30 ns at the fast corner, ``tick``'s input +2.78 ns) and release 1.6's sign-off slack and electrical checks at both corners (run 31). ``event_parity[3]``'s 1,300 um hop is driven by the strong buffer of the group beside its register, and ``tick``'s old input by the one beside ``tick``.
    * - DR-66
      - The record of the decision not to make the edit did not prove it. Reach was never defined, the OAI21 stand-in for a NOR2 was given its third input tied low (which makes it a constant), a spare rule was said to give ten groups where it gives twelve cells of each type in six, and a smaller change that holds back the catch-up was not examined.
      - high
-     - Reach is defined as 400 um from the middle of deskew's control registers, which holds ten groups. The decision rests on the netlist: the change reads ``release_set``, the timebase tick, ``any_settled``, ``lane_joining``, ``refuse_start`` and ``marker_set_left``, of which only the OR of the first two is a net. The stand-in and the rule are corrected, and the other change is named as not evaluated.
-     - ``make metal-spare-map`` for the cone on the spare types (run 28). Not covered: a mapping on release 1.5's netlist with the real spares, an equivalence of it with release 1.6's RTL, and the change that holds back the catch-up.
+     - Reach was defined, the stand-in and the rule corrected. The decision itself was then found wrong (DR-74), and the edit was made: 45 spares within 248 um of the cells that each gate joins, an OAI21 serving as a NOR2 only with its AND input at the constant 1 of a spare inverter. The change that holds back the catch-up was not needed and was not evaluated.
+     - ``make metal`` and release 1.6's sign-off (runs 30 and 31): equiv, rtl, frozen with base layers, goals of no cell added, removed or resized
    * - DR-67
      - A spare leaf buffer hangs on the nearest branch with a load to spare, up to 405 um away, and drives two sinks, so the spare flops are clocked off their neighbours' time by an amount nobody reported. An edit's short path from a deskew register through one gate into a spare flop can then miss hold at the fast corner, with no buffer to fix it.
      - high
      - Report each spare flop's clock arrival against the mean of its bin's registers at both corners, bound it, and take the branch that clocks the group's own bin.
-     - ``make spare-clock-report`` (run 27): the 150 spare flops in bins with ``core_clk`` registers arrive -0.085 to +0.145 ns from their bin's mean at the slow corner and -0.053 to +0.057 ns at the fast corner, and 12 stand in bins with none. Release 1.5's sign-off clocks and the own clock check count them among ``core_clk``'s registers (run 29). Not covered: a bound, the branch rule, and an edit's hold.
+     - ``make spare-clock-report`` (run 27): the 150 spare flops in bins with ``core_clk`` registers arrive -0.085 to +0.145 ns from their bin's mean at the slow corner and -0.053 to +0.057 ns at the fast corner, and 12 stand in bins with none. Release 1.5's sign-off clocks and the own clock check count them among ``core_clk``'s registers (run 29). Release 1.6's edit uses five spare flops, and the worst hold path through its new nets has +0.30 ns at the fast corner (run 30). Not covered: a bound and the branch rule.
    * - DR-68
      - Release 1.5's figures were the layout stage's own. Its hold of 0.101 ns after repair could read under 0.1 ns at sign-off, fillers taken out could count as removed cells, the spare flops are constant in functional mode, and equivalence must be held to functional mode.
      - high
@@ -461,7 +461,7 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
    * - DR-69
      - A disconnected lane 3 that sends parity errors every few cycles clears the count, so after a loss the tags stay 9 to 11 sets off as in release 1.1. With lanes 1 and 2 rejoining 1 and 4 samples ahead, the count follows lane 1 while lane 2 drives the releases, and about 3 ticks too few are withheld.
      - medium
-     - Arm and clear the count on parity errors of ALIGNED lanes only, and count the words of the earliest JOINING lane. Both cost gates that the spares within reach do not hold (DR-66).
+     - Arm and clear the count on parity errors of ALIGNED lanes only, and count the words of the earliest JOINING lane. Not made: release 1.6 keeps the rule that its RTL, bench and equivalence cover, and a new rule would need its own bench steps and a second edit.
      - not covered: the RTL keeps the rule, the specification lists the cases, and neither has a bench step
    * - DR-70
      - The host was promised tags within one set of schedule, while the residual cases leave them up to 12 sets late, and a parity error earlier in the frame leaves them early by d, which is worse than release 1.1. The Deskew section said that ticks never stop and Known limitations did not say that release 1.5 keeps the shift.
@@ -483,3 +483,13 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
      - low
      - Specification correction: the inversion takes precedence, the step passes only with a fitted slip of 0 sets, and the 49 cells are the whole design's difference against the 42 of the changed logic.
      - not a case for a run
+   * - DR-74
+     - The decision not to make the edit read the changed logic against release 1.1's synthesized netlist, where ``any_settled``, ``lane_joining``, ``refuse_start`` and ``marker_set_left`` are not nets. The layout that the edit changes is release 1.1's routed one, whose own change added gates that hold them, so the edit was dropped for a reason that did not hold.
+     - high
+     - The edit reads the nets of release 1.1's change (``eco_orphan_*``), found by simulating release 1.5's netlist with random register values against each signal's function (``make metal-nets``), and is proven equal to release 1.6's RTL. The specification's trial section records the error.
+     - release 1.6's sign-off equiv and rtl (runs 30 and 31)
+   * - DR-75
+     - Synthesis keeps a register that resets to 1 inverted in a register that resets to 0. The first edit read ``frame_position``'s outputs as its value, so ``marker_set_left`` was taken as a frame position of 15, and ``slip_armed`` would have stayed armed past the marker set.
+     - medium
+     - The edit reads the inverse of ``marker_set_left`` that release 1.1's change made. Every signal that the edit reads from an existing net is named in ``metal/edit.tcl`` with its function.
+     - sign-off equiv found ``slip_armed``'s next state different on the first edit and passed on the second (run 30)

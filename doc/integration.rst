@@ -190,11 +190,17 @@ Release 1.5 was signed off in run 29 (*Runs*, run 29), and its pin, clock, cross
 Release 1.6
 -----------
 
-Release 1.6 is a change of deskew's timebase that was to be made in metal alone on release 1.5's layout (*Kangtega-MPM specification*, section Releases 1.5 and 1.6). It is not built. The change needs more spare cells than lie within reach of deskew, so release 1.6 has no layout, views or sign-off. Its RTL and bench change is kept as a patch after release 1.1's.
+Release 1.6 is release 1.5 with a change of deskew's timebase made in metal and via alone (*Kangtega-MPM specification*, sections Releases 1.5 and 1.6 and The metal edit). The outline, pins, pin order, supply pins, blockages and every base layer are release 1.5's, and the frozen check of its sign-off holds base layers, ports, pins, pin order and outline against release 1.5's layout. For the chip the block drops into release 1.5's place, and its views are in ``views/metal/``.
 
-Had it been built, release 1.6 would have differed from release 1.5 only in the tags after a loss during a catch-up. After every aligned lane is lost during a catch-up on a marker with a parity error in every aligned lane, the position tags of later sets would stay correct to within one set, where release 1.1 leaves them shifted by up to about 24 sets until the next core reset. The trailer of such a tile would still count the lost lanes and the parity errors, and no field would show the correction. During the refusal that follows the loss, up to 13 fewer sets without a valid lane would leave deskew than in release 1.1. The ports, pins, timing models and scan chains would be release 1.5's.
+For the chip, release 1.6 differs from release 1.5 as follows:
 
-Until then, a controller that needs exact tags after a tile whose trailer counts lost lanes must restart the job after a core reset, as in release 1.1 (section Sensor heads).
+- Tags: after every aligned lane is lost during a catch-up on a marker with a parity error in every aligned lane, the position tags of later sets are on schedule to within one set, where releases 1.1 and 1.5 leave them shifted by up to about 24 sets until the next core reset. The residual shifts that the specification lists remain. During the refusal that follows such a loss, up to 13 fewer sets without a valid lane leave deskew than in release 1.5.
+- Trailers and ports: unchanged. The trailers count lost lanes, refused markers and parity errors as before, and no field shows the withheld ticks. A controller need no longer restart a job after a tile whose trailer counts lost lanes only because its later tags may be shifted.
+- Masks: Metal1 to Metal5 and Via1 to Via4 change. TopMetal1, TopMetal2 and every base layer are release 1.5's.
+- Scan: the chains, their order and lengths are release 1.5's. Five spare flops in the core chains now hold ``slip_armed`` and ``slip_sets[3:0]``, and 40 spare gates now compute, so the test patterns and their coverage figure must be made again from release 1.6's netlist, and these cells are no longer to be reported as tied.
+- LEF: byte for byte release 1.5's. Timing models and hand-off constraints are built from release 1.6's layout. No port path was edited, but the router moved some neighbouring wires, and the figures differ from release 1.5's by up to 23 ps in the slow functional model and about 1 ps in the constraints' port delays.
+
+Release 1.6 was signed off in run 31 (*Runs*, run 31), and its pin, clock, crossing and scan tables, generated from its layout, are in ``doc/generated/metal/``.
 
 Hand-off views
 --------------

@@ -568,7 +568,7 @@ Note that while such a lane catches up on a marker with a parity error, the boun
 
 The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
 
-The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for every release built, release 1.5 included. Release 1.6, which exists as RTL only, keeps the tags on the joining lane's schedule in this case, and the shifts that it leaves, one of them larger than release 1.1's (early by d where release 1.1 is early by d less the sets caught up), are listed in Releases 1.5 and 1.6.
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for every release built, release 1.5 included. Release 1.6 keeps the tags on the joining lane's schedule in this case, and the shifts that it leaves, one of them larger than release 1.1's (early by d where release 1.1 is early by d less the sets caught up), are listed in Releases 1.5 and 1.6.
 
 A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
@@ -834,7 +834,7 @@ The grid is release 1.0's. The array supply ``VDDARRAY!`` of a 256-word half run
 Releases 1.5 and 1.6: spare cells and a metal-only change
 ---------------------------------------------------------
 
-Release 1.5, the level ``kangtega_mpm_spare``, is release 1.1's routed layout with spare cells added in its free sites by a scripted layout stage. The spares are in the base layers, so that a later change of function costs only metal and via masks. Release 1.5 keeps release 1.1's function, clocks, outline, pins and pin order at 8.51 ns, under the locked limits of release 1.0. Release 1.6, the level ``kangtega_mpm_metal``, is a change of deskew's timebase to be made in metal alone on release 1.5's layout. Its RTL is written and passes its bench, but the change does not fit the spares within reach of deskew, and its metal edit has not been made (see Release 1.6 below).
+Release 1.5, the level ``kangtega_mpm_spare``, is release 1.1's routed layout with spare cells added in its free sites by a scripted layout stage. The spares are in the base layers, so that a later change of function costs only metal and via masks. Release 1.5 keeps release 1.1's function, clocks, outline, pins and pin order at 8.51 ns, under the locked limits of release 1.0. Release 1.6, the level ``kangtega_mpm_metal``, is a change of deskew's timebase made in metal alone on release 1.5's layout: 45 of its spare cells are rewired by a scripted stage, and no cell is added, removed, moved or resized (see Release 1.6 and The metal edit below).
 
 ======================  =======  ============================  ==============================================
 Level                   Release  Start                         What may change
@@ -932,7 +932,7 @@ Register            Bits  Function
                           the refusal starts
 ==================  ====  =====================================================================
 
-During a catch-up, deskew counts the words of the lowest-numbered JOINING lane that arrive after the last parity error in any lane. The count is armed by a parity error while some lane is ALIGNED, and disarmed by the next marker set or when no lane is ALIGNED. It is cleared by every parity error while some lane is ALIGNED and by every release in which no lane is JOINING. In the cycle in which the refusal of first markers starts, the count is inverted. In each later cycle of the refusal, a timebase tick that falls due while the count is not all ones is withheld and raises the count by one. A withheld tick still subtracts ``TIMEBASE_PERIOD`` from the accumulator, so the ticks that follow keep their phase. The count is cleared when the refusal ends.
+During a catch-up, deskew counts the words of the lowest-numbered JOINING lane that arrive after the last parity error in any lane. The count is armed by a parity error while some lane is ALIGNED, and disarmed by the next marker set or when no lane is ALIGNED. It is cleared by every parity error while some lane is ALIGNED and by every release in which no lane is JOINING. In the cycle in which the refusal of first markers starts, the count is inverted. In each later cycle of the refusal in which no lane is ALIGNED, a timebase tick that falls due while the count is not all ones is withheld and raises the count by one. No lane can be ALIGNED during a refusal, so the condition on the ALIGNED lanes changes nothing that a bench can see. It is written into the RTL because no set is released while no lane is ALIGNED, so the tick register's input in a cycle of withholding is the timebase's alone, and the edit can take the existing input of that register (The metal edit). A withheld tick still subtracts ``TIMEBASE_PERIOD`` from the accumulator, so the ticks that follow keep their phase. The count is cleared when the refusal ends.
 
 A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set, one set early for each word of the joining lane after that marker. The count therefore equals the sets released early, and the timebase withholds as many ticks. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. No lane can be ALIGNED before the refusal ends, so every set that carries a lane after the loss has its tag on schedule.
 
@@ -970,10 +970,42 @@ logic cells            42                  48                   40
 
 The changed logic is the parity OR over four lanes, the joining lane's word select, the all-ones detect and the withhold gate on the timebase tick, the arm and clear terms, and the 4-bit counter with clear, inversion and increment. Synthesis maps it onto 10 NAND2, 10 NOR2 and 8 AOI21 cells. The 49 cells of the table's first line are the difference of the whole design, and the changed logic alone is the 42 cells and 5 flops of the second column.
 
-Reach is taken as 400 um (Manhattan) from the middle of deskew's 41 control registers (the timebase, the refusal count, ``released``, ``frame_position``, the lane states, the input and event registers and ``tick``), at (351, 675) um, which is about the farthest clock branch that the spare stage itself used (405 um). No edit was timed at that distance. Ten groups lie within that reach (``spare_1_2_0``, ``2_2_0``, ``0_3_0``, ``1_3_0``, ``2_3_0``, ``3_3_0``, ``1_4_0``, ``2_4_0``, ``3_4_0`` and ``1_5_0``), five within 300 um and three within 200 um. The synthesized mapping fits those ten groups by count, with no NAND2 or NOR2 left over. The mapping on paper needs fewer, and an OAI21 stands in for a NOR2 there only with its AND input held high by the constant 1 of a spare inverter, since the groups tie low.
+Reach was first taken as 400 um (Manhattan) from the middle of deskew's 41 control registers (the timebase, the refusal count, ``released``, ``frame_position``, the lane states, the input and event registers and ``tick``), at (351, 675) um, which is about the farthest clock branch that the spare stage itself used (405 um). Ten groups lie within that reach (``spare_1_2_0``, ``2_2_0``, ``0_3_0``, ``1_3_0``, ``2_3_0``, ``3_3_0``, ``1_4_0``, ``2_4_0``, ``3_4_0`` and ``1_5_0``), five within 300 um and three within 200 um. The synthesized mapping fits those ten groups by count, with no NAND2 or NOR2 left over. The mapping on paper needs fewer, and an OAI21 stands in for a NOR2 there only with its AND input held high by the constant 1 of a spare inverter, since the groups tie low.
 
-The mapping does not fit for another reason. It reads signals that exist only inside the RTL (``any_settled``, ``lane_joining``, ``release_set``, ``timebase_tick``, ``refuse_start``, ``marker_set_left``), and release 1.1's optimized netlist does not hold them as nets of their own. ``release_set`` and the timebase tick are functions of every lane's FIFO level and marker state, and only their OR, the D input of ``tick``, is a net. ``any_settled`` and ``lane_joining`` come from the lane state registers through about 16 more gates, and ``refuse_start`` and ``marker_set_left`` need the refusal count and ``frame_position`` decoded again. An edit could reach these only by rebuilding their logic from spares, which takes more than the ten groups hold, and the RTL would have to be rewritten on the nets that the netlist has and verified again.
+The trial read the changed logic against release 1.1's synthesized netlist, in which the signals that it reads (``any_settled``, ``lane_joining``, ``release_set``, ``timebase_tick``, ``refuse_start``, ``marker_set_left``) are not nets of their own, and the edit was first judged not to fit for that reason. That was wrong for the layout that the edit changes. Release 1.1's own change was made on release 1.0's routed layout with gates of its own, and those gates left ``any_settled``, each lane's ``lane_joining`` and their OR, ``refuse_start``, ``refusing``, ``refuse_count`` non-zero and the inverse of ``marker_set_left`` as nets of release 1.1's, and so of release 1.5's, layout (DR-74). Two registers that the change reads or drives also lie outside the first reach: ``tick``, 616 um from deskew's middle, and ``event_parity[3]``, 1,300 um away beside the trailer counters. Reach is therefore taken from the cells that each gate joins (The metal edit).
 
-The metal edit of release 1.5's layout is therefore not made, and release 1.6 exists as RTL with its bench only. A spare rule that would have served has two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um over deskew, so that the groups within reach hold about twice the mapping. The signals that such a change reads would also have to be kept as nets of their own when the base layout is synthesized. A change that only reports the shift needs the same count of early sets, and the trailer has no free field to carry it, so it would add an interface change to the same registers. A smaller change of a different kind, which holds back a joining lane's catch-up while an ALIGNED lane has had a parity error since the lane joined, needs one register, but it changes how a lane with a lead rejoins and was not evaluated. Marking every later set untagged is not a fallback, because the statistics then never release a region's limits and the next configuration packet waits until a core reset (DR-61).
+The metal edit
+~~~~~~~~~~~~~~
+
+The edit is a scripted stage on release 1.5's routed database (``make metal``, ``metal/metal.tcl``), and its gates are a list of their own (``metal/edit.tcl``). Each gate names its function, its inputs and an anchor, the middle of the cells that it joins. The stage takes for each gate the free spare nearest its anchor that can serve it, and fails if that spare lies more than 400 um from the anchor. A NOR2 may also be an AOI21 with both AND inputs joined, or an OAI21 whose AND input is held at 1 by a spare inverter left on its tie, and a NAND2 an OAI21 with both OR inputs joined or an AOI21 with its OR input on its tie. A second choice counts as 40 um farther. The stage then moves each input pin from its tie net to its source, gives each output a new net, and moves the D pin of ``tick`` from its old input to the new gate. It names the output nets of the five spare flops after the RTL's registers, so that equivalence pairs them, routes again only the nets that it touched, and would join a group's diode to a net that broke the antenna rule. It fails when any cell is added, removed, moved or resized, fillers included, when the router or the antenna check leaves a violation, and when setup or hold is negative.
+
+The gates read nets that release 1.1's change left, the outputs of ``released``, ``in_valid[1:0]`` and ``event_parity`` as registers, a buffer of ``in_valid[2]`` and the inverse of ``in_valid[3]`` (whose registers already drive eight pins), and ``tick``'s old input. No source is loaded past the library's fanout limit of 8, and ``refuse_start`` reaches the counter through a spare buffer for that reason:
+
+=====================================  ==============================================================
+Signal                                 Made as
+=====================================  ==============================================================
+``parity_seen``                        two NOR2 and a NAND2 on ``event_parity``, lane 3's through the
+                                       strong buffer of the group beside its register (1,300 um east)
+``slip_armed``'s input                 an AOI21 on ``slip_armed``, the inverse of ``marker_set_left``
+                                       and ``parity_seen``, and a NOR2 with the inverse of
+                                       ``any_settled``
+``joining_word``                       four MUX2 in a chain from lane 3 to lane 0, lane 3's
+                                       selected by the inverse of ``in_valid[3]``
+``withholding``                        two NAND2 and a NOR2 for a full count, a NOR2 with
+                                       ``any_settled``, and a MUX2 on ``refuse_count`` non-zero
+``tick``'s input                       a MUX2 beside ``tick`` that gives 0 while withholding
+``slip_step``                          a MUX2 on ``any_settled`` of the armed word and the withheld
+                                       tick, the tick brought west by a strong buffer
+``slip_clear``                         an AOI21, a MUX2 on ``any_settled`` and a strong inverter
+``slip_sets``' inputs                  a toggle counter: for each bit, the toggle (on
+                                       ``refuse_start``, or on ``slip_step`` with every lower bit
+                                       1), an XOR2 and a NOR2 with ``slip_clear``
+=====================================  ==============================================================
+
+The edit takes 45 spares, 40 gates and 5 flops, from nine groups: 10 each in ``spare_2_3_0`` and ``spare_1_3_0``, 7 each in ``spare_2_4_0`` and ``spare_1_4_0``, 5 in ``spare_0_3_0``, 2 each in ``spare_3_5_0`` (beside ``tick``) and ``spare_1_2_0``, and 1 each in ``spare_8_3_0`` (beside ``event_parity[3]``) and ``spare_1_5_0``. By function they are 12 NOR2 (on 5 NOR2, 2 AOI21 and 5 OAI21 cells), 5 NAND2, 4 AOI21, 8 MUX2, 4 XOR2, 4 inverters (one the strong inverter, one the constant 1 of the OAI21 cells), 3 strong buffers and 5 flops. No diode was needed. The farthest spare lies 248 um from its anchor. It moved 94 pins and touched 89 nets, which were routed again on Metal1 to Metal5 with Via1 to Via4; TopMetal1 and TopMetal2 and every base layer are unchanged. The router, the antenna check and the electrical check left no violation.
+
+The stage's own timing, with its own extraction, is that of its start: setup +0.915 ns in the functional mode and +0.823 ns in shift at the slow corner, and hold +0.100 ns at the fast corner (+0.101 ns at the start). The new nets' worst setup path has +0.99 ns at the slow corner, from a lane state through ``joining_word`` into ``slip_sets[3]``, and their worst hold path +0.30 ns at the fast corner. ``tick``'s input has +2.78 ns of setup at the slow corner. Sign-off's figures are in *Runs*, run 31.
+
+A first placement took each gate nearest a fixed anchor and left ``tick``'s old input driving a spare NAND2 600 um away, and missed setup by 0.08 ns. A second read ``frame_position`` as if its registers held their values, where synthesis keeps a register that resets to 1 inverted in a register that resets to 0, and equivalence found ``slip_armed`` different (DR-75). A third loaded ``refuse_start`` and two ``in_valid`` registers past the fanout limit, which sign-off's electrical check found and the stage now checks itself. The edit as listed is proven equal to release 1.6's RTL and to its synthesized netlist (run 30).
 
 A metal edit on release 1.5 uses only spares within reach and the tie cells already placed, and it is never made by adding cells. Its layout is proven equal to the changed RTL, the bench step that shows the fault must fail on the earlier release and pass on the edit, and every target of this specification holds at 8.51 ns. Its new nets are timed at both corners with the spares' own drive, and an antenna violation is fixed by routing or by the group's diode.

@@ -46,3 +46,8 @@ Not run
 -------
 
 No mapping onto release 1.5's netlist with its real spares, no equivalence of such a mapping with release 1.6's RTL, no timing of new nets, and no bench step for the residual cases of DR-69 (a noisy lane, two joining lanes). ``metal/slip_cone.v`` repeats the new statements of the patched ``deskew.v`` by hand, and no check holds the two together.
+
+Correction
+----------
+
+Run 30 found the statement above about release 1.1's final netlist wrong: release 1.1's own change left ``any_settled``, ``lane_joining``, ``refuse_start``, ``refusing`` and the inverse of ``marker_set_left`` as nets of its layout, and the edit was made on them (DR-74).
