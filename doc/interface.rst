@@ -162,3 +162,8 @@ Ordering
 --------
 
 A configuration packet waits, with ``traj_ready`` low, until every earlier vector has left the sample path, so tables, steps and ``latency`` change between vectors and never under one. A tile that finds no clean bank is not flushed, and its updates are counted in the next trailer. An event in the cycle in which a trailer first appears counts in the next trailer. The power-correction and flush ports have no order between them.
+
+Position tags after a lost catch-up
+-----------------------------------
+
+When every aligned lane is lost while a lane is rejoining ahead of them on a frame marker with a parity error in every aligned lane, releases 1.0 to 1.5 leave the position tags of all later sample sets shifted until the next core reset, by up to about 24 sets. Release 1.6 keeps them on schedule to within one set in that case, and up to 13 fewer sets without a valid lane leave deskew in the 41 cycles after the loss. The ports, the stream formats and the trailers are the same in every release: a trailer counts the lost lanes and the parity errors, and no field shows the shift or its correction (*Kangtega-MPM specification*, sections Known limitations and Releases 1.5 and 1.6).
