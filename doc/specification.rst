@@ -977,7 +977,7 @@ The trial read the changed logic against release 1.1's synthesized netlist, in w
 The metal edit
 ~~~~~~~~~~~~~~
 
-The edit is a scripted stage on release 1.5's routed database (``make metal``, ``metal/metal.tcl``), and its gates are a list of their own (``metal/edit.tcl``). Each gate names its function, its inputs and an anchor, the middle of the cells that it joins. The stage takes for each gate the free spare nearest its anchor that can serve it, and fails if that spare lies more than 400 um from the anchor. A NOR2 may also be an AOI21 with both AND inputs joined, or an OAI21 whose AND input is held at 1 by a spare inverter left on its tie, and a NAND2 an OAI21 with both OR inputs joined or an AOI21 with its OR input on its tie. A second choice counts as 40 um farther. The stage then moves each input pin from its tie net to its source, gives each output a new net, and moves the D pin of ``tick`` from its old input to the new gate. It names the output nets of the five spare flops after the RTL's registers, so that equivalence pairs them, routes again only the nets that it touched, and would join a group's diode to a net that broke the antenna rule. It fails when any cell is added, removed, moved or resized, fillers included, when the router or the antenna check leaves a violation, and when setup or hold is negative.
+The edit is a scripted stage on release 1.5's routed database (``make metal``, ``metal/metal.tcl``), and its gates are a list of their own (``metal/edit.tcl``). Each gate names its function, its inputs and an anchor, the middle of the cells that it joins. The stage takes for each gate the free spare nearest its anchor that can serve it, and fails if that spare lies more than 400 um from the anchor. A NOR2 may also be an AOI21 with both AND inputs joined, or an OAI21 whose AND input is held at 1 by a spare inverter left on its tie, and a NAND2 an OAI21 with both OR inputs joined or an AOI21 with its OR input on its tie. A second choice counts as 40 um farther. The stage then moves each input pin from its tie net to its source, gives each output a new net, and moves the D pin of ``tick`` from its old input to the new gate. It names the output nets of the five spare flops after the RTL's registers, so that equivalence pairs them, routes again only the nets that it touched, and would join a group's diode to a net that broke the antenna rule. It fails when any cell is added, removed, moved or resized, fillers included, when the router or the antenna check leaves a violation, when a slew, capacitance or fanout limit is broken, and when setup or hold is negative.
 
 The gates read nets that release 1.1's change left, the outputs of ``released``, ``in_valid[1:0]`` and ``event_parity`` as registers, a buffer of ``in_valid[2]`` and the inverse of ``in_valid[3]`` (whose registers already drive eight pins), and ``tick``'s old input. No source is loaded past the library's fanout limit of 8, and ``refuse_start`` reaches the counter through a spare buffer for that reason:
 
@@ -1006,6 +1006,6 @@ The edit takes 45 spares, 40 gates and 5 flops, from nine groups: 10 each in ``s
 
 The stage's own timing, with its own extraction, is that of its start: setup +0.915 ns in the functional mode and +0.823 ns in shift at the slow corner, and hold +0.100 ns at the fast corner (+0.101 ns at the start). The new nets' worst setup path has +0.99 ns at the slow corner, from a lane state through ``joining_word`` into ``slip_sets[3]``, and their worst hold path +0.30 ns at the fast corner. ``tick``'s input has +2.78 ns of setup at the slow corner. Sign-off's figures are in *Runs*, run 31.
 
-A first placement took each gate nearest a fixed anchor and left ``tick``'s old input driving a spare NAND2 600 um away, and missed setup by 0.08 ns. A second read ``frame_position`` as if its registers held their values, where synthesis keeps a register that resets to 1 inverted in a register that resets to 0, and equivalence found ``slip_armed`` different (DR-75). A third loaded ``refuse_start`` and two ``in_valid`` registers past the fanout limit, which sign-off's electrical check found and the stage now checks itself. The edit as listed is proven equal to release 1.6's RTL and to its synthesized netlist (run 30).
+Of the earlier attempts (run 30), one with fixed anchors stopped on the reach, and one missed setup by 0.08 ns where the NAND2 beside ``tick`` drove the 600 um wire west. One read ``frame_position`` as if its registers held their values, where synthesis keeps a register that resets to 1 inverted in a register that resets to 0, and equivalence found ``slip_armed`` different (DR-75). Another loaded ``refuse_start`` and two ``in_valid`` registers past the fanout limit, which sign-off's electrical check found and the stage now checks itself. The edit as listed is proven equal to release 1.6's RTL and to its synthesized netlist (run 30).
 
 A metal edit on release 1.5 uses only spares within reach and the tie cells already placed, and it is never made by adding cells. Its layout is proven equal to the changed RTL, the bench step that shows the fault must fail on the earlier release and pass on the edit, and every target of this specification holds at 8.51 ns. Its new nets are timed at both corners with the spares' own drive, and an antenna violation is fixed by routing or by the group's diode.
