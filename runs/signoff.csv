@@ -59,6 +59,21 @@ kangtega_mpm_eco,setup_slack_ns,1.03843
 kangtega_mpm_eco,synth_cells,31069
 kangtega_mpm_eco,timed_endpoints,38353
 kangtega_mpm_eco,wire_length_um,2.34981e+06
+kangtega_mpm_metal,bench_dropped_samples,0
+kangtega_mpm_metal,bench_lane_msps,40
+kangtega_mpm_metal,cell_area_um2,841731
+kangtega_mpm_metal,core_area_um2,3.26256e+06
+kangtega_mpm_metal,die_area_um2,3.34361e+06
+kangtega_mpm_metal,excepted_endpoints,4864
+kangtega_mpm_metal,exceptions,12
+kangtega_mpm_metal,hold_slack_ns,0.09759
+kangtega_mpm_metal,max_delays_ns,6
+kangtega_mpm_metal,period_ns,8.51
+kangtega_mpm_metal,power_mw,35.2655
+kangtega_mpm_metal,setup_slack_ns,0.873896
+kangtega_mpm_metal,synth_cells,31125
+kangtega_mpm_metal,timed_endpoints,39011
+kangtega_mpm_metal,wire_length_um,2.42031e+06
 kangtega_mpm_spare,bench_dropped_samples,0
 kangtega_mpm_spare,bench_lane_msps,40
 kangtega_mpm_spare,cell_area_um2,841731

@@ -1,6 +1,6 @@
 .. Generated from the routed layout by scripts/clock_table.tcl (make doc/generated/clocks.rst). Do not edit.
 
-These figures come from the routed layout of commit ``06ac120``, run 29, in the functional mode.
+These figures come from the routed layout of commit ``41be2ec``, run 31, in the functional mode.
 
 =============  ======  =====  =============  ===========  =========  =====  ===============  ======
 Clock          Corner  Sinks  Earliest (ns)  Latest (ns)  Skew (ns)  Limit  Insertion limit  Result

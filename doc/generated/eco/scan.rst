@@ -1,6 +1,6 @@
 .. Generated from the placement log by scripts/scan_table.tcl (make doc/generated/scan.rst). Do not edit.
 
-These figures come from the placed layout of commit ``06ac120``, run 29.
+These figures come from the placed layout of commit ``41be2ec``, run 31.
 
 =====  =============  =====  ==============  ===============
 Chain  Clock          Flops  Input           Output

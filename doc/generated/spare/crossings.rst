@@ -1,6 +1,6 @@
 .. Generated from the routed layout by scripts/crossing_table.tcl (make doc/generated/crossings.rst). Do not edit.
 
-These figures come from the routed layout of commit ``87cadd0``, run 29.
+These figures come from the routed layout of commit ``41be2ec``, run 31.
 
 ====  ==============  ======  ===========  =====  ==========  =====  ======
 Lane  Pointer         Corner  Spread (ns)  Limit  Delay (ns)  Limit  Result
