@@ -4,50 +4,50 @@ Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-
 
 ![Layout of kangtega_mpm, release 1.1](doc/layout.png)
 
-This README describes release 1.5 at commit `72b985e`. Run 29 built the layouts of releases 1.0, 1.1, 1.3, 1.4 and 1.5 on commit `06ac120` and signed each off, release 1.5 again on `72b985e`, whose only change to the build is one goal's bound. It also describes release 1.6, which exists as RTL and bench only. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section). It replaces release 1.2. Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it, with 256-word memories in a larger outline of its own (the specification's Release 1.4 section). Release 1.5 (`kangtega_mpm_spare`) is release 1.1's routed layout with 81 groups of spare cells, so that a later change costs metal masks alone, and release 1.6 (`kangtega_mpm_metal`) is the change of deskew's timebase meant for those spares, whose metal edit was not made (the specification's Releases 1.5 and 1.6 section, `doc/integration.rst`). The picture above is release 1.1, `doc/layout-1.3.png` is release 1.3, `doc/layout-1.4.png` is release 1.4 and `doc/layout-1.5.png` is release 1.5 with its spare groups marked:
+This README describes release 1.6 at commit `3878f26`. Run 31 built the layouts of releases 1.0, 1.1, 1.3, 1.4 and 1.5 on commit `4825791` and signed each off, and release 1.6's layout and sign-off on `3878f26`, whose changes to the build touch release 1.6 alone. Release 1.1 is release 1.0 with one functional change in deskew, made as an engineering change (ECO) on the routed release 1.0 layout: a rejoining lane whose aligned lanes are all lost while none of them holds its frame marker is dropped, and first markers are then refused for 41 cycles, so that no sample set leaves deskew twice after a marker with bad parity in every aligned lane (the specification's Deskew section). Release 1.3 is the 140 MHz grade of release 1.1: the same function, with deskew's cycle-counted constants derived from the stated core period, laid out for `core_clk` at 7.143 ns inside release 1.0's outline and pins (the specification's Release 1.3 speed grade section). It replaces release 1.2. Release 1.4 (`kangtega_mpm_140_split`) is a derivative of release 1.3 beside it, with 256-word memories in a larger outline of its own (the specification's Release 1.4 section). Release 1.5 (`kangtega_mpm_spare`) is release 1.1's routed layout with 81 groups of spare cells, so that a later change costs metal masks alone, and release 1.6 (`kangtega_mpm_metal`) is a change of deskew's timebase made in metal and via alone on 45 of those spares, so that the position tags after a loss during a catch-up keep to schedule (the specification's Releases 1.5 and 1.6 section, `doc/integration.rst`). The picture above is release 1.1, `doc/layout-1.3.png` is release 1.3, `doc/layout-1.4.png` is release 1.4, `doc/layout-1.5.png` is release 1.5 with its spare groups marked and `doc/layout-1.6.png` is release 1.6 with its edited nets marked as well:
 
 ![Layout of kangtega_mpm_140_split, release 1.4](doc/layout-1.4.png)
 
-Run 29 (`runs/29-release-1.5.rst`) built the five layouts from a clean checkout with an empty build folder and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`), release 1.3 (`signoff/kangtega_mpm_140.toml`), release 1.4 (`signoff/kangtega_mpm_140_split.toml`) and release 1.5 (`signoff/kangtega_mpm_spare.toml`), and sign-off's function checks of release 1.6 (`signoff/kangtega_mpm_metal.toml`). The project's own checks passed on every layout and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
+Run 31 (`runs/31-release-1.6.rst`) built the six layouts from a clean checkout with an empty build folder, in three parts, and ran the whole sign-off of each: SIGNOFF PASS for release 1.0 (`signoff/kangtega_mpm.toml`), release 1.1 (`signoff/kangtega_mpm_eco.toml`), release 1.3 (`signoff/kangtega_mpm_140.toml`), release 1.4 (`signoff/kangtega_mpm_140_split.toml`), release 1.5 (`signoff/kangtega_mpm_spare.toml`) and release 1.6 (`signoff/kangtega_mpm_metal.toml`). The project's own checks passed on every layout and each rejected its broken case, except the own clock check on release 1.3, whose `core_clk` skew of 0.719 ns is over the 0.6 ns target and listed in `signoff/pending`.
 
 Release 1.2 stays buildable from its release commit: `git worktree add ../kangtega-1.2 71b1b3c && make -C ../kangtega-1.2 grade` builds its layout, and `make -C ../kangtega-1.2 grade-signoff` signs it off (run 17, `runs/17-release-1.2.rst`).
 
 ## Targets
 
-Every figure comes from run 25: the sign-off command's report and the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. The figures of releases 1.0 and 1.1 equal those of run 12, and those of release 1.3 those of runs 21 and 22.
+Every figure comes from the release runs: the sign-off command's report and the project's own checks on each routed database, run 25 for releases 1.0 to 1.4, run 29 for release 1.5 and run 31 for release 1.6. Run 31 built the same DEF for releases 1.0 to 1.5 and found their figures within the record. Timing is with extracted parasitics and 5% OCV. The figures of releases 1.0 and 1.1 equal those of run 12, and those of release 1.3 those of runs 21 and 22.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Release 1.4 (140 MHz, split) | Release 1.5 (spares) | Release 1.6 (RTL and bench only) | Source |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.3 (140 MHz) | Release 1.4 (140 MHz, split) | Release 1.5 (spares) | Release 1.6 (metal edit) | Source |
 |---|---|---|---|---|---|---|---|---|
 | `core_clk` period | 8.51 ns (1.0, 1.1), 7.143 ns (1.3, 1.4) | 8.51 ns | 8.51 ns | 7.143 ns | 7.143 ns | 8.51 ns | 8.51 ns | sign-off goals |
-| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | +0.494 / +1.769 ns | +1.026 / +1.786 ns | not built | sign-off slack |
-| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | +1.201 ns | +0.874 ns (recovery of `core_rst_n` at a far spare group) | not built | sign-off slack |
-| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | +0.097 ns | +0.099 ns | not built | sign-off slack |
+| Setup slack, func, slow / fast corner | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 ns | +1.038 / +1.786 ns | +0.090 / +1.680 ns | +0.494 / +1.769 ns | +1.026 / +1.786 ns | +1.026 / +1.786 ns | sign-off slack |
+| Setup slack, shift, slow corner | 0 or more at 40 ns | +1.898 ns | +1.897 ns | +1.192 ns | +1.201 ns | +0.874 ns (recovery of `core_rst_n` at a far spare group) | +0.874 ns (as release 1.5) | sign-off slack |
+| Hold slack, both modes, worst corner (fast) | 0 or more | +0.098 ns | +0.098 ns | +0.094 ns | +0.097 ns | +0.099 ns | +0.098 ns | sign-off slack |
 | Sustained rate of the lowest lane | 40 MS/s on all four lanes | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | 40 MS/s | testbench `+test=workload` |
 | Samples dropped in the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | testbench `+test=workload` |
 | Testbench runs that pass | every run | 12 of 12 | 12 of 12 | 12 of 12 at 7.143 ns | 12 of 12 and the 3 of the second bench, at 7.143 ns | 12 of 12 | 12 of 12 and `catch_up_loss` in the second bench | sign-off bench |
 | Coverage, lines / branches | 90% | 99.4% / 97.6% | 99.4% / 97.6% | 99.4% / 97.6% | 99.5% / 97.7% | 99.4% / 97.6% | 99.5% / 97.8% | sign-off coverage |
 | Mutants caught, general / control draw | 85% / 70% | 100% / 95% (the `set_sample` mutant, proved equal in functional mode) | 100% / 95% (`make signoff` only) | 100% / 95% (run 22; 96.7% / 95% in run 21, before the saturation step) | 96.7% / 95% (the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, and `set_sample`) | 100% / 95% (`set_sample`) | 100% / 95% (`set_sample`) | sign-off mutants |
-| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | the same, at 7.143 ns | the same | the same (RTL) | sign-off slack, testbench |
-| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | 8 on all 19 words (57.1 ns) | 8 on all 19 words (release 1.1's RTL) | not measured | `make check-latency` (RTL) |
-| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | its own at RTL freeze: die 2,452.32 x 1,546.02 um (3,791,336 um2, ceiling 3,900,000), core 2,432.16 x 1,523.34 um (1.597:1); ports and pin order held by the frozen check | release 1.1's, held by the frozen check | - | sign-off placement, goals and frozen |
-| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | 51.9% at the floorplan, 53.2% placed, 54.5% routed | 54.9% routed | - | `make check-utilization` |
-| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | 39,122 placed, 41,860 routed | 39,383 routed | - | flow and sign-off placement |
-| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | 32,029 (at 7.143 ns) | 31,069 (release 1.1's netlist, the equivalence reference) | 31,127 in the trial synthesis (run 28) | sign-off size |
-| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | 866,312 um2 | 841,731 um2 | - | sign-off placement |
-| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | 14: four 256x32, eight 256x32 two-port, two 256x64 | the same as release 1.1 | - | sign-off macros |
-| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | - | spares: 1,306 added by sign-off's count, 0 moved, 1,005 nets routed again (goals 1,400, 0, 1,013) | metal edit not made: no cell or net touched | sign-off frozen and goals |
-| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | 0.400 / 2.416 ns, 0.163 / 1.061 ns | 0.425 / 2.309 ns, 0.171 / 0.993 ns | - | `make check-clocks` |
-| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | 0.070 / 1.019 ns, 0.029 / 0.445 ns | 0.064 / 0.895 ns, 0.033 / 0.379 ns | - | `make check-clocks` |
-| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | 0.058 ns worst | 0.033 ns worst | - | `make check-clocks` |
-| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | 0.336 / 0.141 ns | 0.337 / 0.144 ns | - | `make check-gray` |
-| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | 0.545 / 0.216 ns | 0.537 / 0.213 ns | - | `make check-gray` |
-| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | +2.625 / +2.326 ns, +2.568 / +2.670 ns | +2.527 / +2.421 ns, +2.538 / +2.721 ns | - | `make check-gray` |
-| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | 0.051% worst rail | 0.034% worst rail | - | sign-off ir (fed at every TopMetal1 pin shape) |
-| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | 38.6 mW | 35.2 mW (clock 8.9 mW) | - | sign-off power |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | the same | the same | - | sign-off routing |
-| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | - | sign-off drc, lvs |
-| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | 8 chains, 8,404 flops, 8,916 bits | 8 chains, 8,367 flops, 8,879 bits (chains 4 to 7 longer by 48, 30, 30 and 54) | - | `make check-scan` |
-| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | all built, in `views/split/`, each model within 6.8 ps of the block | all built, in `views/spare/`; LEF as release 1.1's | none | `make views`, `make eco-views`, `make grade-views`, `make split-views`, sign-off rebuilt |
+| Updates each image accepts | one per core cycle | one per cycle: the accumulate loop closes in one cycle, with same-pixel updates back to back in `+test=tiles` | the same | the same, at 7.143 ns | the same, at 7.143 ns | the same | the same | sign-off slack, testbench |
+| Last sample leaving deskew to its correction word | 8 core cycles at most | 8 on all 19 words | 8 on all 19 words | 8 on all 19 words (57.1 ns) | 8 on all 19 words (57.1 ns) | 8 on all 19 words (release 1.1's RTL) | 8 on all 19 words | `make check-latency` (RTL) |
+| Outline | rectangle, 1.6:1, long side east to west; die at most 3,343,700 um2 | die 2,303.52 x 1,451.52 um (3,343,605 um2), core 2,283.36 x 1,428.84 um (1.598:1) | the same, held by the frozen check | the same, held by the frozen check with the pins and their order | its own at RTL freeze: die 2,452.32 x 1,546.02 um (3,791,336 um2, ceiling 3,900,000), core 2,432.16 x 1,523.34 um (1.597:1); ports and pin order held by the frozen check | release 1.1's, held by the frozen check | release 1.5's, held by the frozen check with the base layers, pins and pin order | sign-off placement, goals and frozen |
+| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.1% routed | 54.2% routed | 52.2% at the floorplan, 53.2% placed, 54.7% routed (reported, not tuned) | 51.9% at the floorplan, 53.2% placed, 54.5% routed | 54.9% routed | 54.9% routed | `make check-utilization` |
+| Placed cells | about 31,000 (estimate) | 35,702 placed, 37,822 routed, at HISTORY_DEPTH 16 (the accepted depth nearest the estimate) | 37,996 routed | 37,088 placed, 39,477 routed | 39,122 placed, 41,860 routed | 39,383 routed | 39,383 routed (release 1.5's cells) | flow and sign-off placement |
+| Synthesized cells | 62,000 at most | 31,075 | 31,069 (the changed RTL, resynthesized as the equivalence reference) | 31,573 (synthesized at 7.143 ns) | 32,029 (at 7.143 ns) | 31,069 (release 1.1's netlist, the equivalence reference) | 31,125 (the changed RTL, resynthesized as the equivalence reference) | sign-off size |
+| Cell area | (a figure) | 815,605 um2 | 818,039 um2 | 833,049 um2 | 866,312 um2 | 841,731 um2 | 841,731 um2 | sign-off placement |
+| SRAMs | nine | nine: four 256x32, four 512x32 two-port, one 512x64 | the same | the same, at release 1.0's places | 14: four 256x32, eight 256x32 two-port, two 256x64 | the same as release 1.1 | the same as release 1.1 | sign-off macros |
+| ECO: cells added, moved, nets routed again | goals of the change: 177, 0, 396 at most | - | 174, 0, 373 | - | - | spares: 1,306 added by sign-off's count, 0 moved, 1,005 nets routed again (goals 1,400, 0, 1,013) | metal edit: 0 added, removed, resized or moved; 45 spares rewired, 94 pins moved; 95 nets routed again by sign-off's count, 89 by the stage's (goals 0 added, removed, resized) | sign-off frozen and goals |
+| `core_clk` skew and insertion, slow / fast | 0.6 ns and 2.7 ns at most | 0.328 / 2.209 ns, 0.155 / 0.977 ns | the same | 0.719 / 2.551 ns (skew over the target, listed), 0.309 / 1.115 ns | 0.400 / 2.416 ns, 0.163 / 1.061 ns | 0.425 / 2.309 ns, 0.171 / 0.993 ns | 0.426 / 2.306 ns, 0.171 / 0.992 ns | `make check-clocks` |
+| Lane clock skew and insertion, worst lane, slow / fast | 0.5 ns and 2.7 ns at most | 0.064 / 0.895 ns, 0.033 / 0.379 ns | the same | 0.059 / 1.229 ns, 0.030 / 0.541 ns | 0.070 / 1.019 ns, 0.029 / 0.445 ns | 0.064 / 0.895 ns, 0.033 / 0.379 ns | 0.064 / 0.895 ns, 0.033 / 0.379 ns | `make check-clocks` |
+| `core_clk` port groups against their mean, both corners | 0.25 ns at most | 0.014 ns worst | the same | 0.054 ns worst | 0.058 ns worst | 0.033 ns worst | 0.030 ns worst | `make check-clocks` |
+| Gray pointer bus, bit-to-bit spread, slow / fast | 2.0 ns at most | 0.314 / 0.132 ns | the same | 0.434 / 0.170 ns | 0.336 / 0.141 ns | 0.337 / 0.144 ns | 0.337 / 0.144 ns | `make check-gray` |
+| Gray pointer bus, delay to the first synchronizer, slow / fast | 6.0 ns at most | 0.511 / 0.204 ns | the same | 0.563 / 0.220 ns | 0.545 / 0.216 ns | 0.537 / 0.213 ns | 0.539 / 0.213 ns | `make check-gray` |
+| Lane capture margin, setup / hold, slow / fast | 0 or more | +2.524 / +2.422 ns, +2.536 / +2.721 ns | the same | +2.650 / +2.085 ns, +2.570 / +2.552 ns | +2.625 / +2.326 ns, +2.568 / +2.670 ns | +2.527 / +2.421 ns, +2.538 / +2.721 ns | +2.527 / +2.421 ns, +2.538 / +2.721 ns | `make check-gray` |
+| Static IR drop per rail | 3% at most | 0.034% (VDD), 0.025% (VSS) | 0.034% worst rail | 0.046% worst rail | 0.051% worst rail | 0.034% worst rail | 0.034% worst rail | sign-off ir (fed at every TopMetal1 pin shape) |
+| Power on the workload | (a figure, no limit) | 33.4 mW | 33.5 mW | 37.3 mW | 38.6 mW | 35.2 mW (clock 8.9 mW) | 35.3 mW (clock 9.0 mW) | sign-off power |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free |  | no wire above Metal5 but the grid | the same | the same | the same | the same | the same; the edit rewired Metal1 to Metal5 and Via1 to Via4 | sign-off routing |
+| DRC and LVS | clean, no waiver | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | sign-off drc, lvs |
+| Scan shift through every chain | every bit | 8 chains, 8,197 flops, 8,709 bits | 8 chains, 8,205 flops, 8,717 bits (chain 4 eight flops longer) | 8 chains, 8,202 flops, 8,714 bits, stitched anew | 8 chains, 8,404 flops, 8,916 bits | 8 chains, 8,367 flops, 8,879 bits (chains 4 to 7 longer by 48, 30, 30 and 54) | 8 chains, 8,367 flops, 8,879 bits (release 1.5's chains) | `make check-scan` |
+| Hand-off views | GDS, LEF, per-mode constraints, timing model | all built; models and constraints for func and shift at three corners, within 2.2 ps of the block | all built, in `views/eco/`; the same pins and arcs as release 1.0, figures within 6.0 ps of them | all built, in `views/grade/`, each model within 3.0 ps of the block; LEF as release 1.0's but for the pins' antenna figures | all built, in `views/split/`, each model within 6.8 ps of the block | all built, in `views/spare/`; LEF as release 1.1's | all built, in `views/metal/`, each model within 2.1 ps of the block; LEF as release 1.5's | `make views`, `make eco-views`, `make grade-views`, `make split-views`, sign-off rebuilt |
 
 The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the chip's TopMetal2 grid would, and the chip's own drop adds to it. The correction latency is not seen at the ports, so a directed simulation of the RTL measures it, and it meets the limit with no cycle to spare.
 
@@ -85,25 +85,27 @@ The IR figure feeds each rail at every one of its TopMetal1 pin shapes, as the c
 
 ![Release 1.5 with its spare groups marked](doc/layout-1.5.png)
 
-## What release 1.6 changes, and why it is not built
+## What release 1.6 changed
 
 - Release 1.6 (`kangtega_mpm_metal`) removes the shift of the position tags after every aligned lane is lost during a catch-up: deskew counts the joining lane's words after the last parity error (`slip_armed`, `slip_sets[3:0]`) and, once the refusal starts, withholds as many timebase ticks, so that later tags keep to the joining lane's schedule (the specification's Releases 1.5 and 1.6 section). The RTL and test change is `metal/release-1.6.patch`, applied after release 1.1's. `+test=catch_up_loss` shows the shift: it fails on release 1.1's RTL with tags 11 sets off and passes on release 1.6's, with a configuration packet and a vector after the loss (`make metal-shift`, `make metal-shift-base`, in CI).
-- The metal edit on release 1.5 was not made. The changed logic maps onto 42 spare cells and 5 flops, which the ten groups within 400 um of deskew's control registers hold only by count, and it reads six signals (`any_settled`, `lane_joining`, `release_set`, `timebase_tick`, `refuse_start`, `marker_set_left`) that release 1.1's netlist does not hold as nets. Rebuilding them takes more than those groups (run 28, DR-66). A spare rule of two each of NAND2, NOR2 and AOI21 per group, or a group every 140 x 130 um over deskew, with those signals kept as nets at synthesis, would have served. No cell was added to make the edit fit.
+- The change is made in metal and via alone on release 1.5's routed layout, by the stage `make metal` (`metal/metal.tcl`) from the gate list `metal/edit.tcl`: 45 spares (40 gates and 5 flops) in nine groups, each within 248 um of the cells that it joins, with their tie cells, and no cell added, removed, moved or resized. It moved 94 pins and routed 89 nets again on Metal1 to Metal5. The gates read nets that release 1.1's own deskew change left (`make metal-nets` finds them), which the trial of run 28 had missed by reading the synthesized netlist (DR-74). Ticks are withheld only while no lane is aligned, as in every refusal, so that the edit can gate `tick`'s existing input. Runs 30 and 31 record the edit and its sign-off, and the picture shows the spare groups in green and the edited nets in yellow, among them the 1,300 um hop from `event_parity[3]` in the east.
+
+![Release 1.6 with its spare groups and edited nets marked](doc/layout-1.6.png)
 
 ## Closed and open
 
 Closed in releases 1.5 and 1.6:
 
 - CI is back under 30 minutes: 17 minutes alone on the landing's content and 28 with two sign-off runs beside it, against 112 minutes alone before (run 26). The derivative's bench compiled in one C++ routine of 177,584 lines, and each run now starts from an initial block of its own, so its bench and coverage take 272 s. The locked testbench of releases 1.0, 1.1 and 1.3 is built once or twice in CI, and its remaining builds run in `make signoff`.
-- Release 1.5's spare groups stand in every bin that needs one, with the flops clocked, reset and in the chains, and sign-off passes it at 8.51 ns (run 29). The reviews of the plan (DR-61 to DR-65) and of the specification (DR-66 to DR-73) have a row for every finding with its fix and its run, or the reason that none exists.
-- Release 1.6's RTL keeps the tags on schedule in the bench's case, and its step fails on release 1.1 and passes on release 1.6, with its coverage and mutants passing.
+- Release 1.5's spare groups stand in every bin that needs one, with the flops clocked, reset and in the chains, and sign-off passes it at 8.51 ns (run 29). The reviews of the plan (DR-61 to DR-65) and of the specification (DR-66 to DR-73), and the findings of the metal edit (DR-74 and DR-75), have a row each with its fix and its run, or the reason that none exists.
+- Release 1.6 is built: its change is made in metal and via alone on 45 of release 1.5's spares, with no cell added, and its layout is proven equal to its RTL and signed off at 8.51 ns with every target met (runs 30 and 31). Its step fails on release 1.1 and passes on release 1.6, and its coverage and mutants pass. The trial's verdict that the edit could not be made (run 28) rested on the synthesized netlist and is corrected (DR-74).
 
 Open in releases 1.5 and 1.6:
 
-- Release 1.6's metal edit is not made, so release 1.6 has no layout, views, equivalence of a layout with its RTL or sign-off, and the tags stay shifted in every built release (DR-66). The change that holds back a joining lane's catch-up while an aligned lane has had a parity error was not evaluated.
-- Release 1.6's count is cleared by parity errors of an unaligned lane and follows the lowest-numbered joining lane, so a noisy lane or two joining lanes leave the tags shifted (DR-69), and the residual shifts of the specification have no bench step. `metal/slip_cone.v` repeats the new RTL by hand, unchecked.
+- Release 1.6's edit used no spare diode, so the stage's diode path has never run. Its gates read nets of release 1.1's change by name, and a change of release 1.1's layout would need them found again (`make metal-nets`). Test patterns were not generated on release 1.6, whose spare gates and five flops now compute.
+- Release 1.6's count is cleared by parity errors of an unaligned lane and follows the lowest-numbered joining lane, so a noisy lane or two joining lanes leave the tags shifted (DR-69), and the residual shifts of the specification have no bench step. `metal/slip_cone.v`, the trial's hand copy of the change, lacks the condition on the aligned lanes and is checked against nothing; the edit is proven against the RTL itself.
 - The spare flops arrive -0.085 to +0.145 ns from their bin's mean at the slow corner (`make spare-clock-report`), with no bound set, and their leaf buffers hang up to 405 um from their group (DR-67). The core reset reaches some groups over 620 um. Chains 4 to 7 were not balanced again, and test patterns were not generated on release 1.5 (DR-72).
-- Sign-off reads release 1.5's fast-corner hold slack as +0.099 ns, under the flow's 0.1 ns, as in release 1.1. Release 1.5's shift-mode setup is +0.874 ns, the recovery of `core_rst_n` at a far group.
+- Sign-off reads the fast-corner hold slack as +0.099 ns on release 1.5 and +0.098 ns on release 1.6, under the flow's 0.1 ns, as in release 1.1; a metal edit cannot repair hold, and the edit's own paths have +0.30 ns. The shift-mode setup of both is +0.874 ns, the recovery of `core_rst_n` at a far group.
 
 Closed in release 1.4:
 
@@ -141,7 +143,7 @@ Open in release 1.3, listed in `signoff/pending` where sign-off or an own check 
 
 Open in release 1.1 and, where it applies, releases 1.3, 1.4 and 1.5:
 
-- After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift, and so does release 1.5. Release 1.6's RTL removes it in the bench's case but is not built.
+- After every aligned lane is lost during a catch-up, the position tags of later sets stay shifted until the next core reset, by the sets that left early (11 in `+test=marker_parity`, up to about 24 in the review's cases) or by the sets not yet caught up (DR-24). The losses are counted, the shift itself is not. Release 1.0 has the same shift, and so does release 1.5. Release 1.6 removes it in the bench's case and leaves the smaller shifts that the specification lists.
 - A lane 13 to 25 samples behind the others repeats up to its lag less 12 sets once the last aligned lane is lost (DR-20). This lies outside the 12 samples that the heads must keep, and no event counts it when the loss is a lane reset.
 - Release 1.1 drops or refuses a clean lane in some losses where release 1.0 aligned it correctly, and that lane misses one frame, counted as a lost lane.
 - DR-20 and DR-23 were shown by directed simulations of deskew alone, and are not runs of the bench. The synchronizers never resolve late in the bench, and the silence limit's edges are held by directed runs alone.
@@ -169,17 +171,17 @@ Open in release 1.1 and, where it applies, releases 1.3, 1.4 and 1.5:
                     # cases, equivalence of the placed netlists with the RTL with its summary in
                     # build/*/reports/equiv.rpt and its broken cases, and sign-off's early run on
                     # each placed DEF (17 minutes alone, run 26)
-    make signoff    # the layouts of releases 1.0, 1.1, 1.5, 1.3 and 1.4 from a clean checkout to
-                    # GDS, then side by side the sign-off of each with its views, the project's
-                    # own checks and their broken cases and the tables of the integration notes
-                    # (make eco-signoff, spare-signoff, grade-signoff, split-signoff), and
-                    # sign-off's function checks of release 1.6 (make metal-function);
-                    # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+    make signoff    # the layouts of releases 1.0, 1.1, 1.5, 1.6, 1.3 and 1.4 from a clean
+                    # checkout to GDS, then side by side the sign-off of each with its views,
+                    # the project's own checks and their broken cases and the tables of the
+                    # integration notes (make eco-signoff, spare-signoff, metal-signoff,
+                    # grade-signoff, split-signoff); SIGNOFF_FLAGS=--record renews
+                    # runs/signoff.csv
     make views      # hand-off views: GDS, LEF, netlist, SPEF per corner, Liberty and SDC per mode and corner, with their checks
     make views-copy # the built LEF, Liberty and SDC into views/
     make tables     # figure tables of the integration notes, from the layout; RUN_NAME=NN names a recorded run
 
-The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.4 has `make split-sources`, `split-synth`, `split-floorplan`, `split-place`, `split-cts`, `split-groute`, `split-route`, `split` (to GDS), `split-test` (its fifteen runs at 7.143 ns), `split-probes`, `split-wrappers`, `split-rtl-same`, `split-constants`, `split-access-times`, `split-read-lead`, `split-flow`, `split-views`, `split-views-copy`, `split-checks`, `split-checks-bad`, `split-tables`, `split-picture`, `split-signoff`, `split-timing-classes` and `split-make-TARGET`. Release 1.5 has `make spare` (the spare stage on the routed release 1.1 database), `spare-final`, `spare-groups` and `spare-groups-bad` (the group check and its broken case), `spare-bad`, `spare-views`, `spare-views-copy`, `spare-checks`, `spare-checks-bad`, `spare-tables`, `spare-picture` and `spare-signoff`. Release 1.6 has `make metal-sources`, `metal-synth`, `metal-spare-map` (the changed logic on the spare types), `metal-shift`, `metal-shift-base`, `metal-test` and `metal-function`. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
+The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Release 1.3 has `make grade-sources` (the patched copy of the RTL, bench and model), `grade-synth`, `grade-place`, `grade-cts`, `grade-groute`, `grade-route`, `grade` (to GDS), `grade-test` (the bench at 7.143 ns), `grade-constants`, `grade-equiv-release-1.1`, `grade-bench-eco`, `grade-bench-release-bad`, `grade-review` and `grade-late-word` (the review's directed runs), `grade-flow`, `grade-views`, `grade-views-copy`, `grade-checks`, `grade-checks-bad`, `grade-read-lead`, `grade-lead-attempt`, `grade-tables`, `grade-picture`, `grade-signoff`, `grade-timing-classes` and `grade-make-TARGET` for any other rule in its build folder. Release 1.4 has `make split-sources`, `split-synth`, `split-floorplan`, `split-place`, `split-cts`, `split-groute`, `split-route`, `split` (to GDS), `split-test` (its fifteen runs at 7.143 ns), `split-probes`, `split-wrappers`, `split-rtl-same`, `split-constants`, `split-access-times`, `split-read-lead`, `split-flow`, `split-views`, `split-views-copy`, `split-checks`, `split-checks-bad`, `split-tables`, `split-picture`, `split-signoff`, `split-timing-classes` and `split-make-TARGET`. Release 1.5 has `make spare` (the spare stage on the routed release 1.1 database), `spare-final`, `spare-groups` and `spare-groups-bad` (the group check and its broken case), `spare-bad`, `spare-views`, `spare-views-copy`, `spare-checks`, `spare-checks-bad`, `spare-tables`, `spare-picture` and `spare-signoff`. Release 1.6 has `make metal-sources`, `metal-synth`, `metal-spare-map` (the trial's mapping of the changed logic on the spare types), `metal-shift`, `metal-shift-base`, `metal-test`, `metal-function` (sign-off's function checks alone), `metal-nets` (the nets that carry the signals the edit reads), `metal` (the edit on the routed release 1.5 database), `metal-final`, `metal-bad`, `metal-views`, `metal-views-copy`, `metal-checks`, `metal-checks-bad`, `metal-tables`, `metal-picture` and `metal-signoff`. Release 1.1 has its own targets: `make eco-sources` (the patched copy of the RTL, bench and model), `eco-test`, `eco-synth`, `eco` (the change on the routed release 1.0 database), `eco-final`, `eco-views`, `eco-views-copy` (into `views/eco/`), `eco-checks`, `eco-checks-bad`, `eco-tables`, `eco-picture` and `eco-signoff`. Everything is built under `build/`, which is not committed.
 
 ## Tools
 
@@ -198,15 +200,15 @@ The flow's stages can also be run one at a time (`make synth`, `floorplan`, `pla
 | `constraints/` | timing constraints for modes func and shift |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, hold repair and view scripts, and the flow's settings |
 | `tools/` | the make include, synthesis script, hooks and notes for the installed tools |
-| `scripts/` | the project's own checks and reports |
+| `scripts/` | the project's own checks and reports, and the finder of nets by function for the metal edit |
 | `eco/` | release 1.1: the RTL and test patch, the change's make rules, settings and design description, and the ECO stage and its edit |
 | `grade/` | release 1.3: the RTL and test patch applied after release 1.1's, its design description, flow settings, make rules, the bench's rules on earlier releases and the review's directed runs |
 | `split/` | release 1.4: the RTL and test patch applied after release 1.3's, its design description, flow settings and make rules |
 | `spare/` | release 1.5: the spare set and bin rule, the layout stage that adds the spares to release 1.1's routed database, and its make rules |
-| `metal/` | release 1.6: the RTL and test patch applied after release 1.1's, its design description and second bench, the changed logic on its own for the spare mapping, and its make rules |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6 (function only), locked limits and open items |
+| `metal/` | release 1.6: the RTL and test patch applied after release 1.1's, its design description and second bench, the metal edit's stage (`metal.tcl`) and gate list (`edit.tcl`), the trial's hand copy of the changed logic for the spare mapping, and its make rules |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, generated figure tables and the layout picture |
-| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, of release 1.3 in `views/grade/`, by `make grade-views-copy`, of release 1.4 in `views/split/`, by `make split-views-copy`, and of release 1.5 in `views/spare/`, by `make spare-views-copy` |
+| `views/` | the committed LEF, timing models and hand-off constraints of release 1.0, generated by `make views-copy`, of release 1.1 in `views/eco/`, by `make eco-views-copy`, of release 1.3 in `views/grade/`, by `make grade-views-copy`, of release 1.4 in `views/split/`, by `make split-views-copy`, of release 1.5 in `views/spare/`, by `make spare-views-copy`, and of release 1.6 in `views/metal/`, by `make metal-views-copy` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | test inputs written by the project, scan and X-check benches |
 | `design.json` | the design's description for sign-off |
