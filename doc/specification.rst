@@ -1009,3 +1009,86 @@ The stage's own timing, with its own extraction, is that of its start: setup +0.
 Of the earlier attempts (run 30), one with fixed anchors stopped on the reach, and one missed setup by 0.08 ns where the NAND2 beside ``tick`` drove the 600 um wire west. One read ``frame_position`` as if its registers held their values, where synthesis keeps a register that resets to 1 inverted in a register that resets to 0, and equivalence found ``slip_armed`` different (DR-75). Another loaded ``refuse_start`` and two ``in_valid`` registers past the fanout limit, which sign-off's electrical check found and the stage now checks itself. The edit as listed is proven equal to release 1.6's RTL and to its synthesized netlist (run 30).
 
 A metal edit on release 1.5 uses only spares within reach and the tie cells already placed, and it is never made by adding cells. Its layout is proven equal to the changed RTL, the bench step that shows the fault must fail on the earlier release and pass on the edit, and every target of this specification holds at 8.51 ns. Its new nets are timed at both corners with the spares' own drive, and an antenna violation is fixed by routing or by the group's diode.
+
+Release 1.7: power recovery
+---------------------------
+
+Release 1.7, the level ``kangtega_mpm_power``, is the block's next tapeout. It has release 1.6's function, with a change of its own that only gates clocks, and it is laid out anew from RTL through the whole flow in release 1.0's outline, with release 1.6's ports, pins and pin order, at 8.51 ns under the locked limits of release 1.0. It carries release 1.5's spare set and bin rule. Its power on the sign-off workload must be at most 31.7 mW, 10% under release 1.6's 35.3 mW (run 31), and every other target of this specification holds. The sign-off power figure is the locked testbench's workload on the final netlist with its parasitics at the typical corner, so a gain can come only from the design.
+
+Release 1.6's power
+~~~~~~~~~~~~~~~~~~~
+
+The measures were chosen from a breakdown of release 1.6's sign-off power, before any was made. ``make power-breakdown`` writes it (*Power breakdown of kangtega_mpm_metal*, generated from run 31's sign-off) from sign-off's figures and its per-instance power, with each cell given a role by the netlist and a unit by its name. A cell that synthesis left without a unit in its name takes the unit of most of the registers and memories that it drives, and a clock buffer the unit of most of its sinks.
+
+==============================  =====  ========  ===============================================
+Role                            Cells  mW        Note
+==============================  =====  ========  ===============================================
+registers clocked every cycle   2,061  10.14     about 4.9 uW each, nearly all of it clock pin
+gated registers                 6,144  5.92      behind the 186 clock gates of the RTL
+clock buffers                   1,685  7.92      of which leaf buffers 4.83 mW
+clock gates                     186    0.35
+macros                          9      6.53      four field-correction banks 4.30 mW
+logic                           21,609 1.86
+repair and hold buffers         5,281  1.01
+spare cells                     1,377  1.54      162 flops 0.83 mW, 81 clock leaf buffers
+                                                 0.60 mW, the edit's spares the rest
+all                                    35.27     clock 8.95, sequential 16.90, combinational
+                                                 2.89, macro 6.53; internal 28.37, switching
+                                                 6.88, leakage 0.01
+==============================  =====  ========  ===============================================
+
+A flop whose clock runs on every cycle takes about 4.9 uW at the typical corner whether its data moves or not (a configuration register whose value never changes takes 5.1 uW), and a gated flop takes that share of it for which its gate is open. The registers clocked on every cycle are listed per unit in the breakdown. By unit they are the tile accumulator (714 bits, 3.67 mW), deskew (273, 1.57), the lane receivers (340, 1.39, of which 160 on the lane clocks), the pixel map (164, 0.80), the configuration registers (132, 0.65), the position generator (133, 0.62), vector statistics (117, 0.59), field correction (134, 0.58) and the small units (54, 0.27). Of these, 1,083 bits already have an enable that synthesis builds as a feedback multiplexer, 5.3 mW, and 978 load on every cycle, 4.9 mW.
+
+The memories are enabled only on an access. A read of a field-correction bank takes 26 pJ, and the four banks are read on 34% of the cycles for the two words of each correction (4.3 mW). Fewer reads would need a cache of the last grid cell, which changes the unit's pipeline, so release 1.7 leaves them (DR-82).
+
+Measures
+~~~~~~~~
+
+Each gain is planned from the breakdown before the layout, at a flop cost of 4.9 uW clocked and 2 uW for each new clock gate. The duty is the share of core cycles that a gate is open on the workload. The sample pipeline's valids are high on 31 to 34% of the cycles, a tile bank is read on 22%, the limits table on under 1%, and the configuration registers are written a few times in the run.
+
+========================================  ===========================================  ========  =======
+Measure                                   Where                                        Duty      Planned
+                                                                                                 gain (mW)
+========================================  ===========================================  ========  =======
+memory read registers behind a gate on    nine memory wrappers, 320 flops (1.57 mW)    0.01 to   1.15
+the cycle after a read                                                                 0.34
+existing enables of data registers onto   tile accumulator, deskew, lanes (core side), 0 to      3.00
+clock gates, in banks that pay for the    configuration registers, position generator, 0.34
+gate                                      pixel map (about 900 bits, 4.4 mW)
+data registers that load every cycle but  deskew samples, pixel map values, tile       0.31 to   1.00
+are read only with their valid take that  accumulate data, vector statistics (about    0.34
+valid as a gated enable                   300 bits, 1.5 mW)
+spare flops behind one gate a group,      81 groups: 162 flops and 81 leaf buffers     0         1.30
+enable tied low, test enable on the       (1.43 mW) for 81 gates
+gate's test pin
+leaf buffers behind the new gates, and    ``core_clk`` tree                            0.3       0.60
+no leaf of the strongest buffer
+sizing recovery after routing on paths    whole block                                  -         0.10
+with margin
+new clock gates                           about 60                                     -         -0.12
+sum                                                                                              7.03
+========================================  ===========================================  ========  =======
+
+The sum is 7.0 mW against the 3.6 mW needed (35.27 to 31.7 mW), so the measures leave half of their planned gain in hand against duties that come out higher than planned. The measured gain of each is recorded after the layout (*Runs*, run 33).
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is an instance of the ``clock_gate`` wrapper named ``u_<what>_gate``, with the unit's ``test_mode`` on its test pin, so the clock runs in test mode. Its enable is a register output or shallow logic on register outputs, because the gate's latch takes it while the clock is low. A gate holds at least six register bits, or the registers of one enable in a unit share one gate. No enable may delay a valid or a handshake, and the correction latency stays at 8 core cycles or fewer (``make check-latency``). The planned duty of each gate stands in ``power/duty.tsv``, and ``make power-duty`` runs the workload with a probe that counts each gate's open cycles and fails where one is open more often than planned or is missing.
+
+A register whose next value equals its value whenever its new enable is low needs no proof. A register that now holds older data where release 1.6 loaded new data that no consumer reads changes the unit's state, and each unit with such registers has a proof that its outputs, qualified by their valids, equal release 1.6's from reset for every input sequence (``make power-proofs``). A data output is compared only while its valid is high, and valids and handshakes on every cycle. Where no proof closes, a bench assertion takes its place. An enable forced on changes no output, and sign-off's mutant check replaces such a mutant by a proof, so no bench run is added for it (DR-79).
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree keeps release 1.0's trunk and is built again for the new gates, which stand at their sinks' clusters so that a gated subtree stops at its gate. Sink internal power rises with clock slew (a scan flop's clock pin takes 0.0107 pJ an edge at 0.1 ns and 0.0119 pJ at 0.64 ns), and the read budgets assume 0.19 ns at the memory clock pins, so the leaf slew target is chosen by counting the sinks' power against the buffers' and stays at or under 0.19 ns at the memories (DR-77). The tree stays within the 0.6 ns skew and 2.7 ns insertion of the own clock check. Hold buffers stay on the port and memory inputs, where the need comes from the input delays and the memories' hold times. Register pairs may take skew-based hold repair only while the own check's ``core_clk`` skew stays at or under 0.6 ns (DR-78).
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above), and the groups are placed on release 1.7's routed layout by the same stage. Each group's two flops hang on a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, in place of release 1.5's leaf buffer. The gate's enable is tied low through one of the group's tie cells, and its test pin takes the nearest net of the scan-enable tree, so the spare flops are clocked only in shift. A metal edit that puts a spare flop to use reties the gate's enable, from its tie to a net at 1 or to the register's own enable. The group check counts the gate as a member of the group. The groups' flops join chains 4 to 7 as in release 1.5.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The pins, pin order, outline, supply pins and scan chain count are release 1.6's. The LEF differs at most in the pins' antenna figures. New test patterns, new timing views and new masks are needed, since every layer is drawn anew. Release 1.6 stays buildable beside release 1.7.
