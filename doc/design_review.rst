@@ -493,3 +493,108 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
      - medium
      - The edit reads the inverse of ``marker_set_left`` that release 1.1's change made. Every signal that the edit reads from an existing net is named in ``metal/edit.tcl`` with its function.
      - sign-off equiv found ``slip_armed``'s next state different on the first edit and passed on the second (run 30)
+
+Release 1.7
+-----------
+
+Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: power recovery). DR-76 to DR-80 are the findings of the review of the plan. The specification's section was then reviewed, before the first layout, by a reviewer who had no part in it and got only the specification, the interface and the breakdown of release 1.6's power. DR-81 to DR-89 are that review's findings, and DR-90 onwards the designers' own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-76
+     - The measures first listed did not reach the 3.6 mW needed. Every memory wrapper is already enabled only on an access, the spare gates were put at 3 uW a group, and a data flop stopped on two cycles of three saves about 2 uW, so about 1,600 flops would have had to stop.
+     - high
+     - The memory row was dropped and the memory read registers and the ``core_clk`` tree were added. The breakdown of release 1.6's power lists the every-cycle registers per unit, and the planned gains (6.9 mW) were summed before the first layout.
+     - release 1.7's sign-off power against each measure's plan (run 33)
+   * - DR-77
+     - A leaf slew at the library's limit (2.5 ns at a flop, 0.595 ns at a memory) raises the sinks' power and eats the read margin: at 0.595 ns the two-port read rises from 6.63 to 6.75 ns at the slow corner.
+     - high
+     - The leaf slew stays at or under 0.19 ns at the memory clock pins. The own clock check reports the slew at every clock-net pin and at every register and memory clock pin, and fails release 1.7 where a memory clock pin is over 0.19 ns (``CLOCK_MEMORY_SLEW``).
+     - ``make power-checks`` at both corners and modes (run 33)
+   * - DR-78
+     - Hold repair by skew cannot serve the ends that need buffers: port inputs, whose need comes from the input delays, and memory pins, whose hold time would take a memory clock 0.5 to 0.7 ns early at the slow corner, over the 0.6 ns skew.
+     - high
+     - Hold buffers stay on port and memory inputs. No skew-based hold repair is used.
+     - the own clock check and sign-off hold at the fast corner (run 33)
+   * - DR-79
+     - A bench that counts gate duty cannot be built inside sign-off, whose bench may not reach into the design.
+     - medium
+     - A probe of the project's own runs the workload on the RTL, counts each listed gate's open cycles and fails above its planned duty or where a gate is missing (``make power-duty``). It is seen to fail on a copy with one enable forced on (``make power-duty-bad``).
+     - ``make power-duty``, ``make power-duty-bad`` (CI)
+   * - DR-80
+     - Seven sign-offs in one ``make signoff`` did not fit the landing window as run 31 ran them, with 18 threads on 15 cores and one sign-off killed for want of memory.
+     - high
+     - Each sign-off's peak memory and time were measured (run 32). ``make signoff`` builds the layouts one at a time and runs a fixed number of sign-offs side by side within the cores and the memory, and writes each one's time and peak memory. Release 1.7 is signed off alone first.
+     - run 32, and the release run of release 1.7
+   * - DR-81
+     - The flush port registers (``flush_data``, ``flush_last``, ``flush_valid``, the skid buffer) load on ``flush_ready``, which arrives 4.3 ns into the cycle. A latch gate on that enable would miss its window, and a registered ``flush_ready`` would send beat k twice.
+     - medium
+     - ``flush_data``'s gate opens on ``source_valid``, a register-driven superset of its load, and the ``flush_ready`` multiplexer stays inside. The skid buffer and the flush handshake registers stay as release 1.6 has them.
+     - ``+test=tiles``, ``+test=workload``, the tile accumulator's proof (``make power-proofs``)
+   * - DR-82
+     - With ``test_mode`` on the new gates' test pins, scan capture loads the registers behind them on every cycle, so a stuck enable (a write decode of ``u_config_regs`` stuck at 0) cannot be seen by any scan pattern. The spare gates take the scan enable instead.
+     - medium
+     - Kept as the RTL's 186 gates of release 1.6 have it, since the capture mode is not timed and the gates must not change it. The loss of enable coverage is stated in the specification and the integration notes for the chip's test engineers. The spare gates need a clock only in shift, where their data inputs are tied low.
+     - not covered: no patterns are generated for release 1.7
+   * - DR-83
+     - The measure for data registers that load on every cycle counted vector statistics' table read data, which the memory read register measure already takes, and the rest of its every-cycle registers are valids and control that cannot take their own valid as enable.
+     - low
+     - Specification correction: vector statistics is left out of that measure, which is restated as 250 bits and 0.9 mW.
+     - not a case for a run
+   * - DR-84
+     - The spare measure's gain was planned at 1.30 mW without the gates' own clock pins (81 at 1.9 uW) and the five registers that release 1.6 took from spares, which release 1.7 clocks as RTL registers.
+     - low
+     - Specification correction: 1.25 mW.
+     - release 1.7's breakdown, spare cells (run 33)
+   * - DR-85
+     - Where a gate takes over an enable that release 1.6 built as a feedback multiplexer, the gate is the register's only hold. ``u_position_gen.position_x`` with its gate forced open adds the step on every cycle instead of on every tick, and the rule that an enable forced on changes no output is false there.
+     - low
+     - Specification correction: the rule holds only for registers that loaded on every cycle in release 1.6. For the others the mutant is a real fault, which the locked testbench must kill.
+     - sign-off mutants on release 1.7 (run 33)
+   * - DR-86
+     - A proof that compares ``pwr_data`` only while ``pwr_valid`` is high passes a design that drives 0 onto it after a passing vector, where the interface says that it holds its value between strobes.
+     - low
+     - Outputs that the interface defines between strobes are compared on every cycle.
+     - ``make power-proofs``
+   * - DR-87
+     - A metal edit that uses a spare flop must drive its gate's enable to 1, which a group holds only as the output of an inverting spare, and the gate, put where release 1.5's leaf buffer was, shifts the spare flops' clock arrival. The gate's enable brings the group's three tie cells to 22 pins, one at the fanout limit of 8.
+     - low
+     - Specification correction: the edit takes an inverting spare's output as its 1. The stage reports the spare flops' clock arrival and repairs hold on their scan hops. The spare set stays release 1.5's, with no tie-high cell added.
+     - ``make power-spare-clock``, the spare stage's hold result (run 33)
+   * - DR-88
+     - The plan's clock-pin energy (0.0107 pJ an edge) gives 2.5 uW a flop, where the breakdown gives 4.9 to 5.1 uW.
+     - low
+     - The Liberty's rising-edge figure is the lowest of its state tables. A falling edge takes about 0.020 pJ, so a cycle takes about 0.031 pJ at the pin, and the flop's internal nodes bring it to 4.9 uW. The gains are planned from the breakdown's figure, and the slew slope (11% from 0.1 to 0.64 ns) holds for both edges.
+     - not a case for a run
+   * - DR-89
+     - The chip sees more change than the plan listed: the chains' lengths and members change with the new placement.
+     - low
+     - The specification and the integration notes list it. The block's name stays ``kangtega_mpm``, so the LEF macro and the netlist's module keep their names.
+     - ``views/power`` compared by [[rebuilt]] (run 33)
+   * - DR-90
+     - Synthesis's own clock gating, asked for on the enables of release 1.6's registers, put in no gate: it found no enable that it could take on the design, where a sixteen-bit test register got four.
+     - low
+     - Every new gate is written in the RTL behind the ``clock_gate`` wrapper, as the plan asks.
+     - not a case for a run
+   * - DR-91
+     - The four field-correction banks take 4.3 mW, a read of 26 pJ on 34% of the cycles, and are the largest single share after the registers. Being enabled only on an access, they offer nothing to a gate.
+     - low
+     - Left as they are. Fewer reads would need a cache of the last grid cell, which changes the unit's pipeline.
+     - not covered
+   * - DR-92
+     - The spare flops behind a gate whose enable is tied low take no clock edge in the functional mode, which the own clock check took for a tree fault.
+     - low
+     - The own clock check counts the spare flops behind a gate apart, and fails on any other register without a clock edge.
+     - ``make power-checks`` (run 33)
+   * - DR-93
+     - A tree without the strongest buffer in its leaves gained 0.12 mW on release 1.6's RTL laid out anew, but its insertion rose to 2.844 ns, over the 2.7 ns limit.
+     - low
+     - The tree keeps release 1.0's buffers.
+     - run 33, the first two layouts

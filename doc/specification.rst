@@ -1039,7 +1039,7 @@ all                                    35.27     clock 8.95, sequential 16.90, c
 
 A flop whose clock runs on every cycle takes about 4.9 uW at the typical corner whether its data moves or not (a configuration register whose value never changes takes 5.1 uW), and a gated flop takes that share of it for which its gate is open. The registers clocked on every cycle are listed per unit in the breakdown. By unit they are the tile accumulator (714 bits, 3.67 mW), deskew (273, 1.57), the lane receivers (340, 1.39, of which 160 on the lane clocks), the pixel map (164, 0.80), the configuration registers (132, 0.65), the position generator (133, 0.62), vector statistics (117, 0.59), field correction (134, 0.58) and the small units (54, 0.27). Of these, 1,083 bits already have an enable that synthesis builds as a feedback multiplexer, 5.3 mW, and 978 load on every cycle, 4.9 mW.
 
-The memories are enabled only on an access. A read of a field-correction bank takes 26 pJ, and the four banks are read on 34% of the cycles for the two words of each correction (4.3 mW). Fewer reads would need a cache of the last grid cell, which changes the unit's pipeline, so release 1.7 leaves them (DR-82).
+The memories are enabled only on an access. A read of a field-correction bank takes 26 pJ, and the four banks are read on 34% of the cycles for the two words of each correction (4.3 mW). Fewer reads would need a cache of the last grid cell, which changes the unit's pipeline, so release 1.7 leaves them (DR-91).
 
 Measures
 ~~~~~~~~
@@ -1055,40 +1055,39 @@ the cycle after a read                                                          
 existing enables of data registers onto   tile accumulator, deskew, lanes (core side), 0 to      3.00
 clock gates, in banks that pay for the    configuration registers, position generator, 0.34
 gate                                      pixel map (about 900 bits, 4.4 mW)
-data registers that load every cycle but  deskew samples, pixel map values, tile       0.31 to   1.00
-are read only with their valid take that  accumulate data, vector statistics (about    0.34
-valid as a gated enable                   300 bits, 1.5 mW)
-spare flops behind one gate a group,      81 groups: 162 flops and 81 leaf buffers     0         1.30
-enable tied low, test enable on the       (1.43 mW) for 81 gates
-gate's test pin
-leaf buffers behind the new gates, and    ``core_clk`` tree                            0.3       0.60
-no leaf of the strongest buffer
+data registers that load every cycle but  deskew samples, pixel map values, tile       0.31 to   0.90
+are read only with their valid take that  accumulate data (about 250 bits, 1.33 mW)    0.34
+valid as a gated enable
+spare flops behind one gate a group,      81 groups: 162 flops and 81 leaf buffers     0         1.25
+enable tied low, test enable on the       (1.43 mW) for 81 gates at 1.9 uW, less five
+gate's test pin                           registers that release 1.6 took from spares
+leaf buffers behind the new gates         ``core_clk`` tree                            0.3       0.60
 sizing recovery after routing on paths    whole block                                  -         0.10
 with margin
 new clock gates                           about 60                                     -         -0.12
-sum                                                                                              7.03
+sum                                                                                              6.88
 ========================================  ===========================================  ========  =======
 
-The sum is 7.0 mW against the 3.6 mW needed (35.27 to 31.7 mW), so the measures leave half of their planned gain in hand against duties that come out higher than planned. The measured gain of each is recorded after the layout (*Runs*, run 33).
+The sum is 6.9 mW against the 3.6 mW needed (35.27 to 31.7 mW), so the measures leave about half of their planned gain in hand against duties that come out higher than planned. Without the clock-tree measure and sizing recovery they still give 6.2 mW. The registers of the flush port (``flush_data``, ``flush_last``, ``flush_valid`` and the skid buffer) load on ``flush_ready``, an input that arrives 4.3 ns into the cycle, too late for a gate's latch. Their gate opens on a register-driven superset of their load (``source_valid``), and the multiplexer on ``flush_ready`` stays inside (DR-81). Vector statistics' every-cycle registers are its table's read data, which the first measure takes, and valids and control, which stay as they are (DR-83). The measured gain of each is recorded after the layout (*Runs*, run 33).
 
 Clock gates
 ~~~~~~~~~~~
 
-Every new gate is an instance of the ``clock_gate`` wrapper named ``u_<what>_gate``, with the unit's ``test_mode`` on its test pin, so the clock runs in test mode. Its enable is a register output or shallow logic on register outputs, because the gate's latch takes it while the clock is low. A gate holds at least six register bits, or the registers of one enable in a unit share one gate. No enable may delay a valid or a handshake, and the correction latency stays at 8 core cycles or fewer (``make check-latency``). The planned duty of each gate stands in ``power/duty.tsv``, and ``make power-duty`` runs the workload with a probe that counts each gate's open cycles and fails where one is open more often than planned or is missing.
+Every new gate is an instance of the ``clock_gate`` wrapper named ``u_<what>_gate``, with the unit's ``test_mode`` on its test pin, so the clock runs in test mode as it does behind the RTL's 186 gates of release 1.6. Scan capture then loads such a register on every cycle, so a fault on its enable cannot be seen by a scan pattern (DR-82). Its enable is a register output or shallow logic on register outputs, because the gate's latch takes it while the clock is low. A gate holds at least six register bits, or the registers of one enable in a unit share one gate. No enable may delay a valid or a handshake, and the correction latency stays at 8 core cycles or fewer (``make check-latency``). The planned duty of each gate stands in ``power/duty.tsv``, and ``make power-duty`` runs the workload with a probe that counts each gate's open cycles and fails where one is open more often than planned or is missing.
 
-A register whose next value equals its value whenever its new enable is low needs no proof. A register that now holds older data where release 1.6 loaded new data that no consumer reads changes the unit's state, and each unit with such registers has a proof that its outputs, qualified by their valids, equal release 1.6's from reset for every input sequence (``make power-proofs``). A data output is compared only while its valid is high, and valids and handshakes on every cycle. Where no proof closes, a bench assertion takes its place. An enable forced on changes no output, and sign-off's mutant check replaces such a mutant by a proof, so no bench run is added for it (DR-79).
+A register whose next value equals its value whenever its new enable is low needs no proof. A register that now holds older data where release 1.6 loaded new data that no consumer reads changes the unit's state, and each unit with such registers has a proof that its outputs, qualified by their valids, equal release 1.6's from reset for every input sequence (``make power-proofs``). A data output is compared only while its valid is high, and valids and handshakes on every cycle. An output that the interface defines between strobes, such as ``pwr_data``, which holds its value between them, is compared on every cycle (DR-86). Where no proof closes, a bench assertion takes its place. For a register that loaded on every cycle in release 1.6, an enable forced on changes no output, and sign-off's mutant check replaces such a mutant by a proof, so no bench run is added for it (DR-79). Where a gate takes over an enable that release 1.6 built as a multiplexer, the gate is the register's only hold, an enable forced on is a real fault, and the locked testbench must detect it (DR-85).
 
 Clock tree
 ~~~~~~~~~~
 
-The ``core_clk`` tree keeps release 1.0's trunk and is built again for the new gates, which stand at their sinks' clusters so that a gated subtree stops at its gate. Sink internal power rises with clock slew (a scan flop's clock pin takes 0.0107 pJ an edge at 0.1 ns and 0.0119 pJ at 0.64 ns), and the read budgets assume 0.19 ns at the memory clock pins, so the leaf slew target is chosen by counting the sinks' power against the buffers' and stays at or under 0.19 ns at the memories (DR-77). The tree stays within the 0.6 ns skew and 2.7 ns insertion of the own clock check. Hold buffers stay on the port and memory inputs, where the need comes from the input delays and the memories' hold times. Register pairs may take skew-based hold repair only while the own check's ``core_clk`` skew stays at or under 0.6 ns (DR-78).
+The ``core_clk`` tree keeps release 1.0's trunk and is built again for the new gates, which stand at their sinks' clusters so that a gated subtree stops at its gate. Sink internal power rises with clock slew. A scan flop's clock pin takes 0.0107 pJ on a rising edge at 0.1 ns and 0.0119 pJ at 0.64 ns, and about 0.020 pJ on a falling edge in most states, so a cycle costs about 0.031 pJ (3.7 uW at 117.5 MHz), and the flop's internal nodes bring it to the breakdown's 4.9 uW. Both edges rise by about 11% from 0.1 to 0.64 ns of slew (DR-88). The read budgets assume 0.19 ns at the memory clock pins, so the leaf slew target is chosen by counting the sinks' power against the buffers' and stays at or under 0.19 ns at the memories (DR-77). The tree stays within the 0.6 ns skew and 2.7 ns insertion of the own clock check. Hold buffers stay on the port and memory inputs, where the need comes from the input delays and the memories' hold times. Register pairs may take skew-based hold repair only while the own check's ``core_clk`` skew stays at or under 0.6 ns (DR-78).
 
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set, the bins and the bin rule are release 1.5's (see Spare groups above), and the groups are placed on release 1.7's routed layout by the same stage. Each group's two flops hang on a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, in place of release 1.5's leaf buffer. The gate's enable is tied low through one of the group's tie cells, and its test pin takes the nearest net of the scan-enable tree, so the spare flops are clocked only in shift. A metal edit that puts a spare flop to use reties the gate's enable, from its tie to a net at 1 or to the register's own enable. The group check counts the gate as a member of the group. The groups' flops join chains 4 to 7 as in release 1.5.
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above), and the groups are placed on release 1.7's routed layout by the same stage, after sizing recovery. Each group's two flops hang on a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, in place of release 1.5's leaf buffer. The gate's enable is tied low through one of the group's tie cells, which then drive 22 pins, and its test pin takes the nearest net of the scan-enable tree, so the spare flops are clocked only in shift. They need no clock in capture, where their data inputs are tied low. In the functional mode their clock pins take no edge, and the own clock check counts them apart. A metal edit that puts a spare flop to use reties the gate's enable from its tie to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The gate hangs where release 1.5 hung the leaf buffer, so the spare flops' clock arrival is reported (``make power-spare-clock``) and hold on their scan hops is repaired by the stage. The group check counts the gate as a member of the group and checks its ties. The groups' flops join chains 4 to 7 as in release 1.5.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
-The pins, pin order, outline, supply pins and scan chain count are release 1.6's. The LEF differs at most in the pins' antenna figures. New test patterns, new timing views and new masks are needed, since every layer is drawn anew. Release 1.6 stays buildable beside release 1.7.
+The pins, pin order, outline, supply pins, scan chain count and the block's name (``kangtega_mpm``) are release 1.6's. The LEF differs at most in the pins' antenna figures. New test patterns, new timing views and new masks are needed, since every layer is drawn anew, and the chains' lengths and members change with the new placement. Release 1.6 stays buildable beside release 1.7 (DR-89).
