@@ -46,3 +46,11 @@ RUN_MUTANT_PROOF = tools/mutant_proof.sh
 
 # logic mapped onto a spare group's cell types alone
 RUN_SPARE_MAP = $(SYNTH_TOOL) tools/spare_map.tcl
+
+# release 1.7's units against release 1.6's at their valid-qualified outputs,
+# the tile accumulator with its banks cut out, broken units that must differ,
+# and the memory wrappers on the kit's macro models
+RUN_POWER_PROOFS     = tools/power_proofs.sh
+RUN_POWER_PROOFS_BAD = tools/power_proofs_bad.sh
+RUN_POWER_PROOF_TILE = tools/power_proof_tile.sh
+RUN_POWER_WRAPPERS   = tools/power_wrappers.sh
