@@ -60,6 +60,7 @@ include grade/grade.mk
 include split/split.mk
 include spare/spare.mk
 include metal/metal.mk
+include power/power.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.
@@ -550,20 +551,34 @@ test:
 # The whole sign-off of the releases. Release 1.1 is a change on release
 # 1.0's routed layout and release 1.5 adds spares to release 1.1's, while
 # releases 1.3 and 1.4 are laid out on their own, and release 1.6 is a metal
-# edit of release 1.5's, so the layouts are built first, side by side where
-# they can be. Each release then runs the command on its final layout after
-# the views that it compares with the committed ones, then every own check and
-# broken case, each run even when another fails. SIGNOFF_FLAGS=--record renews
-# the figures in runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS   = 3
+# edit of release 1.5's, so the layouts are built first. Each release then
+# runs the command on its final layout after the views that it compares with
+# the committed ones, then every own check and broken case, each run even when
+# another fails. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+#
+# A layout runs on THREADS threads, so the layouts are built one at a time. A
+# sign-off at SIGNOFF_JOBS threads took up to 11.6 GB of memory in run 32,
+# where three ran side by side, and four would take 47 GB of the 47 GB
+# available at their peaks, so three run side by side on nine of the 15
+# cores. build/signoff/usage.tsv gets each sign-off's time and peak memory.
+SIGNOFF_FLAGS    ?=
+SIGNOFF_JOBS      = 3
+SIGNOFF_PARALLEL  = 3
+SIGNOFF_LAYOUTS   = $(GDS_FILE) $(ECO_FINAL_DEF) $(SPARE_FINAL_DEF) $(METAL_FINAL_DEF) grade split $(POWER_FINAL_DEF)
+SIGNOFF_RELEASES  = release-signoff eco-signoff spare-signoff grade-signoff split-signoff metal-signoff power-signoff
+SIGNOFF_USAGE     = build/signoff/usage.tsv
 
 .PHONY: release-signoff
-signoff: eco-sources grade-sources split-sources metal-sources
+signoff: eco-sources grade-sources split-sources metal-sources power-sources
 	$(MAKE) eco-synth
-	$(MAKE) -j 4 --output-sync=target $(GDS_FILE) $(ECO_FINAL_DEF) $(SPARE_FINAL_DEF) $(METAL_FINAL_DEF) grade split
-	$(MAKE) -j 6 --output-sync=target -k release-signoff eco-signoff spare-signoff grade-signoff split-signoff \
-	    metal-signoff
+	$(MAKE) --output-sync=target $(SIGNOFF_LAYOUTS)
+	@mkdir -p $(dir $(SIGNOFF_USAGE))
+	@python3 scripts/peak_memory.py $(SIGNOFF_USAGE) & monitor=$$!; \
+	status=0; \
+	$(MAKE) -j $(SIGNOFF_PARALLEL) --output-sync=target -k $(SIGNOFF_RELEASES) || status=1; \
+	kill $$monitor; wait $$monitor || true; \
+	cat $(SIGNOFF_USAGE); \
+	exit $$status
 
 release-signoff: $(GDS_FILE) views-files
 	@status=0; \
@@ -586,13 +601,15 @@ CI_FUNCTION_THREADS       = 4
 CI_ECO_FUNCTION_THREADS   = 2
 CI_GRADE_FUNCTION_THREADS = 2
 CI_SPLIT_FUNCTION_THREADS = 4
+CI_POWER_FUNCTION_THREADS = 2
 
-.PHONY: ci-function ci-eco-function ci-grade-function ci-split-function ci-flow ci-grade-flow ci-split-flow ci-metal
+.PHONY: ci-function ci-eco-function ci-grade-function ci-split-function ci-power-function ci-flow ci-grade-flow \
+        ci-split-flow ci-metal ci-power-flow
 
 ci:
-	$(MAKE) eco-sources grade-sources split-sources metal-sources
-	$(MAKE) -j 8 --output-sync=target ci-function ci-eco-function ci-grade-function ci-split-function ci-flow \
-	    ci-grade-flow ci-split-flow ci-metal
+	$(MAKE) eco-sources grade-sources split-sources metal-sources power-sources
+	$(MAKE) -j 8 --output-sync=target ci-function ci-eco-function ci-grade-function ci-split-function ci-power-function \
+	    ci-flow ci-grade-flow ci-split-flow ci-metal ci-power-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage \
@@ -609,6 +626,10 @@ ci-grade-function:
 ci-split-function:
 	signoff run $(SPLIT_CONFIG) -j $(CI_SPLIT_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-split-function
+
+ci-power-function:
+	signoff run $(POWER_CONFIG) -j $(CI_POWER_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-power-function
 
 # release 1.6's step on its own RTL, and on release 1.1's, where it must fail
 ci-metal:

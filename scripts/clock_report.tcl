@@ -43,8 +43,19 @@ if {[catch {
         }
         set early_values {}
         set late_values {}
+        set held_off 0
         foreach pin $pins {
-            lassign [clock_latency $pin] pin_clock edge early late
+            # spare flops behind their group's gate, whose enable is tied
+            # low, take no clock edge outside shift
+            if {[catch {clock_latency $pin} latency]} {
+                if {[string match "* has 0 clock edges, not one" $latency] &&
+                    [string match "$::env(SPARE_PREFIX)*" [get_full_name [get_cells -of_objects $pin]]]} {
+                    incr held_off
+                    continue
+                }
+                error $latency
+            }
+            lassign $latency pin_clock edge early late
             if {$pin_clock ne $clock} {
                 error "[get_full_name $pin] runs on $pin_clock, not $clock"
             }
@@ -58,10 +69,66 @@ if {[catch {
         if {!$ok} {
             lappend failures $clock
         }
-        out [format "%-9s  %5d  %9.3f  %9.3f  %6.3f  %5.1f  %9.3f  %5.1f  %s" $clock [llength $pins] \
+        if {$held_off} {
+            out "$clock: $held_off spare flop clock pins behind a gate held off in this mode"
+        }
+        out [format "%-9s  %5d  %9.3f  %9.3f  %6.3f  %5.1f  %9.3f  %5.1f  %s" $clock [llength $late_values] \
             [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::min {*}$late_values] $skew $skew_limit \
             $insertion $insertion_limit [expr {$ok ? "pass" : "FAIL"}]]
         lappend summary [format "%s skew %.3f, insertion %.3f" $clock $skew $insertion]
+    }
+    out ""
+
+    # Slew at every pin of the clock nets, and at the register and memory
+    # clock pins. The memories' read budgets assume 0.19 ns at their clock
+    # pins (design review DR-77), which a release judges where it sets
+    # CLOCK_MEMORY_SLEW.
+    set memory_limit [expr {[info exists ::env(CLOCK_MEMORY_SLEW)] ? $::env(CLOCK_MEMORY_SLEW) : ""}]
+    set tree_pins 0
+    set tree_slew 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [$iterm getName /]]
+            if {[llength $pin]} {
+                incr tree_pins
+                set tree_slew [expr {max($tree_slew, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    if {!$tree_pins} {
+        error "no pin on a clock net"
+    }
+    out [format "%-9s  %5s  %9s  %9s  %s" clock sinks flop_slew memory_slew result]
+    dict for {clock limit} $limits {
+        set flop_slew 0.0
+        set memory_slew 0.0
+        set memories 0
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                set memory_slew [expr {max($memory_slew, $slew)}]
+                incr memories
+            } else {
+                set flop_slew [expr {max($flop_slew, $slew)}]
+            }
+        }
+        set ok [expr {$memory_limit eq "" || $memory_slew <= $memory_limit}]
+        if {!$ok} {
+            lappend failures "$clock memory clock slew"
+        }
+        out [format "%-9s  %5d  %9.3f  %9s  %s" $clock [llength [all_registers -clock $clock -edge_triggered -clock_pins]] \
+            $flop_slew [expr {$memories ? [format %.3f $memory_slew] : "-"}] \
+            [expr {$memory_limit eq "" || !$memories ? "reported" : ($ok ? "pass" : "FAIL")}]]
+        if {$clock eq "core_clk"} {
+            lappend summary [format "core_clk leaf slew %.3f, memory clock slew %.3f" $flop_slew $memory_slew]
+        }
+    }
+    out [format "clock tree: %d pins, slew at most %.3f ns" $tree_pins $tree_slew]
+    if {$memory_limit ne ""} {
+        out "memory clock pin slew limit: $memory_limit ns"
     }
     out ""
 

@@ -52,6 +52,7 @@ set registers {}
 set groups {}
 set spare_count {}
 set ties {}
+set gates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -67,6 +68,10 @@ foreach inst [$block getInsts] {
             continue
         }
         if {$rest eq "clock"} {
+            continue
+        }
+        if {$rest eq "clock_gate"} {
+            dict set gates $column,$row,$copy $inst
             continue
         }
         dict lappend groups $column,$row,$copy $inst
@@ -170,6 +175,49 @@ dict for {key cells} $groups {
     }
 }
 
+# where the flops sit behind a clock gate of the group's own, its enable is
+# tied low, its test enable is connected and it clocks both flops
+set gate_master [expr {[info exists ::env(SPARE_CLOCK_GATE)] ? $::env(SPARE_CLOCK_GATE) : ""}]
+set bad_gates {}
+dict for {key cells} $groups {
+    set flops {}
+    foreach inst $cells {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    if {$gate_master eq ""} {
+        if {[dict exists $gates $key]} {
+            lappend bad_gates $key
+        }
+        continue
+    }
+    if {![dict exists $gates $key]} {
+        lappend bad_gates $key
+        continue
+    }
+    set gate [dict get $gates $key]
+    set enable [[$gate findITerm GATE] getNet]
+    set tied 0
+    if {$enable ne "NULL"} {
+        foreach other [$enable getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::env(SPARE_TIE)} {
+                set tied 1
+            }
+        }
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set clocked [expr {$gated ne "NULL"}]
+    foreach flop $flops {
+        if {[[$flop findITerm CLK] getNet] ne $gated} {
+            set clocked 0
+        }
+    }
+    if {[[$gate getMaster] getName] ne $gate_master || !$tied || !$clocked || [[$gate findITerm SCE] getNet] eq "NULL"} {
+        lappend bad_gates $key
+    }
+}
+
 set total 0
 puts $report ""
 dict for {master count} $spare_count {
@@ -184,6 +232,9 @@ result groups [expr {[llength $missing] == 0 && [llength $incomplete] == 0}] \
 result places [expr {[llength $astray] == 0}] "[llength $astray] spare cells outside their bin: [lrange $astray 0 3]"
 result ties [expr {$open_inputs == 0 && $overloaded == 0}] \
     "$open_inputs spare inputs neither tied nor connected, $overloaded tied over the fanout limit of $::env(SPARE_TIE_FANOUT)"
+result gates [expr {[llength $bad_gates] == 0}] [expr {$gate_master eq "" ? \
+    "no group has a clock gate, as asked, [llength $bad_gates] have one" : \
+    "[expr {[dict size $groups] - [llength $bad_gates]}] of [dict size $groups] groups clock their flops through a $gate_master whose enable is tied low and whose test enable is connected: [lrange $bad_gates 0 3]"}]
 set counts {}
 dict for {master count} $spare_count {
     lappend counts "$master $count"

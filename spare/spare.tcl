@@ -311,30 +311,83 @@ foreach inst $leaf_registers {
 }
 puts "SPARE: [dict size $branches] branches drive the core clock's ungated leaves"
 
+# A group's clock gate stands in for a leaf buffer, so it takes a branch that
+# drives leaf buffers of the core clock, gated ones too where the RTL's gates
+# leave few ungated branches with a load to spare. Test mode opens every gate
+# of the RTL, so the spare flops shift on either. A gated branch counts as
+# SPARE_GATED_BRANCH_COST um farther.
+set_mode func
+set gate_nets {}
+set branch_arrivals {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [clock_root $net] ne "core_clk"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+    }
+    set branch [[[$driver getInst] findITerm A] getNet]
+    if {$branch eq "NULL" || [llength [$branch getBTerms]]} {
+        continue
+    }
+    set gated [expr {![dict exists $branches [$branch getName]]}]
+    dict set gate_nets [$branch getName] [expr {$gated ? $::env(SPARE_GATED_BRANCH_COST) * $dbu : 0}]
+    dict set branch_arrivals [$branch getName] [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+}
+
+# A leaf buffer straight below the trunk makes its branch a net high in the
+# tree, whose early clock would take the spare flops out of the skew bound,
+# so only branches within SPARE_BRANCH_SPREAD (ns) of the median arrival
+# serve.
+set arrivals [lsort -real [dict values $branch_arrivals]]
+set median_arrival [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+dict for {name arrival} $branch_arrivals {
+    if {abs($arrival - $median_arrival) > $::env(SPARE_BRANCH_SPREAD)} {
+        dict unset gate_nets $name
+    }
+}
+puts [format "SPARE: %d branches drive leaf buffers of the core clock within %.2f ns of their median arrival, %.3f ns" \
+    [dict size $gate_nets] $::env(SPARE_BRANCH_SPREAD) $median_arrival]
+
 # A leaf buffer of the group's own, of the same cell as the leaf buffers of
-# the nearest such branch with a load to spare, by its nearest pin.
-proc clock_leaf_near {name x y} {
+# the nearest such branch with a load to spare, by its nearest pin. Where the
+# group has a clock gate, the gate takes the nearest branch of those above,
+# with its test enable on the scan enable tree.
+proc clock_leaf_near {name x y {gate ""}} {
     set best ""
     set best_distance 0
-    dict for {branch_name driver} $::branches {
+    set candidates [expr {$gate eq "" ? $::branches : $::gate_nets}]
+    dict for {branch_name driver} $candidates {
         set branch [$::block findNet $branch_name]
         if {[loads $branch] >= $::env(SPARE_TIE_FANOUT)} {
             continue
         }
+        set cost [expr {$gate eq "" ? 0 : $driver}]
         foreach iterm [$branch getITerms] {
             lassign [center_of [$iterm getInst]] px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            set distance [expr {abs($px - $x) + abs($py - $y) + $cost}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $branch
                 set best_driver $driver
                 set best_distance $distance
+                set best_cost $cost
             }
         }
     }
     if {$best eq ""} {
         error "SPARE: no clock branch with a load to spare"
     }
-    lappend ::spare_distances(clock) [microns $best_distance]
+    lappend ::spare_distances(clock) [microns [expr {$best_distance - $best_cost}]]
+    if {$gate ne ""} {
+        spare_connect [$gate findITerm CLK] $best
+        set clock [odb::dbNet_create $::block $::env(SPARE_PREFIX)${name}_clock_net]
+        $clock setSigType CLOCK
+        spare_connect [$gate findITerm GCLK] $clock
+        spare_connect [$gate findITerm SCE] [tree_net_near $::scan_enable_nets "scan enable" $x $y 1]
+        lappend ::spare_clock_buffers $gate
+        return $clock
+    }
     set buffer [spare_cell ${name}_clock [[$best_driver getMaster] getName]]
     spare_connect [$buffer findITerm A] $best
     set clock [odb::dbNet_create $::block $::env(SPARE_PREFIX)${name}_clock_net]
@@ -451,6 +504,13 @@ foreach group $groups {
         }
     }
 
+    # the clock gate's enable is tied low with the inputs
+    set gate ""
+    if {$::env(SPARE_CLOCK_GATE) ne ""} {
+        set gate [spare_cell ${name}_clock_gate $::env(SPARE_CLOCK_GATE)]
+        lappend tied [$gate findITerm GATE]
+    }
+
     # tie cells, at most the fanout limit each
     set ties [expr {([llength $tied] + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
     for {set tie 0} {$tie < $ties} {incr tie} {
@@ -466,7 +526,7 @@ foreach group $groups {
     }
 
     # the flops: clock leaf, core reset, scan enable and chain
-    set clock [clock_leaf_near $name $x $y]
+    set clock [clock_leaf_near $name $x $y $gate]
     set reset [tree_net_near $core_reset_nets "core reset" $x $y [llength $flops]]
     foreach flop $flops {
         spare_connect [$flop findITerm CLK] $clock

@@ -1,0 +1,285 @@
+# Release 1.7, the power recovery of release 1.6: release 1.6's RTL with
+# clock gates of its own, laid out anew in release 1.0's outline and pins,
+# with release 1.5's spare groups on the routed layout and their flops behind
+# a gate of each group
+POWER_NAME    = $(DESIGN_NAME)_power
+POWER_BUILD   = build/$(POWER_NAME)
+POWER_DESIGN  = power/design.json
+POWER_CONFIG  = signoff/$(POWER_NAME).toml
+POWER_FLOW    = power/config.mk
+POWER_PATCH   = power/release-1.7.patch
+POWER_SOURCES = $(POWER_BUILD)/sources
+POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
+
+# release 1.6's RTL, bench and model with the change applied after release 1.6's
+POWER_PATCHED = $(POWER_SOURCES)/patched
+
+$(POWER_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
+	@rm -rf $(POWER_SOURCES)
+	@mkdir -p $(POWER_SOURCES)
+	@cp -r $(METAL_SOURCES)/rtl $(METAL_SOURCES)/tb $(METAL_SOURCES)/model $(POWER_SOURCES)/
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_PATCH)
+	@touch $@
+
+.PHONY: power-sources
+power-sources: $(POWER_PATCHED)
+
+# the spare groups on the routed layout, and the database that the final
+# stage, the views and the checks read
+POWER_SPARE_DIR    = $(POWER_BUILD)/spare
+POWER_SPARE_DB     = $(POWER_SPARE_DIR)/$(DESIGN_NAME).odb
+POWER_SPARE_DEF    = $(POWER_SPARE_DIR)/$(DESIGN_NAME).def
+POWER_SPARE_SPEF   = $(POWER_SPARE_DIR)/$(DESIGN_NAME).spef
+POWER_SPARE_CHAINS = $(POWER_SPARE_DIR)/chains.rpt
+POWER_HOLD_DB      = $(POWER_BUILD)/hold/$(DESIGN_NAME).odb
+POWER_HOLD_SPEF    = $(POWER_BUILD)/hold/$(DESIGN_NAME).spef
+POWER_PLACE_LOG    = $(POWER_BUILD)/logs/place.log
+
+POWER_FLOW_MAKE = $(MAKE) BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" DESIGN_JSON=$(POWER_DESIGN) FLOW_SETTINGS=$(POWER_FLOW) \
+                  SIGNOFF_CONFIG=$(POWER_CONFIG) COMMITTED_VIEWS_DIR=views/power MUTANT_SOURCES=$(POWER_SOURCES) \
+                  TABLES_DIR=doc/generated/power MUTANT_CASES=tests/cases/power_mutant_deskew_set_sample_always.patch \
+                  MUTANT_BAD=tests/cases/power_mutant_deskew_set_sample_never.patch
+POWER_MAKE      = $(POWER_FLOW_MAKE) HOLD_DB=$(POWER_SPARE_DB) HOLD_SPEF=$(POWER_SPARE_SPEF) \
+                  SCAN_CHAIN_REPORT=$(POWER_SPARE_CHAINS) LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco metal spare power" \
+                  SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) -o $(POWER_SPARE_DB)
+
+# every spare group's flops behind a clock gate of the group's own
+POWER_SPARE_GATE = sg13g2_slgcp_1
+
+.PHONY: power-synth power-place power-cts power-groute power-route power-hold power-spare power power-views \
+        power-views-copy power-checks power-checks-bad power-tables power-signoff power-picture power-flow \
+        power-groups power-groups-bad power-test
+
+power-synth: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) synth
+
+power-place: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) place
+
+power-cts: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) cts
+
+power-groute: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) groute
+
+power-route: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) route
+
+power-hold: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) hold
+
+# Sizing recovery on the routed layout, with hold repaired again where it
+# cost hold, and only the changed nets routed again. Every path with slack
+# may give it up for power, down to RECOVER_SETUP_MARGIN (ns) at the slow
+# corner. The repair times its resized cells on the old wires, and the first
+# run read 16 ps less once they were routed and extracted, so the stage takes
+# RECOVER_SETUP_LOSS of that.
+export RECOVER_PERCENT      = 100
+export RECOVER_SETUP_MARGIN = 0.5
+export RECOVER_SETUP_LOSS   = 0.05
+
+POWER_RECOVER_DIR      = $(POWER_BUILD)/recover
+POWER_RECOVER_DB       = $(POWER_RECOVER_DIR)/$(DESIGN_NAME).odb
+POWER_RECOVER_SPEF     = $(POWER_RECOVER_DIR)/$(DESIGN_NAME).spef
+POWER_RECOVER_INPUTS   = $(POWER_HOLD_DB) $(POWER_HOLD_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl \
+                         flow/recover.tcl $(TECH_LEF)
+POWER_RECOVER_SETTINGS = RECOVER_PERCENT RECOVER_SETUP_MARGIN RECOVER_SETUP_LOSS HOLD_MARGIN HOLD_ROUNDS HOLD_REPAIR_OPTIONS \
+                         ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE \
+                         FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
+
+$(POWER_RECOVER_DIR)/inputs.md5: power-hold FORCE
+	$(call update_stamp,$(POWER_RECOVER_INPUTS),$(POWER_RECOVER_SETTINGS))
+
+$(POWER_RECOVER_DB): $(POWER_RECOVER_DIR)/inputs.md5
+	@mkdir -p $(POWER_RECOVER_DIR) $(POWER_BUILD)/logs $(POWER_BUILD)/reports
+	@start=$$(date +%s); \
+	RECOVER_START_DB=$(POWER_HOLD_DB) RECOVER_START_SPEF=$(POWER_HOLD_SPEF) RECOVER_DB=$(POWER_RECOVER_DB) \
+	RECOVER_DEF=$(POWER_RECOVER_DIR)/$(DESIGN_NAME).def RECOVER_SPEF=$(POWER_RECOVER_SPEF) REPORTS=$(POWER_BUILD)/reports \
+	    $(RUN_PNR) flow/recover.tcl > $(POWER_BUILD)/logs/recover.log 2>&1 || { tail -30 $(POWER_BUILD)/logs/recover.log; exit 1; }; \
+	echo "recover: $$(( $$(date +%s) - start )) s" | tee -a $(POWER_BUILD)/logs/times.txt
+	@grep "^start:\|^recovery\|^recovered:\|^PASS\|^FAIL" $(POWER_BUILD)/logs/recover.log
+
+.PHONY: power-recover
+power-recover: $(POWER_RECOVER_DB)
+
+# the spare stage of release 1.5 on release 1.7's recovered layout
+POWER_SPARE_INPUTS   = $(POWER_RECOVER_DB) $(POWER_RECOVER_SPEF) $(POWER_PLACE_LOG) $(SDC_FILES) flow/setup.tcl \
+                       flow/report.tcl flow/extract.tcl spare/spare.tcl $(TECH_LEF)
+POWER_SPARE_SETTINGS = $(SPARE_SETTINGS) POWER_SPARE_GATE
+
+$(POWER_SPARE_DIR)/inputs.md5: $(POWER_RECOVER_DB) FORCE
+	$(call update_stamp,$(POWER_SPARE_INPUTS),$(POWER_SPARE_SETTINGS))
+
+$(POWER_SPARE_DB): $(POWER_SPARE_DIR)/inputs.md5
+	@mkdir -p $(POWER_SPARE_DIR) $(POWER_BUILD)/logs $(POWER_BUILD)/reports
+	@start=$$(date +%s); \
+	SPARE_START_DB=$(POWER_RECOVER_DB) SPARE_START_SPEF=$(POWER_RECOVER_SPEF) SPARE_CHAIN_START=$(POWER_PLACE_LOG) \
+	SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) SPARE_DB=$(POWER_SPARE_DB) SPARE_DEF=$(POWER_SPARE_DEF) \
+	SPARE_SPEF=$(POWER_SPARE_SPEF) SPARE_CHAIN_REPORT=$(POWER_SPARE_CHAINS) REPORTS=$(POWER_BUILD)/reports \
+	    $(RUN_PNR) spare/spare.tcl > $(POWER_BUILD)/logs/spare.log 2>&1 || { tail -30 $(POWER_BUILD)/logs/spare.log; exit 1; }; \
+	echo "spare: $$(( $$(date +%s) - start )) s" | tee -a $(POWER_BUILD)/logs/times.txt
+	@grep "^SPARE: [0-9]\|^SPARE: a group\|^SPARE routed\|^SPARE repair\|^start:\|^PASS\|^FAIL" $(POWER_BUILD)/logs/spare.log
+
+power-spare: $(POWER_SPARE_DB)
+
+# database, netlist, DEF, GDS and picture of release 1.7
+POWER_FINAL_DEF = $(POWER_BUILD)/final/$(DESIGN_NAME).def
+POWER_FINAL_NETLIST = $(POWER_BUILD)/final/$(DESIGN_NAME).v
+
+$(POWER_FINAL_DEF): $(POWER_SPARE_DB)
+	rm -rf $(POWER_BUILD)/final $(POWER_BUILD)/images $(POWER_BUILD)/checks $(POWER_BUILD)/views $(POWER_BUILD)/views_check
+	$(POWER_MAKE) final
+
+power: $(POWER_FINAL_DEF)
+
+power-views: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) views
+
+power-views-copy: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) views-copy
+
+# every own check on the release 1.7 layout, and the broken cases
+POWER_CHECKS_BAD = crossings-bad check-gray-bad check-clocks-bad check-utilization-bad check-scan-bad \
+                   check-xcheck-bad check-xcheck-routed-bad check-latency-bad mutant-proofs-bad views-bad
+
+power-checks: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) -k checks
+	$(MAKE) power-groups
+
+power-checks-bad: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) -k $(POWER_CHECKS_BAD)
+	$(MAKE) power-groups-bad
+
+power-tables: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) tables
+
+# the spare groups, each with its clock gate, and a DEF with one group's
+# first inverter resized that the check must reject
+POWER_GROUPS_DIR = $(POWER_BUILD)/groups
+
+power-groups: $(POWER_FINAL_DEF)
+	@mkdir -p $(POWER_GROUPS_DIR)
+	@GROUPS_DEF=$(POWER_FINAL_DEF) GROUPS_REPORT=$(POWER_GROUPS_DIR)/groups.rpt SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) \
+	    $(RUN_PNR) scripts/spare_groups.tcl > $(POWER_GROUPS_DIR)/groups.log 2>&1 || status=$$?; \
+	grep "^PASS\|^FAIL" $(POWER_GROUPS_DIR)/groups.log; \
+	! grep -q "^FAIL" $(POWER_GROUPS_DIR)/groups.log && grep -q "^PASS gates:" $(POWER_GROUPS_DIR)/groups.log
+
+power-groups-bad: $(POWER_FINAL_DEF)
+	@mkdir -p $(POWER_GROUPS_DIR)
+	@awk '!done && $$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)[0-9_]*clock_gate$$/ && $$3 == "$(POWER_SPARE_GATE)" \
+	    { sub(/$(POWER_SPARE_GATE)/, "sg13g2_lgcp_1"); done = 1 } { print }' $(POWER_FINAL_DEF) > $(POWER_GROUPS_DIR)/broken.def
+	@GROUPS_DEF=$(POWER_GROUPS_DIR)/broken.def GROUPS_REPORT=$(POWER_GROUPS_DIR)/broken.rpt SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) \
+	    $(RUN_PNR) scripts/spare_groups.tcl > $(POWER_GROUPS_DIR)/broken.log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $(POWER_GROUPS_DIR)/broken.log || true; \
+	$(call expect_failure,$(POWER_GROUPS_DIR)/broken.log,"^FAIL gates: ")
+
+# Sign-off of release 1.7: the layout and its views, the command, then every
+# own check and broken case, each run even when another fails
+POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad
+
+power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
+	$(POWER_MAKE) views-files
+	@status=0; \
+	signoff run $(POWER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/power || status=1; \
+	$(MAKE) -k power-checks || status=1; \
+	$(MAKE) -k power-checks-bad || status=1; \
+	$(MAKE) -k $(POWER_OWN_CHECKS) || status=1; \
+	$(MAKE) power-tables || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	exit $$status
+
+# the README's picture of release 1.7
+power-picture: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) final
+	cp $(POWER_BUILD)/images/$(DESIGN_NAME).final.png doc/layout-1.7.png
+
+# every run of the bench on release 1.7's RTL
+power-test: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) test
+
+# any rule of the flow in release 1.7's build folder, e.g. make power-make-image
+power-make-%: $(POWER_PATCHED)
+	$(POWER_MAKE) $*
+
+# Sign-off's power of a release by kind, unit and cell role, with its
+# registers that are clocked on every cycle, from the sign-off's own reports
+POWER_BREAKDOWN_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+define power_breakdown
+	@test -f build/signoff/$(1)/report.json || { echo "FAIL power breakdown: no sign-off of $(2) in build/signoff/$(1)"; exit 1; }
+	@mkdir -p doc/generated/power
+	RUN_NAME="$(RUN_NAME)" python3 scripts/power_breakdown.py build/signoff/$(1)/report.json build/signoff/$(1)/power/instances.tsv $(3) \
+	    build/signoff/$(1)/activity/activity.tcl $(POWER_BREAKDOWN_LIBS) build/signoff/$(1)/power/macro*.lib > $(4)
+endef
+
+.PHONY: power-breakdown power-breakdown-base
+power-breakdown:
+	$(call power_breakdown,power,release 1.7,$(POWER_FINAL_NETLIST),doc/generated/power/breakdown-1.7.rst)
+
+power-breakdown-base:
+	$(call power_breakdown,metal,release 1.6,$(METAL_BUILD)/final/$(DESIGN_NAME).v,doc/generated/power/breakdown-1.6.rst)
+
+# release 1.7's checks on every landing: its flow through global placement
+# with its gates, equivalence and early sign-off, the correction latency, the
+# gates' duty on the workload and the proofs of the units that hold older data
+.PHONY: ci-power-flow power-flow power-latency
+power-flow: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) place
+	$(POWER_FLOW_MAKE) check-floorplan
+	$(POWER_FLOW_MAKE) equiv
+	$(POWER_FLOW_MAKE) early
+
+power-latency: $(POWER_PATCHED)
+	$(POWER_FLOW_MAKE) check-latency
+
+ci-power-flow:
+	$(MAKE) power-latency
+	$(MAKE) power-duty
+	$(MAKE) power-duty-bad
+	$(MAKE) power-proofs
+	$(MAKE) power-flow
+
+# Each gate's open cycles on the workload against its planned duty, by a
+# probe bound into every clock gate wrapper outside sign-off. The broken case
+# forces the pixel map's offset gate open.
+POWER_DUTY_PLAN = power/duty.tsv
+POWER_DUTY_BAD  = tests/cases/power_duty_offset_forced.patch
+RUN_DUTY        = RUN_SIM="$(RUN_SIM)" SIM_MODELS="$(SIM_MODELS)" python3 scripts/duty_probe.py
+
+.PHONY: power-duty power-duty-bad power-proofs power-proofs-bad
+power-duty: $(POWER_PATCHED)
+	@$(RUN_DUTY) $(POWER_DESIGN) $(POWER_DUTY_PLAN) --out $(POWER_BUILD)/duty
+
+power-duty-bad: $(POWER_PATCHED)
+	@mkdir -p $(POWER_BUILD)/duty_bad
+	@$(RUN_DUTY) $(POWER_DESIGN) $(POWER_DUTY_PLAN) --out $(POWER_BUILD)/duty_bad --patch $(POWER_DUTY_BAD) \
+	    > $(POWER_BUILD)/duty_bad/probe.log 2>&1 && status=0 || status=$$?; \
+	grep "^FAIL" $(POWER_BUILD)/duty_bad/probe.log || true; \
+	$(call expect_failure,$(POWER_BUILD)/duty_bad/probe.log,"^FAIL u_pixel_map.u_offset_gate: enabled")
+
+# Units whose registers now hold older data are proven equal to release
+# 1.6's at their valid-qualified outputs, the others at every output, and the
+# memory wrappers are compared on the kit's macro models. The broken units
+# must be found to differ.
+POWER_PROOF_DIR = $(POWER_BUILD)/proofs
+POWER_TILE_BAD  = tests/cases/power_tile_address_gate_without_clear.patch
+
+power-proofs: $(POWER_PATCHED) $(METAL_PATCHED)
+	@status=0; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOFS) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/units || status=1; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOF_TILE) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/tile || status=1; \
+	THREADS=$(THREADS) $(RUN_POWER_WRAPPERS) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/wrappers || status=1; \
+	exit $$status
+
+power-proofs-bad: $(POWER_PATCHED) $(METAL_PATCHED)
+	@status=0; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOFS_BAD) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/units_bad || status=1; \
+	folder=$(POWER_PROOF_DIR)/tile_bad; rm -rf $$folder; mkdir -p $$folder/rtl; cp $(POWER_SOURCES)/rtl/*.v $$folder/rtl/; \
+	patch --quiet --no-backup-if-mismatch -p1 -d $$folder < $(POWER_TILE_BAD); \
+	THREADS=$(THREADS) $(RUN_POWER_PROOF_TILE) $(METAL_SOURCES)/rtl $$folder/rtl $$folder/proof > $$folder/proof.log 2>&1 || true; \
+	if grep -q "^FAIL tile proof: release 1.7 differs" $$folder/proof.log; then \
+	    echo "$(notdir $(POWER_TILE_BAD)): found to differ"; \
+	else \
+	    echo "$(notdir $(POWER_TILE_BAD)): the tile proof did not find it, see $$folder/proof.log"; status=1; \
+	fi; \
+	exit $$status
