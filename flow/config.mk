@@ -77,6 +77,7 @@ export CORRECTION_CHANNEL   = 150
 export CORRECTION_GAP       = 100
 export LANE_STRIP           = 320
 export ROW_CUTS             =
+export PLACE_BLOCKAGES       =
 export SITE                 = CoreSite
 export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42

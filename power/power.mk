@@ -175,7 +175,7 @@ power-groups-bad: $(POWER_FINAL_DEF)
 
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
-POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad
+POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -283,3 +283,36 @@ power-proofs-bad: $(POWER_PATCHED) $(METAL_PATCHED)
 	    echo "$(notdir $(POWER_TILE_BAD)): the tile proof did not find it, see $$folder/proof.log"; status=1; \
 	fi; \
 	exit $$status
+
+# The chip takes release 1.7's abstract in place of release 1.6's, which may
+# differ only in the pins' antenna figures. The broken case moves one pin
+# shape by a track.
+POWER_LEF      = $(POWER_BUILD)/views/$(DESIGN_NAME).lef
+POWER_LEF_BASE = views/metal/$(DESIGN_NAME).lef
+POWER_LEF_DIR  = $(POWER_BUILD)/lef_check
+
+define power_lef_compare
+	grep -v "^ *ANTENNA" $(POWER_LEF_BASE) > $(POWER_LEF_DIR)/base.lef; \
+	grep -v "^ *ANTENNA" $(1) > $(POWER_LEF_DIR)/built.lef; \
+	if diff $(POWER_LEF_DIR)/base.lef $(POWER_LEF_DIR)/built.lef > $(POWER_LEF_DIR)/$(2).diff; then \
+	    echo "PASS lef: $(notdir $(1)) is release 1.6's but for $$(diff $(POWER_LEF_BASE) $(1) | grep -c '^>') antenna lines"; \
+	else \
+	    echo "FAIL lef: $$(grep -c '^[<>]' $(POWER_LEF_DIR)/$(2).diff) lines besides antenna figures differ from release 1.6's, see $(POWER_LEF_DIR)/$(2).diff"; \
+	    false; \
+	fi
+endef
+
+.PHONY: power-lef power-lef-bad
+power-lef: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) views-files > /dev/null
+	@mkdir -p $(POWER_LEF_DIR)
+	@$(call power_lef_compare,$(POWER_LEF),built)
+
+power-lef-bad: $(POWER_FINAL_DEF)
+	$(POWER_MAKE) views-files > /dev/null
+	@mkdir -p $(POWER_LEF_DIR)
+	@awk '!done && /^ *RECT / { $$2 = sprintf("%.2f", $$2 + 0.48); $$4 = sprintf("%.2f", $$4 + 0.48); done = 1 } { print }' \
+	    $(POWER_LEF) > $(POWER_LEF_DIR)/moved.lef
+	@$(call power_lef_compare,$(POWER_LEF_DIR)/moved.lef,moved) > $(POWER_LEF_DIR)/moved.log 2>&1 && status=0 || status=$$?; \
+	cat $(POWER_LEF_DIR)/moved.log; \
+	$(call expect_failure,$(POWER_LEF_DIR)/moved.log,"^FAIL lef: ")
