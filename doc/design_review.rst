@@ -598,3 +598,18 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - low
      - The tree keeps release 1.0's buffers.
      - run 33, the first two layouts
+   * - DR-94
+     - Release 1.5's way of clocking spare flops did not carry over to gated groups. A group's gate hung after routing on the nearest clock branch with a load to spare lifted the tree's insertion from 2.641 to 2.753 ns at the slow corner, because the RTL's new gates left few branches with a load to spare and some wires reached 420 um. A gate put beside its branch instead drove a wire of up to 600 um to its group, and the spare flops came 0.95 ns after the gate's input, 3.17 ns in shift.
+     - medium
+     - The flow puts each group's gate and flops in ahead of the clock tree, where the tree builder balances the flops behind their gate as it does the RTL's, and the spare stage builds the rest of the group beside the gate.
+     - the own clock check in both modes at both corners (run 33)
+   * - DR-95
+     - The 100 um gap between the upper field-correction banks overflowed by one to nine vertical tracks at global route in every layout with both RTL changes, with a placement blockage in its 20 um strip of rows and without. Release 1.3's cure, cutting the gap's rows, also removes the ``VSS`` strap above them from the abstract, which the chip sees.
+     - medium
+     - The gap's rows are cut but for one at each end, which keeps the strap's ends. The strap between them is not drawn, and the abstract's difference from release 1.6's is listed (``power/lef_differences.diff``) and checked (``make power-lef``). The chip must not rely on that strap segment.
+     - ``make power-lef``, ``make power-lef-bad`` (run 33)
+   * - DR-96
+     - With 249 clock gates the ``core_clk`` tree's insertion came out between 2.47 and 2.75 ns at the slow corner over layouts that differed only in the floorplan's row cuts, against the limit of 2.7 ns, because a gate adds its delay ahead of every register behind it.
+     - medium
+     - Each layout is judged by the own clock check in both modes, and the released one has the margin that run 33 gives. The tree is not built for more margin.
+     - the own clock check (run 33). Not covered: a bound that holds for any placement.

@@ -1085,9 +1085,11 @@ The ``core_clk`` tree keeps release 1.0's trunk and is built again for the new g
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set, the bins and the bin rule are release 1.5's (see Spare groups above), and the groups are placed on release 1.7's routed layout by the same stage, after sizing recovery. Each group's two flops hang on a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, in place of release 1.5's leaf buffer. The gate's enable is tied low through one of the group's tie cells, which then drive 22 pins, and its test pin takes the nearest net of the scan-enable tree, so the spare flops are clocked only in shift. They need no clock in capture, where their data inputs are tied low. In the functional mode their clock pins take no edge, and the own clock check counts them apart. A metal edit that puts a spare flop to use reties the gate's enable from its tie to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The gate hangs where release 1.5 hung the leaf buffer, so the spare flops' clock arrival is reported (``make power-spare-clock``) and hold on their scan hops is repaired by the stage. The group check counts the gate as a member of the group and checks its ties. The groups' flops join chains 4 to 7 as in release 1.5.
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, ties the gate's enable low through one of the group's tie cells (three ties then drive 22 pins), puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The spare flops are clocked only in shift. They need no clock in capture, where their data inputs are tied low, and in the functional mode their clock pins take no edge, which the own clock check counts apart. The rule gives release 1.7's layout 84 groups, where release 1.5's has 81.
+
+A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use reties the gate's enable from its tie to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its ties. The groups' flops join chains 4 to 7 as in release 1.5.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
-The pins, pin order, outline, supply pins, scan chain count and the block's name (``kangtega_mpm``) are release 1.6's. The LEF differs at most in the pins' antenna figures. New test patterns, new timing views and new masks are needed, since every layer is drawn anew, and the chains' lengths and members change with the new placement. Release 1.6 stays buildable beside release 1.7 (DR-89).
+The pins, pin order, outline, scan chain count and the block's name (``kangtega_mpm``) are release 1.6's. The LEF differs in the pins' antenna figures and in one segment of a ``VSS`` strap on TopMetal1 (x 941.28 to 945.28 um) between the two upper field-correction banks, which the cut of the gap's rows leaves as its two ends, y 759.15 to 775.12 um and 948.56 to 964.53 um, in place of one shape from 759.15 to 964.53 um (DR-95). ``make power-lef`` fails on any other difference. New test patterns, new timing views and new masks are needed, since every layer is drawn anew, and the chains' lengths and members change with the new placement. Release 1.6 stays buildable beside release 1.7 (DR-89).

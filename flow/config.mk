@@ -77,7 +77,6 @@ export CORRECTION_CHANNEL   = 150
 export CORRECTION_GAP       = 100
 export LANE_STRIP           = 320
 export ROW_CUTS             =
-export PLACE_BLOCKAGES       =
 export SITE                 = CoreSite
 export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42
@@ -131,6 +130,9 @@ export MEMORY_CLOCK_LEVELS = 0
 # clock latency that the tree builds ahead of each memory's read registers,
 # as pairs of memory cell pattern and latency in ns; none in release 1.0
 export MEMORY_READ_LEAD =
+
+# a script that adds sinks to the core clock ahead of its tree; none in release 1.0
+export CLOCK_TREE_SINKS =
 
 # hold margin from the tree on, which the memories' address and data hold
 # after extraction needs

@@ -8,6 +8,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# sinks that a release adds to the core clock, so that the tree balances them
+if {$::env(CLOCK_TREE_SINKS) ne ""} {
+    source $::env(CLOCK_TREE_SINKS)
+}
+
 # core clock trunk: strong buffers placed from the south pin, north and then
 # across to the middle of the clock's loads, so that the tree starts among
 # its registers and not at the edge

@@ -174,14 +174,6 @@ foreach {x0 y0 x1 y1} $::env(ROW_CUTS) {
     }
 }
 
-# Placement blockages that PLACE_BLOCKAGES names (x0 y0 x1 y1, um) keep
-# cells out of a channel whose rows, rails and straps stay.
-set units [$block getDbUnitsPerMicron]
-foreach {x0 y0 x1 y1} $::env(PLACE_BLOCKAGES) {
-    odb::dbBlockage_create $block [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
-}
-
 # pins by interface
 proc place_pin_group {pins side center pitch} {
     set die [[ord::get_db_block] getDieArea]

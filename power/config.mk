@@ -2,13 +2,22 @@
 
 # floorplan
 # The 100 um gap between the two upper field-correction banks is the one way
-# north and south between them. Release 1.7's first global route overflowed
-# there by one vertical track among the banks' gated read-data leaves, as
-# release 1.3's did. Release 1.3's cut of the gap's rows cured it but took a
-# TopMetal1 strap segment of VSS with the rows, which the chip sees in the
-# abstract, so a placement blockage keeps the cells out of the gap instead,
-# and its rows, rails and straps stay.
-export PLACE_BLOCKAGES = 899 761 999 961
+# north and south between them, and its rows hold only a 20 um strip under a
+# TopMetal1 strap, whose via stacks take a third of the vertical tracks.
+# Release 1.7's first global routes overflowed there by one to nine tracks,
+# with a placement blockage in the strip too, among the banks' gated
+# read-data leaves and the tree's upper nets. The cut leaves the gap's rows to
+# the wires that cross it, as in release 1.3, but for one row at each end,
+# which keeps the strap's ends on the rails. The strap between them is no
+# longer drawn, which the abstract shows (power/lef_differences.diff).
+export ROW_CUTS = 899 765 999 957
+
+# clock tree
+# Each spare group's flops sit behind a clock gate of the group's own, which
+# the tree balances as a sink of the core clock, so the gates and their flops go in ahead of
+# the tree at the spare stage's bins, and the stage hangs the flops on them.
+export SPARE_CLOCK_GATE = sg13g2_slgcp_1
+export CLOCK_TREE_SINKS = spare/clock_gates.tcl
 
 # own clock check: the memories' read budgets assume 0.19 ns of clock slew
 export CLOCK_MEMORY_SLEW = 0.19

@@ -284,20 +284,23 @@ power-proofs-bad: $(POWER_PATCHED) $(METAL_PATCHED)
 	fi; \
 	exit $$status
 
-# The chip takes release 1.7's abstract in place of release 1.6's, which may
-# differ only in the pins' antenna figures. The broken case moves one pin
-# shape by a track.
-POWER_LEF      = $(POWER_BUILD)/views/$(DESIGN_NAME).lef
-POWER_LEF_BASE = views/metal/$(DESIGN_NAME).lef
-POWER_LEF_DIR  = $(POWER_BUILD)/lef_check
+# The chip takes release 1.7's abstract in place of release 1.6's, which
+# differs in the pins' antenna figures and, where the rows under a strap are
+# cut, in that strap's shape, which power/lef_differences.diff holds. Any
+# other difference fails. The broken case moves one pin shape by a track.
+POWER_LEF         = $(POWER_BUILD)/views/$(DESIGN_NAME).lef
+POWER_LEF_BASE    = views/metal/$(DESIGN_NAME).lef
+POWER_LEF_EXPECTED = power/lef_differences.diff
+POWER_LEF_DIR     = $(POWER_BUILD)/lef_check
 
 define power_lef_compare
 	grep -v "^ *ANTENNA" $(POWER_LEF_BASE) > $(POWER_LEF_DIR)/base.lef; \
 	grep -v "^ *ANTENNA" $(1) > $(POWER_LEF_DIR)/built.lef; \
-	if diff $(POWER_LEF_DIR)/base.lef $(POWER_LEF_DIR)/built.lef > $(POWER_LEF_DIR)/$(2).diff; then \
-	    echo "PASS lef: $(notdir $(1)) is release 1.6's but for $$(diff $(POWER_LEF_BASE) $(1) | grep -c '^>') antenna lines"; \
+	diff $(POWER_LEF_DIR)/base.lef $(POWER_LEF_DIR)/built.lef > $(POWER_LEF_DIR)/$(2).diff || true; \
+	if cmp -s $(POWER_LEF_DIR)/$(2).diff $(POWER_LEF_EXPECTED); then \
+	    echo "PASS lef: $(notdir $(1)) is release 1.6's but for $$(diff $(POWER_LEF_BASE) $(1) | grep -c '^>') antenna lines and the $$(grep -c '^>' $(POWER_LEF_EXPECTED)) strap lines listed"; \
 	else \
-	    echo "FAIL lef: $$(grep -c '^[<>]' $(POWER_LEF_DIR)/$(2).diff) lines besides antenna figures differ from release 1.6's, see $(POWER_LEF_DIR)/$(2).diff"; \
+	    echo "FAIL lef: the abstract differs from release 1.6's beyond the antenna figures and the listed straps, see $(POWER_LEF_DIR)/$(2).diff"; \
 	    false; \
 	fi
 endef

@@ -27,14 +27,10 @@ export SPARE_TIE_FANOUT = 8
 # has a load to spare.
 export SPARE_PREFIX = spare_
 
-# the spare flops hang on a leaf buffer of their own in release 1.5
+# The spare flops hang on a leaf buffer of their own in release 1.5. Where a
+# release names a clock gate, the flow puts one for each group on the core
+# clock ahead of its tree (spare/clock_gates.tcl), and the flops hang on it.
 export SPARE_CLOCK_GATE ?=
-
-# where a group has a clock gate, the distance (um) that a gated branch counts beyond an ungated one
-export SPARE_GATED_BRANCH_COST = 150
-
-# and the most (ns) that its branch may differ from the median arrival of such branches
-export SPARE_BRANCH_SPREAD = 0.15
 
 # rounds of hold repair on the new scan hops, each on the wires that the one
 # before routed

@@ -98,6 +98,24 @@ for {set row 0} {$row < $bins_y} {incr row} {
         }
     }
 }
+# Where the flow put the groups' clock gates in ahead of the tree, it applied
+# the rule on the placed layout, and its gates name the groups.
+if {$::env(SPARE_CLOCK_GATE) ne ""} {
+    set rule_groups [llength $groups]
+    set groups {}
+    set copies {}
+    foreach inst [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+        if {[regexp "^$::env(SPARE_PREFIX)(\\d+)_(\\d+)_(\\d+)_clock_gate$" $inst -> column row copy]} {
+            dict lappend copies $column,$row $copy
+        }
+    }
+    dict for {bin bin_copies} $copies {
+        foreach copy [lsort -integer $bin_copies] {
+            lappend groups [list $bin $copy [llength $bin_copies]]
+        }
+    }
+    puts "SPARE: [llength $groups] groups from the clock gates on the tree, $rule_groups by the rule on the routed layout"
+}
 puts "SPARE: [llength $groups] groups"
 if {![llength $groups]} {
     error "SPARE: no bin takes a group"
@@ -173,7 +191,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [clock_root $clock] ne "core_clk"} {
+    if {$clock eq "NULL" || [string match $::env(SPARE_PREFIX)* [$inst getName]] || [clock_root $clock] ne "core_clk"} {
         continue
     }
     lappend core_registers $inst
@@ -311,89 +329,49 @@ foreach inst $leaf_registers {
 }
 puts "SPARE: [dict size $branches] branches drive the core clock's ungated leaves"
 
-# A group's clock gate stands in for a leaf buffer, so it takes a branch that
-# drives leaf buffers of the core clock, gated ones too where the RTL's gates
-# leave few ungated branches with a load to spare. Test mode opens every gate
-# of the RTL, so the spare flops shift on either. A gated branch counts as
-# SPARE_GATED_BRANCH_COST um farther.
-set_mode func
-set gate_nets {}
-set branch_arrivals {}
-foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]] || [clock_root $net] ne "core_clk"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        continue
-    }
-    set branch [[[$driver getInst] findITerm A] getNet]
-    if {$branch eq "NULL" || [llength [$branch getBTerms]]} {
-        continue
-    }
-    set gated [expr {![dict exists $branches [$branch getName]]}]
-    dict set gate_nets [$branch getName] [expr {$gated ? $::env(SPARE_GATED_BRANCH_COST) * $dbu : 0}]
-    dict set branch_arrivals [$branch getName] [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
-}
-
-# A leaf buffer straight below the trunk makes its branch a net high in the
-# tree, whose early clock would take the spare flops out of the skew bound,
-# so only branches within SPARE_BRANCH_SPREAD (ns) of the median arrival
-# serve.
-set arrivals [lsort -real [dict values $branch_arrivals]]
-set median_arrival [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-dict for {name arrival} $branch_arrivals {
-    if {abs($arrival - $median_arrival) > $::env(SPARE_BRANCH_SPREAD)} {
-        dict unset gate_nets $name
-    }
-}
-puts [format "SPARE: %d branches drive leaf buffers of the core clock within %.2f ns of their median arrival, %.3f ns" \
-    [dict size $gate_nets] $::env(SPARE_BRANCH_SPREAD) $median_arrival]
-
 # A leaf buffer of the group's own, of the same cell as the leaf buffers of
-# the nearest such branch with a load to spare, by its nearest pin. Where the
-# group has a clock gate, the gate takes the nearest branch of those above,
-# with its test enable on the scan enable tree.
-proc clock_leaf_near {name x y {gate ""}} {
+# the nearest such branch with a load to spare, by its nearest pin.
+proc clock_leaf_near {name x y} {
     set best ""
     set best_distance 0
-    set candidates [expr {$gate eq "" ? $::branches : $::gate_nets}]
-    dict for {branch_name driver} $candidates {
+    dict for {branch_name driver} $::branches {
         set branch [$::block findNet $branch_name]
         if {[loads $branch] >= $::env(SPARE_TIE_FANOUT)} {
             continue
         }
-        set cost [expr {$gate eq "" ? 0 : $driver}]
         foreach iterm [$branch getITerms] {
             lassign [center_of [$iterm getInst]] px py
-            set distance [expr {abs($px - $x) + abs($py - $y) + $cost}]
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $branch
                 set best_driver $driver
                 set best_distance $distance
-                set best_cost $cost
             }
         }
     }
     if {$best eq ""} {
         error "SPARE: no clock branch with a load to spare"
     }
-    lappend ::spare_distances(clock) [microns [expr {$best_distance - $best_cost}]]
-    if {$gate ne ""} {
-        spare_connect [$gate findITerm CLK] $best
-        set clock [odb::dbNet_create $::block $::env(SPARE_PREFIX)${name}_clock_net]
-        $clock setSigType CLOCK
-        spare_connect [$gate findITerm GCLK] $clock
-        spare_connect [$gate findITerm SCE] [tree_net_near $::scan_enable_nets "scan enable" $x $y 1]
-        lappend ::spare_clock_buffers $gate
-        return $clock
-    }
+    lappend ::spare_distances(clock) [microns $best_distance]
     set buffer [spare_cell ${name}_clock [[$best_driver getMaster] getName]]
     spare_connect [$buffer findITerm A] $best
     set clock [odb::dbNet_create $::block $::env(SPARE_PREFIX)${name}_clock_net]
     $clock setSigType CLOCK
     spare_connect [$buffer findITerm X] $clock
     lappend ::spare_clock_buffers $buffer
+    return $clock
+}
+
+# Where the flow put a clock gate for the group ahead of the tree, with the
+# group's flops on it, its test enable takes the nearest net of the scan
+# enable tree.
+proc clock_gate_of {name x y gate} {
+    lassign [center_of $gate] gx gy
+    lappend ::spare_distances(clock) [microns [expr {abs($gx - $x) + abs($gy - $y)}]]
+
+    set clock [[$gate findITerm GCLK] getNet]
+    spare_connect [$gate findITerm SCE] [tree_net_near $::scan_enable_nets "scan enable" $x $y 1]
+    dict unset ::tree_gates [$gate getName]
     return $clock
 }
 
@@ -468,6 +446,17 @@ foreach master $group_masters {
 }
 puts [format "SPARE: a group is %d cells, %.1f um of row" [llength $group_masters] $group_width]
 
+# clock gates that the flow put in for the groups ahead of the tree
+set tree_gates {}
+if {$::env(SPARE_CLOCK_GATE) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match $::env(SPARE_PREFIX)*_clock_gate [$inst getName]]} {
+            dict set tree_gates [$inst getName] $inst
+        }
+    }
+    puts "SPARE: [dict size $tree_gates] clock gates on the tree"
+}
+
 set group_places {}
 set group_cells {}
 foreach group $groups {
@@ -475,7 +464,10 @@ foreach group $groups {
     lassign [split $bin ,] column row
     set name [format "%d_%d_%d" $column $row $copy]
     lassign [group_place $bin] x y
-    if {$count > 1} {
+    if {$::env(SPARE_CLOCK_GATE) ne ""} {
+        # the group stands by its clock gate
+        lassign [center_of [$block findInst $::env(SPARE_PREFIX)${name}_clock_gate]] x y
+    } elseif {$count > 1} {
         # the second group of a dense bin stands a quarter bin east of the first
         set x [expr {$x + int($::bin_width / 4) * ($copy == 0 ? -1 : 1)}]
         set x [expr {min(max($x, [$core xMin] + int($column * $::bin_width)), [$core xMin] + int(($column + 1) * $::bin_width) - 1)}]
@@ -490,6 +482,15 @@ foreach group $groups {
         regsub {^sg13g2_} $master {} type
         dict incr type_index $type
         set index [dict get $type_index $type]
+        if {[string match sg13g2_sdf* $master] && $::env(SPARE_CLOCK_GATE) ne ""} {
+            set cell [$block findInst $::env(SPARE_PREFIX)${name}_${type}_$index]
+            if {$cell eq "NULL"} {
+                error "SPARE: group $name has no flop ${type}_$index from the tree"
+            }
+            lappend flops $cell
+            lappend tied [$cell findITerm D]
+            continue
+        }
         set cell [spare_cell ${name}_${type}_$index $master]
         lappend cells $cell
         if {[string match sg13g2_sdf* $master]} {
@@ -507,7 +508,10 @@ foreach group $groups {
     # the clock gate's enable is tied low with the inputs
     set gate ""
     if {$::env(SPARE_CLOCK_GATE) ne ""} {
-        set gate [spare_cell ${name}_clock_gate $::env(SPARE_CLOCK_GATE)]
+        set gate [$block findInst $::env(SPARE_PREFIX)${name}_clock_gate]
+        if {$gate eq "NULL"} {
+            error "SPARE: group $name has no clock gate from the tree"
+        }
         lappend tied [$gate findITerm GATE]
     }
 
@@ -526,10 +530,12 @@ foreach group $groups {
     }
 
     # the flops: clock leaf, core reset, scan enable and chain
-    set clock [clock_leaf_near $name $x $y $gate]
+    set clock [expr {$gate eq "" ? [clock_leaf_near $name $x $y] : [clock_gate_of $name $x $y $gate]}]
     set reset [tree_net_near $core_reset_nets "core reset" $x $y [llength $flops]]
     foreach flop $flops {
-        spare_connect [$flop findITerm CLK] $clock
+        if {[[$flop findITerm CLK] getNet] ne $clock} {
+            spare_connect [$flop findITerm CLK] $clock
+        }
         spare_connect [$flop findITerm RESET_B] $reset
         spare_connect [$flop findITerm SCE] [tree_net_near $scan_enable_nets "scan enable" $x $y 1]
         set q [odb::dbNet_create $block [$flop getName]_q]
@@ -540,8 +546,12 @@ foreach group $groups {
     puts [format "SPARE: group %s at %.1f, %.1f um, %d cells and %d ties, flops on %s after %s" $name \
         [microns $x] [microns $y] [llength $group_masters] $ties [$clock getName] [$previous getName]]
 
-    dict set group_cells $name [concat $cells [lindex $::spare_clock_buffers end]]
+    dict set group_cells $name [concat $cells [expr {$gate eq "" ? [lindex $::spare_clock_buffers end] : {}}]]
 }
+if {[dict size $tree_gates]} {
+    error "SPARE: clock gates without a group: [dict keys $tree_gates]"
+}
+
 puts "SPARE: [llength $::spare_cells] new cells, [dict size $::spare_touched] nets touched"
 foreach what [lsort [array names ::spare_distances]] {
     set distances [lsort -real $::spare_distances($what)]
@@ -665,12 +675,10 @@ proc pack {widths runs} {
     return $places
 }
 
-set removed_fillers 0
-dict for {name place} $group_places {
-    lassign $place x y
+# the cells packed into the free sites of a bin nearest a point
+proc place_near {cells x y what} {
     set bin [bin_of $x $y]
-    set cells [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} \
-        [dict get $group_cells $name]]
+    set cells [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells]
     set widths [lmap cell $cells {[$cell getMaster] getWidth}]
 
     set candidates {}
@@ -692,12 +700,12 @@ dict for {name place} $group_places {
         }
     }
     if {![llength $places]} {
-        error "SPARE: the free sites of bin $bin do not hold group $name"
+        error "SPARE: the free sites of bin $bin do not hold $what"
     }
 
     foreach run $chosen {
         foreach filler [lindex $run 4] {
-            dict set fillers $bin [lsearch -all -inline -not -exact [dict get $fillers $bin] $filler]
+            dict set ::fillers $bin [lsearch -all -inline -not -exact [dict get $::fillers $bin] $filler]
         }
     }
     foreach cell $cells place $places {
@@ -710,10 +718,17 @@ dict for {name place} $group_places {
     foreach run $chosen {
         foreach filler [lindex $run 4] {
             odb::dbInst_destroy $filler
-            incr removed_fillers
+            incr ::removed_fillers
         }
     }
 }
+
+set removed_fillers 0
+dict for {name place} $group_places {
+    lassign $place x y
+    place_near [dict get $group_cells $name] $x $y "group $name"
+}
+
 puts "SPARE: $removed_fillers fillers taken out"
 
 # The new cells are legalized with every cell of the start locked, and only
