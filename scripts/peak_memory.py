@@ -5,10 +5,10 @@ usage: peak_memory.py TABLE
 
 Samples every process every few seconds until it is stopped (SIGTERM or
 SIGINT), and writes TABLE after each sample. Each process counts to the
-sign-off run among its ancestors, named by its configuration file. The table
-gives each run's first and last sample, its length and the peak of the summed
-resident memory of its processes, and a last row with the peak of the memory
-in use on the whole machine.
+sign-off run among its ancestors, named by its configuration file and its
+output folder. The table gives each run's first and last sample, its length
+and the peak of the summed resident memory of its processes, and a last row
+with the peak of the memory in use on the whole machine.
 """
 
 import os
@@ -55,7 +55,8 @@ def processes():
 def signoff_run(command):
     for index, word in enumerate(command[:-2]):
         if os.path.basename(word) == "signoff" and command[index + 1] == "run":
-            return command[index + 2]
+            out = command[command.index("--out") + 1] if "--out" in command[:-1] else "-"
+            return f"{command[index + 2]}\t{out}"
     return None
 
 
@@ -70,11 +71,11 @@ def machine_in_use():
 
 def write_table():
     with open(table_path + ".new", "w") as handle:
-        handle.write("run\tstart\tend\tseconds\tpeak_gb\n")
-        for name, (start, end, peak) in sorted(runs.items(), key=lambda item: item[1][0]):
+        handle.write("run\tout\tstart\tend\tseconds\tpeak_gb\n")
+        for (pid, name), (start, end, peak) in sorted(runs.items(), key=lambda item: item[1][0]):
             handle.write(f"{name}\t{time.strftime('%H:%M:%S', time.localtime(start))}\t"
                          f"{time.strftime('%H:%M:%S', time.localtime(end))}\t{end - start:.0f}\t{peak / 2**30:.2f}\n")
-        handle.write(f"machine\t-\t-\t-\t{machine_peak / 2**30:.2f}\n")
+        handle.write(f"machine\t-\t-\t-\t-\t{machine_peak / 2**30:.2f}\n")
     os.replace(table_path + ".new", table_path)
 
 
@@ -93,7 +94,7 @@ while not stopping:
                 break
             current = table[current][0]
         if name:
-            sums[name] = sums.get(name, 0) + resident
+            sums[(current, name)] = sums.get((current, name), 0) + resident
     for name, resident in sums.items():
         start, end, peak = runs.get(name, (now, now, 0))
         runs[name] = (start, now, max(peak, resident))
