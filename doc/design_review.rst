@@ -566,8 +566,8 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
    * - DR-87
      - A metal edit that uses a spare flop must drive its gate's enable to 1, which a group holds only as the output of an inverting spare, and the gate, put where release 1.5's leaf buffer was, shifts the spare flops' clock arrival. The gate's enable brings the group's three tie cells to 22 pins, one at the fanout limit of 8.
      - low
-     - Specification correction: the edit takes an inverting spare's output as its 1. The stage reports the spare flops' clock arrival and repairs hold on their scan hops. The spare set stays release 1.5's, with no tie-high cell added.
-     - ``make power-spare-clock``, the spare stage's hold result (run 33)
+     - Specification correction: the edit takes an inverting spare's output as its 1. The flow puts each gate and its flops in ahead of the clock tree, which balances the flops behind the gate (DR-94), and the spare stage repairs hold on their scan hops. The spare set stays release 1.5's, with no tie-high cell added.
+     - the own clock check in shift, the spare stage's hold result (run 33)
    * - DR-88
      - The plan's clock-pin energy (0.0107 pJ an edge) gives 2.5 uW a flop, where the breakdown gives 4.9 to 5.1 uW.
      - low

@@ -175,7 +175,8 @@ power-groups-bad: $(POWER_FINAL_DEF)
 
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
-POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad
+POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
+                   power-counter-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -234,6 +235,8 @@ power-latency: $(POWER_PATCHED)
 
 ci-power-flow:
 	$(MAKE) power-latency
+	$(MAKE) power-counter
+	$(MAKE) power-counter-bad
 	$(MAKE) power-duty
 	$(MAKE) power-duty-bad
 	$(MAKE) power-proofs
@@ -319,3 +322,31 @@ power-lef-bad: $(POWER_FINAL_DEF)
 	@$(call power_lef_compare,$(POWER_LEF_DIR)/moved.lef,moved) > $(POWER_LEF_DIR)/moved.log 2>&1 && status=0 || status=$$?; \
 	cat $(POWER_LEF_DIR)/moved.log; \
 	$(call expect_failure,$(POWER_LEF_DIR)/moved.log,"^FAIL lef: ")
+
+# The event counter's gate on its own bench, against a model of the
+# saturating count, and with its events left out of the gate's enable, as
+# sign-off's mutant 10 had it, where the bench must fail. The locked
+# testbench does not read the counts in any run.
+POWER_COUNTER_DIR  = $(POWER_BUILD)/counter
+POWER_COUNTER_BAD  = tests/cases/power_mutant_event_counter_events.patch
+POWER_COUNTER_BENCH = tests/power/event_counter_tb.sv
+
+define power_counter
+	@mkdir -p $(POWER_COUNTER_DIR)
+	@$(RUN_SIM) --top event_counter_tb --seed 1 $(1)/clock_gate.v $(1)/event_counter.v $(POWER_COUNTER_BENCH) \
+	    $(SIM_MODELS) > $(2) 2>&1 || true
+endef
+
+.PHONY: power-counter power-counter-bad
+power-counter: $(POWER_PATCHED)
+	$(call power_counter,$(POWER_SOURCES)/rtl,$(POWER_COUNTER_DIR)/counter.log)
+	@grep "^PASS\|^FAIL" $(POWER_COUNTER_DIR)/counter.log || echo "FAIL event counter: no verdict, see $(POWER_COUNTER_DIR)/counter.log"
+	@grep -q "^PASS event counter" $(POWER_COUNTER_DIR)/counter.log
+
+power-counter-bad: $(POWER_PATCHED)
+	@rm -rf $(POWER_COUNTER_DIR)/mutant; mkdir -p $(POWER_COUNTER_DIR)/mutant/rtl
+	@cp $(POWER_SOURCES)/rtl/clock_gate.v $(POWER_SOURCES)/rtl/event_counter.v $(POWER_COUNTER_DIR)/mutant/rtl/
+	@patch --quiet --no-backup-if-mismatch -p1 -d $(POWER_COUNTER_DIR)/mutant < $(POWER_COUNTER_BAD)
+	$(call power_counter,$(POWER_COUNTER_DIR)/mutant/rtl,$(POWER_COUNTER_DIR)/mutant.log)
+	@status=1; grep "^FAIL" $(POWER_COUNTER_DIR)/mutant.log || true; \
+	$(call expect_failure,$(POWER_COUNTER_DIR)/mutant.log,"^FAIL event counter: ")
