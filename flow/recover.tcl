@@ -51,7 +51,28 @@ proc repair_round {round} {
     global_route -start_incremental
     if {$round == 1} {
         repair_timing -recover_power $::env(RECOVER_PERCENT) -setup_margin $::env(RECOVER_SETUP_MARGIN) -skip_buffering \
-            -skip_cell_moves
+            -skip_buffer_removal -skip_cell_moves
+
+        # Every input port meets a buffer first. Repair at the tree stage
+        # took the buffer out of one path from lane2_rst_n in the first
+        # layout of release 1.7.
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {[llength $loads]} {
+                insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads -buffer_name port_buffer \
+                    -net_name port_buffer_net
+                puts "recovery: a buffer between [$bterm getName] and [llength $loads] pins of logic"
+            }
+        }
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 
