@@ -613,3 +613,8 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - medium
      - Each layout is judged by the own clock check in both modes, and the released one has the margin that run 33 gives. The tree is not built for more margin.
      - the own clock check (run 33). Not covered: a bound that holds for any placement.
+   * - DR-97
+     - Repair at release 1.7's tree stage joined ``lane2_rst_n`` straight to the first stage of its synchronizer, beside the buffer that it had, and sign-off's electrical check failed the port (a port that meets logic with no buffer between).
+     - low
+     - Sizing recovery after routing puts a buffer between every input port and logic (``PORT_BUFFER``) and takes out no buffer itself.
+     - sign-off electrical (run 33)

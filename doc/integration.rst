@@ -202,6 +202,20 @@ For the chip, release 1.6 differs from release 1.5 as follows:
 
 Release 1.6 was signed off in run 31 (*Runs*, run 31), and its pin, clock, crossing and scan tables, generated from its layout, are in ``doc/generated/metal/``.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's function with clock gates of its own, laid out anew from RTL in release 1.0's outline with release 1.6's ports, pins and pin order (*Kangtega-MPM specification*, section Release 1.7: power recovery). Its ports, formats, budgets, trailers and tags are release 1.6's at 8.51 ns, and for the chip the block drops into release 1.6's place. The frozen check of its sign-off holds the ports, pins, pin order and outline against release 1.6's layout, and its views are in ``views/power/``.
+
+For the chip, release 1.7 differs from release 1.6 as follows:
+
+- Power: 26.9 mW on the workload at the typical corner, against 35.3 mW, with 7.1 mW of clock power against 9.0 mW (*Runs*, run 33).
+- LEF: the outline, pins, pin order and obstructions are release 1.6's. The pins' antenna figures differ, since every wire is routed anew. One segment of a ``VSS`` strap on TopMetal1, at x 941.28 to 945.28 um between the two upper field-correction banks, is drawn only at its ends, y 759.15 to 775.12 um and 948.56 to 964.53 um, where release 1.6 has one shape from 759.15 to 964.53 um. The chip must not connect to the strap between those ends.
+- Timing views: the timing models and hand-off constraints are built from release 1.7's layout. The ``core_clk`` tree now reaches its registers through 249 clock gates, and the port registers' clock arrival moves the hand-off constraints' core port delays by up to 0.53 ns at the slow corner and 0.22 ns at the fast corner against release 1.6's. The lane data delays at the pins are unchanged.
+- Masks: every layer changes, base layers included.
+- Scan: eight chains, none crossing a domain, restitched on the new placement. Chains 0 to 3 hold 312 flops each as before, and chains 4 to 7 hold 1,791, 1,767, 1,785 and 1,796 flops (release 1.6: 1,794, 1,768, 1,768 and 1,789), 8,387 in all with the spare flops of the 84 spare groups. The chain description and the test patterns must be made again from release 1.7's netlist. In test mode every clock gate of the RTL is open, so scan capture loads the registers behind the new gates on every cycle, and a fault on a gate's enable cannot be seen by a pattern.
+- Spare cells: 84 groups by release 1.5's rule, where release 1.6 has 81. Each group's two flops sit behind a clock gate whose enable is tied low and whose test pin is on the scan enable, so they shift but take no clock in the functional mode. A metal edit that uses one reties the gate's enable.
+
 Hand-off views
 --------------
 

@@ -333,7 +333,8 @@ CI runs ``make ci`` on every landing. It contains:
 - release 1.3's period and constants checks and its bench on releases 1.1 and 1.0
 - release 1.4's constants, access-time, wrapper, probe and RTL checks with their broken cases
 - release 1.6's step on its RTL and its failure on release 1.1's
-- the flow of releases 1.0, 1.3 and 1.4 through global placement with its gates, and the floorplan and gate checks with their broken cases
+- sign-off's lock, design, bench, coverage and mutant checks of release 1.7, and its correction latency, event counter bench, gate duty probe and unit proofs with their broken cases
+- the flow of releases 1.0, 1.3, 1.4 and 1.7 through global placement with its gates, and the floorplan and gate checks with their broken cases
 - equivalence of the placed netlists with the RTL, with its summary in ``build/*/reports/equiv.rpt``, and its broken cases
 - sign-off's early run on each placed DEF
 
@@ -341,7 +342,9 @@ The mutants of releases 1.0, 1.1 and 1.3 and the coverage of releases 1.1 and 1.
 
 Run 26 measured CI at 112 minutes alone before its changes, and at 17 minutes alone on the landing's content and 28 with two sign-off runs beside it after them, so CI is back under 30 minutes. The derivative's bench compiled in one C++ routine of 177,584 lines, and each run now starts from an initial block of its own, so its bench and coverage take 272 s. The locked testbench of releases 1.0, 1.1 and 1.3 is built once or twice in CI, and its remaining builds run in ``make signoff``.
 
-``make signoff`` builds the layouts of releases 1.0, 1.1, 1.5, 1.6, 1.3 and 1.4 from a clean checkout to GDS, then runs side by side the sign-off of each with its views, the project's own checks and their broken cases and the tables of *Kangtega-MPM integration* (``make eco-signoff``, ``spare-signoff``, ``metal-signoff``, ``grade-signoff`` and ``split-signoff``). ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
+``make signoff`` builds the layouts of releases 1.0, 1.1, 1.5, 1.6, 1.3, 1.4 and 1.7 from a clean checkout to GDS, one at a time at eight threads, then runs the sign-off of each with its views, the project's own checks and their broken cases and the tables of *Kangtega-MPM integration* (``make release-signoff``, ``eco-signoff``, ``spare-signoff``, ``metal-signoff``, ``grade-signoff``, ``split-signoff`` and ``power-signoff``), three side by side at three threads each. Run 32 measured a sign-off at up to 13.1 GB and 4,800 s with three side by side, so four would not fit the machine's 47 GB. ``build/signoff/usage.tsv`` gets each sign-off's time and peak memory. ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``.
+
+CI on the landing of release 1.7's layout took 1,059 s alone on a clean checkout with an empty home folder.
 
 Repository layout
 -----------------

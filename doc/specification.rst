@@ -1082,6 +1082,11 @@ Clock tree
 
 The ``core_clk`` tree keeps release 1.0's trunk and is built again for the new gates, which stand at their sinks' clusters so that a gated subtree stops at its gate. Sink internal power rises with clock slew. A scan flop's clock pin takes 0.0107 pJ on a rising edge at 0.1 ns and 0.0119 pJ at 0.64 ns, and about 0.020 pJ on a falling edge in most states, so a cycle costs about 0.031 pJ (3.7 uW at 117.5 MHz), and the flop's internal nodes bring it to the breakdown's 4.9 uW. Both edges rise by about 11% from 0.1 to 0.64 ns of slew (DR-88). The read budgets assume 0.19 ns at the memory clock pins, so the leaf slew target is chosen by counting the sinks' power against the buffers' and stays at or under 0.19 ns at the memories (DR-77). The tree stays within the 0.6 ns skew and 2.7 ns insertion of the own clock check. Hold buffers stay on the port and memory inputs, where the need comes from the input delays and the memories' hold times. Register pairs may take skew-based hold repair only while the own check's ``core_clk`` skew stays at or under 0.6 ns (DR-78).
 
+Sizing recovery
+~~~~~~~~~~~~~~~
+
+After hold repair, a scripted stage on the routed layout (``make power-recover``, ``flow/recover.tcl``) lets every path with setup slack give its cells a smaller size, down to 0.5 ns of setup at the slow corner, with no buffer added or taken out. It repairs hold again where that cost hold, places only the changed cells with all others held, and routes again only the nets whose pins changed or moved. It also puts a buffer between any input port and logic (DR-97). It fails on a routing or antenna violation, on setup under its margin less 0.05 ns for the routing, and on hold under 0.1 ns at the fast corner.
+
 Spare groups
 ~~~~~~~~~~~~
 
