@@ -618,3 +618,8 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - low
      - Sizing recovery after routing puts a buffer between every input port and logic (``PORT_BUFFER``) and takes out no buffer itself.
      - sign-off electrical (run 33)
+   * - DR-98
+     - A spare group's gate with its enable tied low and its test enable on the scan enable passed no clock in sign-off's timer in either mode, since both its inputs are constant under each mode's case analysis, so the 81 chain hops behind the spare flops were unconstrained endpoints and sign-off's constrained check failed.
+     - medium
+     - The gate's enable is the output of the group's first spare flop, which the core reset clears and its tied data input keeps at 0. The gate stays shut outside shift, and the timer sees a clock through it in both modes.
+     - sign-off constrained (run 33)

@@ -214,7 +214,7 @@ For the chip, release 1.7 differs from release 1.6 as follows:
 - Timing views: the timing models and hand-off constraints are built from release 1.7's layout. The ``core_clk`` tree now reaches its registers through 249 clock gates, and the port registers' clock arrival moves the hand-off constraints' core port delays by up to 0.53 ns at the slow corner and 0.22 ns at the fast corner against release 1.6's. The lane data delays at the pins are unchanged.
 - Masks: every layer changes, base layers included.
 - Scan: eight chains, none crossing a domain, restitched on the new placement. Chains 0 to 3 hold 312 flops each as before, and chains 4 to 7 hold 1,791, 1,767, 1,785 and 1,796 flops (release 1.6: 1,794, 1,768, 1,768 and 1,789), 8,387 in all with the spare flops of the 84 spare groups. The chain description and the test patterns must be made again from release 1.7's netlist. In test mode every clock gate of the RTL is open, so scan capture loads the registers behind the new gates on every cycle, and a fault on a gate's enable cannot be seen by a pattern.
-- Spare cells: 84 groups by release 1.5's rule, where release 1.6 has 81. Each group's two flops sit behind a clock gate whose enable is tied low and whose test pin is on the scan enable, so they shift but take no clock in the functional mode. A metal edit that uses one reties the gate's enable.
+- Spare cells: 84 groups by release 1.5's rule, where release 1.6 has 81. Each group's two flops sit behind a clock gate whose enable is the first flop's output, which the core reset clears and a tie keeps at 0, and whose test pin is on the scan enable, so they shift but take no clock in the functional mode after a reset. A metal edit that uses one moves the gate's enable.
 
 Hand-off views
 --------------

@@ -16,6 +16,8 @@ Release  Sign-off configuration                   Period    Built as
 1.4      ``signoff/kangtega_mpm_140_split.toml``  7.143 ns  a derivative of release 1.3 with 256-word memories
 1.5      ``signoff/kangtega_mpm_spare.toml``      8.51 ns   release 1.1's routed layout with 81 groups of spare cells
 1.6      ``signoff/kangtega_mpm_metal.toml``      8.51 ns   a change of deskew in metal and via on 45 of release 1.5's spares
+1.7      ``signoff/kangtega_mpm_power.toml``      8.51 ns   release 1.6's function with 63 clock gates of its own, laid out
+                                                            anew, with gated spare groups
 =======  =======================================  ========  =================================================================
 
 The period is that of ``core_clk``. The lanes run at 25.0 ns and scan shift at 40 ns in every release.
@@ -240,7 +242,7 @@ Make targets
 Release 1.6
 -----------
 
-Release 1.6 (``kangtega_mpm_metal``) is a change of deskew's timebase made in metal and via alone on 45 of release 1.5's spares, so that the position tags after a loss during a catch-up keep to schedule (*Kangtega-MPM specification*, section Releases 1.5 and 1.6, and *Kangtega-MPM integration*, section Release 1.6). It is the current release, at commit ``3878f26``.
+Release 1.6 (``kangtega_mpm_metal``) is a change of deskew's timebase made in metal and via alone on 45 of release 1.5's spares, so that the position tags after a loss during a catch-up keep to schedule (*Kangtega-MPM specification*, section Releases 1.5 and 1.6, and *Kangtega-MPM integration*, section Release 1.6). It was the current release until release 1.7, at commit ``3878f26``.
 
 .. figure:: layout-1.6.png
 
@@ -282,6 +284,50 @@ Make targets
 ~~~~~~~~~~~~
 
 ``make metal-sources``, ``metal-synth``, ``metal-spare-map`` (the trial's mapping of the changed logic on the spare types), ``metal-shift``, ``metal-shift-base``, ``metal-test``, ``metal-function`` (sign-off's function checks alone), ``metal-nets`` (the nets that carry the signals the edit reads), ``metal`` (the edit on the routed release 1.5 database), ``metal-final``, ``metal-bad``, ``metal-views``, ``metal-views-copy``, ``metal-checks``, ``metal-checks-bad``, ``metal-tables``, ``metal-picture`` and ``metal-signoff``.
+
+Release 1.7
+-----------
+
+Release 1.7 (``kangtega_mpm_power``) is the power recovery of release 1.6 and the block's next tapeout: release 1.6's function with 63 clock gates of its own, laid out anew from RTL in release 1.0's outline with release 1.6's pins, carrying release 1.5's spare set and bin rule with each group's flops behind a gate (*Kangtega-MPM specification*, section Release 1.7: power recovery, and *Kangtega-MPM integration*, section Release 1.7).
+
+.. figure:: layout-1.7.png
+
+   Release 1.7.
+
+Changes
+~~~~~~~
+
+- The RTL change is ``power/release-1.7.patch``, applied after release 1.1's and release 1.6's. It puts the memory read registers, the tile and image pipelines, the flush data, the event counters, deskew's inputs, lane control and set sample, the lane read side, the pixel map, the position generator, the configuration registers, vector statistics and the small FIFOs' pointers behind 63 gates of the ``clock_gate`` wrapper, each with its planned duty in ``power/duty.tsv``. The locked testbench passes unchanged, and the correction latency stays at 8 cycles.
+- The units whose registers now hold older data are proven equal to release 1.6's at their valid-qualified outputs, the others at every output, and the memory wrappers are compared on the kit's macro models (``make power-proofs``, ``make power-proofs-bad``). ``make power-duty`` measures each gate's open cycles on the workload against its plan and fails on a gate forced open (``make power-duty-bad``).
+- The layout adds two stages to the flow: sizing recovery after hold repair (``make power-recover``), and the spare groups' gates and flops ahead of the clock tree (``spare/clock_gates.tcl``) for the spare stage of release 1.5 to complete after recovery. The gap between the upper field-correction banks loses its rows but one at each end.
+- Runs 32 and 33 record the sign-off measurement and release 1.7's layout and sign-off.
+
+Results
+~~~~~~~
+
+RESULTS_17
+
+Closed
+~~~~~~
+
+- The power on the workload is 26.9 mW, under the goal of 31.7 mW, with every measure's planned and measured gain recorded (run 33).
+- ``make signoff`` runs in one run, three sign-offs side by side within the cores and the memory that run 32 measured, and writes each one's time and peak memory.
+- The plan's review findings (DR-76 to DR-80), the fresh review's (DR-81 to DR-89) and the designers' own (DR-90 to DR-97) have a row each with their fix and run.
+
+Open
+~~~~
+
+- The release run of release 1.7, one ``make signoff SIGNOFF_FLAGS=--record`` of all seven releases from a clean checkout, has not been run. Release 1.7 was signed off alone (run 33).
+- The abstract's ``VSS`` strap between the upper field-correction banks is drawn only at its ends (DR-95).
+- The ``core_clk`` insertion came out between 2.47 and 2.75 ns over layouts that differed only in their floorplan's row cuts, so its margin depends on the layout (DR-96).
+- In test mode the new gates are open, so scan capture cannot see a fault on a gate's enable (DR-82). Test patterns were not generated.
+- The field-correction banks still take 4.3 mW on their reads (DR-91).
+- The gains of sizing recovery and of the new placement are not separated.
+
+Make targets
+~~~~~~~~~~~~
+
+``make power-sources``, ``power-synth``, ``power-place``, ``power-cts``, ``power-groute``, ``power-route``, ``power-hold``, ``power-recover``, ``power-spare``, ``power`` (the final layout), ``power-views``, ``power-views-copy``, ``power-checks``, ``power-checks-bad``, ``power-groups``, ``power-groups-bad``, ``power-lef``, ``power-lef-bad``, ``power-duty``, ``power-duty-bad``, ``power-proofs``, ``power-proofs-bad``, ``power-counter``, ``power-counter-bad``, ``power-latency``, ``power-test``, ``power-flow``, ``power-tables``, ``power-breakdown``, ``power-breakdown-base``, ``power-picture`` and ``power-signoff``.
 
 Measured results
 ----------------

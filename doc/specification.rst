@@ -1059,7 +1059,7 @@ data registers that load every cycle but  deskew samples, pixel map values, tile
 are read only with their valid take that  accumulate data (about 250 bits, 1.33 mW)    0.34
 valid as a gated enable
 spare flops behind one gate a group,      81 groups: 162 flops and 81 leaf buffers     0         1.25
-enable tied low, test enable on the       (1.43 mW) for 81 gates at 1.9 uW, less five
+enable held low, test enable on the       (1.43 mW) for 81 gates at 1.9 uW, less five
 gate's test pin                           registers that release 1.6 took from spares
 leaf buffers behind the new gates         ``core_clk`` tree                            0.3       0.60
 sizing recovery after routing on paths    whole block                                  -         0.10
@@ -1090,9 +1090,9 @@ After hold repair, a scripted stage on the routed layout (``make power-recover``
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, ties the gate's enable low through one of the group's tie cells (three ties then drive 22 pins), puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The spare flops are clocked only in shift. They need no clock in capture, where their data inputs are tied low, and in the functional mode their clock pins take no edge, which the own clock check counts apart. The rule gives release 1.7's layout 84 groups, where release 1.5's has 81.
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 84 groups, where release 1.5's has 81.
 
-A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use reties the gate's enable from its tie to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its ties. The groups' flops join chains 4 to 7 as in release 1.5.
+A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use moves the gate's enable from the first flop to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its enable. The groups' flops join chains 4 to 7 as in release 1.5.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

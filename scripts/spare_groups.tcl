@@ -176,7 +176,8 @@ dict for {key cells} $groups {
 }
 
 # where the flops sit behind a clock gate of the group's own, its enable is
-# tied low, its test enable is connected and it clocks both flops
+# the group's first flop's output, which a tie holds at 0 through its data
+# input, its test enable is connected and it clocks both flops
 set gate_master [expr {[info exists ::env(SPARE_CLOCK_GATE)] ? $::env(SPARE_CLOCK_GATE) : ""}]
 set bad_gates {}
 dict for {key cells} $groups {
@@ -198,11 +199,15 @@ dict for {key cells} $groups {
     }
     set gate [dict get $gates $key]
     set enable [[$gate findITerm GATE] getNet]
+    set first [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] 0]
     set tied 0
-    if {$enable ne "NULL"} {
-        foreach other [$enable getITerms] {
-            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::env(SPARE_TIE)} {
-                set tied 1
+    if {$enable ne "NULL" && $first ne "" && $enable eq [[$first findITerm Q] getNet]} {
+        set data [[$first findITerm D] getNet]
+        if {$data ne "NULL"} {
+            foreach other [$data getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::env(SPARE_TIE)} {
+                    set tied 1
+                }
             }
         }
     }
@@ -234,7 +239,7 @@ result ties [expr {$open_inputs == 0 && $overloaded == 0}] \
     "$open_inputs spare inputs neither tied nor connected, $overloaded tied over the fanout limit of $::env(SPARE_TIE_FANOUT)"
 result gates [expr {[llength $bad_gates] == 0}] [expr {$gate_master eq "" ? \
     "no group has a clock gate, as asked, [llength $bad_gates] have one" : \
-    "[expr {[dict size $groups] - [llength $bad_gates]}] of [dict size $groups] groups clock their flops through a $gate_master whose enable is tied low and whose test enable is connected: [lrange $bad_gates 0 3]"}]
+    "[expr {[dict size $groups] - [llength $bad_gates]}] of [dict size $groups] groups clock their flops through a $gate_master whose enable is their first flop, held at 0, and whose test enable is connected: [lrange $bad_gates 0 3]"}]
 set counts {}
 dict for {master count} $spare_count {
     lappend counts "$master $count"

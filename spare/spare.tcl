@@ -505,14 +505,13 @@ foreach group $groups {
         }
     }
 
-    # the clock gate's enable is tied low with the inputs
+    # the group's clock gate from the tree
     set gate ""
     if {$::env(SPARE_CLOCK_GATE) ne ""} {
         set gate [$block findInst $::env(SPARE_PREFIX)${name}_clock_gate]
         if {$gate eq "NULL"} {
             error "SPARE: group $name has no clock gate from the tree"
         }
-        lappend tied [$gate findITerm GATE]
     }
 
     # tie cells, at most the fanout limit each
@@ -541,6 +540,14 @@ foreach group $groups {
         set q [odb::dbNet_create $block [$flop getName]_q]
         [$flop findITerm Q] connect $q
         spare_touch $q
+    }
+
+    # The gate's enable is the first flop's output, which the core reset
+    # clears and its tied data input keeps at 0, so the gate stays shut
+    # outside shift. A tied enable would leave the timer no clock through
+    # the gate in any mode, and the chain hops behind the flops untimed.
+    if {$gate ne ""} {
+        spare_connect [$gate findITerm GATE] [[[lindex $flops 0] findITerm Q] getNet]
     }
     set previous [join_chain $flops $x $y]
     puts [format "SPARE: group %s at %.1f, %.1f um, %d cells and %d ties, flops on %s after %s" $name \
