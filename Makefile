@@ -558,9 +558,9 @@ test:
 # another fails. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 #
 # A layout runs on THREADS threads, so the layouts are built one at a time. A
-# sign-off at SIGNOFF_JOBS threads took up to 11.6 GB of memory in run 32,
-# where three ran side by side, and four would take 47 GB of the 47 GB
-# available at their peaks, so three run side by side on nine of the 15
+# sign-off at SIGNOFF_JOBS threads took up to 13.1 GB of memory in run 32,
+# where three ran side by side, and four at their peaks would take more than
+# the 47 GB of the machine, so three run side by side on nine of the 15
 # cores. build/signoff/usage.tsv gets each sign-off's time and peak memory.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_JOBS      = 3
