@@ -156,8 +156,8 @@ power-checks-bad: $(POWER_FINAL_DEF)
 power-tables: $(POWER_FINAL_DEF)
 	$(POWER_MAKE) tables
 
-# the spare groups, each with its clock gate, and a DEF with one group's
-# first inverter resized that the check must reject
+# the spare groups, each with its clock gate, and the same layout checked
+# for gates of another cell, which the check must reject
 POWER_GROUPS_DIR = $(POWER_BUILD)/groups
 
 power-groups: $(POWER_FINAL_DEF)
@@ -169,9 +169,7 @@ power-groups: $(POWER_FINAL_DEF)
 
 power-groups-bad: $(POWER_FINAL_DEF)
 	@mkdir -p $(POWER_GROUPS_DIR)
-	@awk '!done && $$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)[0-9_]*clock_gate$$/ && $$3 == "$(POWER_SPARE_GATE)" \
-	    { sub(/$(POWER_SPARE_GATE)/, "sg13g2_lgcp_1"); done = 1 } { print }' $(POWER_FINAL_DEF) > $(POWER_GROUPS_DIR)/broken.def
-	@GROUPS_DEF=$(POWER_GROUPS_DIR)/broken.def GROUPS_REPORT=$(POWER_GROUPS_DIR)/broken.rpt SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) \
+	@GROUPS_DEF=$(POWER_FINAL_DEF) GROUPS_REPORT=$(POWER_GROUPS_DIR)/broken.rpt SPARE_CLOCK_GATE=sg13g2_lgcp_1 \
 	    $(RUN_PNR) scripts/spare_groups.tcl > $(POWER_GROUPS_DIR)/broken.log 2>&1 && status=0 || status=$$?; \
 	grep "^FAIL" $(POWER_GROUPS_DIR)/broken.log || true; \
 	$(call expect_failure,$(POWER_GROUPS_DIR)/broken.log,"^FAIL gates: ")
