@@ -209,11 +209,12 @@ Release 1.7 is release 1.6's function with clock gates of its own, laid out anew
 
 For the chip, release 1.7 differs from release 1.6 as follows:
 
-- Power: 26.9 mW on the workload at the typical corner, against 35.3 mW, with 7.1 mW of clock power against 9.0 mW (*Runs*, run 33).
+- Power: 26.9 mW on the workload at the typical corner, against 35.3 mW, with 7.2 mW of clock power against 9.0 mW (*Runs*, run 33).
 - LEF: the outline, pins, pin order and obstructions are release 1.6's. The pins' antenna figures differ, since every wire is routed anew. One segment of a ``VSS`` strap on TopMetal1, at x 941.28 to 945.28 um between the two upper field-correction banks, is drawn only at its ends, y 759.15 to 775.12 um and 948.56 to 964.53 um, where release 1.6 has one shape from 759.15 to 964.53 um. The chip must not connect to the strap between those ends.
 - Timing views: the timing models and hand-off constraints are built from release 1.7's layout. The ``core_clk`` tree now reaches its registers through 249 clock gates, and the port registers' clock arrival moves the hand-off constraints' core port delays by up to 0.53 ns at the slow corner and 0.22 ns at the fast corner against release 1.6's. The lane data delays at the pins are unchanged.
 - Masks: every layer changes, base layers included.
 - Scan: eight chains, none crossing a domain, restitched on the new placement. Chains 0 to 3 hold 312 flops each as before, and chains 4 to 7 hold 1,791, 1,767, 1,785 and 1,796 flops (release 1.6: 1,794, 1,768, 1,768 and 1,789), 8,387 in all with the spare flops of the 84 spare groups. The chain description and the test patterns must be made again from release 1.7's netlist. In test mode every clock gate of the RTL is open, so scan capture loads the registers behind the new gates on every cycle, and a fault on a gate's enable cannot be seen by a pattern.
+- Timing at sign-off: setup +0.694 ns in the functional mode and +1.573 ns in shift at the slow corner, hold +0.102 ns at the fast corner, all at 8.51 ns (run 33). The ``core_clk`` insertion is 2.556 ns at the slow corner, against 2.306 ns in release 1.6.
 - Spare cells: 84 groups by release 1.5's rule, where release 1.6 has 81. Each group's two flops sit behind a clock gate whose enable is the first flop's output, which the core reset clears and a tie keeps at 0, and whose test pin is on the scan enable, so they shift but take no clock in the functional mode after a reset. A metal edit that uses one moves the gate's enable.
 
 Hand-off views

@@ -305,7 +305,7 @@ Changes
 Results
 ~~~~~~~
 
-RESULTS_17
+Release 1.7 was signed off on its own in run 33 on commit ``3d9550d``: SIGNOFF PASS at 8.51 ns, with setup +0.694 ns in the functional mode and +1.573 ns in shift at the slow corner and hold +0.102 ns at the fast corner. Its power on the workload is 26.86 mW, 7.21 mW of it clock power, against 35.27 mW in release 1.6. The bench passes 12 of 12 runs and ``catch_up_loss``, coverage is 99.5% and 97.5%, and the mutant draws catch 96.7% and 85%. The layout has 38,472 placed cells, 8,219 registers, 249 clock gates of the RTL and 84 spare groups, at 54.8% utilization and 0.045% of IR drop. The frozen check holds release 1.6's ports, pins, pin order and outline. Every hand-off view is built, in ``views/power/`` from ``make power-views-copy``, each model within 4.9 ps of the block. *Power breakdown of kangtega_mpm_power* gives its power by kind, role and unit.
 
 Closed
 ~~~~~~
@@ -323,6 +323,7 @@ Open
 - In test mode the new gates are open, so scan capture cannot see a fault on a gate's enable (DR-82). Test patterns were not generated.
 - The field-correction banks still take 4.3 mW on their reads (DR-91).
 - The gains of sizing recovery and of the new placement are not separated.
+- Survivors 95 (``generator_busy`` stuck at 0 in the configuration wait) and 97 (``g_lane[1].marker_held`` never reset) of release 1.7's mutant draw have no test or proof yet. Survivor 10 is caught by ``make power-counter-bad`` and survivor 91 is the ``set_sample`` case, proven equal.
 
 Make targets
 ~~~~~~~~~~~~

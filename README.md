@@ -2,57 +2,57 @@
 
 Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-head controller, implemented from RTL to GDS in IHP SG13G2. It brings four forwarded-clock sensor lanes at 40 MS/s into one 117.5 MHz core clock, tags every sample with the corrected scan position, accumulates the two photodiode lanes into tile images for the frame store, and sends a laser power correction when a vector's statistics leave their limits.
 
-The current release is release 1.6 (`kangtega_mpm_metal`) at commit `3878f26`. It is release 1.5's routed layout with its 81 spare groups, and a change of deskew's timebase made in metal and via alone on 45 of the spares, so that the position tags after a loss during a catch-up keep to schedule (the specification's section Releases 1.5 and 1.6). Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are built and signed off beside it, and the [release notes](doc/release_notes.rst) describe each one.
+The current release is release 1.7 (`kangtega_mpm_power`), the block's next tapeout. It is release 1.6's function with 63 clock gates of its own, laid out anew in release 1.0's outline with release 1.6's pins and with release 1.5's spare groups, and it takes 26.9 mW on the workload where release 1.6 takes 35.3 mW (the specification's section Release 1.7: power recovery). Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6 are built and signed off beside it, and the [release notes](doc/release_notes.rst) describe each one.
 
-<img src="doc/layout-1.6.png" width="480" alt="Layout of release 1.6">
+<img src="doc/layout-1.7.png" width="480" alt="Layout of release 1.7">
 
 ## Targets
 
-Every figure comes from run 31 (releases 1.0 to 1.5 built on commit `4825791`, release 1.6 on `3878f26`) and is read from the sign-off report or the project's own checks on each routed database. Timing is with extracted parasitics and 5% OCV. Run 31 gave SIGNOFF PASS for all six releases. The own checks passed on every layout except release 1.3's clock check, whose `core_clk` skew is over the target and listed in `signoff/pending`. The release notes name the check behind each figure.
+The figures of releases 1.0 to 1.6 come from run 31 (releases 1.0 to 1.5 built on commit `4825791`, release 1.6 on `3878f26`) and those of release 1.7 from run 33 (built on commit `3d9550d`). Each is read from the sign-off report or the project's own checks on the routed database. Timing is with extracted parasitics and 5% OCV. Every release gave SIGNOFF PASS, release 1.7 in a sign-off of its own. The own checks passed on every layout except release 1.3's clock check, whose `core_clk` skew is over the target and listed in `signoff/pending`. The release notes name the check behind each figure.
 
-| Target | Limit | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | 1.6 |
-|---|---|---|---|---|---|---|---|
-| `core_clk` period (ns) | 8.51, 7.143 for 1.3 and 1.4 | 8.51 | 8.51 | 7.143 | 7.143 | 8.51 | 8.51 |
-| Setup slack, func, slow / fast (ns) | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 | +1.038 / +1.786 | +0.090 / +1.680 | +0.494 / +1.769 | +1.026 / +1.786 | +1.026 / +1.786 |
-| Setup slack, shift, slow (ns) | 0 or more at 40 ns | +1.898 | +1.897 | +1.192 | +1.201 | +0.874 | +0.874 |
-| Hold slack, both modes, fast (ns) | 0 or more | +0.098 | +0.098 | +0.094 | +0.097 | +0.099 | +0.098 |
-| Lane rate (MS/s), samples dropped | 40 on every lane, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 |
-| Testbench runs passed | every run | 12/12 | 12/12 | 12/12 | 12/12, 3/3 | 12/12 | 12/12, 1/1 |
-| Coverage, lines / branches | 90% | 99.4 / 97.6% | 99.4 / 97.6% | 99.4 / 97.6% | 99.5 / 97.7% | 99.4 / 97.6% | 99.5 / 97.8% |
-| Mutants caught, general / control | 85% / 70% | 100 / 95% | 100 / 95% | 100 / 95% | 96.7 / 95% | 100 / 95% | 100 / 95% |
-| Image updates per core cycle | 1 | 1 | 1 | 1 | 1 | 1 | 1 |
-| Deskew to correction word (core cycles) | 8 at most | 8 | 8 | 8 | 8 | 8 | 8 |
-| Die area (um2), core aspect ratio | 3,343,700 at most (3,900,000 for 1.4), 1.6:1 | 3,343,605, 1.598 | as 1.0 | as 1.0 | 3,791,336, 1.597 | as 1.0 | as 1.0 |
-| Utilization, floorplan / placed / routed | 52% at the start | 52.0 / 52.8 / 54.1% | 54.2% routed | 52.2 / 53.2 / 54.7% | 51.9 / 53.2 / 54.5% | 54.9% routed | 54.9% routed |
-| Cells, placed / routed | about 31,000 (estimate) | 35,702 / 37,822 | - / 37,996 | 37,088 / 39,477 | 39,122 / 41,860 | - / 39,383 | - / 39,383 |
-| Synthesized cells | 62,000 at most | 31,075 | 31,069 | 31,573 | 32,029 | 31,069 | 31,125 |
-| Cell area (um2) | | 815,605 | 818,039 | 833,049 | 866,312 | 841,731 | 841,731 |
-| SRAMs | nine | 9 | 9 | 9 | 14 | 9 | 9 |
-| Cells added / moved / nets routed again | 177 / 0 / 396 (1.1), 1,400 / 0 / 1,013 (1.5), 0 added (1.6) | - | 174 / 0 / 373 | - | - | 1,306 / 0 / 1,005 | 0 / 0 / 95 |
-| `core_clk` skew / insertion, slow (ns) | 0.6 / 2.7 at most | 0.328 / 2.209 | 0.328 / 2.209 | 0.719 / 2.551 | 0.400 / 2.416 | 0.425 / 2.309 | 0.426 / 2.306 |
-| `core_clk` skew / insertion, fast (ns) | 0.6 / 2.7 at most | 0.155 / 0.977 | 0.155 / 0.977 | 0.309 / 1.115 | 0.163 / 1.061 | 0.171 / 0.993 | 0.171 / 0.992 |
-| Lane clock skew / insertion, worst lane, slow (ns) | 0.5 / 2.7 at most | 0.064 / 0.895 | 0.064 / 0.895 | 0.059 / 1.229 | 0.070 / 1.019 | 0.064 / 0.895 | 0.064 / 0.895 |
-| Lane clock skew / insertion, worst lane, fast (ns) | 0.5 / 2.7 at most | 0.033 / 0.379 | 0.033 / 0.379 | 0.030 / 0.541 | 0.029 / 0.445 | 0.033 / 0.379 | 0.033 / 0.379 |
-| `core_clk` port groups against their mean (ns) | 0.25 at most | 0.014 | 0.014 | 0.054 | 0.058 | 0.033 | 0.030 |
-| Gray bus spread, slow / fast (ns) | 2.0 at most | 0.314 / 0.132 | 0.314 / 0.132 | 0.434 / 0.170 | 0.336 / 0.141 | 0.337 / 0.144 | 0.337 / 0.144 |
-| Gray bus delay to first synchronizer, slow / fast (ns) | 6.0 at most | 0.511 / 0.204 | 0.511 / 0.204 | 0.563 / 0.220 | 0.545 / 0.216 | 0.537 / 0.213 | 0.539 / 0.213 |
-| Lane capture setup / hold, slow (ns) | 0 or more | +2.524 / +2.422 | +2.524 / +2.422 | +2.650 / +2.085 | +2.625 / +2.326 | +2.527 / +2.421 | +2.527 / +2.421 |
-| Lane capture setup / hold, fast (ns) | 0 or more | +2.536 / +2.721 | +2.536 / +2.721 | +2.570 / +2.552 | +2.568 / +2.670 | +2.538 / +2.721 | +2.538 / +2.721 |
-| Static IR drop, worst rail | 3% at most | 0.034% | 0.034% | 0.046% | 0.051% | 0.034% | 0.034% |
-| Power on the workload (mW) | | 33.4 | 33.5 | 37.3 | 38.6 | 35.2 | 35.3 |
-| Wires above Metal5 but the grid | none | none | none | none | none | none | none |
-| DRC errors, LVS | 0, clean, no waiver | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| Scan flops / bits shifted, 8 chains | every bit | 8,197 / 8,709 | 8,205 / 8,717 | 8,202 / 8,714 | 8,404 / 8,916 | 8,367 / 8,879 | 8,367 / 8,879 |
-| Timing models, largest difference (ps) | every view built | 2.2 | 6.0 to 1.0 | 3.0 | 6.8 | built | 2.1 |
+| Target | Limit | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` period (ns) | 8.51, 7.143 for 1.3 and 1.4 | 8.51 | 8.51 | 7.143 | 7.143 | 8.51 | 8.51 | 8.51 |
+| Setup slack, func, slow / fast (ns) | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 | +1.038 / +1.786 | +0.090 / +1.680 | +0.494 / +1.769 | +1.026 / +1.786 | +1.026 / +1.786 | +0.694 / +1.771 |
+| Setup slack, shift, slow (ns) | 0 or more at 40 ns | +1.898 | +1.897 | +1.192 | +1.201 | +0.874 | +0.874 | +1.573 |
+| Hold slack, both modes, fast (ns) | 0 or more | +0.098 | +0.098 | +0.094 | +0.097 | +0.099 | +0.098 | +0.102 |
+| Lane rate (MS/s), samples dropped | 40 on every lane, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 |
+| Testbench runs passed | every run | 12/12 | 12/12 | 12/12 | 12/12, 3/3 | 12/12 | 12/12, 1/1 | 12/12, 1/1 |
+| Coverage, lines / branches | 90% | 99.4 / 97.6% | 99.4 / 97.6% | 99.4 / 97.6% | 99.5 / 97.7% | 99.4 / 97.6% | 99.5 / 97.8% | 99.5 / 97.5% |
+| Mutants caught, general / control | 85% / 70% | 100 / 95% | 100 / 95% | 100 / 95% | 96.7 / 95% | 100 / 95% | 100 / 95% | 96.7 / 85% |
+| Image updates per core cycle | 1 | 1 | 1 | 1 | 1 | 1 | 1 | 1 |
+| Deskew to correction word (core cycles) | 8 at most | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Die area (um2), core aspect ratio | 3,343,700 at most (3,900,000 for 1.4), 1.6:1 | 3,343,605, 1.598 | as 1.0 | as 1.0 | 3,791,336, 1.597 | as 1.0 | as 1.0 | as 1.0 |
+| Utilization, floorplan / placed / routed | 52% at the start | 52.0 / 52.8 / 54.1% | 54.2% routed | 52.2 / 53.2 / 54.7% | 51.9 / 53.2 / 54.5% | 54.9% routed | 54.9% routed | 51.8 / 52.6 / 54.8% |
+| Cells, placed / routed | about 31,000 (estimate) | 35,702 / 37,822 | - / 37,996 | 37,088 / 39,477 | 39,122 / 41,860 | - / 39,383 | - / 39,383 | 34,485 / 38,472 |
+| Synthesized cells | 62,000 at most | 31,075 | 31,069 | 31,573 | 32,029 | 31,069 | 31,125 | 29,783 |
+| Cell area (um2) | | 815,605 | 818,039 | 833,049 | 866,312 | 841,731 | 841,731 | 836,761 |
+| SRAMs | nine | 9 | 9 | 9 | 14 | 9 | 9 | 9 |
+| Cells added / moved / nets routed again | 177 / 0 / 396 (1.1), 1,400 / 0 / 1,013 (1.5), 0 added (1.6) | - | 174 / 0 / 373 | - | - | 1,306 / 0 / 1,005 | 0 / 0 / 95 | - |
+| `core_clk` skew / insertion, slow (ns) | 0.6 / 2.7 at most | 0.328 / 2.209 | 0.328 / 2.209 | 0.719 / 2.551 | 0.400 / 2.416 | 0.425 / 2.309 | 0.426 / 2.306 | 0.313 / 2.556 |
+| `core_clk` skew / insertion, fast (ns) | 0.6 / 2.7 at most | 0.155 / 0.977 | 0.155 / 0.977 | 0.309 / 1.115 | 0.163 / 1.061 | 0.171 / 0.993 | 0.171 / 0.992 | 0.153 / 1.129 |
+| Lane clock skew / insertion, worst lane, slow (ns) | 0.5 / 2.7 at most | 0.064 / 0.895 | 0.064 / 0.895 | 0.059 / 1.229 | 0.070 / 1.019 | 0.064 / 0.895 | 0.064 / 0.895 | 0.068 / 1.459 |
+| Lane clock skew / insertion, worst lane, fast (ns) | 0.5 / 2.7 at most | 0.033 / 0.379 | 0.033 / 0.379 | 0.030 / 0.541 | 0.029 / 0.445 | 0.033 / 0.379 | 0.033 / 0.379 | 0.027 / 0.609 |
+| `core_clk` port groups against their mean (ns) | 0.25 at most | 0.014 | 0.014 | 0.054 | 0.058 | 0.033 | 0.030 | 0.025 |
+| Gray bus spread, slow / fast (ns) | 2.0 at most | 0.314 / 0.132 | 0.314 / 0.132 | 0.434 / 0.170 | 0.336 / 0.141 | 0.337 / 0.144 | 0.337 / 0.144 | 0.434 / 0.177 |
+| Gray bus delay to first synchronizer, slow / fast (ns) | 6.0 at most | 0.511 / 0.204 | 0.511 / 0.204 | 0.563 / 0.220 | 0.545 / 0.216 | 0.537 / 0.213 | 0.539 / 0.213 | 0.608 / 0.246 |
+| Lane capture setup / hold, slow (ns) | 0 or more | +2.524 / +2.422 | +2.524 / +2.422 | +2.650 / +2.085 | +2.625 / +2.326 | +2.527 / +2.421 | +2.527 / +2.421 | +2.624 / +1.880 |
+| Lane capture setup / hold, fast (ns) | 0 or more | +2.536 / +2.721 | +2.536 / +2.721 | +2.570 / +2.552 | +2.568 / +2.670 | +2.538 / +2.721 | +2.538 / +2.721 | +2.564 / +2.488 |
+| Static IR drop, worst rail | 3% at most | 0.034% | 0.034% | 0.046% | 0.051% | 0.034% | 0.034% | 0.045% |
+| Power on the workload (mW) | 31.7 at most for 1.7 | 33.4 | 33.5 | 37.3 | 38.6 | 35.2 | 35.3 | 26.9 |
+| Wires above Metal5 but the grid | none | none | none | none | none | none | none | none |
+| DRC errors, LVS | 0, clean, no waiver | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| Scan flops / bits shifted, 8 chains | every bit | 8,197 / 8,709 | 8,205 / 8,717 | 8,202 / 8,714 | 8,404 / 8,916 | 8,367 / 8,879 | 8,367 / 8,879 | 8,387 / 8,899 |
+| Timing models, largest difference (ps) | every view built | 2.2 | 6.0 to 1.0 | 3.0 | 6.8 | built | 2.1 | 4.9 |
 
 ## Closed and open
 
-Release 1.6 meets every target and is signed off (run 31). These items remain open:
+Release 1.7 meets every target and is signed off on its own (run 33), at 26.9 mW against its goal of 31.7 mW. These items remain open:
 
-- A parity error of an unaligned lane clears the new count, and the count follows the lowest-numbered joining lane, so a noisy lane or two joining lanes leave the tags shifted (DR-69). The residual shifts that the specification lists have no bench step.
-- The fast-corner hold slack of +0.098 ns is under the 0.1 ns to which the flow repairs, and a metal edit cannot repair hold.
-- The spare flops arrive -0.085 to +0.145 ns from their bin's mean at the slow corner, with no bound set (DR-67).
-- Test pattern generation, the stricter antenna deck and the metal density and fill checks were not run on any release.
+- The release run, one `make signoff SIGNOFF_FLAGS=--record` of all seven releases from a clean checkout, has not been made with release 1.7.
+- The abstract's `VSS` strap segment between the upper field-correction banks is drawn only at its ends (DR-95), and the `core_clk` insertion margin varied with the row cuts (DR-96).
+- Two survivors of release 1.7's mutant draw (95 and 97) have no test or proof yet.
+- In test mode the new clock gates are open, so scan capture cannot see a fault on their enables (DR-82). Test pattern generation, the stricter antenna deck and the metal density and fill checks were not run on any release.
 
 The release notes list the rest, with the closed and open items of the earlier releases.
 
@@ -68,9 +68,9 @@ The release notes list the rest, with the closed and open items of the earlier r
 
 `make ci` runs the testbenches, sign-off's lock, design and bench checks, the flow through global placement with its gates, equivalence of the placed netlists with the RTL and sign-off's early run on each placed DEF. `make signoff` runs outside CI, and only its SIGNOFF PASS on every release signs the design off.
 
-EXPECTED_SIGNOFF_LENGTH
+`make signoff` builds the seven layouts one at a time and then runs three sign-offs side by side, which the machine's 15 cores and 47 GB hold (run 32). It takes about three and a half hours, and `build/signoff/usage.tsv` gives each sign-off's time and peak memory.
 
-The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Each later release has targets of its own (`eco-`, `grade-`, `split-`, `spare-` and `metal-`), which the release notes list. Everything is built under `build/`, which is not committed.
+The flow's stages can also be run one at a time (`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `hold`, `final`). Each later release has targets of its own (`eco-`, `grade-`, `split-`, `spare-`, `metal-` and `power-`), which the release notes list. Everything is built under `build/`, which is not committed.
 
 ## Tools
 
