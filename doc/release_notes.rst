@@ -323,7 +323,7 @@ Open
 - In test mode the new gates are open, so scan capture cannot see a fault on a gate's enable (DR-82). Test patterns were not generated.
 - The field-correction banks still take 4.3 mW on their reads (DR-91).
 - The gains of sizing recovery and of the new placement are not separated.
-- Survivors 95 (``generator_busy`` stuck at 0 in the configuration wait) and 97 (``g_lane[1].marker_held`` never reset) of release 1.7's mutant draw have no test or proof yet. Survivor 10 is caught by ``make power-counter-bad`` and survivor 91 is the ``set_sample`` case, proven equal.
+- Survivor 95 of release 1.7's mutant draw (``generator_busy`` stuck at 0 in the configuration wait) has no test or proof yet. Survivor 10 is caught by ``make power-counter-bad``, survivor 91 is the ``set_sample`` case and survivor 97 (``marker_held`` never reset) is proven equal.
 
 Make targets
 ~~~~~~~~~~~~

@@ -37,7 +37,8 @@ POWER_PLACE_LOG    = $(POWER_BUILD)/logs/place.log
 
 POWER_FLOW_MAKE = $(MAKE) BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" DESIGN_JSON=$(POWER_DESIGN) FLOW_SETTINGS=$(POWER_FLOW) \
                   SIGNOFF_CONFIG=$(POWER_CONFIG) COMMITTED_VIEWS_DIR=views/power MUTANT_SOURCES=$(POWER_SOURCES) \
-                  TABLES_DIR=doc/generated/power MUTANT_CASES=tests/cases/power_mutant_deskew_set_sample_always.patch \
+                  TABLES_DIR=doc/generated/power \
+                  MUTANT_CASES="tests/cases/power_mutant_deskew_set_sample_always.patch tests/cases/power_mutant_deskew_marker_held_reset.patch" \
                   MUTANT_BAD=tests/cases/power_mutant_deskew_set_sample_never.patch
 POWER_MAKE      = $(POWER_FLOW_MAKE) HOLD_DB=$(POWER_SPARE_DB) HOLD_SPEF=$(POWER_SPARE_SPEF) \
                   SCAN_CHAIN_REPORT=$(POWER_SPARE_CHAINS) LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco metal spare power" \

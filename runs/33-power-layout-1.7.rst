@@ -109,11 +109,11 @@ IR drop, worst rail                         0.034%                       0.045%
 ``clock_skew_ns``                           0.232                        0.231
 ==========================================  ===========================  ===========================
 
-The mutant draw leaves four survivors. Survivor 10 holds the event counters' gate shut but at a restart, and the locked testbench reads no count, so ``make power-counter-bad`` now catches it on the counter's own bench. Survivor 91 is the known ``set_sample`` case, proven equal (``power_mutant_deskew_set_sample_always``). Survivors 95 and 97 (``generator_busy`` stuck at 0 in the parser's command path, ``g_lane[1].marker_held`` never reset) come from the draw's new sample of release 1.7's text, and are listed and not yet answered by a test or a proof.
+The mutant draw leaves four survivors. Survivor 10 holds the event counters' gate shut but at a restart, and the locked testbench reads no count, so ``make power-counter-bad`` now catches it on the counter's own bench. Survivor 91 is the known ``set_sample`` case, proven equal (``power_mutant_deskew_set_sample_always``). Survivor 97 (``g_lane[1].marker_held`` never reset) is proven equal to the RTL in the functional mode with the reset taken off every lane's ``marker_held`` (``power_mutant_deskew_marker_held_reset``, in ``make power-checks``). Survivor 95 (``generator_busy`` stuck at 0 in the configuration wait) is listed and not yet answered by a test or a proof.
 
 The own checks passed on the layout and rejected their broken cases: clocks (``core_clk`` 0.313 / 2.556 ns slow, 0.153 / 1.129 ns fast, in both modes), Gray buses and lane capture, utilization, scan shift through 8 chains (8,387 flops, 8,899 bits), X checks, latency (8 cycles), mutant proofs, views (largest model difference 4.9 ps), the spare groups with their gates, the abstract against release 1.6's, the gate duty probe, the unit proofs and the counter bench.
 
 Not run or not covered
 ----------------------
 
-No test patterns were generated. The first layout without sizing recovery, run to measure that stage's own gain, was stopped when the layout changed. Survivors 95 and 97 of the mutant draw have no test. The release run of all seven releases was not made.
+No test patterns were generated. The first layout without sizing recovery, run to measure that stage's own gain, was stopped when the layout changed. Survivor 95 of the mutant draw has no test. The release run of all seven releases was not made.

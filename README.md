@@ -51,7 +51,7 @@ Release 1.7 meets every target and is signed off on its own (run 33), at 26.9 mW
 
 - The release run, one `make signoff SIGNOFF_FLAGS=--record` of all seven releases from a clean checkout, has not been made with release 1.7.
 - The abstract's `VSS` strap segment between the upper field-correction banks is drawn only at its ends (DR-95), and the `core_clk` insertion margin varied with the row cuts (DR-96).
-- Two survivors of release 1.7's mutant draw (95 and 97) have no test or proof yet.
+- One survivor of release 1.7's mutant draw (95, `generator_busy` in the configuration wait) has no test or proof yet.
 - In test mode the new clock gates are open, so scan capture cannot see a fault on their enables (DR-82). Test pattern generation, the stricter antenna deck and the metal density and fill checks were not run on any release.
 
 The release notes list the rest, with the closed and open items of the earlier releases.
