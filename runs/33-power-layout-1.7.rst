@@ -116,4 +116,4 @@ The own checks passed on the layout and rejected their broken cases: clocks (``c
 Not run or not covered
 ----------------------
 
-No test patterns were generated. The first layout without sizing recovery, run to measure that stage's own gain, was stopped when the layout changed. Survivor 95 of the mutant draw has no test. The release run of all seven releases was not made.
+No test patterns were generated. The leaf slew was not chosen by counting the sinks' power against the buffers', as the plan asks: the tree builder's own choice stands, with the register clock pins at 0.228 ns at most (release 1.6: 0.096 ns) and the memory clock pins at 0.107 ns (0.111 ns) at the slow corner, the memories under their 0.19 ns. The first layout without sizing recovery, run to measure that stage's own gain, was stopped when the layout changed. Survivor 95 of the mutant draw has no test. The release run of all seven releases was not made.
