@@ -74,6 +74,21 @@ kangtega_mpm_metal,setup_slack_ns,0.873896
 kangtega_mpm_metal,synth_cells,31125
 kangtega_mpm_metal,timed_endpoints,39011
 kangtega_mpm_metal,wire_length_um,2.42031e+06
+kangtega_mpm_power,bench_dropped_samples,0
+kangtega_mpm_power,bench_lane_msps,40
+kangtega_mpm_power,cell_area_um2,836761
+kangtega_mpm_power,core_area_um2,3.26256e+06
+kangtega_mpm_power,die_area_um2,3.34361e+06
+kangtega_mpm_power,excepted_endpoints,4886
+kangtega_mpm_power,exceptions,12
+kangtega_mpm_power,hold_slack_ns,0.101593
+kangtega_mpm_power,max_delays_ns,6
+kangtega_mpm_power,period_ns,8.51
+kangtega_mpm_power,power_mw,26.8567
+kangtega_mpm_power,setup_slack_ns,0.693556
+kangtega_mpm_power,synth_cells,29783
+kangtega_mpm_power,timed_endpoints,39385
+kangtega_mpm_power,wire_length_um,2.4551e+06
 kangtega_mpm_spare,bench_dropped_samples,0
 kangtega_mpm_spare,bench_lane_msps,40
 kangtega_mpm_spare,cell_area_um2,841731
