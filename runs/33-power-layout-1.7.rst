@@ -90,7 +90,7 @@ The tree's gain is larger than planned, because the gates stand at their sinks' 
 Sign-off
 --------
 
-The whole sign-off of attempt 16 (``make power-signoff``) passed 31 of its checks and failed only ``record``, since ``runs/signoff.csv`` had no row of release 1.7. A second whole run with ``--record`` wrote that row and gave SIGNOFF PASS. Its figures:
+The whole sign-off of attempt 16 (``make power-signoff``) passed 31 of its checks and failed only ``record``, since ``runs/signoff.csv`` had no row of release 1.7. A second whole run with ``--record`` on the same layout wrote that row and gave SIGNOFF PASS with 31 checks passed, ``record`` having nothing to compare in the run that writes it. Its figures:
 
 ==========================================  ===========================  ===========================
 Figure                                      Release 1.6 (run 31)         Release 1.7
