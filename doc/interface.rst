@@ -49,7 +49,7 @@ All heads sample on one board clock and set the frame marker on the same sample,
 Trajectory stream
 -----------------
 
-A packet is one or more 64-bit words, and the kind is in bits 63 to 60 of its first word. A word with an unknown kind is dropped.
+A packet is one or more 64-bit words, and the kind is in bits 63 to 60 of its first word. A word with an unknown kind is dropped. Bits that the tables do not name are ignored. A packet that finds its queue full is taken whole and waits in the parser with ``traj_ready`` low, so the tile queue and the parser hold QUEUE_DEPTH + 1 tile packets (QUEUE_DEPTH is ceil(HISTORY_DEPTH / 4) + 2, 6 at the default HISTORY_DEPTH of 16).
 
 Vector packet (kind 1, three words):
 
@@ -81,7 +81,7 @@ Bits   Field
 15:0   origin Y, unsigned integer position
 =====  =======================================================================
 
-A tile packet takes effect at one tick of its own between the vectors around it. Later samples fall into the new tile; with close set they fall into no tile. The current tile is flushed once the next tile packet of either kind takes effect, so a job ends its last tile with a close packet.
+A tile packet takes effect at one tick of its own between the vectors around it. Later samples fall into the new tile; with close set they fall into no tile. The current tile is flushed once the next tile packet of either kind takes effect, so a job ends its last tile with a close packet. A tile must last at least 179 ticks.
 
 Configuration packet (kind 3, two words):
 
@@ -161,7 +161,7 @@ Every reset input must be held low for at least 50 ns. ``traj_ready`` is low dur
 Ordering
 --------
 
-A configuration packet waits, with ``traj_ready`` low, until every earlier vector has left the sample path, so tables, steps and ``latency`` change between vectors and never under one. A tile that finds no clean bank is not flushed, and its updates are counted in the next trailer. An event in the cycle in which a trailer first appears counts in the next trailer. The power-correction and flush ports have no order between them.
+A configuration packet takes both its words and then waits, with ``traj_ready`` low, until every earlier vector has left the sample path, so tables, steps and ``latency`` change between vectors and never under one. A tile that finds no clean bank is not flushed, and its updates are counted in the next trailer. An event in the cycle in which a trailer first appears counts in the next trailer. The power-correction and flush ports have no order between them.
 
 Position tags after a lost catch-up
 -----------------------------------

@@ -308,7 +308,7 @@ A JOINING lane joins at the marker set, the release whose ALIGNED heads carry a 
 
 A lane that aligns alone at that same marker after the loss could release those sets again too, so the loss is followed by a time in which first markers are refused. A register (``early_risk``) is set one cycle after a release in which some lane was ALIGNED and none of them held a marker, when a lane is JOINING in that later cycle. It is kept, even if the joining lane leaves, until the cycle after a marker set or until no lane is ALIGNED. In the cycle after the last ALIGNED lane is lost while none of them holds a marker and ``early_risk`` is set, and in the ``REFUSE_CYCLES`` cycles after it (``refuse_count``), an UNALIGNED lane's first marker is refused: ``event_lost`` pulses for the lane, its FIFO stays empty, and it waits for its next marker. ``REFUSE_CYCLES`` is 40 at 8.51 ns, so the refusal lasts 41 cycles, 13.96 sample periods (49 cycles at 7.143 ns, see Release 1.3 speed grade). A lane within 12 samples of the joining lane, at any phase, brings the same marker less than 13 sample periods after the joining lane's, and so within 13 sample periods of a loss during the catch-up.
 
-The end of the refusal cannot be reached by a lane within the lane budget. Deskew takes a word in the fourth core cycle after the first core edge that follows its write into the elastic buffer, and it stops counting a reset lane as ALIGNED in the second cycle after the first core edge that follows the reset. A loss during a catch-up comes at least one cycle after the joining lane's marker is taken, so a lane 12 samples behind that lane brings its marker no later than about 38 cycles after the loss at 8.51 ns, with its phase, the Gray spread, the jitter and a late resolution, and the last 3 cycles of the refusal are seen only with a lane further behind (the same 3 cycles at 7.143 ns, see Release 1.3 speed grade). At the ports the length also depends on the synchronizers, each of which can resolve a cycle late in silicon, so it is known there to within a cycle or two. In simulation the synchronizers resolve at the first edge. The testbench places a marker in the last refused cycle with a lane 16 samples behind at 8.51 ns, and at 7.143 ns the same step's marker comes 48 cycles after the loss, also the last refused cycle. Lanes 12.0 to 12.75 samples behind bring theirs 33 to 36 cycles after the loss at 8.51 ns and 40 to 43 at 7.143 ns.
+The end of the refusal cannot be reached by a lane within the lane budget. Deskew takes a word in the fourth core cycle after the first core edge that follows its write into the elastic buffer, and the word arrives, for the release rules, in the fifth. Deskew stops counting a reset lane as ALIGNED in the second cycle after the first core edge that follows the reset. A loss during a catch-up comes at least one cycle after the joining lane's marker is taken, so a lane 12 samples behind that lane brings its marker no later than about 38 cycles after the loss at 8.51 ns, with its phase, the Gray spread, the jitter and a late resolution, and the last 3 cycles of the refusal are seen only with a lane further behind (the same 3 cycles at 7.143 ns, see Release 1.3 speed grade). At the ports the length also depends on the synchronizers, each of which can resolve a cycle late in silicon, so it is known there to within a cycle or two. In simulation the synchronizers resolve at the first edge. The testbench places a marker in the last refused cycle with a lane 16 samples behind at 8.51 ns, and at 7.143 ns the same step's marker comes 48 cycles after the loss, also the last refused cycle. Lanes 12.0 to 12.75 samples behind bring theirs 33 to 36 cycles after the loss at 8.51 ns and 40 to 43 at 7.143 ns.
 
 A lane that rejoins d samples ahead of the ALIGNED lanes becomes the earliest lane, so d sets must leave beyond the ALIGNED lanes' own pace before its marker set can leave. If the lane waited for 14 entries and then released those sets one per cycle, 3 or 4 words (one per 2.94 cycles) would arrive during the 12 or 13 releases of d = 12, and 16 entries hold only 2. Instead the JOINING lane counts the sets that are known to leave before its marker set as entries of its own, and catches up from its marker on:
 
@@ -330,8 +330,10 @@ Two rules keep an UNALIGNED lane from accepting a wrong marker:
 An ALIGNED lane is lost in three cases, and ``event_lost`` then pulses for it, its FIFO is flushed and it becomes UNALIGNED:
 
 - A release finds its FIFO empty. The lane is invalid in that set.
-- It delivers no word for ``SILENCE_LIMIT`` core cycles, 4 at 8.51 ns.
+- It delivers no word for ``SILENCE_LIMIT`` core cycles, 4 at 8.51 ns, and is lost in the next cycle, whether or not a word arrives in it.
 - It delivers a word with the overflow flag set, which shows that at least one word before it was dropped, so its samples have slipped.
+
+A lane lost for silence or an overflow flag takes no part in the release of that cycle.
 
 A running lane delivers a word every 2 or 3 cycles, one more when a synchronizer resolves late, so it never reaches 4 silent cycles. A lane clock that misses even one edge leaves a gap of about 5.9 cycles, and the lane is lost before its next word can join the wrong set. A JOINING lane that falls silent for 4 cycles or delivers a flagged word drops its marker and becomes UNALIGNED with no event. A lane whose ``lane_reset`` is high becomes UNALIGNED, its FIFO is flushed and its words are ignored, and a lane reset is never counted as lost.
 
@@ -342,9 +344,9 @@ Trajectory parser
 
 A word is taken when ``traj_valid`` and ``traj_ready`` are both high. ``traj_ready`` is registered, and it is low in reset, while the bank clear runs, in the cycle after the last word of every packet, while a packet waits for queue room and while a configuration packet waits. A vector packet therefore takes at least 4 cycles, a tile packet 2 and a configuration packet 3. A word with an unknown kind is dropped and costs no extra cycle.
 
-Vector packets and tile marks go into the command queue (at least 4 entries). A vector entry holds laser, region, count, start X and Y and step X and Y. The head is visible to the position generator, which pops it. A tile packet needs room in both the command queue and the tile queue. It pushes its descriptor into the tile queue and a tile mark into the command queue in the same cycle.
+Vector packets and tile marks go into the command queue (at least 4 entries). A vector entry holds laser, region, count, start X and Y and step X and Y. The head is visible to the position generator, which pops it. A tile packet needs room in both the command queue and the tile queue. It pushes its descriptor into the tile queue and a tile mark into the command queue in the same cycle. A packet that finds its queue full is taken whole and waits in the parser with ``traj_ready`` low, so the tile queue and the parser hold QUEUE_DEPTH + 1 tile packets.
 
-A configuration packet is held, with ``traj_ready`` low, until the sample path is empty, and is then applied for one cycle as a grid, limits or register write with the address from word 0 bits 15 to 0 and the data from word 1. The parser drops a grid address above 1,023, a limits address above 511 and a register number of 0x100 or more, because each unit decodes only the low address bits that it needs. Target 3 waits like any other configuration packet and writes nothing. The sample path is empty when the command queue, the region FIFO and the tile queue are empty, the position generator is idle, and the position history, field correction, pixel map, vector statistics and accumulate pipelines report no work in flight.
+A configuration packet takes both its words and is held, with ``traj_ready`` low, until the sample path is empty. It is then applied for one cycle as a grid, limits or register write with the address from word 0 bits 15 to 0 and the data from word 1. The parser drops a grid address above 1,023, a limits address above 511 and a register number of 0x100 or more, because each unit decodes only the low address bits that it needs. Target 3 waits like any other configuration packet and writes nothing. The sample path is empty when the command queue, the region FIFO and the tile queue are empty, the position generator is idle, and the position history, field correction, pixel map, vector statistics and accumulate pipelines report no work in flight.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +409,7 @@ A grid write with address gy x 32 + gx writes bank 2 x gy[0] + gx[0] at address 
 Pixel map
 ~~~~~~~~~
 
-On each valid set the pixel map compares the tagged tile toggle with the last one seen (0 after reset). On a change it pops the tile queue, or acts as for a close when the queue is empty, and signals a tile start with the tile id and close flag. The popped descriptor becomes the current tile, and a close leaves no current tile. A set that changes the toggle is not tag valid and carries no update. A tile start never falls in the same cycle as an update.
+On each set (every tick, with or without a valid lane) the pixel map compares the tagged tile toggle with the last one seen (0 after reset). On a change it pops the tile queue, or acts as for a close when the queue is empty, and signals a tile start with the tile id and close flag. The popped descriptor becomes the current tile, and a close leaves no current tile. A set that changes the toggle is not tag valid and carries no update. A tile start never falls in the same cycle as an update.
 
 An update for image i (lane i, i = 0 or 1) is due when the set is tag valid, laser on and valid for lane i. The column is (x - origin X) >> shift and the row (y - origin Y) >> shift, with unsigned 16-bit differences. The update is in the tile when a tile is current, x >= origin X, y >= origin Y, the column is below 32 and the row below 16, and its pixel is row x 32 + column. An update out of the tile pulses ``event_out_of_tile`` for its image and goes no further. Both images share one pixel index. The pixel map takes 2 cycles.
 
@@ -551,7 +553,8 @@ tile start with the next pair not CLEAN    the new tile's updates are dropped an
 event as a trailer first appears           counted in the next trailer
 flush start against updates in flight      the flush starts only once the pair's last update is written
 flush read and clear of one pixel          the clear follows the read by one cycle, never in the same cycle
-tile packet while the tile queue is full   held with ``traj_ready`` low until a descriptor is popped
+tile packet while the tile queue is full   taken whole and held in the parser with ``traj_ready`` low until a
+                                           descriptor is popped, so QUEUE_DEPTH + 1 tile packets are held
 two tile packets back to back              each takes one tick of its own, so each tile edge reaches the pixel map
 core reset during a flush                  the flush stops at once with no trailer, and all four banks are cleared
                                            before ``traj_ready`` rises
