@@ -37,7 +37,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # three runs are a second bench of the same testbench: p and p + 256 in the
 # split banks with a held flush, the limits fetch at latency 1 across both
 # halves, and the refusal's end, a core reset inside it and the silence
-# threshold of a first marker.
+# threshold of a first marker. The catch_up_phases runs lose every aligned
+# lane three times during a catch-up past a bad marker, with the lanes at
+# four phases equal among them and at two draws of phases of their own.
 [[extra_bench]]
 top = "kangtega_mpm_tb"
 files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
@@ -45,7 +47,13 @@ files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
          "build/kangtega_mpm_140_split/sources/tb/kangtega_mpm_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +period_ns=7.143",
-            "+test=refusal +seed=14 +period_ns=7.143"]
+            "+test=refusal +seed=14 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.10 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.20 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.55 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.75 +period_ns=7.143",
+            "+test=catch_up_phases +seed=34 +phase=random +period_ns=7.143",
+            "+test=catch_up_phases +seed=35 +phase=random +period_ns=7.143"]
 
 [[crossing]]
 scheme = "synchroniser"

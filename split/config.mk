@@ -38,3 +38,11 @@ export SOUTH_GAP       = 160
 # the flow estimates, so repair on the global routes keeps 15% of each
 # capacitance limit in hand, as in release 1.3.
 export REPAIR_CAP_MARGIN = 15
+
+# placement
+# With the deskew mend in the lane strip, the global route overflowed by one
+# vertical track at two TopMetal1 strap gcells there and at one beside them.
+# A keep-out of 2.4 um each side of a strap spans the strap's whole 7.2 um
+# gcell, so no cell pins draw wires into the gcells whose tracks the via
+# stacks have taken.
+export STRAP_KEEPOUT = 2.4

@@ -8,19 +8,22 @@ SPLIT_DESIGN  = split/design.json
 SPLIT_CONFIG  = signoff/$(SPLIT_NAME).toml
 SPLIT_FLOW    = split/config.mk
 SPLIT_PATCH   = split/release-1.4.patch
+SPLIT_MEND    = split/mend.patch
 SPLIT_SOURCES = $(SPLIT_BUILD)/sources
 SPLIT_NEW_RTL = rtl/sram_1p_256x64.v rtl/sram_2p_256x32.v
 SPLIT_RTL     = $(addprefix $(SPLIT_SOURCES)/,$(sort $(RTL_FILES) $(SPLIT_NEW_RTL)))
 
 # release 1.3's RTL, bench and model with the derivative's change applied
-# after release 1.1's and release 1.3's
+# after release 1.1's and release 1.3's, and then the mend of deskew's slip
+# count after a lost catch-up
 SPLIT_PATCHED = $(SPLIT_SOURCES)/patched
 
-$(SPLIT_PATCHED): $(SPLIT_PATCH) $(GRADE_PATCHED)
+$(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(GRADE_PATCHED)
 	@rm -rf $(SPLIT_SOURCES)
 	@mkdir -p $(SPLIT_SOURCES)
 	@cp -r $(GRADE_SOURCES)/rtl $(GRADE_SOURCES)/tb $(GRADE_SOURCES)/model $(SPLIT_SOURCES)/
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_PATCH)
+	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_MEND)
 	@touch $@
 
 .PHONY: split-sources
@@ -208,6 +211,30 @@ define split_bench_runs
 	    print("\n".join(runs))'); \
 	echo "runs: $$passed passed, $$failed failed" | tee $(2)/summary.txt
 endef
+
+# The runs of deskew's lead after a lost catch-up on the deskew before the
+# mend, release 1.3's, where each must fail with the tags early
+SPLIT_LEAD_BASE = $(SPLIT_BUILD)/lead_base
+
+.PHONY: split-mend-base
+split-mend-base: $(SPLIT_PATCHED)
+	@mkdir -p $(SPLIT_LEAD_BASE)
+	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
+	status=0; count=0; \
+	while read -r args; do \
+	    log=$(SPLIT_LEAD_BASE)/$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    $(RUN_SIM) --top kangtega_mpm_tb --seed 1 $(addprefix -D,$(SPLIT_DEFINES)) $(SPLIT_SIM_MODELS) \
+	        $(filter-out %/deskew.v,$(SPLIT_RTL)) $(GRADE_SOURCES)/rtl/deskew.v $$bench $$args > $$log 2>&1 || true; \
+	    count=$$((count + 1)); \
+	    if ! tail -1 $$log | grep -q "BENCH PASS" && grep -q "tags [0-9]* sets early against the pairing" $$log; then \
+	        echo "rejected as expected: $$args, $$(grep -o 'tag slips after the losses.*' $$log)"; \
+	    else \
+	        echo "FAIL $@: $$args was not rejected for early tags, see $$log"; status=1; \
+	    fi; \
+	done < <(python3 -c 'import tomllib; runs = [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb"))["extra_bench"] \
+	    for run in extra["plusargs"] if "catch_up_phases" in run]; print("\n".join(runs))'); \
+	[ $$count -gt 0 ] || { echo "FAIL $@: no catch_up_phases run listed"; status=1; }; \
+	exit $$status
 
 .PHONY: split-probes split-probes-bad
 split-probes: $(SPLIT_PATCHED)
