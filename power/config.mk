@@ -27,3 +27,11 @@ export CLOCK_MEMORY_SLEW = 0.19
 # corner kept 0.9 ns, against the 5 ps that release 1.0 allows. Sizing
 # recovery spends that slack afterwards anyway, so the hold stage may lose 10 ps.
 export HOLD_SETUP_LOSS = 0.010
+
+# placement
+# With the mend's logic in deskew and the tile accumulator, the global route
+# overflowed at two TopMetal1 strap gcells in the lane strip, where the lane
+# clocks' leaf nets cross. A keep-out of 2.4 um each side of a strap spans
+# the strap's whole 7.2 um gcell, as in release 1.4, so no cell pins draw
+# wires into the gcells whose tracks the via stacks have taken.
+export STRAP_KEEPOUT = 2.4

@@ -8,17 +8,29 @@ POWER_DESIGN  = power/design.json
 POWER_CONFIG  = signoff/$(POWER_NAME).toml
 POWER_FLOW    = power/config.mk
 POWER_PATCH   = power/release-1.7.patch
+POWER_MEND    = power/mend.patch
+POWER_GATED   = $(POWER_BUILD)/gated
 POWER_SOURCES = $(POWER_BUILD)/sources
 POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
 
-# release 1.6's RTL, bench and model with the change applied after release 1.6's
-POWER_PATCHED = $(POWER_SOURCES)/patched
+# release 1.6's RTL, bench and model with the clock gates applied after
+# release 1.6's change, and then the mend of deskew's slip count and of the
+# tile start on a pair still flushing
+POWER_GATED_PATCHED = $(POWER_GATED)/patched
+POWER_PATCHED       = $(POWER_SOURCES)/patched
 
-$(POWER_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
+$(POWER_GATED_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
+	@rm -rf $(POWER_GATED)
+	@mkdir -p $(POWER_GATED)
+	@cp -r $(METAL_SOURCES)/rtl $(METAL_SOURCES)/tb $(METAL_SOURCES)/model $(POWER_GATED)/
+	patch --no-backup-if-mismatch -p1 -d $(POWER_GATED) < $(POWER_PATCH)
+	@touch $@
+
+$(POWER_PATCHED): $(POWER_MEND) $(POWER_GATED_PATCHED)
 	@rm -rf $(POWER_SOURCES)
 	@mkdir -p $(POWER_SOURCES)
-	@cp -r $(METAL_SOURCES)/rtl $(METAL_SOURCES)/tb $(METAL_SOURCES)/model $(POWER_SOURCES)/
-	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_PATCH)
+	@cp -r $(POWER_GATED)/rtl $(POWER_GATED)/tb $(POWER_GATED)/model $(POWER_SOURCES)/
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_MEND)
 	@touch $@
 
 .PHONY: power-sources
@@ -200,6 +212,40 @@ power-picture: $(POWER_FINAL_DEF)
 power-test: $(POWER_PATCHED)
 	$(POWER_FLOW_MAKE) test
 
+# The extra runs of release 1.7's sign-off bench, and the mend's runs on the
+# RTL before the mend, where each must fail: the catch-up runs with the tags
+# late and the tile run with a tile never flushed
+POWER_EXTRA_DIR = $(POWER_BUILD)/extra
+POWER_BASE_DIR  = $(POWER_BUILD)/mend_base
+POWER_BENCH     = $(POWER_SOURCES)/model/kangtega_model_pkg.sv $(POWER_SOURCES)/tb/kangtega_mpm_tb.sv
+POWER_EXTRA_RUNS = python3 -c 'import tomllib; print("\n".join(run for extra in tomllib.load(open("power/bench.toml", "rb"))["extra_bench"] \
+                   for run in extra["plusargs"]))'
+
+define power_runs
+	@mkdir -p $(2)
+	@status=0; count=0; \
+	while read -r args; do \
+	    log=$(2)/$$(echo "$$args" | tr -c 'A-Za-z0-9=.\n' '_').log; \
+	    $(RUN_SIM) --top kangtega_mpm_tb --seed 1 $(SIM_MODELS) $(1) $(POWER_BENCH) $$args > $$log 2>&1 || true; \
+	    count=$$((count + 1)); \
+	    $(3); \
+	done < <($(POWER_EXTRA_RUNS) | grep -e "$(4)"); \
+	[ $$count -gt 0 ] || { echo "FAIL $@: no run listed"; status=1; }; \
+	exit $$status
+endef
+
+power_pass = if tail -1 $$log | grep -q "BENCH PASS"; then echo "pass $$args"; else echo "FAIL $$args, see $$log"; status=1; fi
+power_rejected = if ! tail -1 $$log | grep -q "BENCH PASS" && grep -q $(1) $$log; then echo "rejected as expected: $$args"; \
+                 else echo "FAIL $@: $$args was not rejected, see $$log"; status=1; fi
+
+.PHONY: power-extra power-mend-base
+power-extra: $(POWER_PATCHED)
+	$(call power_runs,$(POWER_RTL),$(POWER_EXTRA_DIR),$(power_pass),test=)
+
+power-mend-base: $(POWER_PATCHED)
+	$(call power_runs,$(addprefix $(POWER_GATED)/,$(RTL_FILES)),$(POWER_BASE_DIR),$(call power_rejected,"tags [0-9]* sets late against the pairing"),catch_up_phases)
+	$(call power_runs,$(addprefix $(POWER_GATED)/,$(RTL_FILES)),$(POWER_BASE_DIR),$(call power_rejected,"was never flushed"),short_tile)
+
 # any rule of the flow in release 1.7's build folder, e.g. make power-make-image
 power-make-%: $(POWER_PATCHED)
 	$(POWER_MAKE) $*
@@ -265,21 +311,22 @@ power-duty-bad: $(POWER_PATCHED)
 # Units whose registers now hold older data are proven equal to release
 # 1.6's at their valid-qualified outputs, the others at every output, and the
 # memory wrappers are compared on the kit's macro models. The broken units
-# must be found to differ.
+# must be found to differ. The proofs take the clock gates alone, before the
+# mend, which changes the function of deskew and the tile accumulator.
 POWER_PROOF_DIR = $(POWER_BUILD)/proofs
 POWER_TILE_BAD  = tests/cases/power_tile_address_gate_without_clear.patch
 
-power-proofs: $(POWER_PATCHED) $(METAL_PATCHED)
+power-proofs: $(POWER_GATED_PATCHED) $(METAL_PATCHED)
 	@status=0; \
-	THREADS=$(THREADS) $(RUN_POWER_PROOFS) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/units || status=1; \
-	THREADS=$(THREADS) $(RUN_POWER_PROOF_TILE) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/tile || status=1; \
-	THREADS=$(THREADS) $(RUN_POWER_WRAPPERS) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/wrappers || status=1; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOFS) $(METAL_SOURCES)/rtl $(POWER_GATED)/rtl $(POWER_PROOF_DIR)/units || status=1; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOF_TILE) $(METAL_SOURCES)/rtl $(POWER_GATED)/rtl $(POWER_PROOF_DIR)/tile || status=1; \
+	THREADS=$(THREADS) $(RUN_POWER_WRAPPERS) $(METAL_SOURCES)/rtl $(POWER_GATED)/rtl $(POWER_PROOF_DIR)/wrappers || status=1; \
 	exit $$status
 
-power-proofs-bad: $(POWER_PATCHED) $(METAL_PATCHED)
+power-proofs-bad: $(POWER_GATED_PATCHED) $(METAL_PATCHED)
 	@status=0; \
-	THREADS=$(THREADS) $(RUN_POWER_PROOFS_BAD) $(METAL_SOURCES)/rtl $(POWER_SOURCES)/rtl $(POWER_PROOF_DIR)/units_bad || status=1; \
-	folder=$(POWER_PROOF_DIR)/tile_bad; rm -rf $$folder; mkdir -p $$folder/rtl; cp $(POWER_SOURCES)/rtl/*.v $$folder/rtl/; \
+	THREADS=$(THREADS) $(RUN_POWER_PROOFS_BAD) $(METAL_SOURCES)/rtl $(POWER_GATED)/rtl $(POWER_PROOF_DIR)/units_bad || status=1; \
+	folder=$(POWER_PROOF_DIR)/tile_bad; rm -rf $$folder; mkdir -p $$folder/rtl; cp $(POWER_GATED)/rtl/*.v $$folder/rtl/; \
 	patch --quiet --no-backup-if-mismatch -p1 -d $$folder < $(POWER_TILE_BAD); \
 	THREADS=$(THREADS) $(RUN_POWER_PROOF_TILE) $(METAL_SOURCES)/rtl $$folder/rtl $$folder/proof > $$folder/proof.log 2>&1 || true; \
 	if grep -q "^FAIL tile proof: release 1.7 differs" $$folder/proof.log; then \
