@@ -653,6 +653,7 @@ ci-split-flow:
 	$(MAKE) split-probes-bad
 	$(MAKE) split-rtl-same
 	$(MAKE) split-rtl-same-bad
+	$(MAKE) split-mend-base
 	$(MAKE) split-flow
 
 ci-flow:

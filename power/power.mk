@@ -283,6 +283,7 @@ power-latency: $(POWER_PATCHED)
 
 ci-power-flow:
 	$(MAKE) power-latency
+	$(MAKE) power-mend-base
 	$(MAKE) power-counter
 	$(MAKE) power-counter-bad
 	$(MAKE) power-duty

@@ -252,17 +252,18 @@ split-probes-bad: $(SPLIT_PATCHED)
 	if [ $$status -eq 1 ]; then echo "$@: every run rejected the late select at a shadow"; \
 	else echo "$@: a run missed the late select at the shadows, see $(SPLIT_PROBES_DIR)/bad"; exit 1; fi
 
-# Outside the memory wrappers the derivative's RTL is release 1.3's, file for
-# file. The broken case changes one line of image_accumulator.v and must fail.
+# Outside the memory wrappers and deskew, which the mend changes, the
+# derivative's RTL is release 1.3's, file for file. The broken case changes
+# one line of image_accumulator.v and must fail.
 SPLIT_WRAPPERS = sram_2p_512x32.v sram_1p_512x64.v sram_2p_256x32.v sram_1p_256x64.v
 
 define split_rtl_same
-	diff -r -q $(addprefix --exclude=,$(SPLIT_WRAPPERS)) $(GRADE_SOURCES)/rtl $(1)
+	diff -r -q $(addprefix --exclude=,$(SPLIT_WRAPPERS) deskew.v) $(GRADE_SOURCES)/rtl $(1)
 endef
 
 .PHONY: split-rtl-same split-rtl-same-bad
 split-rtl-same: $(SPLIT_PATCHED)
-	@$(call split_rtl_same,$(SPLIT_SOURCES)/rtl) && echo "PASS RTL: release 1.3's outside the four memory wrappers"
+	@$(call split_rtl_same,$(SPLIT_SOURCES)/rtl) && echo "PASS RTL: release 1.3's outside the four memory wrappers and deskew"
 
 split-rtl-same-bad: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_BUILD)/rtl_bad && cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_BUILD)/rtl_bad
