@@ -326,8 +326,8 @@ Release 1.3 derives the silence limit, the refusal and the timebase of ``deskew`
    * - DR-48
      - A lane that rejoins 12 samples ahead inside a tile adds 12 sets to it, so at 8.51 ns a tile of 179 ticks can last only 167 x 2.94 = 490.6 cycles, under the 522 that a bank clear needs. At 7.143 ns it lasts 581.5 cycles. Release 1.0 and 1.1 have the same case.
      - low
-     - None in the RTL. The specification states the case.
-     - not covered. ``+test=vectors`` with such a rejoin inside a 179-tick tile was not written.
+     - Release 1.7 holds the tile after it, with up to 12 of its updates queued until its pair is clean (specification, Tile accumulator). Releases 1.0, 1.1, 1.5 and 1.6 keep the case, and the specification states it.
+     - ``+test=short_tile`` on release 1.7: tiles of 179 to 182 ticks with a catch-up of 12 sets inside, every tile flushed whole; it fails on release 1.7's RTL before the mend (run 34).
    * - DR-49
      - ``refuse_count`` now reaches 41 to 48, values that release 1.1 never held, and no reset is placed while it does. The lane reset's path to ``u_lane_reset_sync`` against the lane-side clear and the Gray bus has one core period of margin, 7.0 ns at 7.143 ns, and the skew across a synchronizer's five first-stage flops adds to the Gray spread.
      - low
@@ -497,7 +497,7 @@ Release 1.5 adds spare cells to release 1.1's routed layout, and release 1.6 is 
 Release 1.7
 -----------
 
-Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: power recovery). DR-76 to DR-80 are the findings of the review of the plan. The specification's section was then reviewed, before the first layout, by a reviewer who had no part in it and got only the specification, the interface and the breakdown of release 1.6's power. DR-81 to DR-89 are that review's findings, and DR-90 onwards the designers' own.
+Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: power recovery). DR-76 to DR-80 are the findings of the review of the plan. The specification's section was then reviewed, before the first layout, by a reviewer who had no part in it and got only the specification, the interface and the breakdown of release 1.6's power. DR-81 to DR-89 are that review's findings, and DR-90 onwards the designers' own. DR-99 to DR-103 come from the mend of deskew's lead after a lost catch-up and of the tile start on a flushing pair, in releases 1.4 and 1.7, which had no review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -623,3 +623,28 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - medium
      - The gate's enable is the output of the group's first spare flop, which the core reset clears and its tied data input keeps at 0. The gate stays shut outside shift, and the timer sees a clock through it in both modes.
      - sign-off constrained (run 33)
+   * - DR-99
+     - Release 1.6's slip count took every word of the joining lane from the last parity error until the refusal, which exceeds the sets that left early by the joining lane's words after the last release and by its lead and phase. After a lost catch-up the tags came out up to 3 sets late at most lane phases in release 1.7, and release 1.4 had no count, so its tags stayed 10 or 11 sets early.
+     - high
+     - Releases 1.4 and 1.7 keep the lead of each release over the earliest lane, from the joining lane's words beyond the last released set and the aligned lanes' entries, and withhold that many ticks (specification, Lead after a lost catch-up).
+     - six ``+test=catch_up_phases`` runs in each release's bench, which fail before the mend (``make power-mend-base``, ``make split-mend-base``) and pass after it, and a sweep of 30 phase draws a release (run 34)
+   * - DR-100
+     - The mended count rounds the lead to the nearest set from the joining lane's last word, but at 8.51 ns about half the losses still leave the tags one set late, against almost none at 7.143 ns, so the residue is not centred.
+     - low
+     - None. Every loss in the sweeps is within one set, which the interface states.
+     - the sweep of run 34. Not covered: a rounding that also counts the realigning lane's phase.
+   * - DR-101
+     - The hold queue costs 491 registers and brings the start area to 52.9% of the frozen core, against the floorplan's stop at 53.0%, and a depth of 13 stopped there. Any later growth of release 1.7's netlist meets that stop.
+     - medium
+     - HOLD_DEPTH is 12, the depth that the bounds of the specification need (Depths and widths).
+     - ``make check-utilization`` and the floorplan stage (run 34)
+   * - DR-102
+     - A stress bench of the tile accumulator alone found a tile start during a drain that took the other, clean pair, so the queued entries went into the new tile's banks. The same bench left a mutant alive that drops the queue from the FULL pair's wait, because a FULL pair meets queued entries only after a drain of over 500 cycles.
+     - medium
+     - No tile takes a pair while the queue holds anything. The wait on queued entries is kept because the rule needs it.
+     - ``+test=short_tile`` (run 34). Not covered: the stress bench is not in the repository, and no run drains a queue for 500 cycles.
+   * - DR-103
+     - With the mend's logic the first global route of both releases overflowed by one vertical track at TopMetal1 strap gcells in the lane strip, whose via stacks take a third of the gcell's tracks, on deskew's logic and the lane clocks' leaf nets.
+     - medium
+     - The strap keep-out in the lane strip is 2.4 um each side, which spans the strap's gcell (``STRAP_KEEPOUT`` in ``split/config.mk`` and ``power/config.mk``).
+     - the global route of run 34's layouts

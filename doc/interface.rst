@@ -161,9 +161,9 @@ Every reset input must be held low for at least 50 ns. ``traj_ready`` is low dur
 Ordering
 --------
 
-A configuration packet takes both its words and then waits, with ``traj_ready`` low, until every earlier vector has left the sample path, so tables, steps and ``latency`` change between vectors and never under one. A tile that finds no clean bank is not flushed, and its updates are counted in the next trailer. An event in the cycle in which a trailer first appears counts in the next trailer. The power-correction and flush ports have no order between them.
+A configuration packet takes both its words and then waits, with ``traj_ready`` low, until every earlier vector has left the sample path, so tables, steps and ``latency`` change between vectors and never under one. A tile that finds no clean bank is not flushed, and its updates are counted in the next trailer. In release 1.7 a tile whose bank is still being flushed waits for it with up to 12 of its updates held, so every tile of 179 ticks or more is flushed with ``flush_ready`` held high, and a tile that would hold more, or that ends first, is not flushed and its updates are counted. An event in the cycle in which a trailer first appears counts in the next trailer. The power-correction and flush ports have no order between them.
 
 Position tags after a lost catch-up
 -----------------------------------
 
-When every aligned lane is lost while a lane is rejoining ahead of them on a frame marker with a parity error in every aligned lane, releases 1.0 to 1.5 leave the position tags of all later sample sets shifted until the next core reset, by up to about 24 sets. Release 1.6 keeps them on schedule to within one set in that case, and up to 13 fewer sets without a valid lane leave deskew in the 41 cycles after the loss. The ports, the stream formats and the trailers are the same in every release: a trailer counts the lost lanes and the parity errors, and no field shows the shift or its correction (*Kangtega-MPM specification*, sections Known limitations and Releases 1.5 and 1.6).
+When every aligned lane is lost while a lane is rejoining ahead of them on a frame marker with a parity error in every aligned lane, releases 1.0, 1.1, 1.3 and 1.5 leave the position tags of all later sample sets shifted until the next core reset, by up to about 24 sets. Releases 1.4 and 1.7 keep them on the earliest lane's schedule to within one set at every lane phase, and release 1.6 to within one set at some phases and up to 3 sets late at others. In releases 1.4, 1.6 and 1.7, up to 14 fewer sets without a valid lane (13 in release 1.6) leave deskew in the 41 cycles after the loss (49 at 7.143 ns). The ports, the stream formats and the trailers are the same in every release: a trailer counts the lost lanes and the parity errors, and no field shows the shift or its correction (*Kangtega-MPM specification*, sections Known limitations, Lead after a lost catch-up and Release 1.6).

@@ -136,7 +136,7 @@ The refusal is counted from the joining lane's marker M, because the loss comes 
 
 The timebase issues 16 ticks every 56 cycles at 7.143 ns, one every 25.0005 ns, 20 ppm slow, against 75 ppm fast at 8.51 ns. A realignment from no aligned lane then adds no ticks beyond the outage's own, and tags keep pace through an outage as at 8.51 ns. The accumulator saturates 64 cycles after the last release. The longest time that it must cover is a parity pause of the catch-up, about 13 samples without a release, followed by the loss of every aligned lane SILENCE_LIMIT + 1 cycles later: 51.5 cycles at 7.143 ns and 43.2 at 8.51 ns.
 
-With the timebase at the sample rate a tile of 150 ticks lasts the 522 cycles of a bank clear at 7.143 ns. The shortest tile stays 179 ticks at both periods (DR-34). A lane that rejoins 12 samples ahead inside a tile adds 12 sets to it, so at 8.51 ns a tile of 179 ticks can then last only 490.6 cycles (DR-48).
+With the timebase at the sample rate a tile of 150 ticks lasts the 522 cycles of a bank clear at 7.143 ns. The shortest tile stays 179 ticks at both periods (DR-34). A lane that rejoins 12 samples ahead inside a tile adds 12 sets to it, so at 8.51 ns a tile of 179 ticks can then last only 490.6 cycles (DR-48), which release 1.7 meets with its hold queue (Tile accumulator).
 
 The derivations hold at these two periods, and are not claimed for others. Between them the rate error of the timebase reaches 0.5% or more at some periods, and from 8.98 to 9.53 ns no silence limit catches a missed edge. The layout flow checks that the grade's clock, the macro and every bench run state the same period, and that the elaborated constants equal this table.
 
@@ -337,7 +337,34 @@ A lane lost for silence or an overflow flag takes no part in the release of that
 
 A running lane delivers a word every 2 or 3 cycles, one more when a synchronizer resolves late, so it never reaches 4 silent cycles. A lane clock that misses even one edge leaves a gap of about 5.9 cycles, and the lane is lost before its next word can join the wrong set. A JOINING lane that falls silent for 4 cycles or delivers a flagged word drops its marker and becomes UNALIGNED with no event. A lane whose ``lane_reset`` is high becomes UNALIGNED, its FIFO is flushed and its words are ignored, and a lane reset is never counted as lost.
 
-While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. In release 1.6 up to 13 ticks that fall due in the refusal after a loss during a catch-up are withheld (Releases 1.5 and 1.6).
+While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. After a loss during a catch-up, releases 1.4 and 1.7 withhold the ticks of the sets that left early (Lead after a lost catch-up), and release 1.6 withholds a count of its own (Release 1.6).
+
+Lead after a lost catch-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When every ALIGNED lane is lost during a catch-up that has run past the marker set, the timebase's ticks start from a release that left ahead of the earliest lane's schedule. Releases 1.4 and 1.7 measure that lead at every release and withhold as many ticks during the refusal that follows the loss. Three registers in ``deskew`` serve it, each reset to 0 by the core reset:
+
+==================  ====  =====================================================================
+Register            Bits  Function
+==================  ====  =====================================================================
+``slip_armed``      1     a parity error has arrived in an ALIGNED lane since the last marker
+                          set
+``slip_words``      6     words of the lowest-numbered JOINING lane beyond the last released set
+``slip_sets``       4     the last release's lead over the earliest lane, in sets, inverted when
+                          the refusal starts
+==================  ====  =====================================================================
+
+A lane releases set s on its own schedule in the cycle in which its word s + 13 arrives, so it then holds 13 words beyond the released set. An ALIGNED lane's words beyond the last released set are its entries. The joining lane's are counted from a parity error in an ALIGNED lane, whose word is taken to be the marker word of the joining lane's frame: ``slip_words`` is loaded with the entries ahead of that word in its lane plus the joining lane's entries, each counting the words that arrive in that cycle and less one for a release in it. It then rises with each word of the joining lane and falls with each release, and it stays at 0 while ``slip_armed`` is clear. A later parity error in an ALIGNED lane loads it again.
+
+At each release while ``slip_armed`` is set, or a parity error arrives in an ALIGNED lane, ``slip_sets`` takes the release's lead: 14 less the most words beyond the last released set that any ALIGNED lane or the joining lane holds, counting the words that arrive in that cycle, and 0 if that is negative. Where the joining lane holds the most and its last word arrived two or more cycles before the release, more than half a sample period, the release left a fraction of a set less early and the lead is one less. At a release without a parity error since the last marker set the lead is 0.
+
+In the cycle in which the refusal of first markers starts, ``slip_sets`` is inverted. In each later cycle of the refusal, a timebase tick that falls due while ``slip_sets`` is not all ones is withheld and raises it by one, and ``slip_sets`` is cleared when the refusal ends. A withheld tick still subtracts ``TIMEBASE_PERIOD``, so the ticks after it keep their phase. The lead is at most 14 sets, and 14 ticks fall due within 40 cycles of the loss at 8.51 ns and 48 at 7.143 ns, inside the refusal of 41 and 49 cycles. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the schedule of the earliest lane that was ALIGNED or joining at the last release, to within one set at every lane phase. Ticks are withheld only while no lane is ALIGNED, so a withheld tick never meets a release.
+
+The lead is that of the catch-up that a marker with a parity error in every ALIGNED lane leaves running. Where the lanes' parity errors differ from that case, the tags can still be shifted after a loss:
+
+- A parity error in an ALIGNED lane on a word after the marker, before the loss, is taken as the marker word, so the tags are late by the sets between the two words.
+- A parity error earlier in the frame, with a good marker that has not reached the ALIGNED lanes before they are lost, makes the lead the sets caught up, so the tags keep the ALIGNED lanes' schedule, which is d sets behind a joining lane d samples ahead.
+- A catch-up cut short without any parity error in the frame leaves the tags shifted by the sets not caught up, at most d.
 
 Trajectory parser
 ~~~~~~~~~~~~~~~~~
@@ -431,6 +458,20 @@ FLUSHING      the flush begins                                              the 
 
 A tile start without close makes the ACCUMULATING pair FULL and gives the new tile the other pair than the last one taken, but only if that pair is CLEAN. Otherwise the new tile has no bank, its updates are dropped and counted, and it is not flushed. A tile start with close makes the ACCUMULATING pair FULL and starts no tile.
 
+In release 1.7 a tile start also takes the other pair while it is FLUSHING, provided the hold queue is empty, and the tile is then held. Each of its updates, both images in one entry, waits in the hold queue of HOLD_DEPTH = 12 entries. When the flush ends, the pair becomes ACCUMULATING in place of CLEAN and the queue drains into the image accumulators at one entry per cycle, ahead of newer updates, which join the queue until it is empty. The held tile is abandoned when an update finds the queue full, or when the next tile start comes before the flush ends. The pair then becomes CLEAN at the end of its flush and is offered to the next tile again, the queued entries are dropped and counted as they leave the queue, one per cycle, and the tile's later updates are dropped and counted as they arrive. A tile start that abandons a held tile takes no pair. A flushed tile therefore holds every update of its tile, and a tile that cannot be held whole is not flushed. Because no tile takes a pair while the queue holds anything, every queued entry belongs to the current pair, and a FULL pair starts its flush only once its queued entries have been written too. The flush keeps its tile id in a register of its own, because a held tile writes its id into the pair while the flush still runs.
+
+====================  ==============  ===========================================================================
+Register              Bits            Function
+====================  ==============  ===========================================================================
+``u_hold_queue``      12 x 39         held updates, {valid[1:0], pixel, image 1 sample, image 0 sample}, each
+                                      entry behind its own clock gate
+``holding``           1               the current tile waits for its pair's flush to end
+``discarding``        1               the queue drains an abandoned tile's entries
+``flush_id``          8               the tile id of the flush, loaded while the pair waits FULL
+====================  ==============  ===========================================================================
+
+The queue head and an arriving update meet in a multiplexer ahead of the read stage, so at most one update enters each image's pipeline per cycle, and the merge, the write history and the accumulate loop are those of release 1.6. The queue is a ``small_fifo`` with ``PUSH_ON_POP`` set, which lets a full queue take an arrival in the cycle in which its head leaves.
+
 Each image accumulates {count[31:24], sum[23:0]} per pixel by read-modify-write at one update per cycle, reading through port B and writing through port A. An update that leaves the pixel map in cycle t presents its pixel to port B in cycle t + 1, meets the read data in the merge stage in cycle t + 3 and is held in the accumulate register in cycle t + 4, at the end of which port A writes it.
 
 A two-port bank gives no defined result for a read and a write to one address in one cycle, and its read data cannot yet show the three updates ahead. An update therefore takes as its previous value the newest of those updates to the same pixel of the same bank pair, in this order:
@@ -449,7 +490,8 @@ The trailer carries the tile id and every event counted up to the cycle before i
 Counter                Counts
 =====================  ==============================================================
 short vectors          ``event_short``
-dropped updates        each image update dropped for want of a clean bank
+dropped updates        each image update dropped for want of a clean bank, and in release 1.7 each
+                       update of an abandoned tile
 outside the tile       ``event_out_of_tile``, both images
 untagged sets          ``event_untagged``
 lost lanes             ``event_lost``, all lanes
@@ -459,7 +501,7 @@ overflows              ``event_overflow``, all lanes
 
 After each core reset all four macros are cleared at once, with 512 writes of zero through port A. ``clear_busy`` is high from reset until 512 cycles after its release and holds ``traj_ready`` low. SRAM contents are unknown at power-up and a reset can cut a flush short, so no bank is trusted until this clear ends.
 
-The accumulator is busy while any update is in its accumulate pipelines.
+The accumulator is busy while any update is in its accumulate pipelines or, in release 1.7, in the hold queue.
 
 Vector statistics
 ~~~~~~~~~~~~~~~~~
@@ -549,7 +591,9 @@ two updates to one pixel within 3 cycles   merged in flight, with the same resul
 image 0 and image 1 at one pixel           separate macros, both written in the same cycle
 accumulate and flush clearing              on different bank pairs, so port A of a macro serves one of them only
 tile start with the next pair not CLEAN    the new tile's updates are dropped and counted in the next trailer sent,
-                                           and the tile is never flushed
+                                           and the tile is never flushed. In release 1.7 a FLUSHING pair is taken
+                                           when the hold queue is empty, and the updates wait there until the flush
+                                           ends, unless the queue overflows or the tile ends first
 event as a trailer first appears           counted in the next trailer
 flush start against updates in flight      the flush starts only once the pair's last update is written
 flush read and clear of one pixel          the clear follows the read by one cycle, never in the same cycle
@@ -571,7 +615,7 @@ Note that while such a lane catches up on a marker with a parity error, the boun
 
 The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
 
-The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for every release built, release 1.5 included. Release 1.6 keeps the tags on the joining lane's schedule in this case, and the shifts that it leaves, one of them larger than release 1.1's (early by d where release 1.1 is early by d less the sets caught up), are listed in Releases 1.5 and 1.6.
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for releases 1.0, 1.1, 1.3 and 1.5. Releases 1.4 and 1.7 keep the tags on the earliest lane's schedule to within one set in this case, and the cases that still shift them are listed in Lead after a lost catch-up. Release 1.6 keeps them within one set at the bench's phase and up to 3 sets late at others, and its other shifts are listed in Release 1.6.
 
 A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
@@ -656,6 +700,8 @@ Deskew releases a set at 14 entries, 13 samples behind the earliest lane, so a l
 
 With ``flush_ready`` held high, a pair is CLEAN again at most 522 cycles after the tile start that made it FULL: up to 4 cycles for its last update to be written, 1 to start the flush, 513 beats and 4 for the trailer to reach the port. A tile must therefore last at least 522 core cycles (4.44 us, 178 ticks at the nominal rate), or the tile after it finds no clean pair. Ticks bunch by up to 3 cycles where the timebase hands over to the releases or pays the ticks owed at a loss, so the shortest tile is 179 ticks.
 
+A lane that rejoins d samples ahead inside a tile adds d sets to it, so at 8.51 ns a tile of 179 ticks lasts only 167 sample periods, 490.6 cycles, with d = 12. In releases 1.0, 1.1, 1.5 and 1.6 the tile after it then finds no clean pair and is lost (DR-48). At 7.143 ns the same tile lasts 584.5 cycles. Release 1.7 holds the tile after it instead. Lanes within 12 samples let the release schedule run ahead of the nominal pace by at most 12 sets over any span, so with 1 cycle for rounding to the core clock the j-th tick after a tile start comes no earlier than (j - 12) x 2.938 - 4 cycles after it. A held tile that follows a tile of 179 ticks or more therefore starts no earlier than cycle 487 and waits at most 35 cycles, to cycle 521, and its start tick carries no update. At most the ticks 180 to 190 fall in the wait, so 11 entries are queued, and 12 when a lane's lead with its phase reaches 12.9 samples, which sets HOLD_DEPTH. A hold delays the flush after it by as long, so the next tile can be held too. The 12-set lead is spent once over any run of tiles, and a flush that follows another ends 518 cycles after it, so each tile of 179 ticks at the nominal pace (525.9 cycles) shortens the next hold by 7.9 cycles. With ``flush_ready`` held high, every tile of 179 ticks or more is flushed whole in release 1.7. A shorter tile, or a flush that ``flush_ready`` holds back, can overflow the queue, and the tile after it is then abandoned.
+
 ====================  ==========================================================================================
 Quantity              Range
 ====================  ==========================================================================================
@@ -731,7 +777,7 @@ There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``,
 Release 1.4: 140 MHz derivative with split memories
 ---------------------------------------------------
 
-Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its function, clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's lead after a lost catch-up (Lead after a lost catch-up), a patch applied after the derivative's (``split/mend.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, and six runs of ``+test=catch_up_phases`` (*Runs*, run 34). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
 
 Memories
 ~~~~~~~~
@@ -937,9 +983,9 @@ Register            Bits  Function
 
 During a catch-up, deskew counts the words of the lowest-numbered JOINING lane that arrive after the last parity error in any lane. The count is armed by a parity error while some lane is ALIGNED, and disarmed by the next marker set or when no lane is ALIGNED. It is cleared by every parity error while some lane is ALIGNED and by every release in which no lane is JOINING. In the cycle in which the refusal of first markers starts, the count is inverted. In each later cycle of the refusal in which no lane is ALIGNED, a timebase tick that falls due while the count is not all ones is withheld and raises the count by one. No lane can be ALIGNED during a refusal, so the condition on the ALIGNED lanes changes nothing that a bench can see. It is written into the RTL because no set is released while no lane is ALIGNED, so the tick register's input in a cycle of withholding is the timebase's alone, and the edit can take the existing input of that register (The metal edit). A withheld tick still subtracts ``TIMEBASE_PERIOD`` from the accumulator, so the ticks that follow keep their phase. The count is cleared when the refusal ends.
 
-A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set, one set early for each word of the joining lane after that marker. The count therefore equals the sets released early, and the timebase withholds as many ticks. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. No lane can be ALIGNED before the refusal ends, so every set that carries a lane after the loss has its tag on schedule.
+A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set. The count is at least the sets that left early but can exceed them: a word of the joining lane that arrives after the last release, while the stopped lanes run out their silence limit, releases nothing, and the count does not allow for the joining lane's lead and phase. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. Releases 1.4 and 1.7 count the lead of the last release instead (Lead after a lost catch-up).
 
-For the host, the sets after such a loss keep their tags, tile toggles, last and checked flags, so vectors, tiles, flushes and configuration packets go on as before. The tags of the sets that carry a lane are on the joining lane's schedule to within one set, where release 1.1 left them shifted by up to about 24 sets. Up to 13 timebase ticks are withheld during the refusal, so up to 13 fewer sets, each with no valid lane, leave deskew in that time than in release 1.1. The trailers are unchanged. They count the lost lanes, refused markers among them, and the parity errors as in release 1.1, and no counter or field shows the withheld ticks.
+For the host, the sets after such a loss keep their tags, tile toggles, last and checked flags, so vectors, tiles, flushes and configuration packets go on as before. The tags of the sets that carry a lane are on the joining lane's schedule to within one set at the bench's lane phase, and up to 3 sets late at others (``+test=catch_up_phases`` on release 1.6's deskew, run 34), where release 1.1 left them shifted by up to about 24 sets. Up to 13 timebase ticks are withheld during the refusal, so up to 13 fewer sets, each with no valid lane, leave deskew in that time than in release 1.1. The trailers are unchanged. They count the lost lanes, refused markers among them, and the parity errors as in release 1.1, and no counter or field shows the withheld ticks.
 
 The change removes the shift in the case that the bench makes, and it leaves smaller shifts in these cases:
 
@@ -1016,29 +1062,29 @@ A metal edit on release 1.5 uses only spares within reach and the tie cells alre
 Release 1.7: power recovery
 ---------------------------
 
-Release 1.7, the level ``kangtega_mpm_power``, is the block's next tapeout. It has release 1.6's function, with a change of its own that only gates clocks, and it is laid out anew from RTL through the whole flow in release 1.0's outline, with release 1.6's ports, pins and pin order, at 8.51 ns under the locked limits of release 1.0. It carries release 1.5's spare set and bin rule. Its power on the sign-off workload must be at most 31.7 mW, 10% under release 1.6's 35.3 mW (run 31), and every other target of this specification holds. The sign-off power figure is the locked testbench's workload on the final netlist with its parasitics at the typical corner, so a gain can come only from the design.
+Release 1.7, the level ``kangtega_mpm_power``, is the block's next tapeout. It has release 1.6's function, with a change of its own that only gates clocks and a mend of two faults (Mend of deskew and the tile start), and it is laid out anew from RTL through the whole flow in release 1.0's outline, with release 1.6's ports, pins and pin order, at 8.51 ns under the locked limits of release 1.0. It carries release 1.5's spare set and bin rule. Its power on the sign-off workload must be at most 31.7 mW, 10% under release 1.6's 35.3 mW (run 31), and every other target of this specification holds. The sign-off power figure is the locked testbench's workload on the final netlist with its parasitics at the typical corner, so a gain can come only from the design.
 
 Release 1.6's power
 ~~~~~~~~~~~~~~~~~~~
 
 The measures were chosen from a breakdown of release 1.6's sign-off power, before any was made. ``make power-breakdown`` writes it (*Power breakdown of kangtega_mpm_metal*, generated from run 31's sign-off) from sign-off's figures and its per-instance power, with each cell given a role by the netlist and a unit by its name. A cell that synthesis left without a unit in its name takes the unit of most of the registers and memories that it drives, and a clock buffer the unit of most of its sinks.
 
-==============================  =====  ========  ===============================================
-Role                            Cells  mW        Note
-==============================  =====  ========  ===============================================
-registers clocked every cycle   2,061  10.14     about 4.9 uW each, nearly all of it clock pin
-gated registers                 6,144  5.92      behind the 186 clock gates of the RTL
-clock buffers                   1,685  7.92      of which leaf buffers 4.83 mW
-clock gates                     186    0.35
-macros                          9      6.53      four field-correction banks 4.30 mW
-logic                           21,609 1.86
-repair and hold buffers         5,281  1.01
-spare cells                     1,377  1.54      162 flops 0.83 mW, 81 clock leaf buffers
-                                                 0.60 mW, the edit's spares the rest
-all                                    35.27     clock 8.95, sequential 16.90, combinational
-                                                 2.89, macro 6.53; internal 28.37, switching
-                                                 6.88, leakage 0.01
-==============================  =====  ========  ===============================================
+==============================  ======  ========  ===============================================
+Role                            Cells   mW        Note
+==============================  ======  ========  ===============================================
+registers clocked every cycle   2,061   10.14     about 4.9 uW each, nearly all of it clock pin
+gated registers                 6,144   5.92      behind the 186 clock gates of the RTL
+clock buffers                   1,685   7.92      of which leaf buffers 4.83 mW
+clock gates                     186     0.35
+macros                          9       6.53      four field-correction banks 4.30 mW
+logic                           21,609  1.86
+repair and hold buffers         5,281   1.01
+spare cells                     1,377   1.54      162 flops 0.83 mW, 81 clock leaf buffers
+                                                  0.60 mW, the edit's spares the rest
+all                                     35.27     clock 8.95, sequential 16.90, combinational
+                                                  2.89, macro 6.53; internal 28.37, switching
+                                                  6.88, leakage 0.01
+==============================  ======  ========  ===============================================
 
 A flop whose clock runs on every cycle takes about 4.9 uW at the typical corner whether its data moves or not (a configuration register whose value never changes takes 5.1 uW), and a gated flop takes that share of it for which its gate is open. The registers clocked on every cycle are listed per unit in the breakdown. By unit they are the tile accumulator (714 bits, 3.67 mW), deskew (273, 1.57), the lane receivers (340, 1.39, of which 160 on the lane clocks), the pixel map (164, 0.80), the configuration registers (132, 0.65), the position generator (133, 0.62), vector statistics (117, 0.59), field correction (134, 0.58) and the small units (54, 0.27). Of these, 1,083 bits already have an enable that synthesis builds as a feedback multiplexer, 5.3 mW, and 978 load on every cycle, 4.9 mW.
 
@@ -1049,15 +1095,16 @@ Measures
 
 Each gain is planned from the breakdown before the layout, at a flop cost of 4.9 uW clocked and 2 uW for each new clock gate. The duty is the share of core cycles that a gate is open on the workload. The sample pipeline's valids are high on 31 to 34% of the cycles, a tile bank is read on 22%, the limits table on under 1%, and the configuration registers are written a few times in the run.
 
-========================================  ===========================================  ========  =======
+========================================  ===========================================  ========  =========
 Measure                                   Where                                        Duty      Planned
                                                                                                  gain (mW)
-========================================  ===========================================  ========  =======
+========================================  ===========================================  ========  =========
 memory read registers behind a gate on    nine memory wrappers, 320 flops (1.57 mW)    0.01 to   1.15
 the cycle after a read                                                                 0.34
-existing enables of data registers onto   tile accumulator, deskew, lanes (core side), 0 to      3.00
-clock gates, in banks that pay for the    configuration registers, position generator, 0.34
-gate                                      pixel map (about 900 bits, 4.4 mW)
+existing enables of data registers onto   tile accumulator, deskew, lanes (core        0 to      3.00
+clock gates, in banks that pay for the    side), configuration registers, position     0.34
+gate                                      generator, pixel map (about 900 bits,
+                                          4.4 mW)
 data registers that load every cycle but  deskew samples, pixel map values, tile       0.31 to   0.90
 are read only with their valid take that  accumulate data (about 250 bits, 1.33 mW)    0.34
 valid as a gated enable
@@ -1069,7 +1116,7 @@ sizing recovery after routing on paths    whole block                           
 with margin
 new clock gates                           about 60                                     -         -0.12
 sum                                                                                              6.88
-========================================  ===========================================  ========  =======
+========================================  ===========================================  ========  =========
 
 The sum is 6.9 mW against the 3.6 mW needed (35.27 to 31.7 mW), so the measures leave about half of their planned gain in hand against duties that come out higher than planned. Without the clock-tree measure and sizing recovery they still give 6.2 mW. The registers of the flush port (``flush_data``, ``flush_last``, ``flush_valid`` and the skid buffer) load on ``flush_ready``, an input that arrives 4.3 ns into the cycle, too late for a gate's latch. Their gate opens on a register-driven superset of their load (``source_valid``), and the multiplexer on ``flush_ready`` stays inside (DR-81). Vector statistics' every-cycle registers are its table's read data, which the first measure takes, and valids and control, which stay as they are (DR-83). The measured gain of each is recorded after the layout (*Runs*, run 33).
 
@@ -1096,6 +1143,11 @@ Spare groups
 The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 84 groups, where release 1.5's has 81.
 
 A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use moves the gate's enable from the first flop to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its enable. The groups' flops join chains 4 to 7 as in release 1.5.
+
+Mend of deskew and the tile start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch applied after the clock gates (``power/mend.patch``) changes two units. Deskew takes the lead after a lost catch-up of release 1.4 in place of release 1.6's count (Lead after a lost catch-up), so the tags after such a loss are within one set of the earliest lane's schedule at every lane phase. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the mend itself is shown by the bench: ``+test=short_tile`` and six ``+test=catch_up_phases`` runs pass, and each fails on the RTL before the mend (``make power-mend-base``, *Runs*, run 34). The mend adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
