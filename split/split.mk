@@ -31,7 +31,7 @@ split-sources: $(SPLIT_PATCHED)
 
 SPLIT_MAKE = $(MAKE) BUILD=$(SPLIT_BUILD) RTL_FILES="$(SPLIT_RTL)" DESIGN_JSON=$(SPLIT_DESIGN) CORE_PERIOD=$(SPLIT_PERIOD) \
              FLOW_SETTINGS=$(SPLIT_FLOW) SIGNOFF_CONFIG=$(SPLIT_CONFIG) COMMITTED_VIEWS_DIR=views/split \
-             MUTANT_SOURCES=$(SPLIT_SOURCES) TABLES_DIR=doc/generated/split
+             MUTANT_SOURCES=$(SPLIT_SOURCES) TABLES_DIR=doc/generated/split LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco grade split"
 
 .PHONY: split-synth split-floorplan split-place split-cts split-groute split-route split split-test split-views \
         split-views-copy split-checks split-checks-bad split-tables split-signoff split-picture split-flow \
