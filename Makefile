@@ -61,6 +61,7 @@ include split/split.mk
 include spare/spare.mk
 include metal/metal.mk
 include power/power.mk
+include scripts/lead.mk
 
 # A stamp holds the checksums of a stage's inputs and its settings, and is
 # rewritten only when they change, so that a stage reruns on content alone.
@@ -654,6 +655,8 @@ ci-split-flow:
 	$(MAKE) split-rtl-same
 	$(MAKE) split-rtl-same-bad
 	$(MAKE) split-mend-base
+	$(MAKE) split-lead
+	$(MAKE) split-lead-bad
 	$(MAKE) split-flow
 
 ci-flow:

@@ -190,7 +190,7 @@ power-groups-bad: $(POWER_FINAL_DEF)
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
-                   power-counter-bad
+                   power-counter-bad power-mend-base power-lead power-lead-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -284,6 +284,8 @@ power-latency: $(POWER_PATCHED)
 ci-power-flow:
 	$(MAKE) power-latency
 	$(MAKE) power-mend-base
+	$(MAKE) power-lead
+	$(MAKE) power-lead-bad
 	$(MAKE) power-counter
 	$(MAKE) power-counter-bad
 	$(MAKE) power-duty

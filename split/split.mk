@@ -115,7 +115,7 @@ split-access-times:
 
 # the derivative's own checks beyond the flow's
 SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad split-probes \
-                   split-probes-bad split-rtl-same split-rtl-same-bad
+                   split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-lead split-lead-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails

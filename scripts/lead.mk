@@ -1,0 +1,51 @@
+# Deskew's lead after a lost catch-up on its own bench, at the period of each
+# release: the ticks withheld after a loss on a marker with bad parity, with
+# the joining lane ahead of the aligned lanes and behind them, and none after
+# a loss on a good marker. The broken cases are sign-off's two surviving
+# mutants of the lead, and the bench must fail each in the step that makes
+# its case.
+LEAD_BENCH = tests/deskew/lead_tb.sv
+LEAD_CASES = level_bit:b armed_stuck:c
+
+# $(1) RTL folder, $(2) core period, $(3) defines, $(4) log
+define lead_run
+	@mkdir -p $(dir $(4))
+	@$(RUN_SIM) --top lead_tb --seed 1 $(3) $(SIM_MODELS) $(1)/clock_gate.v $(1)/deskew.v $(LEAD_BENCH) \
+	    +period_ns=$(2) > $(4) 2>&1 || true
+endef
+
+define lead_check
+	$(call lead_run,$(1),$(2),$(3),$(4))
+	@grep "^deskew\|^PASS\|^FAIL\|^LEAD" $(4) || echo "FAIL lead: no verdict, see $(4)"
+	@grep -q "^LEAD PASS" $(4)
+endef
+
+# $(1) RTL folder, $(2) core period, $(3) defines, $(4) build folder
+define lead_bad
+	@for case in $(LEAD_CASES); do \
+	    name=$${case%:*}; step=$${case#*:}; folder=$(4)/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/rtl; \
+	    cp $(1)/clock_gate.v $(1)/deskew.v $$folder/rtl/; \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $$folder < tests/cases/lead_$$name.patch || exit 1; \
+	    log=$$folder/lead.log; \
+	    $(RUN_SIM) --top lead_tb --seed 1 $(3) $(SIM_MODELS) $$folder/rtl/clock_gate.v $$folder/rtl/deskew.v \
+	        $(LEAD_BENCH) +period_ns=$(2) > $$log 2>&1 || true; \
+	    echo "$$name:"; \
+	    grep "^FAIL\|^LEAD" $$log || true; \
+	    status=0; grep -q "^LEAD PASS" $$log || status=1; \
+	    $(call expect_failure,$$log,"^FAIL lead: step $$step"); \
+	done
+endef
+
+.PHONY: power-lead power-lead-bad split-lead split-lead-bad
+power-lead: $(POWER_PATCHED)
+	$(call lead_check,$(POWER_SOURCES)/rtl,$(CORE_PERIOD),,$(POWER_BUILD)/lead/lead.log)
+
+power-lead-bad: $(POWER_PATCHED)
+	$(call lead_bad,$(POWER_SOURCES)/rtl,$(CORE_PERIOD),,$(POWER_BUILD)/lead)
+
+split-lead: $(SPLIT_PATCHED)
+	$(call lead_check,$(SPLIT_SOURCES)/rtl,$(SPLIT_PERIOD),$(addprefix -D,$(SPLIT_DEFINES)),$(SPLIT_BUILD)/lead/lead.log)
+
+split-lead-bad: $(SPLIT_PATCHED)
+	$(call lead_bad,$(SPLIT_SOURCES)/rtl,$(SPLIT_PERIOD),$(addprefix -D,$(SPLIT_DEFINES)),$(SPLIT_BUILD)/lead)
