@@ -634,7 +634,7 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - None. Every loss in the sweeps is within one set, which the interface states.
      - the sweep of run 34. Not covered: a rounding that also counts the realigning lane's phase.
    * - DR-101
-     - The hold queue costs 491 registers and brings the start area to 52.9% of the frozen core, against the floorplan's stop at 53.0%, and a depth of 13 stopped there. Any later growth of release 1.7's netlist meets that stop.
+     - The hold queue costs 491 registers and brings the start area to 1,729,078 um2, 77 um2 under the floorplan's stop at 53.0% of the frozen core, and a depth of 13 stopped there. Any later growth of release 1.7's netlist meets that stop.
      - medium
      - HOLD_DEPTH is 12, the depth that the bounds of the specification need (Depths and widths).
      - ``make check-utilization`` and the floorplan stage (run 34)

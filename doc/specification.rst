@@ -1140,7 +1140,7 @@ After hold repair, a scripted stage on the routed layout (``make power-recover``
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 84 groups, where release 1.5's has 81.
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 82 groups (84 before the mend's layout), where release 1.5's has 81.
 
 A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use moves the gate's enable from the first flop to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its enable. The groups' flops join chains 4 to 7 as in release 1.5.
 
