@@ -655,6 +655,7 @@ ci-split-flow:
 	$(MAKE) split-rtl-same
 	$(MAKE) split-rtl-same-bad
 	$(MAKE) split-mend-base
+	$(MAKE) split-schedule-base
 	$(MAKE) split-lead
 	$(MAKE) split-lead-bad
 	$(MAKE) split-flow

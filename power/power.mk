@@ -9,13 +9,14 @@ POWER_CONFIG  = signoff/$(POWER_NAME).toml
 POWER_FLOW    = power/config.mk
 POWER_PATCH   = power/release-1.7.patch
 POWER_MEND    = power/mend.patch
+POWER_SCHEDULE = power/schedule.patch
 POWER_GATED   = $(POWER_BUILD)/gated
 POWER_SOURCES = $(POWER_BUILD)/sources
 POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
 
 # release 1.6's RTL, bench and model with the clock gates applied after
-# release 1.6's change, and then the mend of deskew's slip count and of the
-# tile start on a pair still flushing
+# release 1.6's change, then the mend of deskew's slip count and of the tile
+# start on a pair still flushing, and then deskew's schedule lag
 POWER_GATED_PATCHED = $(POWER_GATED)/patched
 POWER_PATCHED       = $(POWER_SOURCES)/patched
 
@@ -26,11 +27,12 @@ $(POWER_GATED_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_GATED) < $(POWER_PATCH)
 	@touch $@
 
-$(POWER_PATCHED): $(POWER_MEND) $(POWER_GATED_PATCHED)
+$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_GATED_PATCHED)
 	@rm -rf $(POWER_SOURCES)
 	@mkdir -p $(POWER_SOURCES)
 	@cp -r $(POWER_GATED)/rtl $(POWER_GATED)/tb $(POWER_GATED)/model $(POWER_SOURCES)/
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_MEND)
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_SCHEDULE)
 	@touch $@
 
 .PHONY: power-sources
@@ -190,7 +192,7 @@ power-groups-bad: $(POWER_FINAL_DEF)
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
-                   power-counter-bad power-mend-base power-lead power-lead-bad
+                   power-counter-bad power-mend-base power-schedule-base power-lead power-lead-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -243,8 +245,21 @@ power-extra: $(POWER_PATCHED)
 	$(call power_runs,$(POWER_RTL),$(POWER_EXTRA_DIR),$(power_pass),test=)
 
 power-mend-base: $(POWER_PATCHED)
-	$(call power_runs,$(addprefix $(POWER_GATED)/,$(RTL_FILES)),$(POWER_BASE_DIR),$(call power_rejected,"tags [0-9]* sets late against the pairing"),catch_up_phases)
+	$(call power_runs,$(addprefix $(POWER_GATED)/,$(RTL_FILES)),$(POWER_BASE_DIR),$(call power_rejected,"tags [0-9]* sets late against the pairing"),catch_up_phases +seed=[0-9]* +phase=[a-z0-9.]*$$)
 	$(call power_runs,$(addprefix $(POWER_GATED)/,$(RTL_FILES)),$(POWER_BASE_DIR),$(call power_rejected,"was never flushed"),short_tile)
+
+# The runs of the three variations of a lost catch-up on deskew before its
+# schedule lag, as the slip-count mend left it, where each must fail with the
+# tags off
+POWER_SCHEDULE_BASE = $(POWER_BUILD)/schedule_base
+
+.PHONY: power-schedule-base
+power-schedule-base: $(POWER_PATCHED)
+	@rm -rf $(POWER_SCHEDULE_BASE)/sources
+	@mkdir -p $(POWER_SCHEDULE_BASE)/sources
+	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_SCHEDULE)
+	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_SCHEDULE_BASE)/sources/rtl/deskew.v,$(POWER_SCHEDULE_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),variation=)
 
 # any rule of the flow in release 1.7's build folder, e.g. make power-make-image
 power-make-%: $(POWER_PATCHED)
@@ -284,6 +299,7 @@ power-latency: $(POWER_PATCHED)
 ci-power-flow:
 	$(MAKE) power-latency
 	$(MAKE) power-mend-base
+	$(MAKE) power-schedule-base
 	$(MAKE) power-lead
 	$(MAKE) power-lead-bad
 	$(MAKE) power-counter

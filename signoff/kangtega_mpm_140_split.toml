@@ -39,7 +39,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # halves, and the refusal's end, a core reset inside it and the silence
 # threshold of a first marker. The catch_up_phases runs lose every aligned
 # lane three times during a catch-up past a bad marker, with the lanes at
-# four phases equal among them and at two draws of phases of their own.
+# four phases equal among them and at two draws of phases of their own, and
+# then twice for each variation of the loss: a second parity error, one
+# earlier in the frame, and none.
 [[extra_bench]]
 top = "kangtega_mpm_tb"
 files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
@@ -53,7 +55,13 @@ plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +per
             "+test=catch_up_phases +seed=21 +phase=0.55 +period_ns=7.143",
             "+test=catch_up_phases +seed=21 +phase=0.75 +period_ns=7.143",
             "+test=catch_up_phases +seed=34 +phase=random +period_ns=7.143",
-            "+test=catch_up_phases +seed=35 +phase=random +period_ns=7.143"]
+            "+test=catch_up_phases +seed=35 +phase=random +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.10 +variation=1 +lead=4 +error=4 +stop=9.8 +period_ns=7.143",
+            "+test=catch_up_phases +seed=35 +phase=random +variation=1 +lead=8 +error=3 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.10 +variation=2 +lead=8 +error=18 +stop=5.1 +period_ns=7.143",
+            "+test=catch_up_phases +seed=34 +phase=random +variation=2 +lead=11 +error=11 +stop=3.9 +period_ns=7.143",
+            "+test=catch_up_phases +seed=21 +phase=0.55 +variation=3 +lead=11 +stop=2.2 +period_ns=7.143",
+            "+test=catch_up_phases +seed=34 +phase=random +variation=3 +lead=4 +stop=1.7 +period_ns=7.143"]
 
 [[crossing]]
 scheme = "synchroniser"
