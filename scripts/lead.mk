@@ -1,11 +1,10 @@
-# Deskew's lead after a lost catch-up on its own bench, at the period of each
-# release: the ticks withheld after a loss on a marker with bad parity, with
-# the joining lane ahead of the aligned lanes and behind them, and none after
-# a loss on a good marker. The broken cases are sign-off's two surviving
-# mutants of the lead, and the bench must fail each in the step that makes
-# its case.
+# Deskew's schedule lag after a lost catch-up on its own bench, at the period
+# of each release: one tick per sample across every loss, exactly, for a bad
+# marker, a second parity error, an earlier one, none, and a lane held in
+# reset with the lane clocks 300 ppm off. Each broken case takes out one part
+# of the lag, and the bench must fail it in the step that needs that part.
 LEAD_BENCH = tests/deskew/lead_tb.sv
-LEAD_CASES = level_bit:b armed_stuck:c
+LEAD_CASES = no_load:a no_add:c no_bleed:e
 
 # $(1) RTL folder, $(2) core period, $(3) defines, $(4) log
 define lead_run
