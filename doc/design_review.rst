@@ -626,18 +626,18 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
    * - DR-99
      - Release 1.6's slip count took every word of the joining lane from the last parity error until the refusal, which exceeds the sets that left early by the joining lane's words after the last release and by its lead and phase. After a lost catch-up the tags came out up to 3 sets late at most lane phases in release 1.7, and release 1.4 had no count, so its tags stayed 10 or 11 sets early.
      - high
-     - Releases 1.4 and 1.7 keep the lead of each release over the earliest lane, from the joining lane's words beyond the last released set and the aligned lanes' entries, and withhold that many ticks (specification, Lead after a lost catch-up).
-     - six ``+test=catch_up_phases`` runs in each release's bench, which fail before the mend (``make power-mend-base``, ``make split-mend-base``) and pass after it, and a sweep of 30 phase draws a release (run 34)
+     - Releases 1.4 and 1.7 keep the schedule lag of the last release behind the earliest lane and add it to the timebase when the refusal starts (specification, Lead after a lost catch-up, DR-104).
+     - six ``+test=catch_up_phases`` runs in each release's bench, which fail before the first mend (``make power-mend-base``, ``make split-mend-base``) and pass after it (runs 34 and 35)
    * - DR-100
      - The mended count rounds the lead to the nearest set from the joining lane's last word, but at 8.51 ns about half the losses still leave the tags one set late, against almost none at 7.143 ns, so the residue is not centred.
      - low
-     - None. Every loss in the sweeps is within one set, which the interface states.
-     - the sweep of run 34. Not covered: a rounding that also counts the realigning lane's phase.
+     - The schedule lag replaced the count. It keeps the release's phase in timebase steps and needs no rounding.
+     - the sweep of run 35, in which every loss is exact
    * - DR-101
-     - The hold queue costs 491 registers and brings the start area to 1,729,078 um2, 77 um2 under the floorplan's stop at 53.0% of the frozen core, and a depth of 13 stopped there. Any later growth of release 1.7's netlist meets that stop.
+     - The hold queue costs 491 registers. With it the start area is 1,728,367 um2 in run 35, 788 um2 under the floorplan's stop at 53.0% of the frozen core, and a depth of 13 stopped there in run 34. Any later growth of release 1.7's netlist meets that stop.
      - medium
      - HOLD_DEPTH is 12, the depth that the bounds of the specification need (Depths and widths).
-     - ``make check-utilization`` and the floorplan stage (run 34)
+     - ``make check-utilization`` and the floorplan stage (runs 34 and 35)
    * - DR-102
      - A stress bench of the tile accumulator alone found a tile start during a drain that took the other, clean pair, so the queued entries went into the new tile's banks. The same bench left a mutant alive that drops the queue from the FULL pair's wait, because a FULL pair meets queued entries only after a drain of over 500 cycles.
      - medium
@@ -648,3 +648,18 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - medium
      - The strap keep-out in the lane strip is 2.4 um each side, which spans the strap's gcell (``STRAP_KEEPOUT`` in ``split/config.mk`` and ``power/config.mk``).
      - the global route of run 34's layouts
+   * - DR-104
+     - The lead of the first mend was armed only by a parity error in an ALIGNED lane and measured from it as though its word were the joining lane's marker, and it could only withhold ticks. A second parity error after the marker, an error earlier in the frame with a good marker that never reached the ALIGNED lanes, and a catch-up cut short with no error left the tags late by the words between, early by the lead, and early by the sets not caught up.
+     - high
+     - Deskew keeps the schedule lag as a time, from the last release with all four lanes ALIGNED, and the refusal adds it to the signed timebase, so a catch-up cut short gets its missing ticks and one that ran past the marker set has its early sets withheld (specification, Lead after a lost catch-up).
+     - six runs of the three variations in each release's bench, which fail before the second mend (``make power-schedule-base``, ``make split-schedule-base``) and pass after it, and a sweep of 200 runs a release at leads of 4, 8 and 11 samples (run 35)
+   * - DR-105
+     - The schedule lag takes as its reference the earliest lane at the last release with all four lanes ALIGNED. A lane that joins for the first time since a core reset or comes back with another latency, a lane that stops for good, and a realignment led by a lane other than the earliest keep the tags on another lane's schedule.
+     - medium
+     - None. The specification lists the cases under Lead after a lost catch-up. Deskew cannot place a lane whose marker never reached the ALIGNED lanes other than by time.
+     - not a case for a run
+   * - DR-106
+     - Without all four lanes ALIGNED the lag is never cleared, so the timebase's rate error, 75 ppm at 8.51 ns, would build up by a set in about 13,000 releases while one lane stays out or is held in reset.
+     - medium
+     - The lag moves one step towards zero at every 16th release while no lane is JOINING, 1/752 set a release at 8.51 ns, which covers a rate error of 1,300 ppm and takes a set of an absent lane's lead in 752 releases.
+     - step e of the lead bench (``make power-lead``, ``make split-lead``), with lane 3 held in reset and the lanes 300 ppm off for 10,000 samples (run 35)

@@ -337,34 +337,34 @@ A lane lost for silence or an overflow flag takes no part in the release of that
 
 A running lane delivers a word every 2 or 3 cycles, one more when a synchronizer resolves late, so it never reaches 4 silent cycles. A lane clock that misses even one edge leaves a gap of about 5.9 cycles, and the lane is lost before its next word can join the wrong set. A JOINING lane that falls silent for 4 cycles or delivers a flagged word drops its marker and becomes UNALIGNED with no event. A lane whose ``lane_reset`` is high becomes UNALIGNED, its FIFO is flushed and its words are ignored, and a lane reset is never counted as lost.
 
-While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. After a loss during a catch-up, releases 1.4 and 1.7 withhold the ticks of the sets that left early (Lead after a lost catch-up), and release 1.6 withholds a count of its own (Release 1.6).
+While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. After a loss during a catch-up, releases 1.4 and 1.7 add the schedule lag to the timebase (Lead after a lost catch-up), and release 1.6 withholds a count of its own (Release 1.6).
 
 Lead after a lost catch-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When every ALIGNED lane is lost during a catch-up that has run past the marker set, the timebase's ticks start from a release that left ahead of the earliest lane's schedule. Releases 1.4 and 1.7 measure that lead at every release and withhold as many ticks during the refusal that follows the loss. Three registers in ``deskew`` serve it, each reset to 0 by the core reset:
+When every ALIGNED lane is lost during a catch-up, the timebase's ticks start from a release that is off the earliest lane's schedule. The release is ahead of it when the catch-up has run past the marker set, and behind it when the loss comes before the catch-up is done. Releases 1.4 and 1.7 keep that offset as a time, with no reference to parity errors or markers, and the refusal adds it to the timebase. Two registers in ``deskew`` serve it, each reset to 0 by the core reset, and the timebase is signed:
 
-==================  ====  =====================================================================
-Register            Bits  Function
-==================  ====  =====================================================================
-``slip_armed``      1     a parity error has arrived in an ALIGNED lane since the last marker
-                          set
-``slip_words``      6     words of the lowest-numbered JOINING lane beyond the last released set
-``slip_sets``       4     the last release's lead over the earliest lane, in sets, inverted when
-                          the refusal starts
-==================  ====  =====================================================================
+==================  ===========  ==============================================================
+Register            Bits         Function
+==================  ===========  ==============================================================
+``schedule_lag``    11, signed   how far the last release trails the earliest lane's schedule,
+                                 in timebase steps, ``TIMEBASE_PERIOD`` to a set
+``lag_releases``    4            releases since ``schedule_lag`` last moved towards zero
+``timebase``        11, signed   the timebase, which a negative lag takes below zero
+==================  ===========  ==============================================================
 
-A lane releases set s on its own schedule in the cycle in which its word s + 13 arrives, so it then holds 13 words beyond the released set. An ALIGNED lane's words beyond the last released set are its entries. The joining lane's are counted from a parity error in an ALIGNED lane, whose word is taken to be the marker word of the joining lane's frame: ``slip_words`` is loaded with the entries ahead of that word in its lane plus the joining lane's entries, each counting the words that arrive in that cycle and less one for a release in it. It then rises with each word of the joining lane and falls with each release, and it stays at 0 while ``slip_armed`` is clear. A later parity error in an ALIGNED lane loads it again.
+A release while all four lanes are ALIGNED is on the earliest lane's schedule, because the earliest ALIGNED lane releases set s in the cycle in which its word s + 13 arrives, and it clears ``schedule_lag``. Every other release adds the steps since the release before it, the timebase's value plus 16, less ``TIMEBASE_PERIOD``, and the sum is limited to 14 sets either way (658 steps at 8.51 ns, 784 at 7.143 ns). While a lane that was ALIGNED is away, the releases wait for the next lane, which raises the lag by the lead of the lane that left. When it rejoins ahead of the others, each set that its catch-up sends early lowers the lag by one set. A catch-up cut short before the marker set leaves the lag positive by the sets not caught up, and one that runs past the marker set, for a marker with bad parity in every ALIGNED lane, leaves it negative by the sets that left early. Parity errors elsewhere in the frame play no part.
 
-At each release while ``slip_armed`` is set, or a parity error arrives in an ALIGNED lane, ``slip_sets`` takes the release's lead: 14 less the most words beyond the last released set that any ALIGNED lane or the joining lane holds, counting the words that arrive in that cycle, and 0 if that is negative. Where the joining lane holds the most and its last word arrived two or more cycles before the release, more than half a sample period, the release left a fraction of a set less early and the lead is one less. At a release without a parity error since the last marker set the lead is 0.
+In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag``, saturated at 1,023. A positive lag then issues the missing ticks one per cycle, and a negative lag holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench and of the sweep in *Runs*, run 35, finds them exactly on it.
 
-In the cycle in which the refusal of first markers starts, ``slip_sets`` is inverted. In each later cycle of the refusal, a timebase tick that falls due while ``slip_sets`` is not all ones is withheld and raises it by one, and ``slip_sets`` is cleared when the refusal ends. A withheld tick still subtracts ``TIMEBASE_PERIOD``, so the ticks after it keep their phase. The lead is at most 14 sets, and 14 ticks fall due within 40 cycles of the loss at 8.51 ns and 48 at 7.143 ns, inside the refusal of 41 and 49 cycles. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the schedule of the earliest lane that was ALIGNED or joining at the last release, to within one set at every lane phase. Ticks are withheld only while no lane is ALIGNED, so a withheld tick never meets a release.
+``schedule_lag`` is cleared while no lane is ALIGNED. While no lane is JOINING, it moves one step towards zero at every 16th release since it last moved. One step is 1/47 set at 8.51 ns, so the timebase's own rate error (75 ppm at 8.51 ns, 20 ppm at 7.143 ns) and that of the clocks, up to 1,300 ppm together, cannot build up while a lane stays out.
 
-The lead is that of the catch-up that a marker with a parity error in every ALIGNED lane leaves running. Where the lanes' parity errors differ from that case, the tags can still be shifted after a loss:
+The reference is the schedule of the earliest lane at the last release with all four lanes ALIGNED, which gives these limits:
 
-- A parity error in an ALIGNED lane on a word after the marker, before the loss, is taken as the marker word, so the tags are late by the sets between the two words.
-- A parity error earlier in the frame, with a good marker that has not reached the ALIGNED lanes before they are lost, makes the lead the sets caught up, so the tags keep the ALIGNED lanes' schedule, which is d sets behind a joining lane d samples ahead.
-- A catch-up cut short without any parity error in the frame leaves the tags shifted by the sets not caught up, at most d.
+- A lane that joins for the first time since a core reset, or whose latency changed while it was away, is not that lane. After a loss during its catch-up, the tags keep the schedule of the lanes that were ALIGNED and are off by its lead.
+- A lane that stops for good leaves its lead in the lag until the lag has moved back to zero, one set in 752 releases at 8.51 ns (896 at 7.143 ns). A loss during another lane's catch-up before then shifts the tags by what is left.
+- A lane that is away and not JOINING for more than 752 releases before it rejoins loses a set of its lead in the same way, which only frames of about 700 samples or more allow.
+- After the loss the ticks keep time. Where the first lane to realign is not the earliest lane, the tags follow that lane's schedule.
 
 Trajectory parser
 ~~~~~~~~~~~~~~~~~
@@ -615,7 +615,7 @@ Note that while such a lane catches up on a marker with a parity error, the boun
 
 The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
 
-The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for releases 1.0, 1.1, 1.3 and 1.5. Releases 1.4 and 1.7 keep the tags on the earliest lane's schedule to within one set in this case, and the cases that still shift them are listed in Lead after a lost catch-up. Release 1.6 keeps them within one set at the bench's phase and up to 3 sets late at others, and its other shifts are listed in Release 1.6.
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for releases 1.0, 1.1, 1.3 and 1.5. Releases 1.4 and 1.7 keep the tags on the earliest lane's schedule after every such loss, with or without parity errors, within the limits listed in Lead after a lost catch-up. Release 1.6 keeps them within one set at the bench's phase and up to 3 sets late at others, and its other shifts are listed in Release 1.6.
 
 A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
@@ -777,7 +777,7 @@ There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``,
 Release 1.4: 140 MHz derivative with split memories
 ---------------------------------------------------
 
-Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's lead after a lost catch-up (Lead after a lost catch-up), a patch applied after the derivative's (``split/mend.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, and six runs of ``+test=catch_up_phases`` (*Runs*, run 34). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's schedule after a lost catch-up (Lead after a lost catch-up), two patches applied after the derivative's (``split/mend.patch``, then ``split/schedule.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, six runs of ``+test=catch_up_phases`` (*Runs*, run 34) and six more of the loss's variations (*Runs*, run 35). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
 
 Memories
 ~~~~~~~~
@@ -983,7 +983,7 @@ Register            Bits  Function
 
 During a catch-up, deskew counts the words of the lowest-numbered JOINING lane that arrive after the last parity error in any lane. The count is armed by a parity error while some lane is ALIGNED, and disarmed by the next marker set or when no lane is ALIGNED. It is cleared by every parity error while some lane is ALIGNED and by every release in which no lane is JOINING. In the cycle in which the refusal of first markers starts, the count is inverted. In each later cycle of the refusal in which no lane is ALIGNED, a timebase tick that falls due while the count is not all ones is withheld and raises the count by one. No lane can be ALIGNED during a refusal, so the condition on the ALIGNED lanes changes nothing that a bench can see. It is written into the RTL because no set is released while no lane is ALIGNED, so the tick register's input in a cycle of withholding is the timebase's alone, and the edit can take the existing input of that register (The metal edit). A withheld tick still subtracts ``TIMEBASE_PERIOD`` from the accumulator, so the ticks that follow keep their phase. The count is cleared when the refusal ends.
 
-A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set. The count is at least the sets that left early but can exceed them: a word of the joining lane that arrives after the last release, while the stopped lanes run out their silence limit, releases nothing, and the count does not allow for the joining lane's lead and phase. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. Releases 1.4 and 1.7 count the lead of the last release instead (Lead after a lost catch-up).
+A marker that reaches every ALIGNED lane with a parity error leaves the catch-up running past the marker set. The count is at least the sets that left early but can exceed them: a word of the joining lane that arrives after the last release, while the stopped lanes run out their silence limit, releases nothing, and the count does not allow for the joining lane's lead and phase. The catch-up lasts at most 13 words, so at most 13 ticks are withheld, and the last of them falls due no later than 39 cycles after the loss, inside the refusal of 41 cycles. Releases 1.4 and 1.7 keep the schedule lag instead (Lead after a lost catch-up).
 
 For the host, the sets after such a loss keep their tags, tile toggles, last and checked flags, so vectors, tiles, flushes and configuration packets go on as before. The tags of the sets that carry a lane are on the joining lane's schedule to within one set at the bench's lane phase, and up to 3 sets late at others (``+test=catch_up_phases`` on release 1.6's deskew, run 34), where release 1.1 left them shifted by up to about 24 sets. Up to 13 timebase ticks are withheld during the refusal, so up to 13 fewer sets, each with no valid lane, leave deskew in that time than in release 1.1. The trailers are unchanged. They count the lost lanes, refused markers among them, and the parity errors as in release 1.1, and no counter or field shows the withheld ticks.
 
@@ -1140,14 +1140,14 @@ After hold repair, a scripted stage on the routed layout (``make power-recover``
 Spare groups
 ~~~~~~~~~~~~
 
-The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 82 groups (84 before the mend's layout), where release 1.5's has 81.
+The spare set, the bins and the bin rule are release 1.5's (see Spare groups above). Each group's two flops sit behind a ``sg13g2_slgcp_1`` of the group's own, ``spare_<group>_clock_gate``, which takes the place of release 1.5's leaf buffer. The flow puts each gate and its two flops in ahead of the clock tree (``spare/clock_gates.tcl``), at the middle of its bin's rows (a quarter bin east and west of it in a dense bin), with the bin rule applied to the placed layout, where a bin's rows stand for its cells and free sites. The tree builder then balances the spare flops behind their gates as it does the RTL's gated registers. The spare stage places the rest of each group beside its gate on the layout after sizing recovery, gives the gate's enable the output of the group's first flop, puts its test pin on the nearest net of the scan-enable tree, and gives the flops their data, reset, scan enable and chain. The core reset clears that flop and its tied data input keeps it at 0, so the gate stays shut outside shift and the spare flops are clocked only in shift. A gate with its enable tied low passed no clock in the timer in any mode, which left the chain hops behind the spare flops untimed (DR-98). The rule gives release 1.7's layout 85 groups in run 35 (82 in run 34's layout), where release 1.5's has 81.
 
 A gate hung after routing on the nearest clock branch with a load to spare, as release 1.5 hung its leaf buffers, lifted the tree's insertion by up to 0.11 ns where its wire reached 400 um, and a gate beside its branch drove its wire to the group 0.95 ns late (DR-94). A metal edit that puts a spare flop to use moves the gate's enable from the first flop to the register's own enable or to a constant 1, which a group holds only as the output of an inverting spare on its tie (DR-87). The group check counts the gate as a member of the group and checks its enable. The groups' flops join chains 4 to 7 as in release 1.5.
 
 Mend of deskew and the tile start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A patch applied after the clock gates (``power/mend.patch``) changes two units. Deskew takes the lead after a lost catch-up of release 1.4 in place of release 1.6's count (Lead after a lost catch-up), so the tags after such a loss are within one set of the earliest lane's schedule at every lane phase. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the mend itself is shown by the bench: ``+test=short_tile`` and six ``+test=catch_up_phases`` runs pass, and each fails on the RTL before the mend (``make power-mend-base``, *Runs*, run 34). The mend adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
+Two patches applied after the clock gates change two units. The first (``power/mend.patch``) replaces release 1.6's count in deskew, and the second (``power/schedule.patch``) replaces that with the schedule lag of release 1.4 (Lead after a lost catch-up), so the tags after such a loss keep the earliest lane's schedule. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the patches themselves are shown by the bench. ``+test=short_tile`` and six ``+test=catch_up_phases`` runs fail on the RTL before the first patch (``make power-mend-base``, *Runs*, run 34), six runs of the loss's variations fail on the RTL before the second (``make power-schedule-base``, *Runs*, run 35), and all pass after them. The first patch adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

@@ -2,58 +2,58 @@
 
 Kangtega-MPM is the melt-pool monitoring correlator of a powder-bed fusion scan-head controller, implemented from RTL to GDS in IHP SG13G2. It brings four forwarded-clock sensor lanes at 40 MS/s into one 117.5 MHz core clock, tags every sample with the corrected scan position, accumulates the two photodiode lanes into tile images for the frame store, and sends a laser power correction when a vector's statistics leave their limits.
 
-The current release is release 1.7 (`kangtega_mpm_power`), the block's next tapeout. It is release 1.6's function with 63 clock gates of its own, laid out anew in release 1.0's outline with release 1.6's pins and with release 1.5's spare groups, and it takes 27.4 mW on the workload where release 1.6 takes 35.3 mW (the specification's section Release 1.7: power recovery). It also mends two faults of release 1.6: the tags after a lost catch-up, and the tile after a short one. Release 1.4 carries the first mend. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6 are built and signed off beside it, and the [release notes](doc/release_notes.rst) describe each one.
+The current release is release 1.7 (`kangtega_mpm_power`), the block's next tapeout. It is release 1.6's function with 63 clock gates of its own, laid out anew in release 1.0's outline with release 1.6's pins and with release 1.5's spare groups, and it takes 28.4 mW on the workload where release 1.6 takes 35.3 mW (the specification's section Release 1.7: power recovery). It also mends two faults of release 1.6: the tags after a lost catch-up, and the tile after a short one. Release 1.4 carries the first mend, and both keep deskew's schedule lag. Releases 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6 are built and signed off beside it, and the [release notes](doc/release_notes.rst) describe each one.
 
 <img src="doc/layout-1.7.png" width="480" alt="Layout of release 1.7">
 
 ## Targets
 
-The figures of releases 1.0, 1.1, 1.3, 1.5 and 1.6 come from run 31 (releases 1.0 to 1.5 built on commit `4825791`, release 1.6 on `3878f26`) and those of releases 1.4 and 1.7 from run 34 (their mended layouts, release 1.4's built on commit `f6e9ca1` and release 1.7's on `8dea943`, both signed off on `531e509`). Each is read from the sign-off report or the project's own checks on the routed database. Timing is with extracted parasitics and 5% OCV. Every release gave SIGNOFF PASS, releases 1.4 and 1.7 each in a sign-off of its own. The own checks passed on every layout except release 1.3's clock check, whose `core_clk` skew is over the target and listed in `signoff/pending`. The release notes name the check behind each figure.
+The figures of releases 1.0, 1.1, 1.3, 1.5 and 1.6 come from run 31 (releases 1.0 to 1.5 built on commit `4825791`, release 1.6 on `3878f26`) and those of releases 1.4 and 1.7 from run 35 (built on `a08cbe9`, signed off with the views of `4cea139`). Each is read from the sign-off report or the project's own checks on the routed database. Timing is with extracted parasitics and 5% OCV. Every release gave SIGNOFF PASS, releases 1.4 and 1.7 each in a sign-off of its own. The own checks passed on every layout except release 1.3's clock check, whose `core_clk` skew is over the target and listed in `signoff/pending`. The release notes name the check behind each figure.
 
 | Target | Limit | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 |
 |---|---|---|---|---|---|---|---|---|
 | `core_clk` period (ns) | 8.51, 7.143 for 1.3 and 1.4 | 8.51 | 8.51 | 7.143 | 7.143 | 8.51 | 8.51 | 8.51 |
-| Setup slack, func, slow / fast (ns) | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 | +1.038 / +1.786 | +0.090 / +1.680 | +0.268 / +1.735 | +1.026 / +1.786 | +1.026 / +1.786 | +0.298 / +1.783 |
-| Setup slack, shift, slow (ns) | 0 or more at 40 ns | +1.898 | +1.897 | +1.192 | +1.432 | +0.874 | +0.874 | +0.577 |
-| Hold slack, both modes, fast (ns) | 0 or more | +0.098 | +0.098 | +0.094 | +0.098 | +0.099 | +0.098 | +0.100 |
+| Setup slack, func, slow / fast (ns) | 0 or more, lanes at 25.0 ns | +1.038 / +1.786 | +1.038 / +1.786 | +0.090 / +1.680 | +0.653 / +1.785 | +1.026 / +1.786 | +1.026 / +1.786 | +0.664 / +1.772 |
+| Setup slack, shift, slow (ns) | 0 or more at 40 ns | +1.898 | +1.897 | +1.192 | +0.948 | +0.874 | +0.874 | +0.849 |
+| Hold slack, both modes, fast (ns) | 0 or more | +0.098 | +0.098 | +0.094 | +0.099 | +0.099 | +0.098 | +0.096 |
 | Lane rate (MS/s), samples dropped | 40 on every lane, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 | 40, 0 |
-| Testbench runs passed | every run | 12/12 | 12/12 | 12/12 | 12/12, 9/9 | 12/12 | 12/12, 1/1 | 12/12, 8/8 |
-| Coverage, lines / branches | 90% | 99.4 / 97.6% | 99.4 / 97.6% | 99.4 / 97.6% | 99.5 / 97.6% | 99.4 / 97.6% | 99.5 / 97.8% | 99.3 / 97.1% |
-| Mutants caught, general / control | 85% / 70% | 100 / 95% | 100 / 95% | 100 / 95% | 93.3 / 90% | 100 / 95% | 100 / 95% | 96.7 / 80% |
+| Testbench runs passed | every run | 12/12 | 12/12 | 12/12 | 12/12, 15/15 | 12/12 | 12/12, 1/1 | 12/12, 14/14 |
+| Coverage, lines / branches | 90% | 99.4 / 97.6% | 99.4 / 97.6% | 99.4 / 97.6% | 99.2 / 97.0% | 99.4 / 97.6% | 99.5 / 97.8% | 99.0 / 96.5% |
+| Mutants caught, general / control | 85% / 70% | 100 / 95% | 100 / 95% | 100 / 95% | 96.7 / 95% | 100 / 95% | 100 / 95% | 100 / 85% |
 | Image updates per core cycle | 1 | 1 | 1 | 1 | 1 | 1 | 1 | 1 |
 | Deskew to correction word (core cycles) | 8 at most | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
 | Die area (um2), core aspect ratio | 3,343,700 at most (3,900,000 for 1.4), 1.6:1 | 3,343,605, 1.598 | as 1.0 | as 1.0 | 3,791,336, 1.597 | as 1.0 | as 1.0 | as 1.0 |
-| Utilization, floorplan / placed / routed | 52% at the start | 52.0 / 52.8 / 54.1% | 54.2% routed | 52.2 / 53.2 / 54.7% | 52.0 / 53.4 / 54.7% | 54.9% routed | 54.9% routed | 53.0 / 53.9 / 56.2% |
-| Cells, placed / routed | about 31,000 (estimate) | 35,702 / 37,822 | - / 37,996 | 37,088 / 39,477 | 39,763 / 42,339 | - / 39,383 | - / 39,383 | 36,173 / 40,444 |
-| Synthesized cells | 62,000 at most | 31,075 | 31,069 | 31,573 | 32,633 | 31,069 | 31,125 | 31,062 |
-| Cell area (um2) |  | 815,605 | 818,039 | 833,049 | 870,339 | 841,731 | 841,731 | 882,181 |
+| Utilization, floorplan / placed / routed | 52% at the start | 52.0 / 52.8 / 54.1% | 54.2% routed | 52.2 / 53.2 / 54.7% | 52.0 / 53.3 / 54.8% | 54.9% routed | 54.9% routed | 53.0 / 53.9 / 56.2% |
+| Cells, placed / routed | about 31,000 (estimate) | 35,702 / 37,822 | - / 37,996 | 37,088 / 39,477 | 39,521 / 43,007 | - / 39,383 | - / 39,383 | 35,881 / 39,985 |
+| Synthesized cells | 62,000 at most | 31,075 | 31,069 | 31,573 | 32,448 | 31,069 | 31,125 | 30,923 |
+| Cell area (um2) |  | 815,605 | 818,039 | 833,049 | 876,448 | 841,731 | 841,731 | 882,029 |
 | SRAMs | nine | 9 | 9 | 9 | 14 | 9 | 9 | 9 |
 | Cells added / moved / nets routed again | 177 / 0 / 396 (1.1), 1,400 / 0 / 1,013 (1.5), 0 added (1.6) | - | 174 / 0 / 373 | - | - | 1,306 / 0 / 1,005 | 0 / 0 / 95 | - |
-| `core_clk` skew / insertion, slow (ns) | 0.6 / 2.7 at most | 0.328 / 2.209 | 0.328 / 2.209 | 0.719 / 2.551 | 0.412 / 2.474 | 0.425 / 2.309 | 0.426 / 2.306 | 0.345 / 2.498 |
-| `core_clk` skew / insertion, fast (ns) | 0.6 / 2.7 at most | 0.155 / 0.977 | 0.155 / 0.977 | 0.309 / 1.115 | 0.177 / 1.089 | 0.171 / 0.993 | 0.171 / 0.992 | 0.158 / 1.116 |
-| Lane clock skew / insertion, worst lane, slow (ns) | 0.5 / 2.7 at most | 0.064 / 0.895 | 0.064 / 0.895 | 0.059 / 1.229 | 0.081 / 1.134 | 0.064 / 0.895 | 0.064 / 0.895 | 0.050 / 0.975 |
-| Lane clock skew / insertion, worst lane, fast (ns) | 0.5 / 2.7 at most | 0.033 / 0.379 | 0.033 / 0.379 | 0.030 / 0.541 | 0.042 / 0.478 | 0.033 / 0.379 | 0.033 / 0.379 | 0.034 / 0.420 |
-| `core_clk` port groups against their mean (ns) | 0.25 at most | 0.014 | 0.014 | 0.054 | 0.013 | 0.033 | 0.030 | 0.049 |
-| Gray bus spread, slow / fast (ns) | 2.0 at most | 0.314 / 0.132 | 0.314 / 0.132 | 0.434 / 0.170 | 0.383 / 0.145 | 0.337 / 0.144 | 0.337 / 0.144 | 0.324 / 0.138 |
-| Gray bus delay to first synchronizer, slow / fast (ns) | 6.0 at most | 0.511 / 0.204 | 0.511 / 0.204 | 0.563 / 0.220 | 0.494 / 0.200 | 0.537 / 0.213 | 0.539 / 0.213 | 0.564 / 0.221 |
-| Lane capture setup / hold, slow (ns) | 0 or more | +2.524 / +2.422 | +2.524 / +2.422 | +2.650 / +2.085 | +2.637 / +2.183 | +2.527 / +2.421 | +2.527 / +2.421 | +2.527 / +2.327 |
-| Lane capture setup / hold, fast (ns) | 0 or more | +2.536 / +2.721 | +2.536 / +2.721 | +2.570 / +2.552 | +2.577 / +2.617 | +2.538 / +2.721 | +2.538 / +2.721 | +2.540 / +2.668 |
-| Static IR drop, worst rail | 3% at most | 0.034% | 0.034% | 0.046% | 0.052% | 0.034% | 0.034% | 0.028% |
-| Power on the workload (mW) | 31.7 at most for 1.7 | 33.4 | 33.5 | 37.3 | 39.2 | 35.2 | 35.3 | 27.4 |
+| `core_clk` skew / insertion, slow (ns) | 0.6 / 2.7 at most | 0.328 / 2.209 | 0.328 / 2.209 | 0.719 / 2.551 | 0.418 / 2.285 | 0.425 / 2.309 | 0.426 / 2.306 | 0.391 / 2.547 |
+| `core_clk` skew / insertion, fast (ns) | 0.6 / 2.7 at most | 0.155 / 0.977 | 0.155 / 0.977 | 0.309 / 1.115 | 0.240 / 1.029 | 0.171 / 0.993 | 0.171 / 0.992 | 0.170 / 1.139 |
+| Lane clock skew / insertion, worst lane, slow (ns) | 0.5 / 2.7 at most | 0.064 / 0.895 | 0.064 / 0.895 | 0.059 / 1.229 | 0.058 / 0.990 | 0.064 / 0.895 | 0.064 / 0.895 | 0.057 / 1.266 |
+| Lane clock skew / insertion, worst lane, fast (ns) | 0.5 / 2.7 at most | 0.033 / 0.379 | 0.033 / 0.379 | 0.030 / 0.541 | 0.030 / 0.440 | 0.033 / 0.379 | 0.033 / 0.379 | 0.032 / 0.549 |
+| `core_clk` port groups against their mean (ns) | 0.25 at most | 0.014 | 0.014 | 0.054 | 0.028 | 0.033 | 0.030 | 0.052 |
+| Gray bus spread, slow / fast (ns) | 2.0 at most | 0.314 / 0.132 | 0.314 / 0.132 | 0.434 / 0.170 | 0.369 / 0.156 | 0.337 / 0.144 | 0.337 / 0.144 | 0.345 / 0.145 |
+| Gray bus delay to first synchronizer, slow / fast (ns) | 6.0 at most | 0.511 / 0.204 | 0.511 / 0.204 | 0.563 / 0.220 | 0.508 / 0.206 | 0.537 / 0.213 | 0.539 / 0.213 | 0.595 / 0.231 |
+| Lane capture setup / hold, slow (ns) | 0 or more | +2.524 / +2.422 | +2.524 / +2.422 | +2.650 / +2.085 | +2.546 / +2.322 | +2.527 / +2.421 | +2.527 / +2.421 | +2.543 / +2.063 |
+| Lane capture setup / hold, fast (ns) | 0 or more | +2.536 / +2.721 | +2.536 / +2.721 | +2.570 / +2.552 | +2.545 / +2.657 | +2.538 / +2.721 | +2.538 / +2.721 | +2.540 / +2.553 |
+| Static IR drop, worst rail | 3% at most | 0.034% | 0.034% | 0.046% | 0.038% | 0.034% | 0.034% | 0.057% |
+| Power on the workload (mW) | 31.7 at most for 1.7 | 33.4 | 33.5 | 37.3 | 39.0 | 35.2 | 35.3 | 28.4 |
 | Wires above Metal5 but the grid | none | none | none | none | none | none | none | none |
 | DRC errors, LVS | 0, clean, no waiver | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| Scan flops / bits shifted, 8 chains | every bit | 8,197 / 8,709 | 8,205 / 8,717 | 8,202 / 8,714 | 8,415 / 8,927 | 8,367 / 8,879 | 8,367 / 8,879 | 8,880 / 9,392 |
-| Timing models, largest difference (ps) | every view built | 2.2 | 6.0 to 1.0 | 3.0 | 0.2 | built | 2.1 | 0.7 |
+| Scan flops / bits shifted, 8 chains | every bit | 8,197 / 8,709 | 8,205 / 8,717 | 8,202 / 8,714 | 8,423 / 8,935 | 8,367 / 8,879 | 8,367 / 8,879 | 8,891 / 9,403 |
+| Timing models, largest difference (ps) | every view built | 2.2 | 6.0 to 1.0 | 3.0 | 0.7 | built | 2.1 | 0.8 |
 
 ## Closed and open
 
-Release 1.7 meets every target and is signed off on its own (run 34), at 27.4 mW against its goal of 31.7 mW. After every aligned lane is lost during a catch-up on a bad marker, releases 1.4 and 1.7 keep the tags within one set of the earliest lane's schedule at every phase run, and release 1.7 flushes every tile of 179 ticks or more when a catch-up shortens the tile before it. These items remain open:
+Release 1.7 meets every target and is signed off on its own (run 35), at 28.4 mW against its goal of 31.7 mW. After every aligned lane is lost during a catch-up, with or without parity errors, releases 1.4 and 1.7 keep the tags on the earliest lane's schedule in every run of run 35, and release 1.7 flushes every tile of 179 ticks or more when a catch-up shortens the tile before it. These items remain open:
 
-- The release run, one `make signoff SIGNOFF_FLAGS=--record` of all seven releases from a clean checkout, has not been made with the mended releases 1.4 and 1.7.
+- The release run of all seven releases from a clean checkout (`make signoff SIGNOFF_FLAGS=--record`) has not been made since run 31.
 - Releases 1.0, 1.1, 1.3 and 1.5 leave the tags shifted after such a loss, release 1.6 up to 3 sets late, and releases 1.0, 1.1, 1.5 and 1.6 lose the tile after a 179-tick tile that a catch-up shortens. Release 1.7 replaces release 1.6 on the chip.
-- At 8.51 ns about half of such losses leave the tags one set late (DR-100), and release 1.7's start area is 77 um2 under the floorplan's stop at 53% (DR-101).
+- The schedule lag takes the earliest lane at the last release with all four lanes aligned as its reference, and the cases outside it are listed (DR-105). Release 1.7's start area is close to the floorplan's stop at 53% (DR-101).
 - The abstract's `VSS` strap segment between the upper field-correction banks is drawn only at its ends (DR-95), and the `core_clk` insertion margin varied with the row cuts (DR-96).
-- One survivor of release 1.7's mutant draw (95, `generator_busy` in the configuration wait) has no test or proof yet.
+- One survivor of release 1.7's mutant draw (96, `generator_busy` in the configuration wait) has no test or proof yet.
 - In test mode the new clock gates are open, so scan capture cannot see a fault on their enables (DR-82). Test pattern generation, the stricter antenna deck and the metal density and fill checks were not run on any release.
 
 The release notes list the rest, with the closed and open items of the earlier releases.
