@@ -357,7 +357,7 @@ A release while all four lanes are ALIGNED is on the earliest lane's schedule, b
 
 In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag``, saturated at 1,023. A positive lag then issues the missing ticks one per cycle, and a negative lag holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench and of the sweep in *Runs*, run 35, finds them exactly on it.
 
-``schedule_lag`` is cleared while no lane is ALIGNED. While no lane is JOINING, it moves one step towards zero at every 16th release since it last moved. One step is 1/47 set at 8.51 ns, so the timebase's own rate error (75 ppm at 8.51 ns, 20 ppm at 7.143 ns) and that of the clocks, up to 1,300 ppm together, cannot build up while a lane stays out.
+``schedule_lag`` is cleared while no lane is ALIGNED. While no lane is JOINING, it moves one step towards zero at every 16th release since it last moved. One step is 1/47 set at 8.51 ns, so the timebase's own rate error (75 ppm at 8.51 ns, 20 ppm at 7.143 ns) and that of the clocks, up to 1,300 ppm together at 8.51 ns and 1,100 ppm at 7.143 ns, cannot build up while a lane stays out.
 
 The reference is the schedule of the earliest lane at the last release with all four lanes ALIGNED, which gives these limits:
 
