@@ -10,13 +10,15 @@ POWER_FLOW    = power/config.mk
 POWER_PATCH   = power/release-1.7.patch
 POWER_MEND    = power/mend.patch
 POWER_SCHEDULE = power/schedule.patch
+POWER_REJOIN  = power/rejoin.patch
 POWER_GATED   = $(POWER_BUILD)/gated
 POWER_SOURCES = $(POWER_BUILD)/sources
 POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
 
 # release 1.6's RTL, bench and model with the clock gates applied after
 # release 1.6's change, then the mend of deskew's slip count and of the tile
-# start on a pair still flushing, and then deskew's schedule lag
+# start on a pair still flushing, deskew's schedule lag, and the lag's hold of
+# a departed lane's lead and the lead of a first join
 POWER_GATED_PATCHED = $(POWER_GATED)/patched
 POWER_PATCHED       = $(POWER_SOURCES)/patched
 
@@ -27,12 +29,13 @@ $(POWER_GATED_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_GATED) < $(POWER_PATCH)
 	@touch $@
 
-$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_GATED_PATCHED)
+$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_GATED_PATCHED)
 	@rm -rf $(POWER_SOURCES)
 	@mkdir -p $(POWER_SOURCES)
 	@cp -r $(POWER_GATED)/rtl $(POWER_GATED)/tb $(POWER_GATED)/model $(POWER_SOURCES)/
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_MEND)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_SCHEDULE)
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_REJOIN)
 	@touch $@
 
 .PHONY: power-sources
@@ -192,7 +195,7 @@ power-groups-bad: $(POWER_FINAL_DEF)
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
-                   power-counter-bad power-mend-base power-schedule-base power-lead power-lead-bad
+                   power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-lead power-lead-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -258,8 +261,21 @@ power-schedule-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_SCHEDULE_BASE)/sources
 	@mkdir -p $(POWER_SCHEDULE_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_REJOIN)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_SCHEDULE)
-	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_SCHEDULE_BASE)/sources/rtl/deskew.v,$(POWER_SCHEDULE_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),variation=)
+	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_SCHEDULE_BASE)/sources/rtl/deskew.v,$(POWER_SCHEDULE_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +seed=.*variation=)
+
+# The runs of a long absence and of a first join on deskew with the schedule
+# lag alone, where each must fail with the tags off
+POWER_REJOIN_BASE = $(POWER_BUILD)/rejoin_base
+
+.PHONY: power-rejoin-base
+power-rejoin-base: $(POWER_PATCHED)
+	@rm -rf $(POWER_REJOIN_BASE)/sources
+	@mkdir -p $(POWER_REJOIN_BASE)/sources
+	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_REJOIN_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_REJOIN)
+	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_REJOIN_BASE)/sources/rtl/deskew.v,$(POWER_REJOIN_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +\(away=\|first\))
 
 # any rule of the flow in release 1.7's build folder, e.g. make power-make-image
 power-make-%: $(POWER_PATCHED)
@@ -300,6 +316,7 @@ ci-power-flow:
 	$(MAKE) power-latency
 	$(MAKE) power-mend-base
 	$(MAKE) power-schedule-base
+	$(MAKE) power-rejoin-base
 	$(MAKE) power-lead
 	$(MAKE) power-lead-bad
 	$(MAKE) power-counter

@@ -41,7 +41,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # lane three times during a catch-up past a bad marker, with the lanes at
 # four phases equal among them and at two draws of phases of their own, and
 # then twice for each variation of the loss: a second parity error, one
-# earlier in the frame, and none.
+# earlier in the frame, and none. Then each kind of loss comes after the
+# joining lane was away for 1,600 or 2,400 samples, and four first joins
+# since the core reset follow, at leads of 3 to 11 samples.
 [[extra_bench]]
 top = "kangtega_mpm_tb"
 files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
@@ -61,7 +63,19 @@ plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +per
             "+test=catch_up_phases +seed=21 +phase=0.10 +variation=2 +lead=8 +error=18 +stop=5.1 +period_ns=7.143",
             "+test=catch_up_phases +seed=34 +phase=random +variation=2 +lead=11 +error=11 +stop=3.9 +period_ns=7.143",
             "+test=catch_up_phases +seed=21 +phase=0.55 +variation=3 +lead=11 +stop=2.2 +period_ns=7.143",
-            "+test=catch_up_phases +seed=34 +phase=random +variation=3 +lead=4 +stop=1.7 +period_ns=7.143"]
+            "+test=catch_up_phases +seed=34 +phase=random +variation=3 +lead=4 +stop=1.7 +period_ns=7.143",
+            "+test=catch_up_phases +away=1600 +seed=21 +phase=0.10 +lead=4 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +away=2400 +seed=34 +phase=random +lead=11 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +away=2400 +seed=21 +phase=0.20 +variation=1 +lead=4 +error=4 +stop=9.8 +period_ns=7.143",
+            "+test=catch_up_phases +away=1600 +seed=35 +phase=random +variation=1 +lead=8 +error=3 +stop=12.5 +joiner=0 +period_ns=7.143",
+            "+test=catch_up_phases +away=1600 +seed=21 +phase=0.10 +variation=2 +lead=8 +error=18 +stop=5.1 +period_ns=7.143",
+            "+test=catch_up_phases +away=2400 +seed=34 +phase=random +variation=2 +lead=11 +error=11 +stop=3.9 +period_ns=7.143",
+            "+test=catch_up_phases +away=2400 +seed=21 +phase=0.55 +variation=3 +lead=11 +stop=2.2 +period_ns=7.143",
+            "+test=catch_up_phases +away=1600 +seed=35 +phase=random +variation=3 +lead=4 +stop=1.7 +joiner=3 +period_ns=7.143",
+            "+test=catch_up_phases +first +seed=21 +phase=0.20 +joiner=2 +lead=3 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +first +seed=21 +phase=0.75 +joiner=2 +lead=7 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +first +seed=35 +phase=random +joiner=3 +lead=10 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +first +seed=34 +phase=random +joiner=3 +lead=11 +stop=12.5 +period_ns=7.143"]
 
 [[crossing]]
 scheme = "synchroniser"
