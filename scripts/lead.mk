@@ -1,10 +1,15 @@
 # Deskew's schedule lag after a lost catch-up on its own bench, at the period
 # of each release: one tick per sample across every loss, exactly, for a bad
-# marker, a second parity error, an earlier one, none, and a lane held in
-# reset with the lane clocks 300 ppm off. Each broken case takes out one part
-# of the lag, and the bench must fail it in the step that needs that part.
+# marker, a second parity error, an earlier one, none, a lane held in reset
+# with the lane clocks 300 ppm off, a lane away for 1,600 to 2,400 samples, a
+# lane that joins for the first time, and a first join while lane 3 is held.
+# Each broken case takes out one part of the lag, and the bench must fail it
+# in the step that needs that part. A single release's lag in place of the
+# least of 16 fails only at 8.51 ns, where one gap in 16 is short.
 LEAD_BENCH = tests/deskew/lead_tb.sv
-LEAD_CASES = no_load:a no_add:c no_bleed:e
+LEAD_CASES = no_load:a no_add:c no_bleed:e no_anchor:f no_first:g no_clamp:h
+POWER_LEAD_CASES = $(LEAD_CASES) no_window:f
+SPLIT_LEAD_CASES = $(LEAD_CASES)
 
 # $(1) RTL folder, $(2) core period, $(3) defines, $(4) log
 define lead_run
@@ -19,9 +24,9 @@ define lead_check
 	@grep -q "^LEAD PASS" $(4)
 endef
 
-# $(1) RTL folder, $(2) core period, $(3) defines, $(4) build folder
+# $(1) RTL folder, $(2) core period, $(3) defines, $(4) build folder, $(5) cases
 define lead_bad
-	@for case in $(LEAD_CASES); do \
+	@for case in $(5); do \
 	    name=$${case%:*}; step=$${case#*:}; folder=$(4)/$$name; \
 	    rm -rf $$folder; mkdir -p $$folder/rtl; \
 	    cp $(1)/clock_gate.v $(1)/deskew.v $$folder/rtl/; \
@@ -41,10 +46,10 @@ power-lead: $(POWER_PATCHED)
 	$(call lead_check,$(POWER_SOURCES)/rtl,$(CORE_PERIOD),,$(POWER_BUILD)/lead/lead.log)
 
 power-lead-bad: $(POWER_PATCHED)
-	$(call lead_bad,$(POWER_SOURCES)/rtl,$(CORE_PERIOD),,$(POWER_BUILD)/lead)
+	$(call lead_bad,$(POWER_SOURCES)/rtl,$(CORE_PERIOD),,$(POWER_BUILD)/lead,$(POWER_LEAD_CASES))
 
 split-lead: $(SPLIT_PATCHED)
 	$(call lead_check,$(SPLIT_SOURCES)/rtl,$(SPLIT_PERIOD),$(addprefix -D,$(SPLIT_DEFINES)),$(SPLIT_BUILD)/lead/lead.log)
 
 split-lead-bad: $(SPLIT_PATCHED)
-	$(call lead_bad,$(SPLIT_SOURCES)/rtl,$(SPLIT_PERIOD),$(addprefix -D,$(SPLIT_DEFINES)),$(SPLIT_BUILD)/lead)
+	$(call lead_bad,$(SPLIT_SOURCES)/rtl,$(SPLIT_PERIOD),$(addprefix -D,$(SPLIT_DEFINES)),$(SPLIT_BUILD)/lead,$(SPLIT_LEAD_CASES))

@@ -84,12 +84,15 @@ module lead_tb;
 
   task automatic run_case(integer lane_joining, integer lane_held, integer distance, real base, real offset1,
                           real offset2, real offset3, real sample_ns, integer marker_sample, bit bad_marker,
-                          integer bad_lane, integer bad_sample, real stop_after);
+                          integer bad_lane, integer bad_sample, real stop_after, integer absence,
+                          integer first_marker);
     integer cycle;
     integer last_cycle;
     integer next [0:3];
     integer reset_start;
     integer reset_cycles;
+    integer reset_end;
+    integer first_end;
     integer stop_cycle;
     integer sample;
     integer lost_at [0:3];
@@ -144,8 +147,10 @@ module lead_tb;
     end
     stop_time = edge_time(joining, marker) + stop_after * lane_period;
     stop_cycle = due_cycle(stop_time);
-    reset_start = due_cycle(edge_time(joining, marker - 8));
+    reset_start = due_cycle(edge_time(joining, marker - 8 - absence));
     reset_cycles = due_cycle(60.0);
+    reset_end = due_cycle(edge_time(joining, marker - 8)) + reset_cycles;
+    first_end = (first_marker >= 0) ? due_cycle(edge_time(joining, first_marker - 8)) + reset_cycles : -1;
 
     loss = -1;
     marker_sent = -1;
@@ -174,6 +179,7 @@ module lead_tb;
     word_valid = 4'd0;
     lane_reset = 4'd0;
     if (held >= 0) lane_reset[held] = 1'b1;
+    if (first_marker >= 0) lane_reset[joining] = 1'b1;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -231,23 +237,25 @@ module lead_tb;
       end
       if (s1 >= 0 && cycle > c1 + 20) break;
 
-      // The joining lane is reset for 60 ns from its edge of sample marker - 8, and its receiver
-      // writes nothing at the first edge after the reset. The other lanes' clocks stop at
-      // stop_time.
+      // The joining lane is reset from its edge of sample marker - 8 - absence until 60 ns after
+      // its edge of marker - 8, and its receiver writes nothing at the first edge after the reset.
+      // A first join holds it in reset from the core reset in the same way up to first_marker - 8.
+      // The other lanes' clocks stop at stop_time.
       word_valid = 4'd0;
       for (int lane = 0; lane < 4; lane++) begin
         if (due_cycle(edge_time(lane, next[lane])) != cycle) continue;
         sample = next[lane];
         next[lane]++;
         if (lane == held) continue;
-        if (lane == joining && sample >= marker - 8 && sample <= marker - 5) continue;
+        if (lane == joining && sample >= marker - 8 - absence && sample <= marker - 5) continue;
+        if (lane == joining && sample <= first_marker - 5) continue;
         if (lane != joining && edge_time(lane, sample) >= stop_time) continue;
         broken = (lane != joining) && ((bad_marker && sample == marker) || (lane == bad_lane && sample == bad_sample));
         word_valid[lane] = 1'b1;
         word_data[16*lane +: 16] = lane_word(sample, broken);
         if (lane == joining && sample == marker) marker_sent = cycle;
       end
-      lane_reset[joining] = (cycle >= reset_start) && (cycle < reset_start + reset_cycles);
+      lane_reset[joining] = ((cycle >= reset_start) && (cycle < reset_end)) || (cycle < first_end);
     end
     word_valid = 4'd0;
     lane_reset = 4'd0;
@@ -271,14 +279,18 @@ module lead_tb;
     else verdict = "ok";
     if (withheld) step_withheld++;
     if (added) step_added++;
-    $display("step %s, lane %0d joining %0d ahead, phases %0.2f %0.2f %0.2f %0.2f, stop %0.1f, bad %s%s: lost in cycle %0d, joining lane in %0d, set %0d at tick %0d, set %0d at tick %0d in cycle %0d, %0d ticks for %0d samples, first tick %0d cycles after the loss, %0d back to back, %s",
-             step_name, joining, distance, phase[0], phase[1], phase[2], phase[3], stop_after,
+    $display("step %s, lane %0d joining %0d ahead%s, phases %0.2f %0.2f %0.2f %0.2f, stop %0.1f, bad %s%s: lost in cycle %0d, joining lane in %0d, set %0d at tick %0d, set %0d at tick %0d in cycle %0d, %0d ticks for %0d samples, first tick %0d cycles after the loss, %0d back to back, %s",
+             step_name, joining, distance,
+             (first_marker == marker) ? " for the first time" :
+             (first_marker >= 0) ? $sformatf(" after a first join at %0d", first_marker) :
+             (absence > 0) ? $sformatf(" after %0d samples away", absence) : "",
+             phase[0], phase[1], phase[2], phase[3], stop_after,
              bad_marker ? "marker" : "-", (bad_sample >= 0) ? $sformatf(" and %0d in lane %0d", bad_sample, bad_lane) : "",
              loss, joining_lost, s0, n0, s1, n1, c1, n1 - n0, s1 - s0, first_gap, burst, verdict);
     if (verdict != "ok") begin
       failures++;
       step_failures++;
-      if (step_failures <= 6) failed_runs = {failed_runs, $sformatf(" %0d/%0.1f/%0.2f", distance, stop_after, base)};
+      if (step_failures <= 6) failed_runs = {failed_runs, $sformatf(" %0d/%0d/%0.1f/%0.2f", joining, distance, stop_after, base)};
     end
   endtask
 
@@ -293,7 +305,7 @@ module lead_tb;
 
   task automatic end_step(bit covered, string missing);
     if (step_failures != 0) begin
-      $display("FAIL lead: step %s, %0d of %0d runs wrong, distance/stop/phase%s%s", step_name, step_failures, step_runs,
+      $display("FAIL lead: step %s, %0d of %0d runs wrong, lane/distance/stop/phase%s%s", step_name, step_failures, step_runs,
                failed_runs, (step_failures > 6) ? " and more" : "");
     end else if (!covered) begin
       failures++;
@@ -304,8 +316,18 @@ module lead_tb;
     end
   endtask
 
+  localparam integer ABSENT_RUNS = 120;
+
   integer run;
   integer other_lane;
+  integer lead;
+  integer kind;
+  integer absence;
+  integer marker_at;
+  integer bad_sample;
+  bit     bad_marker;
+  real    lane_ns;
+  real    stop_at;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period)) ;
@@ -328,7 +350,7 @@ module lead_tb;
     begin_step("a");
     for (run = 0; run < 8; run++)
       run_case(run % 4, -1, 1, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
-               0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b1, -1, -1, 12.5);
+               0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b1, -1, -1, 12.5, 0, -1);
     end_step(step_withheld == step_runs, "a loss without ticks withheld");
 
     // bad marker and one more bad word after it
@@ -339,7 +361,7 @@ module lead_tb;
         for (int later = 0; later <= stop - distance - 1.5; later++) begin
           other_lane = (run % 4 == 3) ? 0 : run % 4 + 1;
           run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
-                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b1, other_lane, (later > 0) ? MARKER + later : -1, stop);
+                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b1, other_lane, (later > 0) ? MARKER + later : -1, stop, 0, -1);
           run++;
         end
     end_step(step_withheld > 0, "no loss with ticks withheld");
@@ -352,7 +374,7 @@ module lead_tb;
         for (int earlier = 2; earlier <= 20; earlier++) begin
           other_lane = (run % 4 == 3) ? 0 : run % 4 + 1;
           run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
-                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b0, other_lane, MARKER - earlier, stop);
+                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b0, other_lane, MARKER - earlier, stop, 0, -1);
           run++;
         end
     end_step(step_added > 0, "no loss with ticks issued back to back");
@@ -364,7 +386,7 @@ module lead_tb;
       for (real stop = 1.5; stop <= distance - 0.5; stop += 1.0)
         for (int repeat_run = 0; repeat_run < 4; repeat_run++) begin
           run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
-                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b0, -1, -1, stop);
+                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b0, -1, -1, stop, 0, -1);
           run++;
         end
     end_step(step_added > 0, "no loss with ticks issued back to back");
@@ -374,8 +396,63 @@ module lead_tb;
     begin_step("e");
     for (run = 0; run < 4; run++)
       run_case(1, 3, 1, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.0, 0.6 * spread(run, 3) - 0.3,
-               (run % 2 == 0) ? SAMPLE_NS * 1.0003 : SAMPLE_NS * 0.9997, 157 * FRAME, 1'b1, -1, -1, 12.5);
+               (run % 2 == 0) ? SAMPLE_NS * 1.0003 : SAMPLE_NS * 0.9997, 157 * FRAME, 1'b1, -1, -1, 12.5, 0, -1);
     end_step(step_withheld == step_runs, "a loss without ticks withheld");
+
+    // The joining lane is away for 1,600 to 2,400 samples, long enough for a bleed towards zero
+    // to take two sets or more off its lead, and then its catch-up is lost in each of the kinds
+    // above. Two runs in five have the lane clocks 300 ppm fast or slow.
+    begin_step("f");
+    for (run = 0; run < ABSENT_RUNS; run++) begin
+      lead = (run % 3 == 0) ? 4 : (run % 3 == 1) ? 8 : 11;
+      kind = (run / 3) % 4;
+      absence = 1600 + (run * 293) % 801;
+      marker_at = FRAME * ((absence + 8) / FRAME + 3);
+      lane_ns = (run % 5 == 2) ? SAMPLE_NS * 1.0003 : (run % 5 == 4) ? SAMPLE_NS * 0.9997 : SAMPLE_NS;
+      other_lane = (run % 4 + 1) % 4;
+      bad_marker = (kind < 2);
+      bad_sample = -1;
+      if (kind == 0 || (kind == 1 && lead == 11)) begin
+        stop_at = lead + 1.5 + run % (12 - lead);
+      end else if (kind == 1) begin
+        stop_at = lead + 2.5 + run % (11 - lead);
+        bad_sample = marker_at + 1 + run % $rtoi(stop_at - lead - 1.5);
+      end else begin
+        stop_at = 1.5 + run % (lead - 1);
+        if (kind == 2) bad_sample = marker_at - 2 - (run * 7) % 19;
+      end
+      run_case(run % 4, -1, lead, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+               0.6 * spread(run, 3) - 0.3, lane_ns, marker_at, bad_marker, other_lane, bad_sample, stop_at,
+               absence, -1);
+    end
+    end_step(step_withheld > 0 && step_added > 0, "not both ways, ticks withheld and issued back to back");
+
+    // The joining lane is held in reset from the core reset, so the other three align without it
+    // and its lead is nowhere in the lag. The loss is the one that places it, a bad marker in the
+    // aligned lanes.
+    begin_step("g");
+    run = 0;
+    for (int distance = 3; distance <= 11; distance++)
+      for (real stop = distance + 1.5; stop <= 12.5; stop += 1.0)
+        for (int lane = 0; lane < 4; lane++) begin
+          run_case(lane, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+                   0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER, 1'b1, -1, -1, stop, 0, MARKER);
+          run++;
+        end
+    end_step(step_withheld > 0, "no loss with ticks withheld");
+
+    // Lane 3 is held in reset throughout. The joining lane first joins ahead of the two others
+    // with no loss, which leaves the lag below zero by its lead unless the join clears it, and
+    // then leaves and rejoins 4 to 8 frames later with a bad marker in the others.
+    begin_step("h");
+    run = 0;
+    for (int distance = 3; distance <= 11; distance++)
+      for (real stop = distance + 1.5; stop <= 12.5; stop += 1.0) begin
+        run_case(run % 3, 3, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+                 0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER + FRAME * (4 + run % 5), 1'b1, -1, -1, stop, 0, MARKER);
+        run++;
+      end
+    end_step(step_withheld > 0, "no loss with ticks withheld");
 
     if (failures == 0) $display("LEAD PASS: %0d runs", runs);
     else $display("LEAD FAIL: %0d of %0d runs or steps wrong", failures, runs);
