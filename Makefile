@@ -152,7 +152,7 @@ cts: $(CTS_DB)
 # global routing, repair on its wires, antennas and fillers. Detailed routing
 # starts only from a global route without overflow.
 GROUTE_INPUTS   = $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/groute.tcl
-GROUTE_SETTINGS = CORE_PERIOD MAX_TRANSITION MAX_WIRE_LENGTH ROUTE_LAYER_ADJUSTMENTS REPAIR_CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
+GROUTE_SETTINGS = CORE_PERIOD MAX_TRANSITION MAX_WIRE_LENGTH ROUTE_LAYER_ADJUSTMENTS GROUTE_TIMING_DRIVEN REPAIR_CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_MARGIN \
                   FILL_CELLS HOLD_MARGIN DONT_USE_CELLS TIMING_DERATE THREADS
 
 $(GROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
@@ -656,6 +656,7 @@ ci-split-flow:
 	$(MAKE) split-rtl-same-bad
 	$(MAKE) split-mend-base
 	$(MAKE) split-schedule-base
+	$(MAKE) split-rejoin-base
 	$(MAKE) split-lead
 	$(MAKE) split-lead-bad
 	$(MAKE) split-flow

@@ -148,6 +148,10 @@ export HOLD_ROUNDS = 3
 
 # routing: shares of each layer's tracks that the global router leaves alone
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
+
+# global routes weighted by the nets' slack
+export GROUTE_TIMING_DRIVEN = 1
+
 # share of each capacitance limit (%) that repair on the global routes keeps
 # in hand; none in release 1.0
 export REPAIR_CAP_MARGIN = 0

@@ -16,7 +16,8 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # detailed routing starts only from a global route without overflow, judged
 # by the congestion markers that the router leaves in the database
 proc global_route_without_overflow {} {
-    global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+    set weights [expr {$::env(GROUTE_TIMING_DRIVEN) ? {} : {-critical_nets_percentage 0}}]
+    global_route {*}$weights -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
     set markers [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$markers ne "NULL" && [$markers getMarkerCount]} {
         error "global route overflows at [$markers getMarkerCount] places, see groute_congestion.rpt"

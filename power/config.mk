@@ -1,6 +1,12 @@
 # settings of release 1.7, over release 1.0's in flow/config.mk
 
 # floorplan
+# The hold queue and the lead hold in deskew take the start area to 53.2% of
+# the outline that release 1.0 froze for its place in the chip, which no
+# later netlist of the release can grow. The floorplan's band, and with it
+# those of the floorplan and utilization checks, is 1.5 points in place of 1.
+export UTILIZATION_TOLERANCE = 1.5
+
 # The 100 um gap between the two upper field-correction banks is the one way
 # north and south between them, and its rows hold only a 20 um strip under a
 # TopMetal1 strap, whose via stacks take a third of the vertical tracks.

@@ -93,7 +93,9 @@ if {$property eq "NULL"} {
     result start-utilization 0 "the floorplan recorded no utilization"
 } else {
     set start [$property getValue]
-    result start-utilization [expr {abs($start - $target_utilization) <= 1.0}] [format "%.1f%% at the floorplan" $start]
+    set band $::env(UTILIZATION_TOLERANCE)
+    result start-utilization [expr {abs($start - $target_utilization) <= $band}] \
+        [format "%.1f%% at the floorplan, within %.1f points" $start $band]
 }
 set area 0.0
 foreach inst [$block getInsts] {

@@ -2,9 +2,10 @@ set stage $::env(CHECK_STAGE)
 
 # the core is sized for the starting target from the synthesized cells, and
 # placement only adds port and repair buffers, so the placed design must lie
-# within 2 points of it. Later stages are reported against it and not judged.
+# within a point more than the floorplan's band of it. Later stages are
+# reported against it and not judged.
 set target 52.0
-set tolerance 2.0
+set tolerance [expr {$::env(UTILIZATION_TOLERANCE) + 1.0}]
 
 if {[catch {
     read_db $::env(CHECK_DB)

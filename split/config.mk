@@ -46,3 +46,12 @@ export REPAIR_CAP_MARGIN = 15
 # gcell, so no cell pins draw wires into the gcells whose tracks the via
 # stacks have taken.
 export STRAP_KEEPOUT = 2.4
+
+# global routing
+# With the lead hold in deskew, one vertical track stayed over at one gcell by
+# the south-west corner of image 0's first tile half, where the channel's
+# wires to the band below pass the macro. Weighted by slack, the ten nets
+# there kept their short way through 50 rounds of rip-up. Unweighted, the
+# router clears it in five, and the slow corner keeps 0.6 ns of setup slack
+# on the global routes.
+export GROUTE_TIMING_DRIVEN = 0
