@@ -634,7 +634,7 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - The schedule lag replaced the count. It keeps the release's phase in timebase steps and needs no rounding.
      - the sweep of run 35, in which every loss is exact
    * - DR-101
-     - The hold queue costs 491 registers. With it the start area is 1,728,367 um2 in run 35, 788 um2 under the floorplan's stop at 53.0% of the frozen core, and a depth of 13 stopped there in run 34. Any later growth of release 1.7's netlist meets that stop.
+     - The hold queue costs 491 registers. With it the start area is 1,728,367 um2 in run 35, 788 um2 under the floorplan's stop at 53.0% of the frozen core, and a depth of 13 stopped there in run 34. Any later growth of release 1.7's netlist meets that stop. The lead hold met it in run 36 (DR-109).
      - medium
      - HOLD_DEPTH is 12, the depth that the bounds of the specification need (Depths and widths).
      - ``make check-utilization`` and the floorplan stage (runs 34 and 35)
@@ -654,12 +654,37 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - Deskew keeps the schedule lag as a time, from the last release with all four lanes ALIGNED, and the refusal adds it to the signed timebase, so a catch-up cut short gets its missing ticks and one that ran past the marker set has its early sets withheld (specification, Lead after a lost catch-up).
      - six runs of the three variations in each release's bench, which fail before the second mend (``make power-schedule-base``, ``make split-schedule-base``) and pass after it, and a sweep of 200 runs a release at leads of 4, 8 and 11 samples (run 35)
    * - DR-105
-     - The schedule lag takes as its reference the earliest lane at the last release with all four lanes ALIGNED. A lane that joins for the first time since a core reset or comes back with another latency, a lane that stops for good, and a realignment led by a lane other than the earliest keep the tags on another lane's schedule.
-     - medium
-     - None. The specification lists the cases under Lead after a lost catch-up. Deskew cannot place a lane whose marker never reached the ALIGNED lanes other than by time.
-     - not a case for a run
+     - The schedule lag took as its reference the earliest lane at the last release with all four lanes ALIGNED. A lane that joined for the first time since a core reset had no lead in it, so after a loss during its catch-up the refusal also withheld its lead, by 3 to 11 sets. The move towards zero took an absent lane's lead out of the lag at a set in 752 releases, so a lane away for 1,600 to 2,400 samples came back 2 or 3 sets off.
+     - high
+     - The lag moves towards an anchor that holds the lead of a lane that left, and a lane that has never been ALIGNED at a release is placed by the time from its marker to the first parity error in an ALIGNED lane (specification, Lead after a lost catch-up). A first join with a good marker, a lane whose latency changed while it was away, a lane that stops for good and a realignment led by a lane other than the earliest are listed there.
+     - twelve runs of a long absence and a first join in each release's bench, which fail before the third mend (``make power-rejoin-base``, ``make split-rejoin-base``) and pass after it, and steps f, g and h of the lead bench (run 36)
    * - DR-106
      - Without all four lanes ALIGNED the lag is never cleared, so the timebase's rate error, 75 ppm at 8.51 ns, would build up by a set in about 13,000 releases while one lane stays out or is held in reset.
      - medium
-     - The lag moves one step towards zero at every 16th release while no lane is JOINING, 1/752 set a release at 8.51 ns, which covers a rate error of 1,300 ppm and takes a set of an absent lane's lead in 752 releases.
-     - step e of the lead bench (``make power-lead``, ``make split-lead``), with lane 3 held in reset and the lanes 300 ppm off for 10,000 samples (run 35)
+     - At every 16th release while no lane is JOINING the lag moves one step towards its anchor, 1/752 set a release at 8.51 ns, which covers a rate error of 1,300 ppm.
+     - step e of the lead bench, with lane 3 held in reset and the lanes 300 ppm off for 10,000 samples, and step f, with the lanes 300 ppm off in two runs of five (run 36)
+   * - DR-107
+     - An anchor taken from the lag of a single release sat up to a cycle off the lag's middle at 8.51 ns, where one gap in 16 is 2 cycles and drops the lag by a cycle. Where that gap fell among the 16 releases drifted over a long absence, the lag was pulled by a cycle, and 9 of 120 long absences of the lead bench came out a tick short. The first release after aligning also put the free-running timebase into the anchor, which held it, where the move towards zero had removed it.
+     - medium
+     - The anchor and each move compare the least lag of 16 releases, and the first release after aligning clears the lag. ``make power-lead-bad`` rejects a single release's lag in step f. At 7.143 ns, where the gaps alternate, no run of the bench tells the two apart.
+     - step f of the lead bench (run 36)
+   * - DR-108
+     - A joining lane that is dropped in the cycle of the loss or before it is no longer JOINING when the refusal starts, so a lead taken only from a JOINING lane was lost in most first joins with a stop of 11.5 samples or more. The lead, counted in whole cycles, also gave one tick too few in about one first join in ten at 8.51 ns.
+     - high
+     - The lead and whether its lane was placed are kept until a lane next starts JOINING. The count starts half a cycle up, the middle of the offsets from 4 to 12 steps at which every first join of the lead bench is exact at 8.51 ns, where 0 and 16 each miss 20 or 27 of 180.
+     - step g of the lead bench (run 36)
+   * - DR-109
+     - With the lead hold, release 1.7's start area is 53.2% of the outline frozen for release 1.0's place in the chip, over the floorplan's band of one point, and its placed utilization 54.2%, over the utilization check's two points. The release cannot grow its outline.
+     - medium
+     - Release 1.7's band is 1.5 points (``UTILIZATION_TOLERANCE`` in ``power/config.mk``), which the floorplan, ``make check-floorplan`` and ``make check-utilization`` take, and its layout is judged by its global route and sign-off.
+     - the floorplan stage, ``make check-floorplan``, ``make check-utilization`` (run 36)
+   * - DR-110
+     - Release 1.4's first global route with the lead hold ended one vertical track over at one gcell by the south-west corner of image 0's first tile half, where the channel's wires to the band below pass the macro. Weighted by slack, the ten nets there kept their way through 50 rounds of rip-up.
+     - low
+     - Release 1.4's global routes are not weighted by slack (``GROUTE_TIMING_DRIVEN`` in ``split/config.mk``). The router then clears the gcell, and the slow corner keeps 0.6 ns of setup slack on the global routes.
+     - the global route of run 36's layout of release 1.4
+   * - DR-111
+     - The hand-off constraints of run 36's release 1.7 read back 2.5 ps of setup and 2.3 ps of hold off the project's timing at lane 3's scan input, over the read-back check's 2 ps. The hand-off delays take the reference register's clock arrival from the router's timer, which puts it 2.5 ps later than the open timer that reads them back.
+     - low
+     - The read-back allows 3 ps (``READBACK_TOLERANCE``). The hand-off delay is the later of the two by that much on setup.
+     - ``make power-views`` (run 36)

@@ -342,28 +342,44 @@ While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a se
 Lead after a lost catch-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When every ALIGNED lane is lost during a catch-up, the timebase's ticks start from a release that is off the earliest lane's schedule. The release is ahead of it when the catch-up has run past the marker set, and behind it when the loss comes before the catch-up is done. Releases 1.4 and 1.7 keep that offset as a time, with no reference to parity errors or markers, and the refusal adds it to the timebase. Two registers in ``deskew`` serve it, each reset to 0 by the core reset, and the timebase is signed:
+When every ALIGNED lane is lost during a catch-up, the timebase's ticks start from a release that is off the earliest lane's schedule. The release is ahead of it when the catch-up has run past the marker set, and behind it when the loss comes before the catch-up is done. Releases 1.4 and 1.7 keep that offset as a time, the schedule lag, and the refusal adds it to the timebase. These registers in ``deskew`` serve it. The core reset clears each of them, but sets ``lag_low`` to 1,023 and ``anchor_due`` to 1. The timebase is signed:
 
 ==================  ===========  ==============================================================
 Register            Bits         Function
 ==================  ===========  ==============================================================
 ``schedule_lag``    11, signed   how far the last release trails the earliest lane's schedule,
                                  in timebase steps, ``TIMEBASE_PERIOD`` to a set
-``lag_releases``    4            releases since ``schedule_lag`` last moved towards zero
+``lag_anchor``      11, signed   the value to which ``schedule_lag`` is held while the ALIGNED
+                                 lanes stay the same
+``lag_low``         11, signed   the least ``schedule_lag`` of the releases counted in
+                                 ``lag_releases``
+``lag_releases``    4            releases since ``schedule_lag`` could last move towards
+                                 ``lag_anchor``, or since a lane was last JOINING
+``paced_before``    4            the lanes that were ALIGNED at the last release
+``anchor_due``      1            ``lag_anchor`` is still to be taken
+``lanes_placed``    4            the lanes that have been ALIGNED at a release since the core
+                                 reset
+``join_lead``       10           steps from a joining lane's marker to the first parity error
+                                 in an ALIGNED lane
+``lead_found``      1            ``join_lead`` has met that error
+``lead_unplaced``   1            the lane joining at that error was not in ``lanes_placed``
+``was_joining``     1            a lane was JOINING in the cycle before
 ``timebase``        11, signed   the timebase, which a negative lag takes below zero
 ==================  ===========  ==============================================================
 
-A release while all four lanes are ALIGNED is on the earliest lane's schedule, because the earliest ALIGNED lane releases set s in the cycle in which its word s + 13 arrives, and it clears ``schedule_lag``. Every other release adds the steps since the release before it, the timebase's value plus 16, less ``TIMEBASE_PERIOD``, and the sum is limited to 14 sets either way (658 steps at 8.51 ns, 784 at 7.143 ns). While a lane that was ALIGNED is away, the releases wait for the next lane, which raises the lag by the lead of the lane that left. When it rejoins ahead of the others, each set that its catch-up sends early lowers the lag by one set. A catch-up cut short before the marker set leaves the lag positive by the sets not caught up, and one that runs past the marker set, for a marker with bad parity in every ALIGNED lane, leaves it negative by the sets that left early. Parity errors elsewhere in the frame play no part.
+A release while all four lanes are ALIGNED is on the earliest lane's schedule, because the earliest ALIGNED lane releases set s in the cycle in which its word s + 13 arrives, and it clears ``schedule_lag``. So does the first release after a lane aligns with none ALIGNED before it, because the timebase ran free until then. Every other release adds the steps since the release before it, the timebase's value plus 16, less ``TIMEBASE_PERIOD``, and the sum is limited to 14 sets either way (658 steps at 8.51 ns, 784 at 7.143 ns). While a lane that was ALIGNED is away, the releases wait for the next lane, which raises the lag by the lead of the lane that left. When it rejoins ahead of the others, each set that its catch-up sends early lowers the lag by one set. A catch-up cut short before the marker set leaves the lag positive by the sets not caught up, and one that runs past the marker set, for a marker with bad parity in every ALIGNED lane, leaves it negative by the sets that left early. Parity errors elsewhere in the frame play no part. A release in which a lane joins leaves the lag at zero or above, because a lane that joins ahead of every ALIGNED lane is the earliest lane from then on.
 
-In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag``, saturated at 1,023. A positive lag then issues the missing ticks one per cycle, and a negative lag holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench and of the sweep in *Runs*, run 35, finds them exactly on it.
+The lag also takes up the rate error of the timebase (75 ppm at 8.51 ns, 20 ppm at 7.143 ns) and that of the clocks, up to 1,300 ppm together at 8.51 ns and 1,100 ppm at 7.143 ns, which would build up while a lane stays out. While no lane is JOINING, at every 16th release ``lag_low`` is compared with ``lag_anchor``, and the lag moves one step towards the anchor where they differ. One step is 1/47 set at 8.51 ns, which covers 1,330 ppm. The anchor is ``lag_low`` at the first such release after the lag was cleared or the ALIGNED lanes changed. It therefore holds the lead of a lane that left for as long as the lane is away, and only the rate error is taken out. The least lag of 16 releases is used rather than the lag of one, because the one gap of 2 cycles among the 3-cycle gaps at 8.51 ns drops the lag by a cycle, and where it falls among the 16 releases drifts with the clocks. ``lag_releases`` and ``lag_low`` start again in every cycle in which a lane is JOINING, at a release that clears the lag, at a release after the ALIGNED lanes changed and while no lane is ALIGNED, and ``lag_low`` also after every 16th release. While no lane is ALIGNED the lag is held at zero and the anchor is to be taken anew.
 
-``schedule_lag`` is cleared while no lane is ALIGNED. While no lane is JOINING, it moves one step towards zero at every 16th release since it last moved. One step is 1/47 set at 8.51 ns, so the timebase's own rate error (75 ppm at 8.51 ns, 20 ppm at 7.143 ns) and that of the clocks, up to 1,300 ppm together at 8.51 ns and 1,100 ppm at 7.143 ns, cannot build up while a lane stays out.
+A lane that has not been ALIGNED at a release since the core reset has no lead in the lag. ``join_lead`` is loaded with 24 in the first cycle in which a lane is JOINING and adds 16 in each cycle after it, up to the first word with a parity error in an ALIGNED lane, and is limited to 14 sets. With the marker's parity broken in every ALIGNED lane that word is the marker, so the count is the joining lane's lead in steps, whole cycles from its marker's arrival to the marker's, and half a cycle more. ``lead_unplaced`` records whether the lane then joining was outside ``lanes_placed``. Both are kept until a lane next starts JOINING, so that they hold when the joining lane is dropped before the refusal. The half cycle puts the count in the middle of the offsets at which every first-join run of deskew's own bench at 8.51 ns gives one tick per sample, from 4 to 12 steps (*Runs*, run 36).
 
-The reference is the schedule of the earliest lane at the last release with all four lanes ALIGNED, which gives these limits:
+In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag``, and plus ``join_lead`` when ``lead_found`` and ``lead_unplaced`` are both set, saturated at 1,023. A positive sum then issues the missing ticks one per cycle, and a negative one holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench in *Runs*, run 36, finds them on it, but for one first join at 8.51 ns, which is one set late.
 
-- A lane that joins for the first time since a core reset, or whose latency changed while it was away, is not that lane. After a loss during its catch-up, the tags keep the schedule of the lanes that were ALIGNED and are off by its lead.
-- A lane that stops for good leaves its lead in the lag until the lag has moved back to zero, one set in 752 releases at 8.51 ns (896 at 7.143 ns). A loss during another lane's catch-up before then shifts the tags by what is left.
-- A lane that is away and not JOINING for more than 752 releases before it rejoins loses a set of its lead in the same way, which only frames of about 700 samples or more allow.
+The reference is the schedule of the earliest lane that has been ALIGNED since the last release with all four lanes ALIGNED, or since the core reset. This gives these limits:
+
+- A lane that joins for the first time since a core reset is placed by a parity error on its marker in every ALIGNED lane. With a good marker, or another word with bad parity in an ALIGNED lane between its marker and the marker's arrival in those lanes, it is placed by that word or not at all, and after a loss during its catch-up the tags are off by up to its lead.
+- A lane whose latency changed while it was away is placed by its old lead.
+- A lane that stops for good keeps its lead in the lag until the next release with all four lanes ALIGNED. After a loss during another lane's catch-up the ticks keep the stopped lane's schedule.
 - After the loss the ticks keep time. Where the first lane to realign is not the earliest lane, the tags follow that lane's schedule.
 
 Trajectory parser
@@ -646,7 +662,7 @@ Core         2,283.36 x 1,428.84            10.08, 11.34 to 2,293.44, 1,440.18
 Die          2,303.52 x 1,451.52            0, 0 to 2,303.52, 1,451.52
 ===========  =============================  ==========================
 
-The margins of 10.08 um (21 sites) and 11.34 um (3 rows) keep the routing tracks in step with the cells. The die is 3,343,589 um2. The flow holds these numbers as settings, and a later netlist changes only the utilization. The floorplan stops when the start area exceeds 53% of the frozen core, one point over the plan.
+The margins of 10.08 um (21 sites) and 11.34 um (3 rows) keep the routing tracks in step with the cells. The die is 3,343,589 um2. The flow holds these numbers as settings, and a later netlist changes only the utilization. The floorplan stops when the start area exceeds 53% of the frozen core, one point over the plan. For release 1.7, whose mends take its start area to 53.2% of this outline, the band is 1.5 points.
 
 The four tile banks stand in one column on the east edge, 4 x 219.8 = 879 um high. Each image's two banks face each other across a channel of 135 um, which leaves 1,372 - 879 - 270 = 223 um for the gap between the pairs and the edges. Less two 40 um halos the channel is 55 um wide, and over the 685.5 um bank width at 0.65 density it holds about 24,500 um2. That is what the read registers, the input hold cells and the shared tie cells need, so the merge, adders and write-history registers are placed at the channel's west mouth.
 
