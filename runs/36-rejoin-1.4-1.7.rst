@@ -152,3 +152,5 @@ Not run or not covered
 ----------------------
 
 The release run of all seven releases from a clean checkout was not made, and releases 1.0, 1.1, 1.3, 1.5 and 1.6 were not signed off again. The lane clock edges stay at their nominal times in the catch-up runs of the sign-off bench. A first join with a good marker, or with a bad word between its marker and the marker's arrival in the ALIGNED lanes, is placed only by that word or not at all, and a lane whose latency changed while away, a lane that stops for good and a realignment led by another lane are listed in the specification and not run. No test patterns were generated, and the tile accumulator's stress bench is not in the repository (DR-102).
+
+Two faults of the bench were found while writing the runs and are not mended. ``+test=catch_up_phases +joiner=2 +seed=35 +phase=random`` at the default lead fails on both releases' RTL before this mend too, because no slip explains three of its tiles, so no listed run uses that choice. The bench's ``fail()`` prints its times in ps with the unit ns, because no ``$timeformat`` is set.
