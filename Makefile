@@ -660,6 +660,7 @@ ci-split-flow:
 	$(MAKE) split-mend-base
 	$(MAKE) split-schedule-base
 	$(MAKE) split-rejoin-base
+	$(MAKE) split-stopped-base
 	$(MAKE) split-lead
 	$(MAKE) split-lead-bad
 	$(MAKE) split-flow

@@ -11,14 +11,16 @@ POWER_PATCH   = power/release-1.7.patch
 POWER_MEND    = power/mend.patch
 POWER_SCHEDULE = power/schedule.patch
 POWER_REJOIN  = power/rejoin.patch
+POWER_STOPPED = power/stopped.patch
 POWER_GATED   = $(POWER_BUILD)/gated
 POWER_SOURCES = $(POWER_BUILD)/sources
 POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
 
 # release 1.6's RTL, bench and model with the clock gates applied after
 # release 1.6's change, then the mend of deskew's slip count and of the tile
-# start on a pair still flushing, deskew's schedule lag, and the lag's hold of
-# a departed lane's lead and the lead of a first join
+# start on a pair still flushing, deskew's schedule lag, the lag's hold of a
+# departed lane's lead and the lead of a first join, and the refusal's own
+# lead of the joining lane without the leads of lanes still away
 POWER_GATED_PATCHED = $(POWER_GATED)/patched
 POWER_PATCHED       = $(POWER_SOURCES)/patched
 
@@ -29,13 +31,14 @@ $(POWER_GATED_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_GATED) < $(POWER_PATCH)
 	@touch $@
 
-$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_GATED_PATCHED)
+$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_STOPPED) $(POWER_GATED_PATCHED)
 	@rm -rf $(POWER_SOURCES)
 	@mkdir -p $(POWER_SOURCES)
 	@cp -r $(POWER_GATED)/rtl $(POWER_GATED)/tb $(POWER_GATED)/model $(POWER_SOURCES)/
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_MEND)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_SCHEDULE)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_REJOIN)
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_STOPPED)
 	@touch $@
 
 .PHONY: power-sources
@@ -195,7 +198,7 @@ power-groups-bad: $(POWER_FINAL_DEF)
 # Sign-off of release 1.7: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
-                   power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-lead power-lead-bad
+                   power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-stopped-base power-lead power-lead-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -261,6 +264,7 @@ power-schedule-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_SCHEDULE_BASE)/sources
 	@mkdir -p $(POWER_SCHEDULE_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_REJOIN)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_SCHEDULE)
 	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_SCHEDULE_BASE)/sources/rtl/deskew.v,$(POWER_SCHEDULE_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +seed=.*variation=)
@@ -274,8 +278,22 @@ power-rejoin-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_REJOIN_BASE)/sources
 	@mkdir -p $(POWER_REJOIN_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_REJOIN_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_REJOIN)
 	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_REJOIN_BASE)/sources/rtl/deskew.v,$(POWER_REJOIN_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +\(away=\|first\))
+
+# The runs of a rejoin and of a first join after another lane stopped for
+# good, on deskew with the lead hold alone, where each must fail with the tags
+# off
+POWER_STOPPED_BASE = $(POWER_BUILD)/stopped_base
+
+.PHONY: power-stopped-base
+power-stopped-base: $(POWER_PATCHED)
+	@rm -rf $(POWER_STOPPED_BASE)/sources
+	@mkdir -p $(POWER_STOPPED_BASE)/sources
+	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_STOPPED_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_STOPPED_BASE)/sources < $(POWER_STOPPED)
+	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_STOPPED_BASE)/sources/rtl/deskew.v,$(POWER_STOPPED_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +gone=)
 
 # any rule of the flow in release 1.7's build folder, e.g. make power-make-image
 power-make-%: $(POWER_PATCHED)
@@ -317,6 +335,7 @@ ci-power-flow:
 	$(MAKE) power-mend-base
 	$(MAKE) power-schedule-base
 	$(MAKE) power-rejoin-base
+	$(MAKE) power-stopped-base
 	$(MAKE) power-lead
 	$(MAKE) power-lead-bad
 	$(MAKE) power-counter

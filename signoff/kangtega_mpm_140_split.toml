@@ -43,7 +43,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # then twice for each variation of the loss: a second parity error, one
 # earlier in the frame, and none. Then each kind of loss comes after the
 # joining lane was away for 1,600 or 2,400 samples, and four first joins
-# since the core reset follow, at leads of 3 to 11 samples.
+# since the core reset follow, at leads of 3 to 11 samples. Last come six
+# rejoins and six first joins after a lane 2 to 9 samples ahead of the
+# joining lane stopped for good.
 [[extra_bench]]
 top = "kangtega_mpm_tb"
 files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
@@ -75,7 +77,19 @@ plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +per
             "+test=catch_up_phases +first +seed=21 +phase=0.20 +joiner=2 +lead=3 +stop=12.5 +period_ns=7.143",
             "+test=catch_up_phases +first +seed=21 +phase=0.75 +joiner=2 +lead=7 +stop=12.5 +period_ns=7.143",
             "+test=catch_up_phases +first +seed=35 +phase=random +joiner=3 +lead=10 +stop=12.5 +period_ns=7.143",
-            "+test=catch_up_phases +first +seed=34 +phase=random +joiner=3 +lead=11 +stop=12.5 +period_ns=7.143"]
+            "+test=catch_up_phases +first +seed=34 +phase=random +joiner=3 +lead=11 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=4 +seed=21 +phase=0.10 +joiner=1 +lead=4 +stop=7.1 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=3 +seed=34 +phase=random +joiner=1 +lead=8 +stop=10.6 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=2 +seed=21 +phase=0.55 +joiner=0 +lead=9 +stop=10.5 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=2 +seed=34 +phase=random +joiner=0 +lead=9 +stop=12.1 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=9 +seed=21 +phase=0.10 +joiner=1 +lead=2 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=5 +seed=35 +phase=random +joiner=0 +lead=6 +stop=8.0 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=5 +first +seed=21 +phase=0.20 +joiner=2 +lead=6 +stop=8.9 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=4 +first +seed=34 +phase=random +joiner=2 +lead=7 +stop=11.4 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=4 +first +seed=21 +phase=0.75 +joiner=3 +lead=6 +stop=10.2 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=2 +first +seed=34 +phase=random +joiner=3 +lead=9 +stop=11.5 +period_ns=7.143",
+            "+test=catch_up_phases +gone=2 +ahead=8 +first +seed=35 +phase=random +joiner=3 +lead=3 +stop=12.5 +period_ns=7.143",
+            "+test=catch_up_phases +gone=3 +ahead=2 +first +seed=21 +phase=0.55 +joiner=2 +lead=3 +stop=4.5 +period_ns=7.143"]
 
 [[crossing]]
 scheme = "synchroniser"

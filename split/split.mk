@@ -11,17 +11,19 @@ SPLIT_PATCH   = split/release-1.4.patch
 SPLIT_MEND    = split/mend.patch
 SPLIT_SCHEDULE = split/schedule.patch
 SPLIT_REJOIN  = split/rejoin.patch
+SPLIT_STOPPED = split/stopped.patch
 SPLIT_SOURCES = $(SPLIT_BUILD)/sources
 SPLIT_NEW_RTL = rtl/sram_1p_256x64.v rtl/sram_2p_256x32.v
 SPLIT_RTL     = $(addprefix $(SPLIT_SOURCES)/,$(sort $(RTL_FILES) $(SPLIT_NEW_RTL)))
 
 # release 1.3's RTL, bench and model with the derivative's change applied
 # after release 1.1's and release 1.3's, then the mend of deskew's slip
-# count after a lost catch-up, deskew's schedule lag, and the lag's hold of a
-# departed lane's lead and the lead of a first join
+# count after a lost catch-up, deskew's schedule lag, the lag's hold of a
+# departed lane's lead and the lead of a first join, and the refusal's own
+# lead of the joining lane without the leads of lanes still away
 SPLIT_PATCHED = $(SPLIT_SOURCES)/patched
 
-$(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN) $(GRADE_PATCHED)
+$(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN) $(SPLIT_STOPPED) $(GRADE_PATCHED)
 	@rm -rf $(SPLIT_SOURCES)
 	@mkdir -p $(SPLIT_SOURCES)
 	@cp -r $(GRADE_SOURCES)/rtl $(GRADE_SOURCES)/tb $(GRADE_SOURCES)/model $(SPLIT_SOURCES)/
@@ -29,6 +31,7 @@ $(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_MEND)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_SCHEDULE)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_REJOIN)
+	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_STOPPED)
 	@touch $@
 
 .PHONY: split-sources
@@ -120,7 +123,7 @@ split-access-times:
 
 # the derivative's own checks beyond the flow's
 SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad split-probes \
-                   split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-schedule-base split-rejoin-base split-lead split-lead-bad
+                   split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-schedule-base split-rejoin-base split-stopped-base split-lead split-lead-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails
@@ -251,6 +254,7 @@ split-schedule-base: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_SCHEDULE_BASE)/sources
 	@mkdir -p $(SPLIT_SCHEDULE_BASE)/sources
 	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_REJOIN)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_SCHEDULE)
 	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
@@ -279,6 +283,7 @@ split-rejoin-base: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_REJOIN_BASE)/sources
 	@mkdir -p $(SPLIT_REJOIN_BASE)/sources
 	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_REJOIN_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_REJOIN_BASE)/sources < $(SPLIT_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_REJOIN_BASE)/sources < $(SPLIT_REJOIN)
 	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
 	status=0; count=0; \
@@ -293,8 +298,36 @@ split-rejoin-base: $(SPLIT_PATCHED)
 	        echo "FAIL $@: $$args was not rejected for tags off, see $$log"; status=1; \
 	    fi; \
 	done < <(python3 -c 'import tomllib; runs = [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb"))["extra_bench"] \
-	    for run in extra["plusargs"] if "+away=" in run or "+first" in run]; print("\n".join(runs))'); \
+	    for run in extra["plusargs"] if ("+away=" in run or "+first" in run) and "+gone=" not in run]; print("\n".join(runs))'); \
 	[ $$count -gt 0 ] || { echo "FAIL $@: no run of a long absence or a first join listed"; status=1; }; \
+	exit $$status
+
+# The runs of a rejoin and of a first join after another lane stopped for
+# good, on deskew with the lead hold alone, where each must fail with the tags
+# off
+SPLIT_STOPPED_BASE = $(SPLIT_BUILD)/stopped_base
+
+.PHONY: split-stopped-base
+split-stopped-base: $(SPLIT_PATCHED)
+	@rm -rf $(SPLIT_STOPPED_BASE)/sources
+	@mkdir -p $(SPLIT_STOPPED_BASE)/sources
+	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_STOPPED_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_STOPPED_BASE)/sources < $(SPLIT_STOPPED)
+	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
+	status=0; count=0; \
+	while read -r args; do \
+	    log=$(SPLIT_STOPPED_BASE)/$$(echo "$$args" | tr -c 'A-Za-z0-9=.\n' '_').log; \
+	    $(RUN_SIM) --top kangtega_mpm_tb --seed 1 $(addprefix -D,$(SPLIT_DEFINES)) $(SPLIT_SIM_MODELS) \
+	        $(filter-out %/deskew.v,$(SPLIT_RTL)) $(SPLIT_STOPPED_BASE)/sources/rtl/deskew.v $$bench $$args > $$log 2>&1 || true; \
+	    count=$$((count + 1)); \
+	    if ! tail -1 $$log | grep -q "BENCH PASS" && grep -q "tags [0-9]* sets [a-z]* against the pairing" $$log; then \
+	        echo "rejected as expected: $$args, $$(grep -o 'tag slips after the losses.*' $$log)"; \
+	    else \
+	        echo "FAIL $@: $$args was not rejected for tags off, see $$log"; status=1; \
+	    fi; \
+	done < <(python3 -c 'import tomllib; runs = [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb"))["extra_bench"] \
+	    for run in extra["plusargs"] if "catch_up_phases +gone=" in run]; print("\n".join(runs))'); \
+	[ $$count -gt 0 ] || { echo "FAIL $@: no run with a stopped lane listed"; status=1; }; \
 	exit $$status
 
 .PHONY: split-probes split-probes-bad

@@ -54,6 +54,11 @@ module lead_tb;
   // lane timing of one run
   integer joining;
   integer held;
+  // A lane that stops for good: gone_ahead samples ahead of the joining lane, it runs until its
+  // edge of sample gone_sample and is held in reset from there on. It is off while gone_lane < 0.
+  integer gone_lane = -1;
+  integer gone_ahead = 0;
+  integer gone_sample = 0;
   integer marker;
   integer behind [0:3];
   real    phase [0:3];
@@ -80,6 +85,8 @@ module lead_tb;
   integer step_failures;
   integer step_withheld;
   integer step_added;
+  integer step_near;
+  bit     step_allows_one;
   string  failed_runs;
 
   task automatic run_case(integer lane_joining, integer lane_held, integer distance, real base, real offset1,
@@ -93,6 +100,7 @@ module lead_tb;
     integer reset_cycles;
     integer reset_end;
     integer first_end;
+    integer gone_start;
     integer stop_cycle;
     integer sample;
     integer lost_at [0:3];
@@ -136,7 +144,7 @@ module lead_tb;
     offsets[2] = offset3;
     others = "";
     for (int lane = 0, other = 0; lane < 4; lane++) begin
-      behind[lane] = (lane == joining) ? 0 : distance;
+      behind[lane] = (lane == joining) ? 0 : (lane == gone_lane) ? -gone_ahead : distance;
       phase[lane] = base;
       if (lane != joining) begin
         phase[lane] = base + offsets[other];
@@ -151,6 +159,7 @@ module lead_tb;
     reset_cycles = due_cycle(60.0);
     reset_end = due_cycle(edge_time(joining, marker - 8)) + reset_cycles;
     first_end = (first_marker >= 0) ? due_cycle(edge_time(joining, first_marker - 8)) + reset_cycles : -1;
+    gone_start = (gone_lane >= 0) ? due_cycle(edge_time(gone_lane, gone_sample)) : -1;
 
     loss = -1;
     marker_sent = -1;
@@ -226,14 +235,14 @@ module lead_tb;
 
       // losses of the stopped lanes and of the joining lane
       for (int lane = 0; lane < 4; lane++) begin
-        if (!event_lost[lane] || valid_sample < 0 || lane == held) continue;
+        if (!event_lost[lane] || valid_sample < 0 || lane == held || lane == gone_lane) continue;
         if (lane == joining && marker_sent >= 0 && joining_lost < 0) joining_lost = cycle;
         if (lane != joining && lost_at[lane] < 0) lost_at[lane] = cycle;
       end
       if (loss < 0) begin
         loss = cycle;
         for (int lane = 0; lane < 4; lane++)
-          if (lane != joining && lane != held && lost_at[lane] < 0) loss = -1;
+          if (lane != joining && lane != held && lane != gone_lane && lost_at[lane] < 0) loss = -1;
       end
       if (s1 >= 0 && cycle > c1 + 20) break;
 
@@ -247,6 +256,7 @@ module lead_tb;
         sample = next[lane];
         next[lane]++;
         if (lane == held) continue;
+        if (lane == gone_lane && sample >= gone_sample) continue;
         if (lane == joining && sample >= marker - 8 - absence && sample <= marker - 5) continue;
         if (lane == joining && sample <= first_marker - 5) continue;
         if (lane != joining && edge_time(lane, sample) >= stop_time) continue;
@@ -256,6 +266,7 @@ module lead_tb;
         if (lane == joining && sample == marker) marker_sent = cycle;
       end
       lane_reset[joining] = ((cycle >= reset_start) && (cycle < reset_end)) || (cycle < first_end);
+      if (gone_lane >= 0) lane_reset[gone_lane] = (cycle >= gone_start);
     end
     word_valid = 4'd0;
     lane_reset = 4'd0;
@@ -266,7 +277,7 @@ module lead_tb;
     made = (loss >= 0) && (marker_sent >= 0) && (early_sets > 0) && !marker_left && !joined &&
            (joining_lost >= 0) && (joining_lost <= loss + 1) && (s0 >= 0) && (s1 >= 0) && (c1 > loss + refusal);
     for (int lane = 0; lane < 4; lane++)
-      if (lane != joining && lane != held && lost_at[lane] >= 0 && lost_at[lane] < stop_cycle) made = 1'b0;
+      if (lane != joining && lane != held && lane != gone_lane && lost_at[lane] >= 0 && lost_at[lane] < stop_cycle) made = 1'b0;
     withheld = made && (first_gap * 16 > 3 * timebase_period / 2);
     added = made && (burst > 0);
 
@@ -274,20 +285,25 @@ module lead_tb;
     step_runs++;
     if (errors != 0) verdict = "sets out of order";
     else if (!made) verdict = "not made";
-    else if (n1 - n0 != s1 - s0) verdict = "wrong";
+    else if (n1 - n0 != s1 - s0 && !(step_allows_one && (n1 - n0 - s1 + s0 == 1 || n1 - n0 - s1 + s0 == -1))) verdict = "wrong";
+    else if (n1 - n0 != s1 - s0) verdict = "one tick off";
     else if (skipped != 0) verdict = "ticks off away from the loss";
     else verdict = "ok";
     if (withheld) step_withheld++;
     if (added) step_added++;
     $display("step %s, lane %0d joining %0d ahead%s, phases %0.2f %0.2f %0.2f %0.2f, stop %0.1f, bad %s%s: lost in cycle %0d, joining lane in %0d, set %0d at tick %0d, set %0d at tick %0d in cycle %0d, %0d ticks for %0d samples, first tick %0d cycles after the loss, %0d back to back, %s",
              step_name, joining, distance,
+             (first_marker == marker && gone_lane >= 0) ? $sformatf(" for the first time with lane %0d stopped %0d ahead", gone_lane, gone_ahead) :
              (first_marker == marker) ? " for the first time" :
              (first_marker >= 0) ? $sformatf(" after a first join at %0d", first_marker) :
-             (absence > 0) ? $sformatf(" after %0d samples away", absence) : "",
+             (absence > 0 && gone_lane >= 0) ? $sformatf(" after %0d samples away with lane %0d stopped %0d ahead", absence, gone_lane, gone_ahead) :
+             (absence > 0) ? $sformatf(" after %0d samples away", absence) :
+             (gone_lane >= 0) ? $sformatf(" with lane %0d stopped %0d ahead", gone_lane, gone_ahead) : "",
              phase[0], phase[1], phase[2], phase[3], stop_after,
              bad_marker ? "marker" : "-", (bad_sample >= 0) ? $sformatf(" and %0d in lane %0d", bad_sample, bad_lane) : "",
              loss, joining_lost, s0, n0, s1, n1, c1, n1 - n0, s1 - s0, first_gap, burst, verdict);
-    if (verdict != "ok") begin
+    if (verdict == "one tick off") step_near++;
+    if (verdict != "ok" && verdict != "one tick off") begin
       failures++;
       step_failures++;
       if (step_failures <= 6) failed_runs = {failed_runs, $sformatf(" %0d/%0d/%0.1f/%0.2f", joining, distance, stop_after, base)};
@@ -300,6 +316,8 @@ module lead_tb;
     step_failures = 0;
     step_withheld = 0;
     step_added = 0;
+    step_near = 0;
+    step_allows_one = 1'b0;
     failed_runs = "";
   endtask
 
@@ -311,8 +329,9 @@ module lead_tb;
       failures++;
       $display("FAIL lead: step %s, %s", step_name, missing);
     end else begin
-      $display("PASS lead: step %s, %0d runs, one tick per sample across the loss, ticks withheld in %0d, issued back to back in %0d",
-               step_name, step_runs, step_withheld, step_added);
+      $display("PASS lead: step %s, %0d runs, one tick per sample across the loss%s, ticks withheld in %0d, issued back to back in %0d",
+               step_name, step_runs, step_allows_one ? $sformatf(" within one tick, %0d one tick off", step_near) : "",
+               step_withheld, step_added);
     end
   endtask
 
@@ -452,6 +471,55 @@ module lead_tb;
                  0.6 * spread(run, 3) - 0.3, SAMPLE_NS, MARKER + FRAME * (4 + run % 5), 1'b1, -1, -1, stop, 0, MARKER);
         run++;
       end
+    end_step(step_withheld > 0, "no loss with ticks withheld");
+
+    // A lane gone_ahead samples ahead of the joining lane aligns with the others and then stops for
+    // good, so its lead stays in the lag. The joining lane then rejoins, after a short reset or in
+    // every other run after 1,600 to 2,400 samples away, or, held in reset from the core reset,
+    // joins for the first time, and its catch-up is lost with a bad marker in the lanes still
+    // running. Two runs in five have the lane clocks 300 ppm fast or slow.
+    begin_step("i");
+    run = 0;
+    for (int distance = 2; distance <= 10; distance++)
+      for (int ahead = 1; ahead <= 11 - distance; ahead++)
+        for (int first = 0; first <= 1; first++) begin
+          gone_lane = (run % 4 + 2) % 4;
+          gone_ahead = ahead;
+          gone_sample = 3 * FRAME + (run * 13) % FRAME;
+          absence = (!first && (run / 2) % 2 == 1) ? 1600 + (run * 293) % 801 : 0;
+          marker_at = (absence > 0) ? FRAME * ((absence + 8 + 4 * FRAME + 100) / FRAME + 1) : 8 * FRAME;
+          lane_ns = (run % 5 == 2) ? SAMPLE_NS * 1.0003 : (run % 5 == 4) ? SAMPLE_NS * 0.9997 : SAMPLE_NS;
+          stop_at = distance + 1.5 + run % (12 - distance);
+          run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+                   0.6 * spread(run, 3) - 0.3, lane_ns, marker_at, 1'b1, -1, -1, stop_at, absence,
+                   first ? marker_at : -1);
+          run++;
+        end
+    gone_lane = -1;
+    end_step(step_withheld > 0, "no loss with ticks withheld");
+
+    // The joining lane leaves first, behind a lane gone_ahead samples ahead of it, which stops for
+    // good while the joining lane is away for 1,600 to 2,400 samples. The joining lane's lead on
+    // the lanes still running is then nowhere in the lag, and the refusal takes it from how far
+    // the joining lane's last marker trailed the stopped lane's, in whole cycles, so a run may be
+    // one tick off.
+    begin_step("j");
+    step_allows_one = 1'b1;
+    run = 0;
+    for (int distance = 2; distance <= 10; distance++)
+      for (int ahead = 1; ahead <= 11 - distance; ahead++) begin
+        absence = 1600 + (run * 293) % 801;
+        marker_at = FRAME * ((absence + 8 + 3 * FRAME) / FRAME + 1);
+        gone_lane = (run % 4 + 2) % 4;
+        gone_ahead = ahead;
+        gone_sample = marker_at - 8 - absence + 200 + (run * 37) % (absence - 400);
+        lane_ns = (run % 5 == 2) ? SAMPLE_NS * 1.0003 : (run % 5 == 4) ? SAMPLE_NS * 0.9997 : SAMPLE_NS;
+        stop_at = distance + 1.5 + run % (12 - distance);
+        run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+                 0.6 * spread(run, 3) - 0.3, lane_ns, marker_at, 1'b1, -1, -1, stop_at, absence, -1);
+        run++;
+      end
+    gone_lane = -1;
     end_step(step_withheld > 0, "no loss with ticks withheld");
 
     if (failures == 0) $display("LEAD PASS: %0d runs", runs);
