@@ -1,11 +1,12 @@
 # settings of release 1.7, over release 1.0's in flow/config.mk
 
 # floorplan
-# The hold queue and the lead hold in deskew take the start area to 53.2% of
-# the outline that release 1.0 froze for its place in the chip, which no
-# later netlist of the release can grow. The floorplan's band, and with it
-# those of the floorplan and utilization checks, is 1.5 points in place of 1.
-export UTILIZATION_TOLERANCE = 1.5
+# The hold queue, the lead hold and the stopped lanes' leads in deskew take
+# the start area to 53.6% of the outline that release 1.0 froze for its place
+# in the chip, which no later netlist of the release can grow. The
+# floorplan's band, and with it those of the floorplan and utilization
+# checks, is 2 points in place of 1.
+export UTILIZATION_TOLERANCE = 2.0
 
 # The 100 um gap between the two upper field-correction banks is the one way
 # north and south between them, and its rows hold only a 20 um strip under a
@@ -41,3 +42,12 @@ export HOLD_SETUP_LOSS = 0.010
 # the strap's whole 7.2 um gcell, as in release 1.4, so no cell pins draw
 # wires into the gcells whose tracks the via stacks have taken.
 export STRAP_KEEPOUT = 2.4
+
+# global routing
+# With the stopped lanes' leads in deskew, the first global route went two
+# tracks over the adjusted capacity at two gcells of the lane strip, where
+# the leaf nets of the lane 1 and lane 2 clocks cross it beside two data
+# nets, with free tracks left on the layers. As in release 1.4, the global
+# routes are not weighted by slack, so the router moves the nets off those
+# gcells.
+export GROUTE_TIMING_DRIVEN = 0
