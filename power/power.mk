@@ -60,9 +60,9 @@ POWER_FLOW_MAKE = $(MAKE) BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" DESIGN_J
                   TABLES_DIR=doc/generated/power \
                   MUTANT_CASES="tests/cases/power_mutant_deskew_set_sample_always.patch tests/cases/power_mutant_deskew_marker_held_reset.patch" \
                   MUTANT_BAD=tests/cases/power_mutant_deskew_set_sample_never.patch
-POWER_MAKE      = $(POWER_FLOW_MAKE) HOLD_DB=$(POWER_SPARE_DB) HOLD_SPEF=$(POWER_SPARE_SPEF) \
+POWER_MAKE      = $(POWER_FLOW_MAKE) HOLD_DB=$(POWER_TRIM_DB) HOLD_SPEF=$(POWER_TRIM_SPEF) \
                   SCAN_CHAIN_REPORT=$(POWER_SPARE_CHAINS) LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco metal spare power" \
-                  SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) -o $(POWER_SPARE_DB)
+                  SPARE_CLOCK_GATE=$(POWER_SPARE_GATE) -o $(POWER_TRIM_DB)
 
 # every spare group's flops behind a clock gate of the group's own
 POWER_SPARE_GATE = sg13g2_slgcp_1
@@ -146,11 +146,38 @@ $(POWER_SPARE_DB): $(POWER_SPARE_DIR)/inputs.md5
 
 power-spare: $(POWER_SPARE_DB)
 
+# An ECO on the spare stage's routed layout takes out the clock buffers that
+# the tree put under spare groups' gates and that drive nothing once the
+# stage hangs the flops on the gates (power/trim.tcl, DR-115).
+POWER_TRIM_DIR      = $(POWER_BUILD)/trim
+POWER_TRIM_DB       = $(POWER_TRIM_DIR)/$(DESIGN_NAME).odb
+POWER_TRIM_DEF      = $(POWER_TRIM_DIR)/$(DESIGN_NAME).def
+POWER_TRIM_SPEF     = $(POWER_TRIM_DIR)/$(DESIGN_NAME).spef
+POWER_TRIM_INPUTS   = $(POWER_SPARE_DB) $(POWER_SPARE_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl \
+                      power/trim.tcl $(TECH_LEF)
+POWER_TRIM_SETTINGS = HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLOW_CAPACITANCE \
+                      FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
+
+$(POWER_TRIM_DIR)/inputs.md5: $(POWER_SPARE_DB) FORCE
+	$(call update_stamp,$(POWER_TRIM_INPUTS),$(POWER_TRIM_SETTINGS))
+
+$(POWER_TRIM_DB): $(POWER_TRIM_DIR)/inputs.md5
+	@mkdir -p $(POWER_TRIM_DIR) $(POWER_BUILD)/logs $(POWER_BUILD)/reports
+	@start=$$(date +%s); \
+	TRIM_START_DB=$(POWER_SPARE_DB) TRIM_START_SPEF=$(POWER_SPARE_SPEF) TRIM_DB=$(POWER_TRIM_DB) TRIM_DEF=$(POWER_TRIM_DEF) \
+	TRIM_SPEF=$(POWER_TRIM_SPEF) REPORTS=$(POWER_BUILD)/reports \
+	    $(RUN_PNR) power/trim.tcl > $(POWER_BUILD)/logs/trim.log 2>&1 || { tail -30 $(POWER_BUILD)/logs/trim.log; exit 1; }; \
+	echo "trim: $$(( $$(date +%s) - start )) s" | tee -a $(POWER_BUILD)/logs/times.txt
+	@grep "^start:\|^TRIM\|^PASS\|^FAIL" $(POWER_BUILD)/logs/trim.log
+
+.PHONY: power-trim
+power-trim: $(POWER_TRIM_DB)
+
 # database, netlist, DEF, GDS and picture of release 1.7
 POWER_FINAL_DEF = $(POWER_BUILD)/final/$(DESIGN_NAME).def
 POWER_FINAL_NETLIST = $(POWER_BUILD)/final/$(DESIGN_NAME).v
 
-$(POWER_FINAL_DEF): $(POWER_SPARE_DB)
+$(POWER_FINAL_DEF): $(POWER_TRIM_DB)
 	rm -rf $(POWER_BUILD)/final $(POWER_BUILD)/images $(POWER_BUILD)/checks $(POWER_BUILD)/views $(POWER_BUILD)/views_check
 	$(POWER_MAKE) final
 
