@@ -166,4 +166,4 @@ A configuration packet takes both its words and then waits, with ``traj_ready`` 
 Position tags after a lost catch-up
 -----------------------------------
 
-When every aligned lane is lost while a lane is rejoining ahead of them on a frame marker with a parity error in every aligned lane, releases 1.0, 1.1, 1.3 and 1.5 leave the position tags of all later sample sets shifted until the next core reset, by up to about 24 sets, and a catch-up cut short by the loss shifts them by the sets not caught up. Release 1.6 keeps them within one set in the first case at some lane phases and up to 3 sets late at others. Releases 1.4 and 1.7 keep them on the earliest lane's schedule after every loss during a catch-up, with or without parity errors and wherever those fall, however long the rejoining lane was away, provided that it was aligned with the other three before it left and that it realigns first. They do the same for a lane that joins for the first time since a core reset when its marker has a parity error in every aligned lane. After the loss they send up to 14 more sets without a valid lane, one per cycle, or up to 14 fewer in the 42 cycles after it (52 at 7.143 ns), and release 1.6 up to 13 fewer. The ports, the stream formats and the trailers are the same in every release: a trailer counts the lost lanes and the parity errors, and no field shows the shift or its correction (*Kangtega-MPM specification*, sections Known limitations, Lead after a lost catch-up and Release 1.6).
+When every aligned lane is lost while a lane is rejoining ahead of them on a frame marker with a parity error in every aligned lane, releases 1.0, 1.1, 1.3 and 1.5 leave the position tags of all later sample sets shifted until the next core reset, by up to about 24 sets, and a catch-up cut short by the loss shifts them by the sets not caught up. Release 1.6 keeps them within one set in the first case at some lane phases and up to 3 sets late at others. Releases 1.4 and 1.7 keep them on the earliest running lane's schedule after every loss during a catch-up, with or without parity errors and wherever those fall, however long the rejoining lane was away, provided that, before it left, it was aligned with each other lane that is not held in lane reset from then on, and that it realigns first. They do the same for a lane that joins for the first time since a core reset when its marker has a parity error in every aligned lane. A lane held in lane reset for good, as when a sensor head fails, adds nothing to either. Where the rejoining lane left behind an aligned lane that was then held in lane reset for good while it was away, they keep the tags within one set. After the loss they send up to 14 more sets without a valid lane, one per cycle, or up to 14 fewer in the 42 cycles after it (52 at 7.143 ns), and release 1.6 up to 13 fewer. The ports, the stream formats and the trailers are the same in every release: a trailer counts the lost lanes and the parity errors, and no field shows the shift or its correction (*Kangtega-MPM specification*, sections Known limitations, Lead after a lost catch-up and Release 1.6).

@@ -337,12 +337,12 @@ A lane lost for silence or an overflow flag takes no part in the release of that
 
 A running lane delivers a word every 2 or 3 cycles, one more when a synchronizer resolves late, so it never reaches 4 silent cycles. A lane clock that misses even one edge leaves a gap of about 5.9 cycles, and the lane is lost before its next word can join the wrong set. A JOINING lane that falls silent for 4 cycles or delivers a flagged word drops its marker and becomes UNALIGNED with no event. A lane whose ``lane_reset`` is high becomes UNALIGNED, its FIFO is flushed and its words are ignored, and a lane reset is never counted as lost.
 
-While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. After a loss during a catch-up, releases 1.4 and 1.7 add the schedule lag to the timebase (Lead after a lost catch-up), and release 1.6 withholds a count of its own (Release 1.6).
+While no lane is ALIGNED, and while the ALIGNED lanes have not yet released a set since aligning, ticks come from the timebase. The timebase is an accumulator that adds 16 per core cycle, saturates at 1,023 and is cleared by every release. While it is in charge, each cycle in which it holds ``TIMEBASE_PERIOD`` (47 at 8.51 ns) or more issues a tick with ``set_valid`` = 0 and subtracts it, which gives 16 ticks every 47 cycles, the nominal sample rate. Because the accumulator counts from the last release, every tick owed since then is issued, one per cycle, when the last lane is lost, and the ticks then continue at the nominal rate. With all lanes stopped, 200 ± 1 ticks are issued in 200 sample periods. Ticks never stop. After a loss during a catch-up, releases 1.4 and 1.7 add the schedule lag, less the joining lane's trail, to the timebase (Lead after a lost catch-up), and release 1.6 withholds a count of its own (Release 1.6).
 
 Lead after a lost catch-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When every ALIGNED lane is lost during a catch-up, the timebase's ticks start from a release that is off the earliest lane's schedule. The release is ahead of it when the catch-up has run past the marker set, and behind it when the loss comes before the catch-up is done. Releases 1.4 and 1.7 keep that offset as a time, the schedule lag, and the refusal adds it to the timebase. These registers in ``deskew`` serve it. The core reset clears each of them, but sets ``lag_low`` to 1,023 and ``anchor_due`` to 1. The timebase is signed:
+When every ALIGNED lane is lost during a catch-up, the timebase's ticks start from a release that is off the earliest lane's schedule. The release is ahead of it when the catch-up has run past the marker set, and behind it when the loss comes before the catch-up is done. Releases 1.4 and 1.7 keep that offset as a time, the schedule lag, and the refusal adds it to the timebase, less the part that belongs to lanes other than the joining lane. These registers in ``deskew`` serve it. The core reset clears each of them, but sets ``lag_low`` to 1,023, ``marker_cycles`` to 63 and ``anchor_due`` and ``base_due`` to 1. The timebase is signed:
 
 ==================  ===========  ==============================================================
 Register            Bits         Function
@@ -364,6 +364,16 @@ Register            Bits         Function
 ``lead_found``      1            ``join_lead`` has met that error
 ``lead_unplaced``   1            the lane joining at that error was not in ``lanes_placed``
 ``was_joining``     1            a lane was JOINING in the cycle before
+``lag_base``        11, signed   the lag's floor before the first lane left since the lag was
+                                 cleared
+``base_due``        1            ``lag_base`` is still to be taken
+``marker_cycles``   6            cycles since the first marker of the frame in an ALIGNED lane,
+                                 up to 63
+``lane_trail``      4 x 11,      for each lane while it is ALIGNED, how far its last marker
+                    signed       trailed the first of its frame, and after it left that plus
+                                 the rise of the lag's floor
+``join_base``       11, signed   what the refusal takes out of the lag for the lane that last
+                                 started JOINING
 ``timebase``        11, signed   the timebase, which a negative lag takes below zero
 ==================  ===========  ==============================================================
 
@@ -373,14 +383,16 @@ The lag also takes up the rate error of the timebase (75 ppm at 8.51 ns, 20 ppm 
 
 A lane that has not been ALIGNED at a release since the core reset has no lead in the lag. ``join_lead`` is loaded with 24 in the first cycle in which a lane is JOINING and adds 16 in each cycle after it, up to the first word with a parity error in an ALIGNED lane, and is limited to 14 sets. With the marker's parity broken in every ALIGNED lane that word is the marker, so the count is the joining lane's lead in steps, whole cycles from its marker's arrival to the marker's, and half a cycle more. ``lead_unplaced`` records whether the lane then joining was outside ``lanes_placed``. Both are kept until a lane next starts JOINING, so that they hold when the joining lane is dropped before the refusal. The half cycle puts the count in the middle of the offsets at which every first-join run of deskew's own bench at 8.51 ns gives one tick per sample, from 4 to 12 steps (*Runs*, run 36).
 
-In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag``, and plus ``join_lead`` when ``lead_found`` and ``lead_unplaced`` are both set, saturated at 1,023. A positive sum then issues the missing ticks one per cycle, and a negative one holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench in *Runs*, run 36, finds them on it, but for one first join at 8.51 ns, which is one set late.
+The lag holds the lead of every lane that has left since it was last cleared, for as long as the lane is away, and a lane that stops for good keeps its lead in the lag, which the refusal leaves out. The refusal adds only the joining lane's own lead and catch-up, so it takes out ``join_base``: how far the joining lane trailed the lag's reference when it started JOINING. For a lane that left, that is how far its last marker trailed the first marker of the same frame in an ALIGNED lane while it was ALIGNED, plus the rise of the lag's floor at the first release after it left, and for a first join it is the floor's rise. ``join_base`` is loaded in the first cycle in which a lane is JOINING and kept until a lane next starts JOINING. The lag's floor is ``lag_anchor``, or while ``anchor_due`` is set the lesser of ``lag_low`` and ``schedule_lag``. Its rise is the floor less ``lag_base``, the floor taken at the first release after the first lane left since the lag was cleared, before that release adds the lane's lead, so the rise is zero until a lane has left. While a lane is ALIGNED, its ``lane_trail`` holds how far its last marker trailed the first marker of the same frame in an ALIGNED lane: ``marker_cycles`` counts the cycles from that first marker up to 63, and each later marker takes 16 steps a cycle less half a cycle, the first zero. At the first release after the lane leaves, its ``lane_trail`` adds the floor's rise. It is zeroed for a lane that is ALIGNED at a release after one at which it was not, and for every lane that is not ALIGNED when the lag is cleared. For a lane that rejoins, ``join_base`` is its ``lane_trail``, with the floor's rise added when the lane starts JOINING before the first release after it left. For a lane outside ``lanes_placed`` it is the floor's rise, and ``join_lead`` places the lane. So the lead that a lane away, or stopped for good, holds in the lag adds nothing to another lane's refusal, and a lane that left behind another ALIGNED lane keeps the time by which it trailed that lane. The markers of one frame reach the ALIGNED lanes within 14 sample periods, under 63 cycles at either period, and the next frame's first marker comes at least 34 sample periods later. Where two lanes start JOINING in the same cycle, the lower-numbered one is taken.
 
-The reference is the schedule of the earliest lane that has been ALIGNED since the last release with all four lanes ALIGNED, or since the core reset. This gives these limits:
+In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag`` less ``join_base``, and plus ``join_lead`` when ``lead_found`` and ``lead_unplaced`` are both set, limited to -1,024 and 1,023. A positive sum then issues the missing ticks one per cycle, and a negative one holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench in *Runs*, run 37, finds them on it, but for one first join at 8.51 ns, which is one set late.
+
+The lag's reference is the schedule of the earliest lane that has been ALIGNED since the last release with all four lanes ALIGNED, or since the core reset. Through ``join_base`` the refusal refers to the joining lane's own schedule, placed from the lag's reference. This gives these limits:
 
 - A lane that joins for the first time since a core reset is placed by a parity error on its marker in every ALIGNED lane. With a good marker, or another word with bad parity in an ALIGNED lane between its marker and the marker's arrival in those lanes, it is placed by that word or not at all, and after a loss during its catch-up the tags are off by up to its lead.
 - A lane whose latency changed while it was away is placed by its old lead.
-- A lane that stops for good keeps its lead in the lag until the next release with all four lanes ALIGNED. After a loss during another lane's catch-up the ticks keep the stopped lane's schedule.
-- After the loss the ticks keep time. Where the first lane to realign is not the earliest lane, the tags follow that lane's schedule.
+- A lane that left behind another ALIGNED lane is placed by how far its last marker trailed that lane's, in whole cycles, so the ticks after a loss during its catch-up may be one off. Where the earliest lane's marker had a parity error in that frame, it is placed from the next lane's marker.
+- After the loss the ticks keep time. Where the first lane to realign is not the earliest lane, the tags follow that lane's schedule. A lane that was away then has no lead in the lag, which that realignment clears, so after a loss during its catch-up the tags are off by up to its lead.
 
 Trajectory parser
 ~~~~~~~~~~~~~~~~~
@@ -631,7 +643,7 @@ Note that while such a lane catches up on a marker with a parity error, the boun
 
 The same drop, and the refusal, apply without any parity error whenever every ALIGNED lane is lost while a lane is JOINING and none of them holds a marker: for a lane that rejoins ahead of them before its marker has reached any of them, and for a lane that rejoins behind the earliest of them when that lane was lost before the others, holding the marker. Such a lane would be right to align alone, but deskew cannot tell this case from the parity case, so its samples of that frame are missing and counted as one lost-lane event, and so are those of a lane whose marker falls in the refusal. Release 1.0 let such a lane become ALIGNED at once, and in the parity case that released up to 24 instants a second time (a lane rejoining 12 samples behind), or 11 with the aligned lanes lost during the catch-up of a lane one sample ahead.
 
-The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for releases 1.0, 1.1, 1.3 and 1.5. Releases 1.4 and 1.7 keep the tags on the earliest lane's schedule after every such loss, with or without parity errors, within the limits listed in Lead after a lost catch-up. Release 1.6 keeps them within one set at the bench's phase and up to 3 sets late at others, and its other shifts are listed in Release 1.6.
+The ticks that the timebase issues after the last ALIGNED lane is lost count from the last release. During a catch-up that release is off the joining lane's own schedule, so the position tags of every later set are shifted until the next core reset, by the sets caught up less the joining lane's lead d. A catch-up cut short with a good marker shifts them by at most d sets. With the marker's parity broken in every ALIGNED lane, the sets that left early from the marker set on shift them by as many sets: 11 in ``+test=marker_parity``, where the joining lane is one sample ahead, and up to about 24 for a lane rejoining 12 samples behind, the most that left early in the review's cases. No event counts the shift, but the losses that cause it are counted. This holds for releases 1.0, 1.1, 1.3 and 1.5. Releases 1.4 and 1.7 keep the tags on the schedule of the earliest lane still running after every such loss, with or without parity errors, within the limits listed in Lead after a lost catch-up. Release 1.6 keeps them within one set at the bench's phase and up to 3 sets late at others, and its other shifts are listed in Release 1.6.
 
 A lane 13 to 25 samples behind the others never joins while some lane is ALIGNED. Once the last ALIGNED lane is lost it aligns alone at its next marker, and if that marker's set has already left, its sets from the marker on leave a second time, up to its lag less 12 (2 at 15 samples behind, 13 at 25). Lanes that far apart are outside the 12 samples that the sensor heads must keep.
 
@@ -793,7 +805,7 @@ There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``,
 Release 1.4: 140 MHz derivative with split memories
 ---------------------------------------------------
 
-Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's schedule after a lost catch-up (Lead after a lost catch-up), two patches applied after the derivative's (``split/mend.patch``, then ``split/schedule.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, six runs of ``+test=catch_up_phases`` (*Runs*, run 34) and six more of the loss's variations (*Runs*, run 35). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's schedule after a lost catch-up (Lead after a lost catch-up), four patches applied after the derivative's (``split/mend.patch``, ``split/schedule.patch``, ``split/rejoin.patch``, then ``split/stopped.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, six runs of ``+test=catch_up_phases`` (*Runs*, run 34), six more of the loss's variations (*Runs*, run 35), twelve of a long absence and a first join (*Runs*, run 36) and twelve of a rejoin and a first join after another lane stopped for good (*Runs*, run 37). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
 
 Memories
 ~~~~~~~~
@@ -1163,7 +1175,7 @@ A gate hung after routing on the nearest clock branch with a load to spare, as r
 Mend of deskew and the tile start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two patches applied after the clock gates change two units. The first (``power/mend.patch``) replaces release 1.6's count in deskew, and the second (``power/schedule.patch``) replaces that with the schedule lag of release 1.4 (Lead after a lost catch-up), so the tags after such a loss keep the earliest lane's schedule. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the patches themselves are shown by the bench. ``+test=short_tile`` and six ``+test=catch_up_phases`` runs fail on the RTL before the first patch (``make power-mend-base``, *Runs*, run 34), six runs of the loss's variations fail on the RTL before the second (``make power-schedule-base``, *Runs*, run 35), and all pass after them. The first patch adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
+Four patches applied after the clock gates change two units. The first (``power/mend.patch``) replaces release 1.6's count in deskew, the second (``power/schedule.patch``) replaces that with the schedule lag of release 1.4 (Lead after a lost catch-up), so the tags after such a loss keep the earliest lane's schedule, and the third and fourth (``power/rejoin.patch``, ``power/stopped.patch``) carry release 1.4's lead hold and its refusal without the leads of other lanes. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the patches themselves are shown by the bench. ``+test=short_tile`` and six ``+test=catch_up_phases`` runs fail on the RTL before the first patch (``make power-mend-base``, *Runs*, run 34), six runs of the loss's variations fail on the RTL before the second (``make power-schedule-base``, *Runs*, run 35), twelve of a long absence and a first join on the RTL before the third (``make power-rejoin-base``, *Runs*, run 36) and twelve after another lane stopped for good on the RTL before the fourth (``make power-stopped-base``, *Runs*, run 37), and all pass after them. The first patch adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
