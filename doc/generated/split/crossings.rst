@@ -1,39 +1,39 @@
 .. Generated from the routed layout by scripts/crossing_table.tcl (make doc/generated/crossings.rst). Do not edit.
 
-These figures come from the routed layout of commit ``98670b3``, run 36.
+These figures come from the routed layout of commit ``397949a``, run 37.
 
 ====  ==============  ======  ===========  =====  ==========  =====  ======
 Lane  Pointer         Corner  Spread (ns)  Limit  Delay (ns)  Limit  Result
 ====  ==============  ======  ===========  =====  ==========  =====  ======
-0     ``write_gray``  slow    0.170        2.0    0.424       6.0    pass
-0     ``write_gray``  fast    0.074        2.0    0.177       6.0    pass
-0     ``read_gray``   slow    0.311        2.0    0.474       6.0    pass
-0     ``read_gray``   fast    0.133        2.0    0.193       6.0    pass
-1     ``write_gray``  slow    0.286        2.0    0.552       6.0    pass
-1     ``write_gray``  fast    0.108        2.0    0.218       6.0    pass
-1     ``read_gray``   slow    0.295        2.0    0.487       6.0    pass
-1     ``read_gray``   fast    0.126        2.0    0.197       6.0    pass
-2     ``write_gray``  slow    0.151        2.0    0.464       6.0    pass
-2     ``write_gray``  fast    0.063        2.0    0.191       6.0    pass
-2     ``read_gray``   slow    0.284        2.0    0.475       6.0    pass
-2     ``read_gray``   fast    0.122        2.0    0.193       6.0    pass
-3     ``write_gray``  slow    0.159        2.0    0.461       6.0    pass
-3     ``write_gray``  fast    0.061        2.0    0.190       6.0    pass
-3     ``read_gray``   slow    0.279        2.0    0.490       6.0    pass
-3     ``read_gray``   fast    0.123        2.0    0.198       6.0    pass
+0     ``write_gray``  slow    0.166        2.0    0.432       6.0    pass
+0     ``write_gray``  fast    0.068        2.0    0.180       6.0    pass
+0     ``read_gray``   slow    0.284        2.0    0.476       6.0    pass
+0     ``read_gray``   fast    0.126        2.0    0.194       6.0    pass
+1     ``write_gray``  slow    0.163        2.0    0.468       6.0    pass
+1     ``write_gray``  fast    0.069        2.0    0.191       6.0    pass
+1     ``read_gray``   slow    0.326        2.0    0.477       6.0    pass
+1     ``read_gray``   fast    0.139        2.0    0.194       6.0    pass
+2     ``write_gray``  slow    0.173        2.0    0.447       6.0    pass
+2     ``write_gray``  fast    0.069        2.0    0.185       6.0    pass
+2     ``read_gray``   slow    0.344        2.0    0.484       6.0    pass
+2     ``read_gray``   fast    0.145        2.0    0.196       6.0    pass
+3     ``write_gray``  slow    0.180        2.0    0.474       6.0    pass
+3     ``write_gray``  fast    0.071        2.0    0.194       6.0    pass
+3     ``read_gray``   slow    0.371        2.0    0.524       6.0    pass
+3     ``read_gray``   fast    0.153        2.0    0.209       6.0    pass
 ====  ==============  ======  ===========  =====  ==========  =====  ======
 
 ====  ======  =================  ================  =========  ======
 Lane  Corner  Setup margin (ns)  Hold margin (ns)  Limit      Result
 ====  ======  =================  ================  =========  ======
-0     slow    +2.633             +2.347            0 or more  pass
-0     fast    +2.568             +2.690            0 or more  pass
-1     slow    +2.846             +2.117            0 or more  pass
-1     fast    +2.652             +2.595            0 or more  pass
-2     slow    +2.689             +2.469            0 or more  pass
-2     fast    +2.589             +2.738            0 or more  pass
-3     slow    +2.628             +2.504            0 or more  pass
-3     fast    +2.560             +2.756            0 or more  pass
+0     slow    +2.693             +2.399            0 or more  pass
+0     fast    +2.597             +2.710            0 or more  pass
+1     slow    +2.580             +2.367            0 or more  pass
+1     fast    +2.565             +2.679            0 or more  pass
+2     slow    +2.535             +2.435            0 or more  pass
+2     fast    +2.540             +2.715            0 or more  pass
+3     slow    +2.685             +2.419            0 or more  pass
+3     fast    +2.592             +2.721            0 or more  pass
 ====  ======  =================  ================  =========  ======
 
-Worst figures: spread 0.311 / 0.133 ns, delay 0.552 / 0.218 ns, capture setup +2.628 / +2.560 ns, hold +2.117 / +2.595 ns (slow / fast).
+Worst figures: spread 0.371 / 0.153 ns, delay 0.524 / 0.209 ns, capture setup +2.535 / +2.540 ns, hold +2.367 / +2.679 ns (slow / fast).
