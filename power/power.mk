@@ -223,11 +223,12 @@ power-groups-bad: $(POWER_FINAL_DEF)
 	$(call expect_failure,$(POWER_GROUPS_DIR)/broken.log,"^FAIL gates: ")
 
 # Sign-off of release 1.7: the layout and its views, the command, then every
-# own check and broken case, each run even when another fails
+# own check and broken case, each run even when another fails. Release 1.6's
+# layout is the start of the frozen check, which holds the pins and outline.
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
                    power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-stopped-base power-lead power-lead-bad
 
-power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF)
+power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF) $(METAL_FINAL_DEF)
 	$(POWER_MAKE) views-files
 	@status=0; \
 	signoff run $(POWER_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/power || status=1; \

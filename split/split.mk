@@ -126,8 +126,9 @@ SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrap
                    split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-schedule-base split-rejoin-base split-stopped-base split-lead split-lead-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
-# own check and broken case, each run even when another fails
-split-signoff: $(SPLIT_PATCHED)
+# own check and broken case, each run even when another fails. Release 1.0's
+# layout is the start of the frozen check, which holds the ports against it.
+split-signoff: $(SPLIT_PATCHED) $(FINAL_DEF)
 	$(SPLIT_MAKE) final views-files
 	@status=0; \
 	signoff run $(SPLIT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/split || status=1; \
