@@ -661,6 +661,7 @@ ci-split-flow:
 	$(MAKE) split-schedule-base
 	$(MAKE) split-rejoin-base
 	$(MAKE) split-stopped-base
+	$(MAKE) split-trail-base
 	$(MAKE) split-lead
 	$(MAKE) split-lead-bad
 	$(MAKE) split-flow

@@ -12,6 +12,7 @@ POWER_MEND    = power/mend.patch
 POWER_SCHEDULE = power/schedule.patch
 POWER_REJOIN  = power/rejoin.patch
 POWER_STOPPED = power/stopped.patch
+POWER_TRAIL   = power/trail.patch
 POWER_GATED   = $(POWER_BUILD)/gated
 POWER_SOURCES = $(POWER_BUILD)/sources
 POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
@@ -19,8 +20,9 @@ POWER_RTL     = $(addprefix $(POWER_SOURCES)/,$(RTL_FILES))
 # release 1.6's RTL, bench and model with the clock gates applied after
 # release 1.6's change, then the mend of deskew's slip count and of the tile
 # start on a pair still flushing, deskew's schedule lag, the lag's hold of a
-# departed lane's lead and the lead of a first join, and the refusal's own
-# lead of the joining lane without the leads of lanes still away
+# departed lane's lead and the lead of a first join, the refusal's own lead
+# of the joining lane without the leads of lanes still away, and each lane's
+# trail from the earliest lane's marker word whatever its parity
 POWER_GATED_PATCHED = $(POWER_GATED)/patched
 POWER_PATCHED       = $(POWER_SOURCES)/patched
 
@@ -31,7 +33,7 @@ $(POWER_GATED_PATCHED): $(POWER_PATCH) $(METAL_PATCHED)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_GATED) < $(POWER_PATCH)
 	@touch $@
 
-$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_STOPPED) $(POWER_GATED_PATCHED)
+$(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_STOPPED) $(POWER_TRAIL) $(POWER_GATED_PATCHED)
 	@rm -rf $(POWER_SOURCES)
 	@mkdir -p $(POWER_SOURCES)
 	@cp -r $(POWER_GATED)/rtl $(POWER_GATED)/tb $(POWER_GATED)/model $(POWER_SOURCES)/
@@ -39,6 +41,7 @@ $(POWER_PATCHED): $(POWER_MEND) $(POWER_SCHEDULE) $(POWER_REJOIN) $(POWER_STOPPE
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_SCHEDULE)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_REJOIN)
 	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_STOPPED)
+	patch --no-backup-if-mismatch -p1 -d $(POWER_SOURCES) < $(POWER_TRAIL)
 	@touch $@
 
 .PHONY: power-sources
@@ -226,7 +229,8 @@ power-groups-bad: $(POWER_FINAL_DEF)
 # own check and broken case, each run even when another fails. Release 1.6's
 # layout is the start of the frozen check, which holds the pins and outline.
 POWER_OWN_CHECKS = power-duty power-duty-bad power-proofs power-proofs-bad power-lef power-lef-bad power-counter \
-                   power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-stopped-base power-lead power-lead-bad
+                   power-counter-bad power-mend-base power-schedule-base power-rejoin-base power-stopped-base power-trail-base \
+                   power-lead power-lead-bad
 
 power-signoff: $(POWER_PATCHED) $(POWER_FINAL_DEF) $(METAL_FINAL_DEF)
 	$(POWER_MAKE) views-files
@@ -292,6 +296,7 @@ power-schedule-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_SCHEDULE_BASE)/sources
 	@mkdir -p $(POWER_SCHEDULE_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_REJOIN)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_SCHEDULE_BASE)/sources < $(POWER_SCHEDULE)
@@ -306,6 +311,7 @@ power-rejoin-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_REJOIN_BASE)/sources
 	@mkdir -p $(POWER_REJOIN_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_REJOIN_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_REJOIN_BASE)/sources < $(POWER_REJOIN)
 	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_REJOIN_BASE)/sources/rtl/deskew.v,$(POWER_REJOIN_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +\(away=\|first\))
@@ -320,8 +326,22 @@ power-stopped-base: $(POWER_PATCHED)
 	@rm -rf $(POWER_STOPPED_BASE)/sources
 	@mkdir -p $(POWER_STOPPED_BASE)/sources
 	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_STOPPED_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_STOPPED_BASE)/sources < $(POWER_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_STOPPED_BASE)/sources < $(POWER_STOPPED)
 	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_STOPPED_BASE)/sources/rtl/deskew.v,$(POWER_STOPPED_BASE),$(call power_rejected,"tags [0-9]* sets [a-z]* against the pairing"),phases +gone=)
+
+# The runs of a rejoin after the joining lane left behind a lane whose marker
+# had bad parity and that then stopped for good, on deskew as the
+# stopped-lane mend left it, where each must fail with the tags off
+POWER_TRAIL_BASE = $(POWER_BUILD)/trail_base
+
+.PHONY: power-trail-base
+power-trail-base: $(POWER_PATCHED)
+	@rm -rf $(POWER_TRAIL_BASE)/sources
+	@mkdir -p $(POWER_TRAIL_BASE)/sources
+	@cp -r $(POWER_SOURCES)/rtl $(POWER_SOURCES)/tb $(POWER_TRAIL_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(POWER_TRAIL_BASE)/sources < $(POWER_TRAIL)
+	$(call power_runs,$(filter-out %/deskew.v,$(POWER_RTL)) $(POWER_TRAIL_BASE)/sources/rtl/deskew.v,$(POWER_TRAIL_BASE),$(call power_rejected,"^ERROR .* tags [0-9]* sets [a-z]* against the pairing"),phases +bad_marker)
 
 # any rule of the flow in release 1.7's build folder, e.g. make power-make-image
 power-make-%: $(POWER_PATCHED)
@@ -364,6 +384,7 @@ ci-power-flow:
 	$(MAKE) power-schedule-base
 	$(MAKE) power-rejoin-base
 	$(MAKE) power-stopped-base
+	$(MAKE) power-trail-base
 	$(MAKE) power-lead
 	$(MAKE) power-lead-bad
 	$(MAKE) power-counter

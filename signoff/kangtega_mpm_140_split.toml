@@ -43,9 +43,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # then twice for each variation of the loss: a second parity error, one
 # earlier in the frame, and none. Then each kind of loss comes after the
 # joining lane was away for 1,600 or 2,400 samples, and four first joins
-# since the core reset follow, at leads of 3 to 11 samples. Last come six
+# since the core reset follow, at leads of 3 to 11 samples. Then come six
 # rejoins and six first joins after a lane 2 to 9 samples ahead of the
-# joining lane stopped for good.
+# joining lane stopped for good. The last ten are rejoins after the joining
+# lane left behind a lane 2 to 5 samples ahead of it whose marker had bad
+# parity and that then stopped for good, four of them with that marker in
+# the joining lane's first frame after aligning.
 [[extra_bench]]
 top = "kangtega_mpm_tb"
 files = ["build/kangtega_mpm_140_split/sources/model/kangtega_model_pkg.sv",
@@ -89,7 +92,17 @@ plusargs = ["+test=split +seed=12 +period_ns=7.143", "+test=limits +seed=13 +per
             "+test=catch_up_phases +gone=2 +ahead=4 +first +seed=21 +phase=0.75 +joiner=3 +lead=6 +stop=10.2 +period_ns=7.143",
             "+test=catch_up_phases +gone=2 +ahead=2 +first +seed=34 +phase=random +joiner=3 +lead=9 +stop=11.5 +period_ns=7.143",
             "+test=catch_up_phases +gone=2 +ahead=8 +first +seed=35 +phase=random +joiner=3 +lead=3 +stop=12.5 +period_ns=7.143",
-            "+test=catch_up_phases +gone=3 +ahead=2 +first +seed=21 +phase=0.55 +joiner=2 +lead=3 +stop=4.5 +period_ns=7.143"]
+            "+test=catch_up_phases +gone=3 +ahead=2 +first +seed=21 +phase=0.55 +joiner=2 +lead=3 +stop=4.5 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=2 +ahead=3 +seed=34 +phase=random +joiner=3 +lead=5 +stop=8.9 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=2 +ahead=2 +seed=35 +phase=random +joiner=3 +lead=8 +stop=11.0 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=3 +ahead=5 +seed=21 +phase=random +joiner=2 +lead=3 +stop=6.8 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=3 +ahead=2 +seed=21 +phase=0.10 +joiner=2 +lead=9 +stop=12.3 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=2 +ahead=3 +seed=21 +phase=0.55 +joiner=3 +lead=8 +stop=10.5 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +gone=3 +ahead=4 +seed=21 +phase=0.20 +joiner=2 +lead=6 +stop=9.5 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +just_aligned +gone=2 +ahead=3 +seed=34 +phase=random +joiner=3 +lead=5 +stop=8.9 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +just_aligned +gone=3 +ahead=4 +seed=21 +phase=0.75 +joiner=2 +lead=7 +stop=11.0 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +just_aligned +gone=2 +ahead=5 +seed=35 +phase=random +joiner=3 +lead=4 +stop=7.5 +period_ns=7.143",
+            "+test=catch_up_phases +bad_marker +just_aligned +gone=3 +ahead=2 +seed=21 +phase=0.10 +joiner=2 +lead=3 +stop=6.0 +period_ns=7.143"]
 
 [[crossing]]
 scheme = "synchroniser"

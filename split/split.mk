@@ -12,6 +12,7 @@ SPLIT_MEND    = split/mend.patch
 SPLIT_SCHEDULE = split/schedule.patch
 SPLIT_REJOIN  = split/rejoin.patch
 SPLIT_STOPPED = split/stopped.patch
+SPLIT_TRAIL   = split/trail.patch
 SPLIT_SOURCES = $(SPLIT_BUILD)/sources
 SPLIT_NEW_RTL = rtl/sram_1p_256x64.v rtl/sram_2p_256x32.v
 SPLIT_RTL     = $(addprefix $(SPLIT_SOURCES)/,$(sort $(RTL_FILES) $(SPLIT_NEW_RTL)))
@@ -19,11 +20,12 @@ SPLIT_RTL     = $(addprefix $(SPLIT_SOURCES)/,$(sort $(RTL_FILES) $(SPLIT_NEW_RT
 # release 1.3's RTL, bench and model with the derivative's change applied
 # after release 1.1's and release 1.3's, then the mend of deskew's slip
 # count after a lost catch-up, deskew's schedule lag, the lag's hold of a
-# departed lane's lead and the lead of a first join, and the refusal's own
-# lead of the joining lane without the leads of lanes still away
+# departed lane's lead and the lead of a first join, the refusal's own lead
+# of the joining lane without the leads of lanes still away, and each lane's
+# trail from the earliest lane's marker word whatever its parity
 SPLIT_PATCHED = $(SPLIT_SOURCES)/patched
 
-$(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN) $(SPLIT_STOPPED) $(GRADE_PATCHED)
+$(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN) $(SPLIT_STOPPED) $(SPLIT_TRAIL) $(GRADE_PATCHED)
 	@rm -rf $(SPLIT_SOURCES)
 	@mkdir -p $(SPLIT_SOURCES)
 	@cp -r $(GRADE_SOURCES)/rtl $(GRADE_SOURCES)/tb $(GRADE_SOURCES)/model $(SPLIT_SOURCES)/
@@ -32,6 +34,7 @@ $(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_SCHEDULE)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_REJOIN)
 	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_STOPPED)
+	patch --no-backup-if-mismatch -p1 -d $(SPLIT_SOURCES) < $(SPLIT_TRAIL)
 	@touch $@
 
 .PHONY: split-sources
@@ -123,7 +126,8 @@ split-access-times:
 
 # the derivative's own checks beyond the flow's
 SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrappers split-wrappers-bad split-probes \
-                   split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-schedule-base split-rejoin-base split-stopped-base split-lead split-lead-bad
+                   split-probes-bad split-rtl-same split-rtl-same-bad split-mend-base split-schedule-base split-rejoin-base split-stopped-base \
+                   split-trail-base split-lead split-lead-bad
 
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails. Release 1.0's
@@ -255,6 +259,7 @@ split-schedule-base: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_SCHEDULE_BASE)/sources
 	@mkdir -p $(SPLIT_SCHEDULE_BASE)/sources
 	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_SCHEDULE_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_REJOIN)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_SCHEDULE_BASE)/sources < $(SPLIT_SCHEDULE)
@@ -284,6 +289,7 @@ split-rejoin-base: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_REJOIN_BASE)/sources
 	@mkdir -p $(SPLIT_REJOIN_BASE)/sources
 	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_REJOIN_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_REJOIN_BASE)/sources < $(SPLIT_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_REJOIN_BASE)/sources < $(SPLIT_STOPPED)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_REJOIN_BASE)/sources < $(SPLIT_REJOIN)
 	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
@@ -313,6 +319,7 @@ split-stopped-base: $(SPLIT_PATCHED)
 	@rm -rf $(SPLIT_STOPPED_BASE)/sources
 	@mkdir -p $(SPLIT_STOPPED_BASE)/sources
 	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_STOPPED_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_STOPPED_BASE)/sources < $(SPLIT_TRAIL)
 	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_STOPPED_BASE)/sources < $(SPLIT_STOPPED)
 	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
 	status=0; count=0; \
@@ -329,6 +336,34 @@ split-stopped-base: $(SPLIT_PATCHED)
 	done < <(python3 -c 'import tomllib; runs = [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb"))["extra_bench"] \
 	    for run in extra["plusargs"] if "catch_up_phases +gone=" in run]; print("\n".join(runs))'); \
 	[ $$count -gt 0 ] || { echo "FAIL $@: no run with a stopped lane listed"; status=1; }; \
+	exit $$status
+
+# The runs of a rejoin after the joining lane left behind a lane whose marker
+# had bad parity and that then stopped for good, on deskew as the
+# stopped-lane mend left it, where each must fail with the tags off
+SPLIT_TRAIL_BASE = $(SPLIT_BUILD)/trail_base
+
+.PHONY: split-trail-base
+split-trail-base: $(SPLIT_PATCHED)
+	@rm -rf $(SPLIT_TRAIL_BASE)/sources
+	@mkdir -p $(SPLIT_TRAIL_BASE)/sources
+	@cp -r $(SPLIT_SOURCES)/rtl $(SPLIT_SOURCES)/tb $(SPLIT_TRAIL_BASE)/sources/
+	@patch --quiet -R --no-backup-if-mismatch -p1 -d $(SPLIT_TRAIL_BASE)/sources < $(SPLIT_TRAIL)
+	@bench="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SPLIT_DESIGN)"))["bench"]["files"]))')"; \
+	status=0; count=0; \
+	while read -r args; do \
+	    log=$(SPLIT_TRAIL_BASE)/$$(echo "$$args" | tr -c 'A-Za-z0-9=.\n' '_').log; \
+	    $(RUN_SIM) --top kangtega_mpm_tb --seed 1 $(addprefix -D,$(SPLIT_DEFINES)) $(SPLIT_SIM_MODELS) \
+	        $(filter-out %/deskew.v,$(SPLIT_RTL)) $(SPLIT_TRAIL_BASE)/sources/rtl/deskew.v $$bench $$args > $$log 2>&1 || true; \
+	    count=$$((count + 1)); \
+	    if ! tail -1 $$log | grep -q "BENCH PASS" && grep -q "^ERROR .* tags [0-9]* sets [a-z]* against the pairing" $$log; then \
+	        echo "rejected as expected: $$args, $$(grep -o 'tag slips after the losses.*' $$log)"; \
+	    else \
+	        echo "FAIL $@: $$args was not rejected for tags off, see $$log"; status=1; \
+	    fi; \
+	done < <(python3 -c 'import tomllib; runs = [run for extra in tomllib.load(open("$(SPLIT_CONFIG)", "rb"))["extra_bench"] \
+	    for run in extra["plusargs"] if "catch_up_phases +bad_marker" in run]; print("\n".join(runs))'); \
+	[ $$count -gt 0 ] || { echo "FAIL $@: no run with a bad marker listed"; status=1; }; \
 	exit $$status
 
 .PHONY: split-probes split-probes-bad

@@ -522,6 +522,31 @@ module lead_tb;
     gone_lane = -1;
     end_step(step_withheld > 0, "no loss with ticks withheld");
 
+    // As j, but the stopped lane's marker has bad parity in the joining lane's last frame before it
+    // leaves, 6 samples after its own marker, so the frame's first good marker is the joining
+    // lane's or a later one. In every other run that frame is the first after the lanes aligned,
+    // when no earlier trail is held. The stopped lane stops 100 to 300 samples later, and the
+    // joining lane comes back once the bleed has moved the lag by the stopped lane's lead.
+    begin_step("k");
+    step_allows_one = 1'b1;
+    run = 0;
+    for (int distance = 2; distance <= 10; distance++)
+      for (int ahead = 1; ahead <= 11 - distance; ahead++) begin
+        bad_sample = FRAME * ((run % 2 == 0) ? 2 : 3 + run % 4);
+        gone_lane = (run % 4 + 2) % 4;
+        gone_ahead = ahead;
+        gone_sample = bad_sample + 106 + (run * 37) % 201;
+        marker_at = FRAME * ((gone_sample + 16 * timebase_period * ahead + 808) / FRAME + 1);
+        absence = marker_at - 14 - bad_sample;
+        lane_ns = (run % 5 == 2) ? SAMPLE_NS * 1.0003 : (run % 5 == 4) ? SAMPLE_NS * 0.9997 : SAMPLE_NS;
+        stop_at = distance + 1.5 + run % (12 - distance);
+        run_case(run % 4, -1, distance, spread(run, 0), 0.6 * spread(run, 1) - 0.3, 0.6 * spread(run, 2) - 0.3,
+                 0.6 * spread(run, 3) - 0.3, lane_ns, marker_at, 1'b1, gone_lane, bad_sample, stop_at, absence, -1);
+        run++;
+      end
+    gone_lane = -1;
+    end_step(step_withheld > 0, "no loss with ticks withheld");
+
     if (failures == 0) $display("LEAD PASS: %0d runs", runs);
     else $display("LEAD FAIL: %0d of %0d runs or steps wrong", failures, runs);
     $finish;
