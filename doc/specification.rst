@@ -367,11 +367,15 @@ Register            Bits         Function
 ``lag_base``        11, signed   the lag's floor before the first lane left since the lag was
                                  cleared
 ``base_due``        1            ``lag_base`` is still to be taken
-``marker_cycles``   6            cycles since the first marker of the frame in an ALIGNED lane,
-                                 up to 63
-``lane_trail``      4 x 11,      for each lane while it is ALIGNED, how far its last marker
-                    signed       trailed the first of its frame, and after it left that plus
-                                 the rise of the lag's floor
+``marker_cycles``   6            cycles since the frame's first marker with good parity in an
+                                 ALIGNED lane, up to 63
+``marker_slot``     6            the FIFO entry of that marker's word, counted from the head and
+                                 lowered by every release
+``slot_age``        4 x 6        for each ALIGNED lane that held the word of that entry one
+                                 cycle after the marker, the word's age in cycles, plus one
+``lane_trail``      4 x 11,      for each lane while it is ALIGNED, how far its word of the
+                    signed       marker's entry trailed the earliest ALIGNED lane's, and after it
+                                 left that plus the rise of the lag's floor
 ``join_base``       11, signed   what the refusal takes out of the lag for the lane that last
                                  started JOINING
 ``timebase``        11, signed   the timebase, which a negative lag takes below zero
@@ -383,7 +387,7 @@ The lag also takes up the rate error of the timebase (75 ppm at 8.51 ns, 20 ppm 
 
 A lane that has not been ALIGNED at a release since the core reset has no lead in the lag. ``join_lead`` is loaded with 24 in the first cycle in which a lane is JOINING and adds 16 in each cycle after it, up to the first word with a parity error in an ALIGNED lane, and is limited to 14 sets. With the marker's parity broken in every ALIGNED lane that word is the marker, so the count is the joining lane's lead in steps, whole cycles from its marker's arrival to the marker's, and half a cycle more. ``lead_unplaced`` records whether the lane then joining was outside ``lanes_placed``. Both are kept until a lane next starts JOINING, so that they hold when the joining lane is dropped before the refusal. The half cycle puts the count in the middle of the offsets at which every first-join run of deskew's own bench at 8.51 ns gives one tick per sample, from 4 to 12 steps (*Runs*, run 36).
 
-The lag holds the lead of every lane that has left since it was last cleared, for as long as the lane is away, and a lane that stops for good keeps its lead in the lag, which the refusal leaves out. The refusal adds only the joining lane's own lead and catch-up, so it takes out ``join_base``: how far the joining lane trailed the lag's reference when it started JOINING. For a lane that left, that is how far its last marker trailed the first marker of the same frame in an ALIGNED lane while it was ALIGNED, plus the rise of the lag's floor at the first release after it left, and for a first join it is the floor's rise. ``join_base`` is loaded in the first cycle in which a lane is JOINING and kept until a lane next starts JOINING. The lag's floor is ``lag_anchor``, or while ``anchor_due`` is set the lesser of ``lag_low`` and ``schedule_lag``. Its rise is the floor less ``lag_base``, the floor taken at the first release after the first lane left since the lag was cleared, before that release adds the lane's lead, so the rise is zero until a lane has left. While a lane is ALIGNED, its ``lane_trail`` holds how far its last marker trailed the first marker of the same frame in an ALIGNED lane: ``marker_cycles`` counts the cycles from that first marker up to 63, and each later marker takes 16 steps a cycle less half a cycle, the first zero. At the first release after the lane leaves, its ``lane_trail`` adds the floor's rise. It is zeroed for a lane that is ALIGNED at a release after one at which it was not, and for every lane that is not ALIGNED when the lag is cleared. For a lane that rejoins, ``join_base`` is its ``lane_trail``, with the floor's rise added when the lane starts JOINING before the first release after it left. For a lane outside ``lanes_placed`` it is the floor's rise, and ``join_lead`` places the lane. So the lead that a lane away, or stopped for good, holds in the lag adds nothing to another lane's refusal, and a lane that left behind another ALIGNED lane keeps the time by which it trailed that lane. The markers of one frame reach the ALIGNED lanes within 14 sample periods, under 63 cycles at either period, and the next frame's first marker comes at least 34 sample periods later. Where two lanes start JOINING in the same cycle, the lower-numbered one is taken.
+The lag holds the lead of every lane that has left since it was last cleared, for as long as the lane is away, and a lane that stops for good keeps its lead in the lag, which the refusal leaves out. The refusal adds only the joining lane's own lead and catch-up, so it takes out ``join_base``: how far the joining lane trailed the lag's reference when it started JOINING. For a lane that left, that is how far its word of the last marker's entry trailed the earliest ALIGNED lane's while it was ALIGNED, plus the rise of the lag's floor at the first release after it left, and for a first join it is the floor's rise. ``join_base`` is loaded in the first cycle in which a lane is JOINING and kept until a lane next starts JOINING. The lag's floor is ``lag_anchor``, or while ``anchor_due`` is set the lesser of ``lag_low`` and ``schedule_lag``. Its rise is the floor less ``lag_base``, the floor taken at the first release after the first lane left since the lag was cleared, before that release adds the lane's lead, so the rise is zero until a lane has left. While a lane is ALIGNED, its ``lane_trail`` holds how far its word of the frame's marker entry trailed the earliest ALIGNED lane's word of that entry, whatever the parity of either. The ALIGNED lanes release their sets together, so the words in one FIFO entry of every ALIGNED lane are of the same sample. The frame's first marker with good parity in an ALIGNED lane starts ``marker_cycles`` and loads ``marker_slot`` with its entry. One cycle later every ALIGNED lane that holds the word of that entry loads its ``slot_age`` with the word's age: the sample periods of the words after it, rounded to whole cycles (3 cycles for one word and 6 for two at 8.51 ns, 4 and 7 at 7.143 ns), and the cycles since the lane's latest word. The ages are taken in the same cycle because each is off by up to a cycle as the lanes' words arrive. In the next cycle each of those lanes takes the cycles by which its age falls short of the oldest, and a lane whose word of the entry arrives later takes the cycles from the oldest word to its own, counted by ``marker_cycles``. A trail of n cycles is 16 steps a cycle less half a cycle, and the earliest lane's is zero. At the first release after the lane leaves, its ``lane_trail`` adds the floor's rise. It is zeroed for a lane that is ALIGNED at a release after one at which it was not, and for every lane that is not ALIGNED when the lag is cleared. For a lane that rejoins, ``join_base`` is its ``lane_trail``, with the floor's rise added when the lane starts JOINING before the first release after it left. For a lane outside ``lanes_placed`` it is the floor's rise, and ``join_lead`` places the lane. So the lead that a lane away, or stopped for good, holds in the lag adds nothing to another lane's refusal, and a lane that left behind another ALIGNED lane keeps the time by which it trailed that lane. The markers of one frame reach the ALIGNED lanes within 14 sample periods, under 63 cycles at either period, and the next frame's first marker comes at least 34 sample periods later. Where two lanes start JOINING in the same cycle, the lower-numbered one is taken.
 
 In the cycle in which the refusal of first markers starts, the timebase takes its next value plus ``schedule_lag`` less ``join_base``, and plus ``join_lead`` when ``lead_found`` and ``lead_unplaced`` are both set, limited to -1,024 and 1,023. A positive sum then issues the missing ticks one per cycle, and a negative one holds the ticks back by as many sets with their phase kept. From 14 sets below zero the timebase climbs to its next tick in at most 42 cycles at 8.51 ns and 52 at 7.143 ns. A lane that aligns when the refusal ends releases its first set 13 sample periods later, so no release meets a negative timebase. No lane can be ALIGNED before the refusal ends, so the sets that carry a lane after the loss are tagged on the earliest lane's schedule. Every run of the bench in *Runs*, run 37, finds them on it, but for one first join at 8.51 ns, which is one set late.
 
@@ -391,7 +395,7 @@ The lag's reference is the schedule of the earliest lane that has been ALIGNED s
 
 - A lane that joins for the first time since a core reset is placed by a parity error on its marker in every ALIGNED lane. With a good marker, or another word with bad parity in an ALIGNED lane between its marker and the marker's arrival in those lanes, it is placed by that word or not at all, and after a loss during its catch-up the tags are off by up to its lead.
 - A lane whose latency changed while it was away is placed by its old lead.
-- A lane that left behind another ALIGNED lane is placed by how far its last marker trailed that lane's, in whole cycles, so the ticks after a loss during its catch-up may be one off. Where the earliest lane's marker had a parity error in that frame, it is placed from the next lane's marker.
+- A lane that left behind another ALIGNED lane is placed by how far its word of the last marker's entry trailed that lane's, in whole cycles, so the ticks after a loss during its catch-up may be one off. A lane is timed in each frame whose marker has good parity in an ALIGNED lane, and one that leaves before it has been timed since it aligned is placed as the earliest lane.
 - After the loss the ticks keep time. Where the first lane to realign is not the earliest lane, the tags follow that lane's schedule. A lane that was away then has no lead in the lag, which that realignment clears, so after a loss during its catch-up the tags are off by up to its lead.
 
 Trajectory parser
