@@ -40,33 +40,72 @@ $(SPLIT_PATCHED): $(SPLIT_PATCH) $(SPLIT_MEND) $(SPLIT_SCHEDULE) $(SPLIT_REJOIN)
 .PHONY: split-sources
 split-sources: $(SPLIT_PATCHED)
 
-SPLIT_MAKE = $(MAKE) BUILD=$(SPLIT_BUILD) RTL_FILES="$(SPLIT_RTL)" DESIGN_JSON=$(SPLIT_DESIGN) CORE_PERIOD=$(SPLIT_PERIOD) \
-             FLOW_SETTINGS=$(SPLIT_FLOW) SIGNOFF_CONFIG=$(SPLIT_CONFIG) COMMITTED_VIEWS_DIR=views/split \
-             MUTANT_SOURCES=$(SPLIT_SOURCES) TABLES_DIR=doc/generated/split LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco grade split"
+SPLIT_FLOW_MAKE = $(MAKE) BUILD=$(SPLIT_BUILD) RTL_FILES="$(SPLIT_RTL)" DESIGN_JSON=$(SPLIT_DESIGN) CORE_PERIOD=$(SPLIT_PERIOD) \
+                  FLOW_SETTINGS=$(SPLIT_FLOW) SIGNOFF_CONFIG=$(SPLIT_CONFIG) COMMITTED_VIEWS_DIR=views/split \
+                  MUTANT_SOURCES=$(SPLIT_SOURCES) TABLES_DIR=doc/generated/split LAYOUT_SOURCES="$(LAYOUT_SOURCES) eco grade split"
+SPLIT_MAKE      = $(SPLIT_FLOW_MAKE) HOLD_DB=$(SPLIT_PORTS_DB) HOLD_SPEF=$(SPLIT_PORTS_SPEF) -o $(SPLIT_PORTS_DB)
+
+# The port buffer ECO on the layout after hold repair, and the database that
+# the final stage, the views and the checks read. The stage runs in the
+# derivative's build folder, with its period and settings.
+SPLIT_PORTS_DB   = $(SPLIT_BUILD)/ports/$(DESIGN_NAME).odb
+SPLIT_PORTS_SPEF = $(SPLIT_BUILD)/ports/$(DESIGN_NAME).spef
+SPLIT_FINAL_DEF  = $(SPLIT_BUILD)/final/$(DESIGN_NAME).def
+
+ifeq ($(BUILD),$(SPLIT_BUILD))
+PORTS_DIR        = $(BUILD)/ports
+PORTS_START_DB   = $(HOLD_DIR)/$(DESIGN_NAME).odb
+PORTS_START_SPEF = $(HOLD_DIR)/$(DESIGN_NAME).spef
+PORTS_INPUTS     = $(PORTS_START_DB) $(PORTS_START_SPEF) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/extract.tcl split/ports.tcl $(TECH_LEF)
+PORTS_SETTINGS   = CORE_PERIOD PORT_BUFFER HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
+                   SLOW_CAPACITANCE FAST_CAPACITANCE DONT_USE_CELLS TIMING_DERATE THREADS
+
+$(PORTS_DIR)/inputs.md5: $(PORTS_START_DB) FORCE
+	$(call update_stamp,$(PORTS_INPUTS),$(PORTS_SETTINGS))
+
+$(PORTS_DIR)/$(DESIGN_NAME).odb: $(PORTS_DIR)/inputs.md5
+	@mkdir -p $(PORTS_DIR)
+	$(call run_stage,ports,PORTS_START_DB=$(PORTS_START_DB) PORTS_START_SPEF=$(PORTS_START_SPEF) PORTS_DB=$@ \
+	    PORTS_DEF=$(PORTS_DIR)/$(DESIGN_NAME).def PORTS_SPEF=$(PORTS_DIR)/$(DESIGN_NAME).spef $(RUN_PNR) split/ports.tcl)
+	@grep "^start:\|^PORTS\|^PASS\|^FAIL" $(LOGS)/ports.log
+
+.PHONY: ports
+ports: $(PORTS_DIR)/$(DESIGN_NAME).odb
+
+else
+$(SPLIT_PORTS_DB): $(SPLIT_PATCHED) FORCE
+	$(SPLIT_FLOW_MAKE) ports
+
+$(SPLIT_FINAL_DEF): $(SPLIT_PORTS_DB)
+	rm -rf $(SPLIT_BUILD)/final $(SPLIT_BUILD)/images $(SPLIT_BUILD)/checks $(SPLIT_BUILD)/views $(SPLIT_BUILD)/views_check
+	$(SPLIT_MAKE) final
+endif
 
 .PHONY: split-synth split-floorplan split-place split-cts split-groute split-route split split-test split-views \
         split-views-copy split-checks split-checks-bad split-tables split-signoff split-picture split-flow \
         split-constants split-access-times
 
 split-synth: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) synth
+	$(SPLIT_FLOW_MAKE) synth
 
 split-floorplan: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) floorplan
+	$(SPLIT_FLOW_MAKE) floorplan
 
 split-place: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) place
+	$(SPLIT_FLOW_MAKE) place
 
 split-cts: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) cts
+	$(SPLIT_FLOW_MAKE) cts
 
 split-groute: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) groute
+	$(SPLIT_FLOW_MAKE) groute
 
 split-route: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) hold
+	$(SPLIT_FLOW_MAKE) hold
 
-split: $(SPLIT_PATCHED)
+split-ports: $(SPLIT_PORTS_DB)
+
+split: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) final
 
 # every run of the derivative's bench at its period, those of its design
@@ -76,22 +115,22 @@ split-test: $(SPLIT_PATCHED)
 	@grep -q "^runs: [0-9]* passed, 0 failed" $(SPLIT_BUILD)/test/summary.txt
 
 # hand-off views of release 1.4, committed in views/split
-split-views: $(SPLIT_PATCHED)
+split-views: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) views
 
-split-views-copy: $(SPLIT_PATCHED)
+split-views-copy: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) views-copy
 
-split-checks: $(SPLIT_PATCHED)
+split-checks: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) -k checks
 
-split-checks-bad: $(SPLIT_PATCHED)
+split-checks-bad: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) -k checks-bad
 
-split-tables: $(SPLIT_PATCHED)
+split-tables: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) tables
 
-split-timing-classes: $(SPLIT_PATCHED)
+split-timing-classes: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) timing-classes
 
 # any rule of the flow in the derivative's build folder, e.g. make split-make-image
@@ -132,7 +171,7 @@ SPLIT_OWN_CHECKS = split-constants split-access-times split-read-lead split-wrap
 # Sign-off of release 1.4: the layout and its views, the command, then every
 # own check and broken case, each run even when another fails. Release 1.0's
 # layout is the start of the frozen check, which holds the ports against it.
-split-signoff: $(SPLIT_PATCHED) $(FINAL_DEF)
+split-signoff: $(SPLIT_PATCHED) $(SPLIT_FINAL_DEF) $(FINAL_DEF)
 	$(SPLIT_MAKE) final views-files
 	@status=0; \
 	signoff run $(SPLIT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/split || status=1; \
@@ -142,22 +181,22 @@ split-signoff: $(SPLIT_PATCHED) $(FINAL_DEF)
 	$(MAKE) split-tables || status=1; \
 	exit $$status
 
-split-picture: $(SPLIT_PATCHED)
+split-picture: $(SPLIT_FINAL_DEF)
 	$(SPLIT_MAKE) final
 	cp $(SPLIT_BUILD)/images/$(DESIGN_NAME).final.png doc/layout-1.4.png
 
 # the derivative's flow through global placement, with its gates, equivalence
 # and early sign-off, as the releases' flows run on every landing
 split-flow: $(SPLIT_PATCHED)
-	$(SPLIT_MAKE) place
-	$(SPLIT_MAKE) check-floorplan
-	$(SPLIT_MAKE) equiv
-	$(SPLIT_MAKE) early
+	$(SPLIT_FLOW_MAKE) place
+	$(SPLIT_FLOW_MAKE) check-floorplan
+	$(SPLIT_FLOW_MAKE) equiv
+	$(SPLIT_FLOW_MAKE) early
 
 # the read registers' lead over their memories and the core_clk skew without
 # them, on the derivative's routed layout at the slow corner
 .PHONY: split-read-lead
-split-read-lead: $(SPLIT_PATCHED)
+split-read-lead: $(SPLIT_PORTS_DB)
 	$(SPLIT_MAKE) read-lead
 
 # Each split wrapper against a 512-word memory under random reads, writes
