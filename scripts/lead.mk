@@ -7,12 +7,13 @@
 # a lane away while a lane ahead of it stops for good, where one tick off is
 # allowed because the refusal takes how far it trailed in whole cycles, and
 # the same after the stopped lane's marker had bad parity in the joining
-# lane's last frame, the first after aligning in every other run.
+# lane's last frame, the first after aligning in every other run. The last
+# step reads each lane's trail, exact with every marker good.
 # Each broken case takes out one part of the lag, and the bench must fail it
 # in the step that needs that part. A single release's lag in place of the
 # least of 16 fails only at 8.51 ns, where one gap in 16 is short.
 LEAD_BENCH = tests/deskew/lead_tb.sv
-LEAD_CASES = no_load:a no_add:c no_bleed:e no_anchor:f no_first:g no_clamp:h no_left:i no_early_left:i no_late:j no_slot:k
+LEAD_CASES = no_load:a no_add:c no_bleed:e no_anchor:f no_first:g no_clamp:h no_left:i no_early_left:i no_late:j no_slot:k trail_rounding:l
 POWER_LEAD_CASES = $(LEAD_CASES) no_window:f
 SPLIT_LEAD_CASES = $(LEAD_CASES)
 

@@ -310,6 +310,79 @@ module lead_tb;
     end
   endtask
 
+  // Trails of four ALIGNED lanes at one marker, read from deskew, against the cycles by which
+  // each lane's word of the marker arrived after the earliest lane's, 16 steps a cycle less half
+  // a cycle. With every marker good the trail is exact. With the earliest lane's marker bad it is
+  // placed by its age, which may be a cycle off.
+  task automatic trail_case(integer run, bit bad_earliest);
+    integer cycle;
+    integer last_cycle;
+    integer next [0:3];
+    integer arrival [0:3];
+    integer earliest;
+    integer expected;
+    integer trail;
+    integer sample;
+    integer worst;
+    string  trails;
+
+    lane_period = SAMPLE_NS;
+    marker = 2 * FRAME;
+    earliest = 0;
+    last_cycle = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      behind[lane] = (run * 7 + lane * 5) % 12;
+      phase[lane] = spread(run, lane);
+      next[lane] = FIRST;
+      arrival[lane] = due_cycle(edge_time(lane, marker));
+      if (arrival[lane] < arrival[earliest]) earliest = lane;
+      if (arrival[lane] > last_cycle) last_cycle = arrival[lane];
+    end
+    last_cycle = last_cycle + 8;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    word_valid = 4'd0;
+    lane_reset = 4'd0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    cycle = 0;
+    while (cycle < last_cycle) begin
+      @(negedge clk);
+      cycle++;
+      word_valid = 4'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (due_cycle(edge_time(lane, next[lane])) != cycle) continue;
+        sample = next[lane];
+        next[lane]++;
+        word_valid[lane] = 1'b1;
+        word_data[16*lane +: 16] = lane_word(sample, bad_earliest && lane == earliest && sample == marker);
+      end
+    end
+    word_valid = 4'd0;
+
+    worst = 0;
+    trails = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      expected = (arrival[lane] == arrival[earliest]) ? 0 : 16 * (arrival[lane] - arrival[earliest]) - 8;
+      trail = $signed(u_deskew.lane_trail[11*lane +: 11]);
+      if ((trail - expected) * (trail - expected) > worst * worst) worst = trail - expected;
+      trails = {trails, $sformatf(" %0d/%0d", trail, expected)};
+    end
+    runs++;
+    step_runs++;
+    $display("step %s, skews %0d %0d %0d %0d, phases %0.2f %0.2f %0.2f %0.2f, %s marker in lane %0d: trail/expected%s",
+             step_name, behind[0], behind[1], behind[2], behind[3], phase[0], phase[1], phase[2], phase[3],
+             bad_earliest ? "bad" : "good", earliest, trails);
+    if (worst != 0) step_near++;
+    if ((!bad_earliest && worst != 0) || worst > 16 || worst < -16) begin
+      failures++;
+      step_failures++;
+      if (step_failures <= 6) failed_runs = {failed_runs, $sformatf(" %0d/%0d", run, worst)};
+    end
+  endtask
+
   task automatic begin_step(string name);
     step_name = name;
     step_runs = 0;
@@ -546,6 +619,18 @@ module lead_tb;
       end
     gone_lane = -1;
     end_step(step_withheld > 0, "no loss with ticks withheld");
+
+    // trails read from deskew, exact with every marker good and within a cycle with the
+    // earliest lane's marker bad
+    begin_step("l");
+    for (run = 0; run < 48; run++) trail_case(run, run % 2 == 1);
+    if (step_failures != 0) begin
+      $display("FAIL lead: step l, %0d of %0d runs with a trail off, run/worst steps off%s%s", step_failures, step_runs,
+               failed_runs, (step_failures > 6) ? " and more" : "");
+    end else begin
+      $display("PASS lead: step l, %0d runs, every trail exact with every marker good, %0d within a cycle with the earliest marker bad",
+               step_runs, step_near);
+    end
 
     if (failures == 0) $display("LEAD PASS: %0d runs", runs);
     else $display("LEAD FAIL: %0d of %0d runs or steps wrong", failures, runs);
