@@ -31,19 +31,19 @@ kangtega_mpm_140,timed_endpoints,38335
 kangtega_mpm_140,wire_length_um,2.40411e+06
 kangtega_mpm_140_split,bench_dropped_samples,0
 kangtega_mpm_140_split,bench_lane_msps,40
-kangtega_mpm_140_split,cell_area_um2,897907
+kangtega_mpm_140_split,cell_area_um2,903858
 kangtega_mpm_140_split,core_area_um2,3.70501e+06
 kangtega_mpm_140_split,die_area_um2,3.79134e+06
-kangtega_mpm_140_split,excepted_endpoints,4806
+kangtega_mpm_140_split,excepted_endpoints,4866
 kangtega_mpm_140_split,exceptions,12
-kangtega_mpm_140_split,hold_slack_ns,0.09775
+kangtega_mpm_140_split,hold_slack_ns,0.098552
 kangtega_mpm_140_split,max_delays_ns,6
 kangtega_mpm_140_split,period_ns,7.143
-kangtega_mpm_140_split,power_mw,39.4003
-kangtega_mpm_140_split,setup_slack_ns,0.390645
-kangtega_mpm_140_split,synth_cells,34258
-kangtega_mpm_140_split,timed_endpoints,40507
-kangtega_mpm_140_split,wire_length_um,3.11708e+06
+kangtega_mpm_140_split,power_mw,39.6738
+kangtega_mpm_140_split,setup_slack_ns,0.229659
+kangtega_mpm_140_split,synth_cells,34797
+kangtega_mpm_140_split,timed_endpoints,40687
+kangtega_mpm_140_split,wire_length_um,3.12549e+06
 kangtega_mpm_eco,bench_dropped_samples,0
 kangtega_mpm_eco,bench_lane_msps,40
 kangtega_mpm_eco,cell_area_um2,818039
@@ -76,19 +76,19 @@ kangtega_mpm_metal,timed_endpoints,39011
 kangtega_mpm_metal,wire_length_um,2.42031e+06
 kangtega_mpm_power,bench_dropped_samples,0
 kangtega_mpm_power,bench_lane_msps,40
-kangtega_mpm_power,cell_area_um2,909570
+kangtega_mpm_power,cell_area_um2,914332
 kangtega_mpm_power,core_area_um2,3.26256e+06
 kangtega_mpm_power,die_area_um2,3.34361e+06
-kangtega_mpm_power,excepted_endpoints,5176
+kangtega_mpm_power,excepted_endpoints,5236
 kangtega_mpm_power,exceptions,12
-kangtega_mpm_power,hold_slack_ns,0.100823
+kangtega_mpm_power,hold_slack_ns,0.099499
 kangtega_mpm_power,max_delays_ns,6
 kangtega_mpm_power,period_ns,8.51
-kangtega_mpm_power,power_mw,28.7828
-kangtega_mpm_power,setup_slack_ns,0.279206
-kangtega_mpm_power,synth_cells,32416
-kangtega_mpm_power,timed_endpoints,42187
-kangtega_mpm_power,wire_length_um,2.70927e+06
+kangtega_mpm_power,power_mw,29.1068
+kangtega_mpm_power,setup_slack_ns,0.575145
+kangtega_mpm_power,synth_cells,33196
+kangtega_mpm_power,timed_endpoints,42367
+kangtega_mpm_power,wire_length_um,2.6218e+06
 kangtega_mpm_spare,bench_dropped_samples,0
 kangtega_mpm_spare,bench_lane_msps,40
 kangtega_mpm_spare,cell_area_um2,841731

@@ -1,27 +1,21 @@
 .. Generated from the routed layout by scripts/clock_table.tcl (make doc/generated/clocks.rst). Do not edit.
 
-These figures come from the routed layout of commit ``657953c``, run 37, in the functional mode.
+These figures come from the routed layout of commit ``e2ccdc2``, run 38, in the functional mode.
 
 =============  ======  =====  =============  ===========  =========  =====  ===============  ======
 Clock          Corner  Sinks  Earliest (ns)  Latest (ns)  Skew (ns)  Limit  Insertion limit  Result
 =============  ======  =====  =============  ===========  =========  =====  ===============  ======
-``core_clk``   slow    7773   1.845          2.483        0.444      0.6    2.7              pass
-``core_clk``   fast    7773   0.787          1.157        0.287      0.6    2.7              pass
-``lane0_clk``  slow    312    0.790          0.913        0.040      0.5    2.7              pass
-``lane0_clk``  fast    312    0.327          0.393        0.031      0.5    2.7              pass
-``lane1_clk``  slow    312    0.778          0.882        0.021      0.5    2.7              pass
-``lane1_clk``  fast    312    0.334          0.377        0.008      0.5    2.7              pass
-``lane2_clk``  slow    312    0.756          0.881        0.045      0.5    2.7              pass
-``lane2_clk``  fast    312    0.335          0.393        0.023      0.5    2.7              pass
-``lane3_clk``  slow    312    0.807          0.920        0.028      0.5    2.7              pass
-``lane3_clk``  fast    312    0.342          0.390        0.012      0.5    2.7              pass
+``core_clk``   slow    7803   2.021          2.567        0.333      0.6    2.7              pass
+``core_clk``   fast    7803   0.909          1.187        0.182      0.6    2.7              pass
+``lane0_clk``  slow    312    0.785          0.895        0.028      0.5    2.7              pass
+``lane0_clk``  fast    312    0.333          0.384        0.016      0.5    2.7              pass
+``lane1_clk``  slow    312    1.013          1.168        0.048      0.5    2.7              pass
+``lane1_clk``  fast    312    0.434          0.502        0.022      0.5    2.7              pass
+``lane2_clk``  slow    312    0.741          0.859        0.040      0.5    2.7              pass
+``lane2_clk``  fast    312    0.314          0.369        0.022      0.5    2.7              pass
+``lane3_clk``  slow    312    0.745          0.855        0.032      0.5    2.7              pass
+``lane3_clk``  fast    312    0.314          0.371        0.023      0.5    2.7              pass
 =============  ======  =====  =============  ===========  =========  =====  ===============  ======
 
-The 353 ``core_clk`` registers on the north and east ports see a mean clock arrival of 2.227 ns at the slow corner and 0.977 ns at the fast corner.
-The scan shift mode differs in these rows:
-
-=============  ======  =====  =============  ===========  =========
-Clock          Corner  Sinks  Earliest (ns)  Latest (ns)  Skew (ns)
-=============  ======  =====  =============  ===========  =========
-``lane1_clk``  fast    312    0.334          0.378        0.009
-=============  ======  =====  =============  ===========  =========
+The 353 ``core_clk`` registers on the north and east ports see a mean clock arrival of 2.371 ns at the slow corner and 1.050 ns at the fast corner.
+The scan shift mode gives the same figures at both corners.

@@ -1,6 +1,6 @@
 .. Generated from the final layout by scripts/pin_table.tcl (make doc/generated/pins.rst). Do not edit.
 
-These figures come from the final layout of commit ``657953c``, run 37.
+These figures come from the final layout of commit ``e2ccdc2``, run 38.
 The outline is 2303.52 x 1451.52 um with its origin at the lower left corner, and the core area runs from (10.08, 11.34) to (2293.44, 1440.18) um.
 Each of the 210 signal pins is a shape of 0.72 x 0.20 um (depth into the block x width) on the edge. Positions are the pin centres, y on the west and east edges and x on the north and south edges.
 
