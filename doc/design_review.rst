@@ -689,10 +689,10 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - The read-back allows 3 ps (``READBACK_TOLERANCE``). The hand-off delay is the later of the two by that much on setup.
      - ``make power-views`` (run 36)
    * - DR-112
-     - The lag kept the lead of a lane that left until the next release with all four lanes ALIGNED, and the refusal added the whole lag. A lane held in reset for good never lets that release come, so after a loss during another lane's catch-up, a rejoin or a first join, every later tag was off by the stopped lane's lead, 1 to 11 sets, until the next core reset.
+     - The lag kept the lead of a lane that left until the next release with all four lanes ALIGNED, and the refusal added the whole lag. A lane held in reset for good never lets that release come, so after a loss during another lane's catch-up, a rejoin or a first join, every later tag was off by the stopped lane's lead, 1 to 11 sets, until the next core reset. The first mend timed a lane from the frame's first marker with good parity, so where the earliest lane's marker had bad parity the next lane's trail was zero, and a later rejoin of that lane after the earliest lane stopped moved every tag by the stopped lane's lead, 2 to 5 sets in the reported runs.
      - high
-     - The refusal takes out ``join_base``, how far the joining lane trailed the lag's reference: the rise of the lag's floor before it left, or before a first join started, and for a lane that left behind another ALIGNED lane the cycles by which its last marker trailed that lane's, less half a cycle (specification, Lead after a lost catch-up). A lane that rejoins before the first release after it left takes the rise that it will keep. The lead hold of a lane away and the placing of a first join are unchanged.
-     - twelve runs of a rejoin and a first join after another lane stopped for good in each release's bench, which fail before the fourth mend (``make power-stopped-base``, ``make split-stopped-base``) and pass after it, steps i and j of the lead bench, and ``make power-lead-bad`` and ``make split-lead-bad``, which reject the refusal without the other lanes' leads, without the rejoin before the release and without the marker's lateness (run 37)
+     - The refusal takes out ``join_base``, how far the joining lane trailed the lag's reference: the rise of the lag's floor before it left, or before a first join started, and for a lane that left behind another ALIGNED lane the cycles by which its word of the last marker's FIFO entry trailed the earliest ALIGNED lane's, whatever the parity of either, less half a cycle (specification, Lead after a lost catch-up). A lane that rejoins before the first release after it left takes the rise that it will keep. The lead hold of a lane away and the placing of a first join are unchanged.
+     - twelve runs of a rejoin and a first join after another lane stopped for good in each release's bench, which fail before the fourth mend (``make power-stopped-base``, ``make split-stopped-base``) and pass after it, steps i and j of the lead bench, and ``make power-lead-bad`` and ``make split-lead-bad``, which reject the refusal without the other lanes' leads, without the rejoin before the release and without the marker's lateness (run 37); ten runs of a rejoin after the stopped lane's marker had bad parity in the joining lane's last frame, four of them in its first frame after aligning, which fail before the fifth mend (``make power-trail-base``, ``make split-trail-base``) and pass after it, step k of the lead bench, and the broken case that times a lane from the first good marker again (run 38)
    * - DR-113
      - Release 1.7's first global route with the stopped lanes' leads went two tracks over the adjusted capacity at two gcells of the lane strip, where the leaf nets of the lane 1 and lane 2 clocks cross it beside two data nets, with free tracks left on the layers.
      - low
@@ -703,3 +703,8 @@ Release 1.7 is the power recovery of release 1.6 (specification, Release 1.7: po
      - medium
      - An ECO stage after the spare stage (``power/trim.tcl``, ``make power-trim``) removes clock buffers that drive nothing, routes their nets again and repairs hold on the spare flops' scan hops, which the earlier edge took 37 ps under the margin, with four buffers and every other cell held. The spare stage itself, which release 1.5 shares, is unchanged.
      - sign-off's clock check (``signoff run --only clocks``) and the sign-off of run 37
+   * - DR-115
+     - Sign-off's electrical check failed run 38's first layout of release 1.4: setup repair at the tree stage had taken the port buffer out of one path from ``lane1_rst_n`` and left an and2 of the lane 1 reset on the port. Release 1.7's sizing recovery puts such buffers back, and release 1.4 has none.
+     - medium
+     - An ECO stage after hold repair (``split/ports.tcl``, ``make split-ports``) puts a buffer between each input port and the loads on it that are not buffers, inverters or antenna diodes, routes the touched nets again with every other cell locked and repairs hold where it misses. On run 38's layout it adds one buffer and leaves every other cell and both slacks as they were. The flow's stages, which the other releases share, are unchanged.
+     - the ECO stage's report and the sign-off of run 38

@@ -149,7 +149,7 @@ The ``core_clk`` skew inside the block is 0.719 ns at the slow corner, over the 
 Release 1.4
 -----------
 
-Release 1.4 is a derivative of release 1.3 with 256-word memories, a product of its own beside it (*Kangtega-MPM specification*, section Release 1.4; *Runs*, runs 23 to 25). Its clocks, port budgets and port names are release 1.3's at 7.143 ns, and it meets the ``core_clk`` skew target that release 1.3 misses. Its function is release 1.3's but after every aligned lane is lost during a catch-up, where the tags keep the schedule of the earliest lane still running with or without parity errors, however long the rejoining lane was away and when another lane has stopped for good, instead of shifting by up to 11 sets (*Kangtega-MPM specification*, section Lead after a lost catch-up; *Runs*, runs 34 to 37). It does not fit release 1.0's place in the chip.
+Release 1.4 is a derivative of release 1.3 with 256-word memories, a product of its own beside it (*Kangtega-MPM specification*, section Release 1.4; *Runs*, runs 23 to 25). Its clocks, port budgets and port names are release 1.3's at 7.143 ns, and it meets the ``core_clk`` skew target that release 1.3 misses. Its function is release 1.3's but after every aligned lane is lost during a catch-up, where the tags keep the schedule of the earliest lane still running with or without parity errors, however long the rejoining lane was away and when another lane has stopped for good, whatever the parity of that lane's last marker, instead of shifting by up to 11 sets (*Kangtega-MPM specification*, section Lead after a lost catch-up; *Runs*, runs 34 to 37). It does not fit release 1.0's place in the chip.
 
 For the chip, release 1.4 differs from release 1.3 as follows:
 
@@ -157,9 +157,9 @@ For the chip, release 1.4 differs from release 1.3 as follows:
 - The pins keep release 1.0's sides, groups and order, which sign-off's frozen check held against the release 1.0 layout, but their positions are new. The lane groups are spread over the taller west edge, the trajectory group is centred a quarter of the width from the west corner, the flush group lies at the height of the gap between the two tile blocks, the correction group near the south-east corner, and the south group between the limits halves and the field-correction cluster, with ``core_clk`` at x 1,232.64 um. ``doc/generated/split/pins.rst`` gives every pin.
 - The block holds 14 SRAMs: four RM_IHPSG13_1P_256x32_c2_bm_bist, eight RM_IHPSG13_2P_256x32_c2_bm_bist and two RM_IHPSG13_1P_256x64_c2_bm_bist. Their BIST inputs are tied off in the block, as before.
 - The supply pins are TopMetal1 straps 4 um wide at release 1.0's pitch of 50.4 um over the new outline, so there are more of them, and the chip's TopMetal2 grid must reach every one.
-- ``core_clk`` is one balanced tree, with a skew of 0.434 ns at the slow corner and 0.189 ns at the fast corner, and the port register groups stay within 0.015 ns of their mean (run 37).
+- ``core_clk`` is one balanced tree, with a skew of 0.455 ns at the slow corner and 0.196 ns at the fast corner, and the port register groups stay within 0.064 ns of their mean (run 38).
 - The LEF, timing models, hand-off constraints and scan chains are new, and test patterns must be made from release 1.4's netlist. The views are in ``views/split/``, and ``doc/generated/split/`` holds the generated tables of its layout.
-- Power on the workload is 39.4 mW at 7.143 ns (release 1.3: 37.3 mW), of which 10.7 mW is clock, and the static IR drop 0.047% (0.56 mV) on the worst rail, sign-off's figures from run 37.
+- Power on the workload is 39.7 mW at 7.143 ns (release 1.3: 37.3 mW), of which 10.7 mW is clock, and the static IR drop 0.045% (0.54 mV) on the worst rail, sign-off's figures from run 38.
 
 Release 1.5
 -----------
@@ -209,13 +209,13 @@ Release 1.7 is release 1.6's function with clock gates of its own, laid out anew
 
 For the chip, release 1.7 differs from release 1.6 as follows:
 
-- Function: after every aligned lane is lost during a catch-up, the tags keep the earliest running lane's schedule with or without parity errors, however long the rejoining lane was away and when another lane has stopped for good, and for a first join since a core reset whose marker has bad parity in the aligned lanes, where release 1.6 leaves them up to 3 sets late after a marker with bad parity and shifted by the sets not caught up after a catch-up cut short, and a tile whose bank pair is still being flushed waits for it with up to 12 of its updates held, so with ``flush_ready`` high every tile of 179 ticks or more is flushed (*Kangtega-MPM specification*, sections Lead after a lost catch-up and Tile accumulator). The ports and formats are unchanged.
-- Power: 28.8 mW on the workload at the typical corner, against 35.3 mW, with 7.8 mW of clock power against 9.0 mW (*Runs*, run 37).
+- Function: after every aligned lane is lost during a catch-up, the tags keep the earliest running lane's schedule with or without parity errors, however long the rejoining lane was away and when another lane has stopped for good, whatever the parity of that lane's last marker, and for a first join since a core reset whose marker has bad parity in the aligned lanes, where release 1.6 leaves them up to 3 sets late after a marker with bad parity and shifted by the sets not caught up after a catch-up cut short, and a tile whose bank pair is still being flushed waits for it with up to 12 of its updates held, so with ``flush_ready`` high every tile of 179 ticks or more is flushed (*Kangtega-MPM specification*, sections Lead after a lost catch-up and Tile accumulator). The ports and formats are unchanged.
+- Power: 29.1 mW on the workload at the typical corner, against 35.3 mW, with 8.0 mW of clock power against 9.0 mW (*Runs*, run 38).
 - LEF: the outline, pins, pin order and obstructions are release 1.6's. The pins' antenna figures differ, since every wire is routed anew. One segment of a ``VSS`` strap on TopMetal1, at x 941.28 to 945.28 um between the two upper field-correction banks, is drawn only at its ends, y 759.15 to 775.12 um and 948.56 to 964.53 um, where release 1.6 has one shape from 759.15 to 964.53 um. The chip must not connect to the strap between those ends.
-- Timing views: the timing models and hand-off constraints are built from release 1.7's layout. The ``core_clk`` tree now reaches its registers through 264 clock gates, and the port registers' clock arrival moves the input and output delays of the hand-off constraints on ``core_clk`` ports by up to 0.29 ns at the slow corner and 0.13 ns at the fast corner against release 1.6's in run 34's views, which runs 35 to 37 did not measure again. The lane data delays at the pins are unchanged.
+- Timing views: the timing models and hand-off constraints are built from release 1.7's layout. The ``core_clk`` tree now reaches its registers through 264 clock gates, and the port registers' clock arrival moves the input and output delays of the hand-off constraints on ``core_clk`` ports by up to 0.29 ns at the slow corner and 0.13 ns at the fast corner against release 1.6's in run 34's views, which runs 35 to 38 did not measure again. The lane data delays at the pins are unchanged.
 - Masks: every layer changes, base layers included.
-- Scan: eight chains, none crossing a domain, restitched on the new placement. Chains 0 to 3 hold 312 flops each as before, and chains 4 to 7 hold 1,954, 1,928, 1,932 and 1,946 flops (release 1.6: 1,794, 1,768, 1,768 and 1,789), 9,008 in all with the spare flops of the 85 spare groups. The chain description and the test patterns must be made again from release 1.7's netlist. In test mode every clock gate of the RTL is open, so scan capture loads the registers behind the new gates on every cycle, and a fault on a gate's enable cannot be seen by a pattern.
-- Timing at sign-off: setup +0.279 ns in the functional mode and +0.671 ns in shift at the slow corner, hold +0.101 ns at the fast corner, all at 8.51 ns (run 37). The ``core_clk`` insertion is 2.483 ns at the slow corner, against 2.306 ns in release 1.6.
+- Scan: eight chains, none crossing a domain, restitched on the new placement. Chains 0 to 3 hold 312 flops each as before, and chains 4 to 7 hold 1,955, 1,939, 1,939 and 1,957 flops (release 1.6: 1,794, 1,768, 1,768 and 1,789), 9,038 in all with the spare flops of the 85 spare groups. The chain description and the test patterns must be made again from release 1.7's netlist. In test mode every clock gate of the RTL is open, so scan capture loads the registers behind the new gates on every cycle, and a fault on a gate's enable cannot be seen by a pattern.
+- Timing at sign-off: setup +0.825 ns in the functional mode and +0.575 ns in shift at the slow corner, hold +0.099 ns at the fast corner, all at 8.51 ns (run 38). The ``core_clk`` insertion is 2.567 ns at the slow corner, against 2.306 ns in release 1.6.
 - Spare cells: 85 groups by release 1.5's rule, where release 1.6 has 81. Each group's two flops sit behind a clock gate whose enable is the first flop's output, which the core reset clears and a tie keeps at 0, and whose test pin is on the scan enable, so they shift but take no clock in the functional mode after a reset. A metal edit that uses one moves the gate's enable.
 
 Hand-off views

@@ -169,17 +169,18 @@ Changes
 - Deskew keeps the lead of each release over the earliest lane and withholds as many ticks in the refusal after a lost catch-up (``split/mend.patch``, applied after the derivative's patch), so the tags after such a loss are within one set of the earliest lane's schedule, where they stayed 10 or 11 sets early. The patch carries release 1.6's bench and model expectations after such a loss and six ``+test=catch_up_phases`` runs, which fail on the deskew before the mend (``make split-mend-base``), The layout was made again from the mended RTL, with a strap keep-out of 2.4 um in the lane strip (run 34).
 - A second mend, ``split/schedule.patch``, replaces that lead with the schedule lag (specification, Lead after a lost catch-up). Deskew keeps how far the last release trails the earliest lane's schedule as a time, and the refusal adds it to the timebase, so after every loss during a catch-up the tags keep the earliest lane's schedule, with or without parity errors. The patch adds six runs of the loss's variations to the second bench, which fail on the deskew before it (``make split-schedule-base``), and ``make split-lead`` checks the lag on deskew's own bench. The layout was made again (run 35).
 - A third mend, ``split/rejoin.patch``, keeps the lead of a lane that left in the lag however long it is away, by moving the lag towards an anchor in place of zero, and places a lane that joins for the first time since a core reset by the time from its marker to the marker's bad parity in the aligned lanes (specification, Lead after a lost catch-up). Twelve runs of a long absence and a first join join the second bench and fail on the deskew before it (``make split-rejoin-base``). The layout was made again, with its global routes unweighted by slack (run 36).
-- A fourth mend, ``split/stopped.patch``, takes out of the refusal the leads that the lag holds for lanes other than the joining one, so a lane held in reset for good adds nothing when another lane rejoins or joins for the first time. A lane that left behind another aligned lane is placed by how far its last marker trailed that lane's, in whole cycles (specification, Lead after a lost catch-up). Twelve runs of a rejoin and a first join after another lane stopped for good join the second bench and fail on the deskew before it (``make split-stopped-base``), and steps i and j join deskew's own bench. The layout was made again (run 37).
+- A fourth mend, ``split/stopped.patch``, takes out of the refusal the leads that the lag holds for lanes other than the joining one, so a lane held in reset for good adds nothing when another lane rejoins or joins for the first time. Twelve runs of a rejoin and a first join after another lane stopped for good join the second bench and fail on the deskew before it (``make split-stopped-base``), and steps i and j join deskew's own bench. The layout was made again (run 37).
+- A fifth mend, ``split/trail.patch``, times each aligned lane from its word in the FIFO entry of the frame's first good marker, whatever the parity of the earliest lane's marker, so a lane that left behind another aligned lane is placed by how far it trailed that lane, in whole cycles (specification, Lead after a lost catch-up). Ten runs of a rejoin after the stopped lane's marker had bad parity join the second bench and fail on the deskew before it (``make split-trail-base``), and steps k and l join deskew's own bench. The layout was made again, with an ECO stage after hold repair that puts a buffer between each input port and logic (``make split-ports``, DR-115, run 38).
 
 Results
 ~~~~~~~
 
-The outline was set at the derivative's RTL freeze: a die of 2,452.32 x 1,546.02 um (3,791,336 um2, under its ceiling of 3,900,000 um2) and a core of 2,432.16 x 1,523.34 um (1.597:1). The frozen check holds the ports and the pin order. The 14 SRAMs are four 256x32, eight 256x32 two-port and two 256x64. Synthesis runs at 7.143 ns. In run 37 the bench passes 12 of 12 runs and the 39 of the second bench at 7.143 ns, and the correction latency of 8 cycles on all 19 words is 57.1 ns. Sign-off gives setup +0.391 ns in the functional mode and +1.204 ns in shift at the slow corner, hold +0.098 ns at the fast corner, and 39.4 mW on the workload. The two survivors of the mutant draws (96.7% and 95%) are the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, and ``set_sample``. Every hand-off view is built, each model within 3.3 ps of the block.
+The outline was set at the derivative's RTL freeze: a die of 2,452.32 x 1,546.02 um (3,791,336 um2, under its ceiling of 3,900,000 um2) and a core of 2,432.16 x 1,523.34 um (1.597:1). The frozen check holds the ports and the pin order. The 14 SRAMs are four 256x32, eight 256x32 two-port and two 256x64. Synthesis runs at 7.143 ns. In run 38 the bench passes 12 of 12 runs and the 49 of the second bench at 7.143 ns, and the correction latency of 8 cycles on all 19 words is 57.1 ns. Sign-off gives setup +0.230 ns in the functional mode and +1.068 ns in shift at the slow corner, hold +0.099 ns at the fast corner, and 39.7 mW on the workload. The three survivors of the mutant draws (93.3% and 95%) are the hold of the split banks' half select, which the ports cannot show and the wrapper check rejects, the trail's rounding (22), which step l of deskew's own bench rejects, and ``set_sample``, proven equal to the RTL. Every hand-off view is built, each model within 6.5 ps of the block.
 
 Closed
 ~~~~~~
 
-- The ``core_clk`` skew target at 7.143 ns: 0.400 ns at the slow corner and 0.163 ns at the fast corner, with insertion 2.416 and 1.061 ns, from one balanced tree over every register and memory clock pin with no read lead, with 256-word memories in a larger outline. Every other target of the specification is met at 7.143 ns, and sign-off has no pending row for release 1.4.
+- The ``core_clk`` skew target at 7.143 ns: 0.400 ns at the slow corner and 0.163 ns at the fast corner, with insertion 2.416 and 1.061 ns, from one balanced tree over every register and memory clock pin with no read lead, with 256-word memories in a larger outline. Every other target of the specification is met at 7.143 ns, and sign-off has no pending row for release 1.4. The own check of placed utilization has one since run 38.
 - The review of the derivative's plan (DR-50 to DR-53) and the review of its specification before the RTL (DR-54 to DR-60) have a row for every finding with its fix and its run, or the reason that none exists.
 - Release 1.3's three uncovered refusal cases have steps in release 1.4's bench, on the same deskew RTL: a refusal one cycle longer than derived (DR-42), a core reset while the refusal counts 44 (DR-49), and a marker after exactly 4 and 5 silent cycles (DR-41). Each step fails on a copy of the RTL with its fault (run 24).
 
@@ -189,17 +190,18 @@ Open
 - Sign-off's bench takes twelve runs at most, so the derivative's three runs are a second bench of the same testbench, which sign-off counts for coverage and mutants but would not count under its release bars. Folding them into the twelve runs is not done.
 - The shadow memories and the runs' reach checks need probes inside the RTL, which sign-off's bench may not have, so they run only in ``make split-probes``. Without them, the faults of the wrappers must show at the ports.
 - The mutant that toggles a split bank's half select between reads survives sign-off's bench, because no register takes a bank's read data after the cycle of its read. Only ``make split-wrappers`` rejects that change.
-- The proof that the ``set_sample`` survivor (92) equals the RTL found no answer in runs 36 and 37, with budgets of 900 and 2,700 s, where it passed in run 35. The survivor has no test or proof.
+- The proof that the ``set_sample`` survivor (92) equals the RTL found no answer in runs 36 and 37, with budgets of 900 and 2,700 s, and passed in runs 35 and 38.
+- Miss: the placed utilization is 54.1%, 2.1 points over the 52% target, beyond the own check's 2 points, after the fifth mend raised the start to 52.8% (``signoff/pending``, run 38).
 - Region 127 followed by region 128 in one catch-up, a limits write to one half just before a fetch from the other, and a core reset in the bank clear at pixel 255 to 256 have no step of their own (DR-59). The limits table's half select taken one stage early fails no bench run, only the wrapper check. The derivative's RTL equals release 1.3's outside the four wrapper files (``make split-rtl-same``), which was not run as an equivalence proof with the wrappers as black boxes.
-- Sign-off reads the fast-corner hold slack of release 1.4 as +0.098 ns, under the flow's 0.1 ns margin.
-- After a lost catch-up the tags keep the joining lane's own schedule, placed from that of the earliest lane that has been aligned since the last release with all four lanes aligned. A first join with a good marker, a lane that comes back with another latency and a realignment led by another lane leave them on another lane's schedule, and a lane that left behind an aligned lane that then stopped for good is placed to within one set, as the specification lists (DR-105, DR-112).
+- Sign-off reads the fast-corner hold slack of release 1.4 as +0.099 ns (0.0986), under the flow's 0.1 ns margin.
+- After a lost catch-up the tags keep the joining lane's own schedule, placed from that of the earliest lane that has been aligned since the last release with all four lanes aligned. A first join with a good marker, a lane that comes back with another latency and a realignment led by another lane leave them on another lane's schedule, and a lane that left behind an aligned lane that then stopped for good is placed to within one set, unless it left before any marker with good parity reached an aligned lane since it aligned, as the specification lists (DR-105, DR-112).
 
 The open items of release 1.1 apply where they name release 1.4.
 
 Make targets
 ~~~~~~~~~~~~
 
-``make split-sources``, ``split-synth``, ``split-floorplan``, ``split-place``, ``split-cts``, ``split-groute``, ``split-route``, ``split`` (to GDS), ``split-test`` (its 39 runs at 7.143 ns), ``split-mend-base``, ``split-schedule-base``, ``split-rejoin-base``, ``split-stopped-base``, ``split-lead``, ``split-lead-bad``, ``split-probes``, ``split-wrappers``, ``split-rtl-same``, ``split-constants``, ``split-access-times``, ``split-read-lead``, ``split-flow``, ``split-views``, ``split-views-copy``, ``split-checks``, ``split-checks-bad``, ``split-tables``, ``split-picture``, ``split-signoff``, ``split-timing-classes`` and ``split-make-TARGET``.
+``make split-sources``, ``split-synth``, ``split-floorplan``, ``split-place``, ``split-cts``, ``split-groute``, ``split-route``, ``split-ports``, ``split`` (to GDS), ``split-test`` (its 49 runs at 7.143 ns), ``split-mend-base``, ``split-schedule-base``, ``split-rejoin-base``, ``split-stopped-base``, ``split-trail-base``, ``split-lead``, ``split-lead-bad``, ``split-probes``, ``split-wrappers``, ``split-rtl-same``, ``split-constants``, ``split-access-times``, ``split-read-lead``, ``split-flow``, ``split-views``, ``split-views-copy``, ``split-checks``, ``split-checks-bad``, ``split-tables``, ``split-picture``, ``split-signoff``, ``split-timing-classes`` and ``split-make-TARGET``.
 
 Release 1.5
 -----------
@@ -313,35 +315,36 @@ Changes
 - A third patch, ``power/schedule.patch``, replaces deskew's lead with release 1.4's schedule lag, so after every loss during a catch-up the tags keep the earliest lane's schedule, with or without parity errors. Six runs of the loss's variations join the sign-off bench and fail on the RTL before the patch (``make power-schedule-base``), and ``make power-lead`` checks the lag on deskew's own bench. The layout was made again (run 35).
 - A fourth patch, ``power/rejoin.patch``, is release 1.4's third mend: the lag keeps the lead of a lane that left however long it is away, and a lane that joins for the first time since a core reset is placed by the time from its marker to the marker's bad parity in the aligned lanes. Twelve runs join the sign-off bench and fail on the RTL before the patch (``make power-rejoin-base``). The layout was made again, with the floorplan's band at 1.5 points (run 36).
 - A fifth patch, ``power/stopped.patch``, is release 1.4's fourth mend: the refusal takes out the leads that the lag holds for lanes other than the joining one, so a lane held in reset for good adds nothing when another lane rejoins or joins for the first time. Twelve runs join the sign-off bench and fail on the RTL before the patch (``make power-stopped-base``). The layout was made again, with the floorplan's band at 2 points, its global routes unweighted by slack and an ECO stage after the spare stage that removes the clock buffers left with nothing behind them (``make power-trim``, run 37, DR-109, DR-113 and DR-114).
+- A sixth patch, ``power/trail.patch``, is release 1.4's fifth mend: each aligned lane is timed from its word in the FIFO entry of the frame's first good marker, whatever the parity of the earliest lane's marker. Ten runs join the sign-off bench and fail on the RTL before the patch (``make power-trail-base``). The layout was made again with the same settings (run 38).
 
 Results
 ~~~~~~~
 
-Release 1.7 was signed off on its own in run 33 on commit ``3d9550d``, and with each mend of deskew in runs 34 to 37. In run 37, on the layout of commit ``657953c``, it gives SIGNOFF PASS at 8.51 ns, with setup +0.279 ns in the functional mode and +0.671 ns in shift at the slow corner and hold +0.101 ns at the fast corner. Its power on the workload is 28.78 mW, 7.81 mW of it clock power, against 35.27 mW in release 1.6 and 26.86 mW in run 33. The bench passes 12 of 12 runs and the 38 of the second bench, coverage is 98.8% and 95.3%, and the mutant draws catch 100% and 85%. The layout has 42,275 placed cells, 8,838 registers and 85 spare groups, at 57.0% utilization and 0.049% of IR drop. The frozen check holds release 1.6's ports, pins, pin order and outline. Every hand-off view is built, in ``views/power/`` from ``make power-views-copy``, each model within 2.6 ps of the block. *Power breakdown of kangtega_mpm_power* gives its power by kind, role and unit.
+Release 1.7 was signed off on its own in run 33 on commit ``3d9550d``, and with each mend of deskew in runs 34 to 38. In run 38, on the layout of commit ``e2ccdc2``, it gives SIGNOFF PASS at 8.51 ns, with setup +0.825 ns in the functional mode and +0.575 ns in shift at the slow corner and hold +0.099 ns at the fast corner, under the flow's 0.1 ns margin. Its power on the workload is 29.11 mW, 8.03 mW of it clock power, against 35.27 mW in release 1.6 and 26.86 mW in run 33. The bench passes 12 of 12 runs and the 48 of the second bench, coverage is 98.9% and 95.6%, and the mutant draws catch 96.7% and 85%. The layout has 42,583 placed cells, 8,868 registers and 85 spare groups, at 57.2% utilization and 0.037% of IR drop. The frozen check holds release 1.6's ports, pins, pin order and outline. Every hand-off view is built, in ``views/power/`` from ``make power-views-copy``, each model within 3.5 ps of the block. *Power breakdown of kangtega_mpm_power* gives its power by kind, role and unit.
 
 Closed
 ~~~~~~
 
-- The power on the workload is 26.9 mW in run 33, 27.4 mW with the first mend in run 34, 28.4 mW with the schedule lag in run 35, 28.2 mW with the lead hold in run 36 and 28.8 mW with the stopped lanes' leads in run 37, under the goal of 31.7 mW, with every measure's planned and measured gain recorded (run 33).
+- The power on the workload is 26.9 mW in run 33, 27.4 mW with the first mend in run 34, 28.4 mW with the schedule lag in run 35, 28.2 mW with the lead hold in run 36, 28.8 mW with the stopped lanes' leads in run 37 and 29.1 mW with the trails in run 38, under the goal of 31.7 mW, with every measure's planned and measured gain recorded (run 33).
 - ``make signoff`` runs in one run, three sign-offs side by side within the cores and the memory that run 32 measured, and writes each one's time and peak memory.
 - The plan's review findings (DR-76 to DR-80), the fresh review's (DR-81 to DR-89) and the designers' own (DR-90 to DR-97) have a row each with their fix and run.
 
 Open
 ~~~~
 
-- The release run of release 1.7, one ``make signoff SIGNOFF_FLAGS=--record`` of all seven releases from a clean checkout, has not been run. Release 1.7 was signed off alone (runs 33 to 37).
+- The release run of release 1.7, one ``make signoff SIGNOFF_FLAGS=--record`` of all seven releases from a clean checkout, has not been run. Release 1.7 was signed off alone (runs 33 to 38).
 - The abstract's ``VSS`` strap between the upper field-correction banks is drawn only at its ends (DR-95).
 - The ``core_clk`` insertion came out between 2.47 and 2.75 ns over layouts that differed only in their floorplan's row cuts, so its margin depends on the layout (DR-96).
 - In test mode the new gates are open, so scan capture cannot see a fault on a gate's enable (DR-82). Test patterns were not generated.
 - The field-correction banks still take 4.3 mW on their reads (DR-91).
 - The gains of sizing recovery and of the new placement are not separated.
-- Survivor 96 of release 1.7's mutant draw in run 37 (``generator_busy`` stuck at 0 in the configuration wait, 95 in run 34's) has no test or proof yet. Survivor 92 is the ``set_sample`` case, proven equal, and survivor 99 is ``marker_held`` never reset, whose proof found no answer in runs 36 and 37 (after 836 s of search in run 37), where it passed in run 35. Survivor 10 of run 33's draw is caught by ``make power-counter-bad``.
-- Miss: the start area is 1,748,115 um2, 53.6% of the frozen core, against the 52% target, after the hold queue's 491 registers, the lead hold's 44 and the stopped lanes' 73. The floorplan's band is 2 points for release 1.7 (DR-101, DR-109). The cases outside the schedule lag's reference are listed in DR-105 and DR-112. The tile accumulator's stress bench that found a fault of the first hold design is not in the repository (DR-102).
+- Survivor 96 of release 1.7's mutant draw in runs 37 and 38 (``generator_busy`` stuck at 0 in the configuration wait, 95 in run 34's) has no test or proof yet. Survivor 92 is the ``set_sample`` case, proven equal, and survivor 99 is ``marker_held`` never reset, whose proof found no answer in runs 36 to 38 (after 843 s of search in run 38), where it passed in run 35. Survivor 20 of run 38's general draw, the trail's rounding, fails step l of deskew's own bench. Survivor 10 of run 33's draw is caught by ``make power-counter-bad``.
+- Miss: the start area is 1,757,214 um2, 53.9% of the frozen core, against the 52% target, after the hold queue's 491 registers, the lead hold's 44, the stopped lanes' 73 and the trails' 30. The floorplan's band is 2 points for release 1.7 (DR-101, DR-109). The cases outside the schedule lag's reference are listed in DR-105 and DR-112. The tile accumulator's stress bench that found a fault of the first hold design is not in the repository (DR-102).
 
 Make targets
 ~~~~~~~~~~~~
 
-``make power-sources``, ``power-synth``, ``power-place``, ``power-cts``, ``power-groute``, ``power-route``, ``power-hold``, ``power-recover``, ``power-spare``, ``power-trim``, ``power`` (the final layout), ``power-views``, ``power-views-copy``, ``power-checks``, ``power-checks-bad``, ``power-groups``, ``power-groups-bad``, ``power-lef``, ``power-lef-bad``, ``power-duty``, ``power-duty-bad``, ``power-proofs``, ``power-proofs-bad``, ``power-counter``, ``power-counter-bad``, ``power-latency``, ``power-test``, ``power-extra``, ``power-mend-base``, ``power-schedule-base``, ``power-rejoin-base``, ``power-stopped-base``, ``power-lead``, ``power-lead-bad``, ``power-flow``, ``power-tables``, ``power-breakdown``, ``power-breakdown-base``, ``power-picture`` and ``power-signoff``.
+``make power-sources``, ``power-synth``, ``power-place``, ``power-cts``, ``power-groute``, ``power-route``, ``power-hold``, ``power-recover``, ``power-spare``, ``power-trim``, ``power`` (the final layout), ``power-views``, ``power-views-copy``, ``power-checks``, ``power-checks-bad``, ``power-groups``, ``power-groups-bad``, ``power-lef``, ``power-lef-bad``, ``power-duty``, ``power-duty-bad``, ``power-proofs``, ``power-proofs-bad``, ``power-counter``, ``power-counter-bad``, ``power-latency``, ``power-test``, ``power-extra``, ``power-mend-base``, ``power-schedule-base``, ``power-rejoin-base``, ``power-stopped-base``, ``power-trail-base``, ``power-lead``, ``power-lead-bad``, ``power-flow``, ``power-tables``, ``power-breakdown``, ``power-breakdown-base``, ``power-picture`` and ``power-signoff``.
 
 Measured results
 ----------------

@@ -809,7 +809,7 @@ There are eight chains. Chain N (0 to 3) holds lane N's domain on ``laneN_clk``,
 Release 1.4: 140 MHz derivative with split memories
 ---------------------------------------------------
 
-Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's schedule after a lost catch-up (Lead after a lost catch-up), four patches applied after the derivative's (``split/mend.patch``, ``split/schedule.patch``, ``split/rejoin.patch``, then ``split/stopped.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, six runs of ``+test=catch_up_phases`` (*Runs*, run 34), six more of the loss's variations (*Runs*, run 35), twelve of a long absence and a first join (*Runs*, run 36) and twelve of a rejoin and a first join after another lane stopped for good (*Runs*, run 37). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
+Release 1.4 is a product of its own beside release 1.3, the level ``kangtega_mpm_140_split``. Its clocks, modes, ports, port names, pin sides and pin order are release 1.3's, and so are its constants at 7.143 ns (Release 1.3 speed grade). Its function is release 1.3's but for deskew's schedule after a lost catch-up (Lead after a lost catch-up), five patches applied after the derivative's (``split/mend.patch``, ``split/schedule.patch``, ``split/rejoin.patch``, ``split/stopped.patch``, then ``split/trail.patch``). Its bench is release 1.3's with three more runs for the split memories and for release 1.3's open refusal cases (*Runs*, run 24), release 1.6's expectations after a lost catch-up, six runs of ``+test=catch_up_phases`` (*Runs*, run 34), six more of the loss's variations (*Runs*, run 35), twelve of a long absence and a first join (*Runs*, run 36) twelve of a rejoin and a first join after another lane stopped for good (*Runs*, run 37) and ten of a rejoin after a bad marker in the stopped lane (*Runs*, run 38). It changes the memories, so that every read is met in one cycle with one balanced ``core_clk`` tree, and with them the outline and the floorplan. Release 1.3 misses the 0.6 ns ``core_clk`` skew at 7.143 ns because the read registers of its 512-word macros must be clocked 0.35 to 0.50 ns after their macros. The cause is the macros' access time, and a 256-word macro of either kind is about 1.2 ns faster.
 
 Memories
 ~~~~~~~~
@@ -1179,7 +1179,7 @@ A gate hung after routing on the nearest clock branch with a load to spare, as r
 Mend of deskew and the tile start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four patches applied after the clock gates change two units. The first (``power/mend.patch``) replaces release 1.6's count in deskew, the second (``power/schedule.patch``) replaces that with the schedule lag of release 1.4 (Lead after a lost catch-up), so the tags after such a loss keep the earliest lane's schedule, and the third and fourth (``power/rejoin.patch``, ``power/stopped.patch``) carry release 1.4's lead hold and its refusal without the leads of other lanes. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the patches themselves are shown by the bench. ``+test=short_tile`` and six ``+test=catch_up_phases`` runs fail on the RTL before the first patch (``make power-mend-base``, *Runs*, run 34), six runs of the loss's variations fail on the RTL before the second (``make power-schedule-base``, *Runs*, run 35), twelve of a long absence and a first join on the RTL before the third (``make power-rejoin-base``, *Runs*, run 36) and twelve after another lane stopped for good on the RTL before the fourth (``make power-stopped-base``, *Runs*, run 37), and all pass after them. The first patch adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
+Five patches applied after the clock gates change two units. The first (``power/mend.patch``) replaces release 1.6's count in deskew, the second (``power/schedule.patch``) replaces that with the schedule lag of release 1.4 (Lead after a lost catch-up), so the tags after such a loss keep the earliest lane's schedule, and the third to fifth (``power/rejoin.patch``, ``power/stopped.patch``, ``power/trail.patch``) carry release 1.4's lead hold, its refusal without the leads of other lanes and its trails from the marker's FIFO entry. The tile accumulator holds a tile whose pair is still flushing (Tile accumulator), so that with ``flush_ready`` high a tile of 179 ticks or more is flushed whole even when a catch-up shortens the tile before it. The unit proofs against release 1.6 (Clock gates) take the clock gates before the mend, and the patches themselves are shown by the bench. ``+test=short_tile`` and six ``+test=catch_up_phases`` runs fail on the RTL before the first patch (``make power-mend-base``, *Runs*, run 34), six runs of the loss's variations fail on the RTL before the second (``make power-schedule-base``, *Runs*, run 35), twelve of a long absence and a first join on the RTL before the third (``make power-rejoin-base``, *Runs*, run 36) twelve after another lane stopped for good on the RTL before the fourth (``make power-stopped-base``, *Runs*, run 37) and ten after a bad marker in the stopped lane on the RTL before the fifth (``make power-trail-base``, *Runs*, run 38), and all pass after them. The first patch adds 491 registers and 15 clock gates, all under 0.1% duty on the workload.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~

@@ -54,6 +54,8 @@ Run  Stage reached                Depth        WNS (ns)  TNS     Hold      Overf
      (lead hold)                               +0.615    0       +0.098    0         0      888,648
 37   sign-off, 1.4 and 1.7 PASS   16           +0.391    0       +0.098    0         0      897,907     ``37-stopped-1.4-1.7.rst``
      (stopped lanes)                           +0.279    0       +0.101    0         0      909,570
+38   sign-off, 1.4 and 1.7 PASS   16           +0.230    0       +0.099    0         0      903,858     ``38-trail-1.4-1.7.rst``
+     (trails)                                  +0.575    0       +0.099    0         0      914,332
 ===  ===========================  ===========  ========  ======  ========  ========  =====  ==========  ==================================
 
-Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 12 recorded for both releases (``kangtega_mpm`` and ``kangtega_mpm_eco``), against which every later sign-off run is compared. Row 12 gives release 1.1, the ECO on release 1.0's routed layout, whose own figures equal run 11's. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Run 13 ran only the function checks of both releases, after steps were added to release 1.1's bench. Runs 09 and 10 give the flow's own figures, with extracted wiring, for the layout whose views they checked. Run 14 ran only the testbench, on release 1.1's RTL with ``core_clk`` at 7.143 ns for release 1.2. Run 15 ran the directed simulations of the grade's review on the same RTL. Run 16 gives the flow's own figures of release 1.2's layout at 7.143 ns, after the baseline and the closure attempts that its record describes. Row 17 gives release 1.2's sign-off figures, and releases 1.0 and 1.1 repeat those of run 12. ``signoff.csv`` now also holds run 17's figures of release 1.2 (``kangtega_mpm_140``). Run 18 ran only sign-off's design and bench checks, with release 1.3's bench and model. Run 19 ran the directed simulations of the grade's review on release 1.3's RTL at both periods. Run 20 gives the flow's own figures of release 1.3's layout at 7.143 ns, after the attempts that its record describes. Row 21 gives release 1.3's sign-off figures, and releases 1.0 and 1.1 repeat those of run 12. Run 22 signed release 1.3 off again after a step was added to its bench, on the same layout. ``signoff.csv`` holds run 22's figures of release 1.3 under ``kangtega_mpm_140``, in place of release 1.2's. Run 23 gives the flow's own figures of release 1.4's layout, the derivative with 14 SRAMs (1,154,448 um2) in an outline of its own, after the floorplan trial and the attempts that its record describes. Run 24 wrote release 1.4's bench and ran it in the simulator only. Row 25 gives release 1.4's sign-off figures, and releases 1.0, 1.1 and 1.3 repeat those of runs 12 and 22. ``signoff.csv`` now also holds run 25's figures of release 1.4 (``kangtega_mpm_140_split``). Run 26 measured CI before and after its bench and job changes. Run 27 gives the flow's own figures of release 1.5's spare stage on release 1.1's routed layout. Run 28 built and tested release 1.6's RTL and bench and its trial synthesis, with no layout. Row 29 gives release 1.5's sign-off figures (its worst setup is the shift mode's), and releases 1.0, 1.1, 1.3 and 1.4 repeat those of run 25. ``signoff.csv`` now also holds run 29's figures of release 1.5 (``kangtega_mpm_spare``). Run 30 gives the flow's own figures of release 1.6's metal edit on release 1.5's routed layout. Row 31 gives release 1.6's sign-off figures (its worst setup is the shift mode's, as release 1.5's), and releases 1.0, 1.1, 1.3, 1.4 and 1.5 repeat those of runs 25 and 29. ``signoff.csv`` now also holds run 31's figures of release 1.6 (``kangtega_mpm_metal``). Row 32 repeats run 31's figures of release 1.6 after the measurement of each sign-off's time and peak memory, three side by side on run 31's layouts. Row 33 gives release 1.7's sign-off figures, signed off on its own, and ``signoff.csv`` now also holds them (``kangtega_mpm_power``). Row 34 gives the sign-off figures of releases 1.4 and 1.7 laid out anew from their mended RTL, each signed off on its own, release 1.4's on the first line and release 1.7's on the second, and ``signoff.csv`` now holds them in place of runs 31's and 33's. Row 35 gives the sign-off figures of releases 1.4 and 1.7 laid out anew with deskew's schedule lag, each signed off on its own, release 1.4's on the first line and release 1.7's on the second, and ``signoff.csv`` now holds them in place of run 34's. Row 36 gives the same for the layouts with deskew's lead hold, in place of run 35's. Row 37 gives the same for the layouts with the stopped lanes' leads, in place of run 36's.
+Runs 01 and 02 report hold before the clock tree, which repairs it. Runs 03 to 05 give sign-off's figures with extracted parasitics. ``signoff.csv`` holds the figures that run 12 recorded for both releases (``kangtega_mpm`` and ``kangtega_mpm_eco``), against which every later sign-off run is compared. Row 12 gives release 1.1, the ECO on release 1.0's routed layout, whose own figures equal run 11's. Run 08 ran only sign-off's design, bench and mutant checks, after a test and a proof for the two surviving mutants of run 06. Run 13 ran only the function checks of both releases, after steps were added to release 1.1's bench. Runs 09 and 10 give the flow's own figures, with extracted wiring, for the layout whose views they checked. Run 14 ran only the testbench, on release 1.1's RTL with ``core_clk`` at 7.143 ns for release 1.2. Run 15 ran the directed simulations of the grade's review on the same RTL. Run 16 gives the flow's own figures of release 1.2's layout at 7.143 ns, after the baseline and the closure attempts that its record describes. Row 17 gives release 1.2's sign-off figures, and releases 1.0 and 1.1 repeat those of run 12. ``signoff.csv`` now also holds run 17's figures of release 1.2 (``kangtega_mpm_140``). Run 18 ran only sign-off's design and bench checks, with release 1.3's bench and model. Run 19 ran the directed simulations of the grade's review on release 1.3's RTL at both periods. Run 20 gives the flow's own figures of release 1.3's layout at 7.143 ns, after the attempts that its record describes. Row 21 gives release 1.3's sign-off figures, and releases 1.0 and 1.1 repeat those of run 12. Run 22 signed release 1.3 off again after a step was added to its bench, on the same layout. ``signoff.csv`` holds run 22's figures of release 1.3 under ``kangtega_mpm_140``, in place of release 1.2's. Run 23 gives the flow's own figures of release 1.4's layout, the derivative with 14 SRAMs (1,154,448 um2) in an outline of its own, after the floorplan trial and the attempts that its record describes. Run 24 wrote release 1.4's bench and ran it in the simulator only. Row 25 gives release 1.4's sign-off figures, and releases 1.0, 1.1 and 1.3 repeat those of runs 12 and 22. ``signoff.csv`` now also holds run 25's figures of release 1.4 (``kangtega_mpm_140_split``). Run 26 measured CI before and after its bench and job changes. Run 27 gives the flow's own figures of release 1.5's spare stage on release 1.1's routed layout. Run 28 built and tested release 1.6's RTL and bench and its trial synthesis, with no layout. Row 29 gives release 1.5's sign-off figures (its worst setup is the shift mode's), and releases 1.0, 1.1, 1.3 and 1.4 repeat those of run 25. ``signoff.csv`` now also holds run 29's figures of release 1.5 (``kangtega_mpm_spare``). Run 30 gives the flow's own figures of release 1.6's metal edit on release 1.5's routed layout. Row 31 gives release 1.6's sign-off figures (its worst setup is the shift mode's, as release 1.5's), and releases 1.0, 1.1, 1.3, 1.4 and 1.5 repeat those of runs 25 and 29. ``signoff.csv`` now also holds run 31's figures of release 1.6 (``kangtega_mpm_metal``). Row 32 repeats run 31's figures of release 1.6 after the measurement of each sign-off's time and peak memory, three side by side on run 31's layouts. Row 33 gives release 1.7's sign-off figures, signed off on its own, and ``signoff.csv`` now also holds them (``kangtega_mpm_power``). Row 34 gives the sign-off figures of releases 1.4 and 1.7 laid out anew from their mended RTL, each signed off on its own, release 1.4's on the first line and release 1.7's on the second, and ``signoff.csv`` now holds them in place of runs 31's and 33's. Row 35 gives the sign-off figures of releases 1.4 and 1.7 laid out anew with deskew's schedule lag, each signed off on its own, release 1.4's on the first line and release 1.7's on the second, and ``signoff.csv`` now holds them in place of run 34's. Row 36 gives the same for the layouts with deskew's lead hold, in place of run 35's. Row 37 gives the same for the layouts with the stopped lanes' leads, in place of run 36's. Row 38 gives the same for the layouts with the trails from the marker's entry, in place of run 37's; release 1.4's layout adds the port buffer ECO stage.
