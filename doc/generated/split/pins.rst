@@ -1,6 +1,6 @@
 .. Generated from the final layout by scripts/pin_table.tcl (make doc/generated/pins.rst). Do not edit.
 
-These figures come from the final layout of commit ``397949a``, run 37.
+These figures come from the final layout of commit ``9753d97``, run 38.
 The outline is 2452.32 x 1546.02 um with its origin at the lower left corner, and the core area runs from (10.08, 11.34) to (2442.24, 1534.68) um.
 Each of the 210 signal pins is a shape of 0.72 x 0.20 um (depth into the block x width) on the edge. Positions are the pin centres, y on the west and east edges and x on the north and south edges.
 
